@@ -1,0 +1,204 @@
+Specification
+=============
+
+Foggia-MPC is a four-axis predictive current controller for robot-joint servo drives. Every 20 us it takes two phase currents of each axis from external sigma-delta modulators, predicts each axis's currents two steps ahead for all 64 sequences of the eight inverter states, applies the first state of the cheapest sequence with dead time, and updates the axis's resistance, inductance and flux linkage. It is one flat level, ``foggia``, in IHP SG13G2 at 100 MHz, with eight SRAMs in a 74-pad ring. The ports, packets, registers and memory maps are in the interface chapter. This chapter gives the algorithm exactly, so that the behavioural model in ``model/`` and the RTL in ``rtl/`` compute the same bits.
+
+Sample timing
+-------------
+
+The sample timer counts clk cycles from 0 to 1999 and the modulator divider from 0 to 4. Both start at 0 in the first cycle after the clk-domain reset is released. The strobe is the clk edge at which the sample counter returns to 0, so the first strobe is 2000 edges after the release. The strobe number k counts the strobes from 1.
+
+The modulator clocks rise at the strobe edge and at every fifth edge, and fall two edges after each rise. The modulator bit m (counted from 0 after the release) is sampled by clk at the fourth edge after rise m. Rise 400k is the strobe edge of strobe k, so the last bit of sample k is sampled one edge before the strobe.
+
+Cycle c of a sample means the clk edge c edges after the strobe edge. Each axis has a fixed schedule, given by two constants in ``foggia_pkg``: ``PRED_START[a]``, the edge at which the axis's sample enters the predictor, and ``GATE_CYCLE[a]``, the edge at which its gate register loads the decision. ``GATE_CYCLE[a]`` is even. The per-axis latency is ``GATE_CYCLE[a] - PRED_START[a]`` (at most 44 cycles) and the sample latency is ``GATE_CYCLE[3]`` (at most 176). The fraction of a sample from the strobe to the new state is delta_a = GATE_CYCLE[a] / 2000.
+
+Number formats
+--------------
+
+All arithmetic is on two's-complement integers. A product is exact, and shifts are arithmetic, which rounds towards minus infinity.
+
+=========  =====  =================================================================
+Quantity   Bits   Meaning
+=========  =====  =================================================================
+current    16     counts; the decimator maps full scale to about +-15625
+voltage    16     counts, in the scale the host chooses for the candidate table
+frac       16     Q2.14: 16384 is 1.0 (a, sine, cosine, step lengths, weights)
+angle      16     unsigned, 2^16 per electrical turn
+speed      16     Q12.4 angle LSB per sample
+cost       33     unsigned
+parameter  32     Q16.16 (R, L, psi of the estimator)
+RLS        40     correlation matrix and residual entries
+=========  =====  =================================================================
+
+Two operations are used throughout:
+
+* ``fmul(x, y) = (x * y) >>> 14``, the exact product shifted by 14;
+* ``sat16(v)``, v clamped to -32768..32767.
+
+A sum written inside ``sat16`` is formed exactly before it is clamped.
+
+Decimators
+----------
+
+Each of the eight decimators is a sinc3 filter with decimation 400 on its modulator bit x (0 or 1). At each modulator bit, three 26-bit integrators (wrapping modulo 2^26) update in cascade with the new values: ``I1 += x``, then ``I2 += I1``, then ``I3 += I2``. At each strobe, after the last bit of the sample, the comb forms ``C1 = I3 - I3'``, ``C2 = C1 - C1'``, ``C3 = C2 - C2'`` modulo 2^26, where the primed values are those stored at the previous strobe (0 after reset). The output y = C3 lies in 0..64,000,000, and the current is ``i = (y - 32,000,000) >>> 11``.
+
+The response is the convolution of three boxcars of 400 bits, 1,198 bits long and centred 598.5 bits (1.5 samples) before the strobe.
+
+Angle, speed and tables
+-----------------------
+
+At strobe k the active reference of axis a holds seq, id_ref, iq_ref, theta_ref and omega. Its age is ``(k - seq) mod 256``. The angle at a time t16 sixteenths of a sample after the strobe is::
+
+    theta(t16) = (theta_ref + ((omega * (16 * age + t16)) >>> 8)) mod 2^16
+
+The rotation per sample in radians, in Q2.14, is ``D = (omega * 3217) >>> 15``.
+
+The sine and cosine of an angle come from the axis's sine table: the index is ``((theta + 128) >> 8) mod 256``, and the entry is in word ``index >> 1`` at the half that ``index[0]`` selects (interface chapter). The rotation into the rotor frame is::
+
+    P(theta)(alpha, beta) = ( sat16(fmul(cos, alpha) + fmul(sin, beta)),
+                              sat16(fmul(cos, beta) - fmul(sin, alpha)) )
+
+Four times are used. Each is rounded to sixteenths of a sample, with r_a = round(16 delta_a) rounded half up:
+
+========  ======================  ====================================================
+t16       Instant                 Use
+========  ======================  ====================================================
+-32       t_k - 2 samples         centre of the estimator's difference window
+-24       t_k - 1.5 samples       centre of the decimator window, measured frame
+r_a - 16  previous state begins   frame of the second delay step
+r_a       new state begins        frame of the first prediction step
+r_a + 16  one sample later        frame of the second prediction step
+========  ======================  ====================================================
+
+Motor model
+-----------
+
+Each axis is a surface permanent-magnet motor with equal d and q inductance. With R in ohms, L in henries, psi in volt-seconds and omega in rad/s, its rotor-frame model is::
+
+    L did/dt = vd - R id + omega L iq
+    L diq/dt = vq - R iq - omega L id - omega psi
+
+Stepped forward by one sample with the explicit Euler rule and written in the chip's units, this gives ``i' = A i + B v + c`` with::
+
+    A = | a   D |     a = 1 - R/L (Q2.14)     c = (0, -fmul(D, e))
+        | -D  a |     u(s) = B v(s) = v(s)/L   e = psi/L in current counts
+
+where L, R and psi are in the normalised units of the estimator below. The active coefficient bank holds a, e and u(s) of the eight states s in the stationary frame.
+
+One model step of length h (frac) from the rotor-frame current x with the stationary-frame term w and frame angle theta is::
+
+    (Ud, Uq) = P(theta)(w)
+    dd = sat16(fmul(a - 16384, xd) + fmul(D, xq) + Ud)
+    dq = sat16(fmul(a - 16384, xq) - fmul(D, xd) - fmul(D, e) + Uq)
+    step(x, w, theta, h) = ( sat16(xd + fmul(h, dd)), sat16(xq + fmul(h, dq)) )
+
+With h = 16384 the product ``fmul(h, d)`` is d itself. A step with w = 0 omits U.
+
+Predictor
+---------
+
+The predictor handles the axes in order 0 to 3. For axis a at strobe k, with ia and ib its phase A and B currents, s_{k-1} the state it applies now (decided at strobe k-1) and s_{k-2} the one before:
+
+1. Stationary frame: ``ialpha = ia``, ``ibeta = sat16((9459 * (ia + 2 ib)) >>> 14)``.
+2. Measured rotor-frame current: ``x0 = P(theta(-24))(ialpha, ibeta)``.
+3. First delay step, from the decimator's centre to the start of s_{k-1}: ``x1 = step(x0, u(s_{k-2}), theta(-24), H1_a)`` with ``H1_a = round(16384 (0.5 + delta_a))``.
+4. Second delay step, over the sample in which s_{k-1} applies: ``x2 = step(x1, u(s_{k-1}), theta(r_a - 16), 16384)``. x2 is the current when the new state takes effect.
+5. Common terms: ``f0 = step(x2, 0, -, 16384)`` and ``f1 = step(f0, 0, -, 16384)``.
+6. Per-state terms for each state s: ``g1(s) = P(theta(r_a))(u(s))``, ``g2(s) = P(theta(r_a + 16))(u(s))``, and ``Ag1(s) = (sat16(fmul(a, g1d) + fmul(D, g1q)), sat16(fmul(a, g1q) - fmul(D, g1d)))``.
+7. Error terms: ``p1 = (sat16(id_ref - f0d), sat16(iq_ref - f0q))`` and ``p2 = (sat16(id_ref - f1d), sat16(iq_ref - f1q))``.
+
+The states s_{k-1} and s_{k-2} are 0 where the axis was disabled at that strobe, and after reset.
+
+Evaluation lanes and argmin
+---------------------------
+
+Sequence q (0 to 63) applies s1 = q >> 3 in the first step and s2 = q mod 8 in the second. The sequencer issues the sequences of an axis in order of q, ``LANES`` per cycle, lane l of issue cycle n taking q = n LANES + l. A lane computes::
+
+    e1 = ( sat16(p1d - g1d(s1)), sat16(p1q - g1q(s1)) )
+    e2 = ( sat16(p2d - Ag1d(s1) - g2d(s2)), sat16(p2q - Ag1q(s1) - g2q(s2)) )
+    n  = popcount(s_{k-1} xor s1) + popcount(s1 xor s2)
+    J  = e1d^2 + e1q^2 + e2d^2 + e2q^2 + LAMBDA * n
+
+The argmin tree takes the smallest J over the lanes of each cycle and keeps a running minimum over the cycles of the axis. On equal costs the smaller q wins. The decision is s1 of the winning sequence. A disabled axis records state 0 instead.
+
+Gate drive
+----------
+
+The gate register of axis a loads the decision at cycle ``GATE_CYCLE[a]``. Bit p of the state turns on the high switch of phase p, and its complement the low switch. When a phase's target changes, the switch that conducted turns off at the load edge, and the other turns on ``2 * DEADTIME`` edges later; with DEADTIME = 0 it turns on at the load edge. When an axis becomes enabled, every phase waits one dead time before its first switch turns on. A disabled or tripped axis holds both switches of every phase off. Gate outputs and ``fault_n`` change only at even cycles.
+
+Estimator
+---------
+
+The estimator identifies R, L and psi of each running axis from the measured currents and the applied states, with exponentially weighted recursive least squares solved by dichotomous coordinate descent (ERLS-DCD), the multiplier-free update named in the reference thesis (Modeling, identification and control of interleaved DC-DC converters, section 2.4.3 and table 2.6). It runs after the four decisions of each sample and finishes before the next strobe.
+
+Regression
+~~~~~~~~~~
+
+The two rows come from the voltage equations of the motor. Expressed in the stationary frame, the rows are the rotor-frame rows turned by the rotor angle, so the sums of products that the update forms, and hence every estimate, are the same as in the rotor frame.
+
+The difference of two successive decimator outputs is the current filtered by a cubic B-spline four samples long, whose integrals over the four unit intervals are 1/24, 11/24, 11/24 and 1/24. The voltage that matches it is the applied state weighted by the same kernel. Since each state begins delta_a after its strobe, the kernel covers the states s_{k-1} to s_{k-5}, with weights::
+
+    W_a[j] = C(min(4, j - delta_a)) - C(max(0, j - 1 - delta_a)),  j = 1..5
+
+where C is the cumulative integral of the cubic B-spline on 0..4 (C(1) = 1/24, C(2) = 1/2, C(3) = 23/24, C(4) = 1). The weights, in frac and rounded to nearest, are computed by constant functions of ``foggia_pkg`` from ``GATE_CYCLE``, together with ``H1`` and ``r``.
+
+For axis a at strobe k, with i(k) the stationary-frame current of step 1 of the predictor and i(k-1) that of the previous strobe (0 after reset), and v(s) the candidate table:
+
+* current ``ibar = ((ialpha(k) + ialpha(k-1)) >>> 1, (ibeta(k) + ibeta(k-1)) >>> 1)``;
+* difference ``di = (sat16(ialpha(k) - ialpha(k-1)), sat16(ibeta(k) - ibeta(k-1)))``;
+* back-EMF direction ``z = (-fmul(D, sin), fmul(D, cos))`` at theta(-32);
+* voltage ``vbar = sat16(sum over j of fmul(W_a[j], v(s_{k-j})))`` for each component;
+* excitation ``|dialpha| + |dibeta|``.
+
+The rows are ``phi_alpha = (ibar_alpha, di_alpha, z_alpha)`` with ``y_alpha = vbar_alpha``, and ``phi_beta`` and ``y_beta`` likewise. The parameters theta = (R, L, psi) are Q16.16 in the units that make ``y = (phi . theta) >>> 16``. R and L are then in volt counts per current count (L per sample), and psi in volt counts per unit of z.
+
+Update
+~~~~~~
+
+With M, NU, MB and Q0 from ``RLS_CFG``, Rm the correlation matrix and r the residual of the axis:
+
+1. Forgetting, for every entry X of Rm and r: ``X = X - (X >>> M)``.
+2. Errors, for each row: ``eps = y - ((phi0 theta0 + phi1 theta1 + phi2 theta2) >>> 16)``.
+3. ``Rm[i][j] += (phi_alpha[i] phi_alpha[j] + phi_beta[i] phi_beta[j]) >>> 8``.
+4. ``r[i] += (eps_alpha phi_alpha[i] + eps_beta phi_beta[i]) >>> 8``.
+5. Dichotomous coordinate descent on ``Rm dtheta = r``, with dtheta = 0, step exponent q = Q0 and bit count b = 1::
+
+       repeat NU times:
+           p = the first index of the largest |r[j]|
+           while 2^17 |r[p]| <= Rm[p][p] 2^q:
+               q = q - 1, b = b + 1
+               if b > MB: stop
+           s = +1 if r[p] >= 0, else -1
+           dtheta[p] += s 2^q
+           r[j] -= s ((Rm[j][p] 2^q) >>> 16) for j = 0, 1, 2
+
+6. ``theta = theta + dtheta``, each component clamped to its bounds (the register value shifted left by 8). The remaining r is stored as the residual.
+
+Sums in steps 3 and 4 are formed exactly, and every Rm and r entry saturates at 40 bits.
+
+Hold, initialization and publication
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``EST_EN[a]`` (as copied at the strobe) changes from 0 to 1, the estimator initializes the axis at that strobe: Rm = 256 I, r = 0, and each parameter the midpoint of its bounds, ``(MIN + MAX) << 7``. A hold counter is set to 5 when the state is initialized and whenever the axis is not running or ``EST_EN[a]`` is 0, and counts down by one at each strobe at which the axis runs. The update of step 1 to 6 is made only at a strobe at which the axis runs, ``EST_EN[a]`` is set, the hold counter is 0 and the excitation is at least ``EXC_FLOOR``. Otherwise the state is left unchanged. The stored i(k-1) is updated at every strobe.
+
+After an update, if ``PUBLISH_EN[a]`` is set, no bank swap is pending, and L lies strictly between its bounds, the coefficient update writes the inactive bank::
+
+    b = min(floor(2^36 / L), 2^24 - 1)
+    a = sat16(16384 - ((R b) >>> 22))
+    e = sat16((psi b) >>> 22)
+    u(s) = (sat16((v_alpha(s) b) >>> 20), sat16((v_beta(s) b) >>> 20))
+
+and word 5 of the bank with R, L and psi in Q8.8 (bits 23:8). The swap is then pending and takes place at the next strobe.
+
+Latency
+-------
+
+================================================  ==============
+Step                                              Cycles
+================================================  ==============
+SRAM read (address register, macro, data register)  3
+rotation, delay steps, per-state terms            see foggia_pkg
+issue of 64 sequences at LANES per cycle          ceil(64 / LANES)
+lane pipeline, argmin tree and running minimum    see foggia_pkg
+gate register                                     1
+================================================  ==============
