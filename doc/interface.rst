@@ -57,7 +57,7 @@ The modulator clocks are high for two and low for three clk cycles. Each modulat
 Clocks and resets
 -----------------
 
-clk and hclk are independent. Each reset is asserted asynchronously and released synchronously to its own clock through a reset synchronizer. Both clocks must run while their resets are asserted, and each reset must be held for at least 8 cycles of its clock.
+clk and hclk are independent. Both clocks must run while their resets are asserted, and each reset must be held for at least 8 cycles of its clock. ``hrst_n`` is asserted asynchronously in the hclk domain and released synchronously through a reset synchronizer. ``rst_n`` clears the gate outputs and ``fault_n`` at once in the same way, while the rest of the clk domain takes its reset through a second synchronizer that also asserts it synchronously, two edges after the pad. The SRAM enables are blocked one edge earlier, so that no register that feeds an SRAM pin changes between clock edges while a write can still be captured.
 
 A reset of the clk domain alone (``rst_n``):
 
@@ -155,7 +155,7 @@ The watchdog of an enabled axis counts the strobes at which no new reference was
 Coefficient bank selection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``PUBLISH_EN[a]`` is 0, the active bank of axis a is ``BANK_SEL[a]`` as copied at the strobe. While it is 1, the estimator publishes new coefficients to the inactive bank, and the active bank toggles at the strobe after each completed publication. The host loads the tables and a bank and selects the bank before it enables an axis.
+While ``PUBLISH_EN[a]`` is 0, the active bank of axis a is ``BANK_SEL[a]`` as copied at the strobe. While it is 1, the estimator publishes new coefficients to the inactive bank, and the active bank toggles at the strobe after each completed publication. When ``PUBLISH_EN[a]`` is set, the active bank stays as it was; when it is cleared, a pending swap is dropped and ``BANK_SEL[a]`` applies from that strobe. The host loads the tables and a bank and selects the bank before it enables an axis.
 
 Capture
 ~~~~~~~

@@ -42,7 +42,7 @@ Decimators
 
 Each of the eight decimators is a sinc3 filter with decimation 400 on its modulator bit x (0 or 1). At each modulator bit, three 26-bit integrators (wrapping modulo 2^26) update in cascade with the new values: ``I1 += x``, then ``I2 += I1``, then ``I3 += I2``. At each strobe, after the last bit of the sample, the comb forms ``C1 = I3 - I3'``, ``C2 = C1 - C1'``, ``C3 = C2 - C2'`` modulo 2^26, where the primed values are those stored at the previous strobe (0 after reset). The output y = C3 lies in 0..64,000,000, and the current is ``i = (y - 32,000,000) >>> 11``.
 
-The response is the convolution of three boxcars of 400 bits, 1,198 bits long and centred 598.5 bits (1.5 samples) before the strobe.
+The response is the convolution of three boxcars of 400 bits, 1,198 bits long. Its centre lies 598.5 bits before the newest bit, which is about 1.5 samples before the strobe, and the predictor takes the measurement as the current at exactly 1.5 samples before it.
 
 Angle, speed and tables
 -----------------------
@@ -58,7 +58,7 @@ The sine and cosine of an angle come from the axis's sine table: the index is ``
     P(theta)(alpha, beta) = ( sat16(fmul(cos, alpha) + fmul(sin, beta)),
                               sat16(fmul(cos, beta) - fmul(sin, alpha)) )
 
-Four times are used. Each is rounded to sixteenths of a sample, with r_a = round(16 delta_a) rounded half up:
+Five instants are used. Each is rounded to sixteenths of a sample, with r_a = round(16 delta_a) rounded half up:
 
 ========  ======================  ====================================================
 t16       Instant                 Use
@@ -172,14 +172,14 @@ With M, NU, MB and Q0 from ``RLS_CFG``, Rm the correlation matrix and r the resi
            dtheta[p] += s 2^q
            r[j] -= s ((Rm[j][p] 2^q) >>> 16) for j = 0, 1, 2
 
-6. ``theta = theta + dtheta``, each component clamped to its bounds (the register value shifted left by 8). The remaining r is stored as the residual.
+6. ``theta = theta + dtheta``, each component clamped to its bounds (the register value shifted left by 8), first to the upper bound and then to the lower, so that a lower bound above the upper one wins. The remaining r is stored as the residual.
 
-Sums in steps 3 and 4 are formed exactly, and every Rm and r entry saturates at 40 bits.
+Sums in steps 2 to 4 are formed exactly and eps is not saturated. Every write of an Rm or r entry, in the descent too, saturates at 40 bits. A stop ends the descent without a step in that iteration.
 
 Hold, initialization and publication
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When ``EST_EN[a]`` (as copied at the strobe) changes from 0 to 1, the estimator initializes the axis at that strobe: Rm = 256 I, r = 0, and each parameter the midpoint of its bounds, ``(MIN + MAX) << 7``. A hold counter is set to 5 when the state is initialized and whenever the axis is not running or ``EST_EN[a]`` is 0, and counts down by one at each strobe at which the axis runs. The update of step 1 to 6 is made only at a strobe at which the axis runs, ``EST_EN[a]`` is set, the hold counter is 0 and the excitation is at least ``EXC_FLOOR``. Otherwise the state is left unchanged. The stored i(k-1) is updated at every strobe.
+When ``EST_EN[a]`` (as copied at the strobe) changes from 0 to 1, the estimator initializes the axis at that strobe: Rm = 256 I, r = 0, and each parameter the midpoint of its bounds, ``(MIN + MAX) << 7``. A hold counter is set to 5 at a strobe at which the state is initialized, the axis is not running or ``EST_EN[a]`` is 0. At any other strobe it counts down by one, stopping at 0, and the update condition below reads the new value, so the first update comes at the fifth strobe after the estimator is enabled on a running axis. The update of step 1 to 6 is made only at a strobe at which the axis runs, ``EST_EN[a]`` is set, the hold counter is 0 and the excitation is at least ``EXC_FLOOR``. Otherwise the state is left unchanged. The stored i(k-1) is updated at every strobe, and the state is initialized even when the axis is not running. The predictor and lanes of a disabled axis still run, so its measured and predicted currents and its cost are computed as usual, and only the recorded decision is 0.
 
 After an update, if ``PUBLISH_EN[a]`` is set, no bank swap is pending, and L lies strictly between its bounds, the coefficient update writes the inactive bank::
 

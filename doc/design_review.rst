@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work began, and again later from the requirements and the plan alone. Each finding below gives the failing case, its severity, the fix taken into the specification or the reason for none, and the test, script or run that covers it. A cover marked *planned* does not exist yet and is listed in ``tb/pending`` or ``signoff/pending``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - The sinc3 output is centred 1.5 samples before the strobe, and the new state starts a fraction of a sample after it, so a prediction from i(k) over one step had a loop delay of about 1.5 samples against 1.0 assumed.
+     - serious
+     - Two delay steps from the filter centre through the last two applied states, then the prediction from the instant the new state takes effect (specification, Predictor).
+     - Bench run ``step`` (predicted x2 against the plant) and every decision of every run against the model.
+   * - R2
+     - One table of per-state terms for both steps, although the rotor turns 2.9 degrees per sample at 400 Hz.
+     - minor
+     - g1 at the first step's angle, g2 at the second's, A g1 from the model matrix.
+     - Every decision against the model; workload run at speed.
+   * - R3
+     - The host could not see when the strobe falls, and a stale angle was used twice or a packet lost.
+     - serious
+     - Status packet at every strobe with the strobe number, reference packets carry the strobe at which their angle is valid, extrapolation by speed, reference watchdog.
+     - Bench run ``references`` (across the strobe, a lost packet, the watchdog).
+   * - R4
+     - A configuration write in the middle of an evaluation split one axis's sequences between two penalties.
+     - minor
+     - Every field that the sample pipeline reads is shadowed and copied at the strobe.
+     - Bench run ``lambda``.
+   * - R5
+     - A link reset left the axes on a frozen angle, and a read popped before the reset was answered after it.
+     - serious
+     - Watchdog disables the axes; a link reset drops any response not yet sent and flushes both FIFOs.
+     - Bench run ``rst_link``.
+   * - R6
+     - The estimator learned from false rows while tripped or at standstill, so L could reach zero and Ts/L overflow.
+     - serious
+     - Hold while disabled, tripped or below the excitation floor, and for five samples after initialization or enable; clamps; publication only while L is strictly inside its bounds.
+     - Bench runs ``estimator`` and ``trip``.
+   * - R7
+     - ``rst_n`` could corrupt SRAM contents that survive it, or tear the estimator state.
+     - serious
+     - No asynchronous reset on SRAM pin registers, enables cleared synchronously, estimator state reinitialized when the estimator is enabled, tables kept.
+     - Bench run ``rst_core`` (tables read back after a reset in mid-traffic); gate-level runs of the same bench.
+   * - R8
+     - Scan shift cleared the chains through the reset synchronizers.
+     - serious
+     - In test mode each synchronized reset is taken from its pad.
+     - Scan flush script through every chain (*planned* with the chains).
+   * - R9
+     - A trip or a fault clear could change a gate output in consecutive cycles, breaking the two-cycle output paths.
+     - serious
+     - Gate and ``fault_n`` registers load only on even cycles of the sample.
+     - Bench assertion in every run; run ``trip`` places trips at the end of a dead time.
+   * - R10
+     - The locked cell count of 62,000 lets synthesis reach 93,000 cells before the size check fails.
+     - serious as reported
+     - None. The locked figure is twice the planned size by rule, and the planned size is held by ``LANES`` and the cell count of each synthesis.
+     - Cell count of every synthesis in the run table.
+   * - R11
+     - A pad-limited die and 52% utilization disagreed, and two coefficient SRAMs did not fit one edge.
+     - serious
+     - Utilization is standard-cell area over the core less the macros; the macros form a coefficient block at the northwest and capture pairs at the northeast and southeast.
+     - Floorplan check in CI; the placement run.
+   * - R12
+     - The capture SRAM's clock-to-output is 7.3 ns, not 5.2 ns.
+     - minor
+     - No gate between a capture SRAM's output and its register, whose clock is not earlier than the SRAM's.
+     - Placed and signed-off timing at the slow corner.
+   * - R13
+     - The latency goals see only the last value a run prints.
+     - minor
+     - Each run prints each latency figure once, at its end, as the worst over the run.
+     - Bench assertions of both limits on every sample.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - ``rst_n`` falling just before a clk edge during an estimator write clears the address registers asynchronously while the SRAM pin registers sample them, so a write can land in the sine table, which the host does not reload.
+     - serious
+     - The clk-domain logic that feeds SRAM pins is reset by a synchronously asserted copy of ``rst_n``, and the SRAM enables are blocked from the first synchronizer stage, one cycle before that logic is cleared. Only the gate outputs and ``fault_n`` clear at once.
+     - Bench run ``rst_core`` (tables read back); static timing of the reset paths. Not observable in zero-delay simulation.
+   * - S2
+     - An ``hrst_n`` alone clears the write pointer of the command FIFO at once, and the clk side samples several Gray bits changing together, sees a false fill level and executes stale entries.
+     - serious
+     - FIFO flush handshake: each side stops, acknowledges through a synchronizer, and only then clears its pointers synchronously (interface, FIFO reset handshake).
+     - Bench run ``rst_link``; crossing check of the pointers and flags.
+   * - S3
+     - A capture read-out at full rate fills the response FIFO, stalls the register file and then the command FIFO, and reference packets are dropped until the watchdog stops the axis.
+     - serious
+     - At most four reads outstanding, enforced by the receiver; the register file never waits for response space, so references are always taken.
+     - Bench runs ``capture`` and ``link_errors`` (overrun).
+   * - S4
+     - The instant at which the host's angle is valid was undefined, so a late packet turned the frame by up to one sample of rotation.
+     - serious
+     - The reference carries the strobe number at which its angle is valid, and the extrapolation counts from that strobe.
+     - Bench run ``references``.
+   * - S5
+     - The estimator's voltage was one delayed state, while the difference of two sinc3 outputs is weighted over four samples (1/24, 11/24, 11/24, 1/24).
+     - serious
+     - Five states of history and B-spline weights shifted by each axis's latency; the hold after initialization or enable lasts five samples.
+     - Bench run ``estimator`` against the plant.
+
+Changes to the plan
+-------------------
+
+The specification differs from the plan where the findings above required it, and in two further points.
+
+* The estimator forms its rows in the stationary frame. The rotor-frame rows are the same rows turned by the rotor angle, so the sums of products in the update are equal, and the voltage weights need no rotation.
+* The coefficient banks hold the per-state terms u(s) in the stationary frame, so that the predictor turns each of them into the rotor frame at the angle of each step.
