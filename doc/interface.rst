@@ -93,7 +93,7 @@ read       0x30    addr (16)                                                 4
 
 In the reference header, ``a`` is the axis (0 to 3). ``seq`` is the strobe number at which ``theta`` is valid, as the status packet reports it. ``id_ref`` and ``iq_ref`` are current references in counts, ``theta`` is the rotor angle (2^16 per electrical turn) and ``omega`` the electrical speed in 1/16 angle LSB per sample, all two's complement except ``theta``.
 
-A packet is discarded and counted when its CRC is wrong (CRC error), when its header is unknown or its length differs from the table (format error), or when it is a read and four reads are already outstanding (overrun). A read is outstanding from its acceptance until its response starts on the transmit link. Discarded packets have no other effect. Packets received while the core is in reset are discarded without a count.
+A packet is discarded and counted when its CRC is wrong (CRC error), when it has an odd number of nibbles, its header is unknown or its length differs from the table (format error), or when it is a read and four reads are already outstanding, or the command FIFO is full (overrun). The CRC is checked first. A read stops being outstanding when the first nibble of its response is sent. A read is outstanding from its acceptance until its response starts on the transmit link. Discarded packets have no other effect. Packets received while the core is in reset are discarded without a count.
 
 A reference packet is written to the axis's receive buffer. At each strobe the last complete reference received for each axis since the previous strobe is copied to the active buffer that the core uses for that sample. A reference that completes in the same clk cycle as the strobe copy belongs to the next sample. A second reference for the same axis before a strobe replaces the first.
 
@@ -123,7 +123,7 @@ Address  Name         Type  Reset    Fields
 =======  ===========  ====  =======  ======================================================================
 0x0000   ID           RO    464F4701 chip identifier
 0x0001   CTRL         RW S  0        [3:0] AXIS_EN, [7:4] EST_EN, [11:8] PUBLISH_EN, [15:12] BANK_SEL
-0x0002   STATUS       RO    0        [3:0] enabled, [7:4] tripped, [11:8] references lost, [15:12] active bank
+0x0002   STATUS       RO    0        [3:0] AXIS_EN as copied, cleared at once by a fault, [7:4] tripped, [11:8] references lost, [15:12] active bank
 0x0003   FAULT_CLEAR  WO    0        [3:0] clear trip latch, [7:4] clear references lost
 0x0004   LAMBDA       RW S  0x100    [15:0] switching penalty per leg transition, in cost units
 0x0005   DEADTIME     RW S  25       [7:0] dead time in units of two clk cycles
@@ -136,7 +136,7 @@ Address  Name         Type  Reset    Fields
 0x000C   L_MAX        RW S  0xFFFF   [15:0] upper bound of L
 0x000D   PSI_MIN      RW S  0        [15:0] lower bound of psi
 0x000E   PSI_MAX      RW S  0xFFFF   [15:0] upper bound of psi
-0x0010+a CAPTURE_a    RW    0        [0] ARM (write 1), [3:1] SELECT, [4] DONE (RO), [5] BUSY (RO)
+0x0010+a CAPTURE_a    RW    0        [0] ARM (write 1, reads 0), [3:1] SELECT (stored only with ARM), [4] DONE (RO), [5] BUSY (RO)
 0x0014   LINK_ERRORS  RO    0        [7:0] CRC errors, [15:8] format errors, [23:16] overruns, each saturating
 0x0015   SAMPLE       RO    0        number of strobes since reset
 =======  ===========  ====  =======  ======================================================================

@@ -8,7 +8,7 @@ Sample timing
 
 The sample timer counts clk cycles from 0 to 1999 and the modulator divider from 0 to 4. Both start at 0 in the first cycle after the clk-domain reset is released. The strobe is the clk edge at which the sample counter returns to 0, so the first strobe is 2000 edges after the release. The strobe number k counts the strobes from 1.
 
-The modulator clocks rise at the strobe edge and at every fifth edge, and fall two edges after each rise. The modulator bit m (counted from 0 after the release) is sampled by clk at the fourth edge after rise m. Rise 400k is the strobe edge of strobe k, so the last bit of sample k is sampled one edge before the strobe.
+The modulator clocks rise at the strobe edge and at every fifth edge, and fall two edges after each rise. They are high during reset, so rise 0 is the release itself and the first rise seen at the pads is rise 1. The modulator bit m (counted from 0 after the release) is sampled by clk at the fourth edge after rise m. Rise 400k is the strobe edge of strobe k, so the last bit of sample k is sampled one edge before the strobe.
 
 Cycle c of a sample means the clk edge c edges after the strobe edge. Each axis has a fixed schedule, given by two constants in ``foggia_pkg``: ``PRED_START[a]``, the edge at which the axis's sample enters the predictor, and ``GATE_CYCLE[a]``, the edge at which its gate register loads the decision. ``GATE_CYCLE[a]`` is even. The per-axis latency is ``GATE_CYCLE[a] - PRED_START[a]`` (at most 44 cycles) and the sample latency is ``GATE_CYCLE[3]`` (at most 176). The fraction of a sample from the strobe to the new state is delta_a = GATE_CYCLE[a] / 2000.
 
@@ -124,7 +124,7 @@ The argmin tree takes the smallest J over the lanes of each cycle and keeps a ru
 Gate drive
 ----------
 
-The gate register of axis a loads the decision at cycle ``GATE_CYCLE[a]``. Bit p of the state turns on the high switch of phase p, and its complement the low switch. When a phase's target changes, the switch that conducted turns off at the load edge, and the other turns on ``2 * DEADTIME`` edges later; with DEADTIME = 0 it turns on at the load edge. When an axis becomes enabled, every phase waits one dead time before its first switch turns on. A disabled or tripped axis holds both switches of every phase off. Gate outputs and ``fault_n`` change only at even cycles.
+The gate register of axis a loads the decision at cycle ``GATE_CYCLE[a]``. Bit p of the state turns on the high switch of phase p, and its complement the low switch. When a phase's target changes, the switch that conducted turns off at the load edge, and the other turns on ``2 * DEADTIME`` edges later; with DEADTIME = 0 it turns on at the load edge. When an axis becomes enabled, every phase waits one dead time, counted from the strobe at which the enable is copied, before its first switch turns on. Until the axis's first decision loads, its gate register holds state 0, so the low switches turn on after that dead time. A disabled or tripped axis holds both switches of every phase off. Gate outputs and ``fault_n`` change only at even cycles.
 
 Estimator
 ---------

@@ -31,18 +31,18 @@ package foggia_pkg;
   localparam logic [7:0] EST_BASE = 8'hB0;
 
   // axis schedule, cycles after the strobe edge
+  // an axis enters the predictor every 24 cycles and its lanes issue from cycle 19 after its start,
+  // or 20 with seven lanes, which need the late table entries sooner
+  // the decision follows the last issue cycle by five stages and the gate register
+  // the first start keeps every gate cycle even
   function automatic int pred_start(input int axis);
-    case (axis)
-      0: return 4;
-      1: return 24;
-      2: return 44;
-      3: return 64;
-      default: return 0;
-    endcase
+    int latency;
+    latency = 24 + (LANES > 6 ? 1 : 0) + (SEQUENCES + LANES - 1) / LANES;
+    return 1 + (latency + 1) % 2 + 24 * axis;
   endfunction
 
   function automatic int gate_cycle(input int axis);
-    return pred_start(axis) + 40;
+    return pred_start(axis) + 24 + (LANES > 6 ? 1 : 0) + (SEQUENCES + LANES - 1) / LANES;
   endfunction
 
   // first delay step length, round(16384 (0.5 + delta)), delta = gate_cycle / 2000
@@ -86,5 +86,10 @@ package foggia_pkg;
     scale = 24 * 64'd2000 * 2000 * 2000 * 2000;
     return int'(((bspline_cum(hi) - bspline_cum(lo)) * 16384 + scale / 2) / scale);
   endfunction
+
+  // datapath schedule
+  localparam int AXIS_INTERVAL = pred_start(1) - pred_start(0);
+  localparam int ISSUE_CYCLES = (SEQUENCES + LANES - 1) / LANES;
+  localparam int ISSUE_SLOT = gate_cycle(0) - pred_start(0) - ISSUE_CYCLES - 4;
 
 endpackage

@@ -1,0 +1,49 @@
+Verification
+============
+
+The design is verified by one self-checking top-level testbench, ``foggia_tb`` in ``tb/``, against the bit-accurate reference model in ``model/``. The testbench was written from this specification and the interface chapter, independently of the RTL, and instantiates the pad-ring top ``foggia`` as ``dut``. It touches only the pads.
+
+Testbench
+---------
+
+The testbench contains:
+
+* a plant for each axis: a surface permanent-magnet motor in continuous time (R 0.5 ohm, L 1 mH, psi 0.01 V s, 48 V bus), fed by the inverter that the gate outputs form, with a leg whose switches are both off conducting through the diode that its current selects;
+* two second-order sigma-delta modulators per axis, whose bits change at a random time inside the 2 ns to 22 ns window after each modulator clock edge at the pad. Every decimator output is compared with the model, which is how the multicycle constraint on ``mod_data`` is shown to hold;
+* a host that loads the tables and banks, configures and enables the axes, sends references every sample with the strobe number taken from the status packets, reads back, and arms and reads the captures, checking every response and status packet;
+* the model, fed with the bits that were sent, the references as latched and the configuration as shadowed. Every decision observed at the gate pins and every capture word read out is compared with it.
+
+Assertions active in every run:
+
+* no gate output or ``fault_n`` changes in two consecutive clk cycles (this proves the two-cycle output paths);
+* the first gate edge of a new decision falls exactly at ``GATE_CYCLE[a]`` after the strobe;
+* per-axis latency at most 44 cycles and sample latency at most 176 cycles on every sample;
+* both switches of a phase are never on together, and the dead time holds.
+
+Each run prints ``FIGURE axis_latency_cycles``, ``FIGURE sample_latency_cycles`` and ``FIGURE evaluation_cycles`` once at its end, as the worst over the run, followed by ``BENCH PASS`` or ``BENCH FAIL``.
+
+Runs
+----
+
+============  ==============================================================================================
+Run           Content
+============  ==============================================================================================
+workload      all four axes evaluating every sample, all four captures writing, estimator and publication on; the activity for power
+config        table load and read-back, order of writes and reads
+capture       arm, 1,024 words, read-out compared with the model, a capture write against a host read
+trip          a trip on each axis at the end of a dead time, trip against FAULT_CLEAR, ``fault_n``
+rst_core      ``rst_n`` alone in mid-traffic, an access in the first cycle after it ends, tables kept, estimator reinitialized
+rst_link      ``hrst_n`` alone in mid-traffic, axes disabled by the watchdog, no stale response, a read in the first cycle after it
+link_errors   CRC errors, unknown headers, short and long packets, more than four outstanding reads
+references    references across the strobe, a lost packet, extrapolation from the strobe number, the watchdog
+estimator     convergence towards the plant's R, L and psi; publication and bank swap
+lambda        LAMBDA written during an evaluation takes effect at the next strobe
+step          a current step; the predicted current from a capture against the plant within 160 counts
+============  ==============================================================================================
+
+What the testbench does not cover yet is listed in ``tb/pending``.
+
+Checks of the checks
+--------------------
+
+The testbench's checks were each seen to fail on a deliberately corrupted copy of the pads: a gate edge one cycle late, a swapped state, both gates of a phase high, a glitch on ``fault_n``, a lost modulator clock, corrupted modulator bits, lost transmit packets, an axis two cycles late, stretched high-side pulses and a corrupted receive nibble. Mutants of the RTL are drawn and run by the sign-off command.

@@ -1,0 +1,80 @@
+module gate_drive (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       even_edge,
+  input  logic       axis_enabled,
+  input  logic       decision_load,
+  input  logic [2:0] decision_state,
+  input  logic [7:0] deadtime,
+  input  logic       trip_n,
+  input  logic       trip_clear,
+  output logic       tripped,
+  output logic [2:0] gate_high,
+  output logic [2:0] gate_low
+);
+
+  logic       trip_n_sync;
+  logic [2:0] gate_state;
+  logic [2:0] target;
+  logic       run;
+  logic [2:0][7:0] elapsed;
+
+  sync_2ff #(
+    .RESET_VALUE(1'b1)
+  ) u_trip_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(trip_n),
+    .q(trip_n_sync)
+  );
+
+  // trip latch, a trip in the cycle of a clear wins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      tripped <= 1'b0;
+    else
+      tripped <= !trip_n_sync || (tripped && !trip_clear);
+  end
+
+  // gate register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      gate_state <= '0;
+    else if (decision_load)
+      gate_state <= decision_state;
+  end
+
+  assign target = decision_load ? decision_state : gate_state;
+  assign run = axis_enabled && !tripped;
+
+  // switches and dead time per phase, on even edges only; a waiting phase
+  // compares with the dead time of its current sample, so an enable takes
+  // the dead time copied at the same strobe
+  for (genvar p = 0; p < 3; p++) begin : g_phase
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gate_high[p] <= 1'b0;
+        gate_low[p] <= 1'b0;
+        elapsed[p] <= '0;
+      end else if (even_edge) begin
+        if (!run) begin
+          gate_high[p] <= 1'b0;
+          gate_low[p] <= 1'b0;
+          elapsed[p] <= '0;
+        end else if (target[p] ? gate_low[p] : gate_high[p]) begin
+          gate_high[p] <= deadtime == 8'd0 && target[p];
+          gate_low[p] <= deadtime == 8'd0 && !target[p];
+          elapsed[p] <= '0;
+        end else if (!gate_high[p] && !gate_low[p]) begin
+          if (9'(elapsed[p]) + 9'd1 >= 9'(deadtime)) begin
+            gate_high[p] <= target[p];
+            gate_low[p] <= !target[p];
+          end else begin
+            elapsed[p] <= elapsed[p] + 8'd1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule

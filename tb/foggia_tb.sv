@@ -1,0 +1,2318 @@
+`timescale 1ns / 1ps
+
+module foggia_tb;
+  import foggia_pkg::*;
+  import foggia_model_pkg::*;
+  import bench_pkg::*;
+  import plant_pkg::*;
+  import gate_check_pkg::*;
+
+  // motor, inverter and measurement scales
+  localparam real RESISTANCE = 0.5;
+  localparam real INDUCTANCE = 1.0e-3;
+  localparam real FLUX = 0.01;
+  localparam real BUS_VOLTAGE = 48.0;
+  localparam real AMPERES_FULL_SCALE = 20.0;
+  localparam real COUNTS_PER_AMPERE = 15625.0 / AMPERES_FULL_SCALE;
+  localparam real COUNTS_PER_VOLT = 500.0;
+  localparam real PI = 3.141592653589793;
+
+  // bench margins in clk cycles
+  localparam longint WRITE_MARGIN = 200;
+  localparam longint REFERENCE_MARGIN = 200;
+  localparam longint CLEAR_LATENCY = 200;
+
+  // largest distance of the predicted x2 from the plant's current, in counts (1% of full scale)
+  localparam real STEP_BOUND = 160.0;
+
+  // estimator run: samples after the estimators start, and how near the plant the estimates must end
+  localparam int ESTIMATOR_SAMPLES = 60;
+  localparam real ESTIMATE_R_TOLERANCE = 0.2;
+  localparam real ESTIMATE_L_TOLERANCE = 0.05;
+  localparam real ESTIMATE_PSI_TOLERANCE = 0.05;
+
+  // pins
+  logic        clk;
+  logic        rst_n;
+  logic        hclk;
+  logic        hrst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic [3:0]  trip_n;
+  logic [7:0]  mod_data;
+  wire         mod_clk0;
+  wire         mod_clk1;
+  wire         hrx_frame;
+  wire  [3:0]  hrx_data;
+  wire         htx_clk;
+  wire         htx_frame;
+  wire  [3:0]  htx_data;
+  wire         fault_n;
+  wire  [11:0] gate_h;
+  wire  [11:0] gate_l;
+
+  foggia dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .trip_n    (trip_n),
+    .mod_clk0  (mod_clk0),
+    .mod_clk1  (mod_clk1),
+    .mod_data  (mod_data),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .hrst_n    (hrst_n),
+    .hclk      (hclk),
+    .hrx_frame (hrx_frame),
+    .hrx_data  (hrx_data),
+    .htx_clk   (htx_clk),
+    .htx_frame (htx_frame),
+    .htx_data  (htx_data),
+    .fault_n   (fault_n),
+    .gate_h    (gate_h),
+    .gate_l    (gate_l)
+  );
+
+  longint cycle;
+
+  host_link u_host (
+    .hclk      (hclk),
+    .hrst_n    (hrst_n),
+    .cycle     (cycle),
+    .hrx_frame (hrx_frame),
+    .hrx_data  (hrx_data),
+    .htx_clk   (htx_clk),
+    .htx_frame (htx_frame),
+    .htx_data  (htx_data)
+  );
+
+  // run control
+  string test_name;
+  real period_ns;
+  real sample_seconds;
+  int seed;
+  bit finished;
+
+  // time base
+  realtime last_edge_time;
+
+  // clk-domain reset and sample timing as seen from the pins
+  bit core_reset;
+  longint pad_release_edge;
+  longint release_edge;
+  bit timing_known;
+  int strobe_count;
+  int global_strobe;
+  longint strobe_edge;
+  longint next_strobe;
+  bit [7:0] mod_history[8];
+  bit last_mod_clk0;
+
+  // reference model and its decimators
+  foggia_model model;
+  sinc3_model sinc[8];
+  int phase_current[8];
+  longint unsigned coef_previous[4][256];
+  bit coef_known[4][256];
+  int unsigned holding[4];
+
+  // plants and modulators
+  motor_plant plant[4];
+  sigma_delta modulator[8];
+  int speed_code[4];
+  int legs[4][3];
+  bit [7:0] mod_next;
+
+  // registers as the bench expects them
+  int unsigned ctrl_now;
+  int unsigned lambda_now;
+  int unsigned deadtime_now;
+  int unsigned watchdog_now;
+  int unsigned rls_now;
+  int unsigned exc_now;
+  int unsigned bound_now[6];
+  int unsigned ctrl_shadow;
+  int unsigned lambda_shadow;
+  int unsigned deadtime_shadow;
+  int unsigned watchdog_shadow;
+  int unsigned rls_shadow;
+  int unsigned exc_shadow;
+  int unsigned bound_shadow[6];
+  longint last_config_end;
+  bit tripped[4];
+  bit lost[4];
+  bit running[4];
+  int count_early[4];
+  int count_late[4];
+  bit late_copy[4];
+  reference_t active_ref[4];
+  reference_t pending_ref[4];
+  bit pending_valid[4];
+  bit pending_either[4];
+  longint pending_end[4];
+  int crc_errors;
+  int format_errors;
+  int overruns;
+
+  // gate and fault outputs, with two readings of an axis that starts: its first dead time counted from its
+  // gate load, or from the strobe that enables it
+  gate_checker gates[2][4];
+  bit plausible[2][4];
+  bit load_pending[4];
+  longint load_at[4];
+  bit load_run[4];
+  int load_state[4];
+  int load_dead[4];
+  longint load_enable[4];
+  bit [5:0] last_pins[4];
+  longint next_check[4];
+  longint decode_at[4];
+  bit decode_run[4];
+  int decode_state[4];
+  bit fault_expect;
+  longint fault_loose_until;
+  bit last_fault_n;
+  longint fault_changed_edge;
+  int worst_axis_latency;
+  int worst_sample_latency;
+  int worst_evaluation;
+  longint trip_sample_edge[4];
+
+  // status packets
+  bit snapshot_valid[256];
+  int unsigned snapshot_flags[3][256];
+  bit status_seen;
+  int status_next_seq;
+  int errors_seen;
+
+  // captures, in global strobe numbers
+  bit capture_busy[4];
+  bit capture_done[4];
+  int capture_select[4];
+  int capture_start[4];
+  int capture_last[4];
+  int unsigned capture_word[4][1024];
+  int unsigned capture_mask[4][1024];
+  int unsigned capture_old[4][1024];
+  int unsigned capture_old_mask[4][1024];
+  int capture_written[4][1024];
+
+  // plant current when each axis's new state takes effect, by global strobe
+  real plant_d[4][1024];
+  real plant_q[4][1024];
+  int model_x2d[4][1024];
+  int model_x2q[4][1024];
+
+  // host
+  host_op op_queue[$];
+  host_op outstanding[$];
+  host_op stale[$];
+  packet_t reference_queue[$];
+  int reference_axis[$];
+  reference_t reference_content[$];
+  bit sending;
+  bit host_hold;
+  bit feed[4];
+  int feed_age[4];
+  int feed_skip[4];
+  bit feed_corrupt[4];
+  int profile;
+  int ref_id[4];
+  int ref_iq[4];
+  int capture_next_read[4];
+  event strobe_event;
+  longint reset_asserted;
+
+  // clocks
+  initial begin
+    period_ns = 10.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    sample_seconds = 2000.0 * period_ns * 1.0e-9;
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // hclk is asynchronous to clk, started at a fractional offset
+  initial begin
+    hclk = 0;
+    #(3.217 + 0.001 * real'($urandom_range(0, 5000)));
+    forever #20.0 hclk = ~hclk;
+  end
+
+  // the gate checks of axis a run again at the next edge
+  function automatic void touch(input int a);
+    next_check[a] = 0;
+  endfunction
+
+  // the reading of a starting axis that the pins still agree with
+  function automatic int reading(input int a);
+    return plausible[0][a] ? 0 : 1;
+  endfunction
+
+  // the first error ends the run, since Verilator stops at an $error
+  function automatic void fail(input string text);
+    if (!finished) begin
+      finished = 1;
+      $display("ERROR: %s", text);
+      print_figures();
+      $display("BENCH FAIL");
+    end
+    $error("%s", text);
+  endfunction
+
+  function automatic void print_figures();
+    $display("FIGURE axis_latency_cycles %0d", worst_axis_latency);
+    $display("FIGURE sample_latency_cycles %0d", worst_sample_latency);
+    $display("FIGURE evaluation_cycles %0d", worst_evaluation);
+  endfunction
+
+  // chip units of the motor
+  function automatic real resistance_counts();
+    return RESISTANCE * COUNTS_PER_VOLT / COUNTS_PER_AMPERE;
+  endfunction
+
+  function automatic real inductance_counts();
+    return INDUCTANCE * COUNTS_PER_VOLT / (COUNTS_PER_AMPERE * sample_seconds);
+  endfunction
+
+  function automatic real flux_counts();
+    return COUNTS_PER_VOLT * FLUX / (16384.0 * sample_seconds);
+  endfunction
+
+  function automatic int round_int(input real value);
+    return (value >= 0.0) ? int'($floor(value + 0.5)) : -int'($floor(-value + 0.5));
+  endfunction
+
+  // inverter voltage of a state in counts
+  function automatic void state_voltage(input int state, output int alpha, output int beta);
+    real sa, sb, sc;
+    sa = state[0];
+    sb = state[1];
+    sc = state[2];
+    alpha = round_int(COUNTS_PER_VOLT * BUS_VOLTAGE * (2.0 * sa - sb - sc) / 3.0);
+    beta = round_int(COUNTS_PER_VOLT * BUS_VOLTAGE * (sb - sc) / SQRT3);
+  endfunction
+
+  function automatic longint unsigned pack4(input int f0, input int f1, input int f2, input int f3);
+    return {16'(f3), 16'(f2), 16'(f1), 16'(f0)};
+  endfunction
+
+  // table words
+  function automatic longint unsigned sine_word(input int word);
+    int f[4];
+    for (int half = 0; half < 2; half++) begin
+      real angle;
+      angle = 2.0 * PI * real'(2 * word + half) / 256.0;
+      f[2 * half] = round_int(16384.0 * $sin(angle));
+      f[2 * half + 1] = round_int(16384.0 * $cos(angle));
+    end
+    return pack4(f[0], f[1], f[2], f[3]);
+  endfunction
+
+  function automatic longint unsigned candidate_word(input int word);
+    int a0, b0, a1, b1;
+    state_voltage(2 * word, a0, b0);
+    state_voltage(2 * word + 1, a1, b1);
+    return pack4(a0, b0, a1, b1);
+  endfunction
+
+  // coefficient bank word from R, L and psi in chip units
+  function automatic longint unsigned bank_word(input int word, input real r, input real l, input real psi);
+    int a0, b0, a1, b1;
+    if (word == 0)
+      return pack4(round_int(16384.0 * (1.0 - r / l)), round_int(16384.0 * psi / l), 0, 0);
+    if (word == 5)
+      return pack4(round_int(256.0 * r), round_int(256.0 * l), round_int(256.0 * psi), 0);
+    state_voltage(2 * word - 2, a0, b0);
+    state_voltage(2 * word - 1, a1, b1);
+    return pack4(round_int(a0 / l), round_int(b0 / l), round_int(a1 / l), round_int(b1 / l));
+  endfunction
+
+  function automatic int angle_code(input real angle);
+    real turns;
+    turns = angle / (2.0 * PI);
+    turns = turns - $floor(turns);
+    return round_int(65536.0 * turns) & 'hFFFF;
+  endfunction
+
+  // seconds of clk edge n, valid for edges near the current one
+  function automatic real edge_seconds(input longint clock_edge);
+    return (last_edge_time + real'(clock_edge - cycle) * period_ns) * 1.0e-9;
+  endfunction
+
+  function automatic longint strobe_edge_of(input int k);
+    return release_edge + 2000 * longint'(k);
+  endfunction
+
+  // reset state
+
+  function automatic void register_defaults();
+    ctrl_now = 0;
+    lambda_now = 'h100;
+    deadtime_now = 25;
+    watchdog_now = 2;
+    rls_now = 'h141048;
+    exc_now = 16;
+    bound_now = '{0, 'hFFFF, 'h100, 'hFFFF, 0, 'hFFFF};
+    ctrl_shadow = ctrl_now;
+    lambda_shadow = lambda_now;
+    deadtime_shadow = deadtime_now;
+    watchdog_shadow = watchdog_now;
+    rls_shadow = rls_now;
+    exc_shadow = exc_now;
+    bound_shadow = bound_now;
+    last_config_end = 0;
+    crc_errors = 0;
+    format_errors = 0;
+    overruns = 0;
+    errors_seen = 0;
+    for (int a = 0; a < 4; a++) begin
+      tripped[a] = 0;
+      lost[a] = 0;
+      running[a] = 0;
+      count_early[a] = 0;
+      count_late[a] = 0;
+      late_copy[a] = 0;
+      active_ref[a] = '{default: 0};
+      pending_ref[a] = '{default: 0};
+      pending_valid[a] = 0;
+      pending_either[a] = 0;
+      pending_end[a] = 0;
+      load_pending[a] = 0;
+      load_enable[a] = NEVER;
+      decode_at[a] = NEVER;
+      capture_busy[a] = 0;
+      capture_done[a] = 0;
+      capture_select[a] = 0;
+      capture_last[a] = -1;
+    end
+    for (int i = 0; i < 256; i++)
+      snapshot_valid[i] = 0;
+  endfunction
+
+  // the clk-domain reset as the bench follows it
+  function automatic void core_reset_begin();
+    core_reset = 1;
+    reset_asserted = cycle;
+    timing_known = 0;
+    pad_release_edge = -1;
+    strobe_count = 0;
+    status_seen = 0;
+    model.reset();
+    register_defaults();
+    for (int a = 0; a < 4; a++)
+      for (int r = 0; r < 2; r++)
+        gates[r][a].reset();
+    for (int a = 0; a < 4; a++)
+      touch(a);
+    fault_expect = 0;
+    fault_loose_until = NEVER;
+    foreach (outstanding[i])
+      outstanding[i].may_drop = 1;
+  endfunction
+
+  // rst_n clears the gate outputs and sets fault_n at once
+  always @(negedge rst_n)
+    if (model != null) begin
+      core_reset_begin();
+      #(0.5);
+      if (gate_h !== 0 || gate_l !== 0 || fault_n !== 1)
+        fail($sformatf("gates %h %h and fault_n %b 0.5 ns after rst_n fell", gate_h, gate_l, fault_n));
+    end
+
+  // the sample timer located from the modulator clock: the first rise at least four edges after the pad release is rise 1
+  function automatic void locate_timing(input longint clock_edge);
+    release_edge = clock_edge - 5;
+    timing_known = 1;
+    core_reset = 0;
+    strobe_count = 0;
+    strobe_edge = release_edge;
+    next_strobe = release_edge + 2000;
+    for (int ch = 0; ch < 8; ch++) begin
+      sinc[ch] = new();
+      sinc[ch].push(mod_history[(release_edge + 4) % 8][ch]);
+    end
+  endfunction
+
+  // strobe
+
+  function automatic bit lost_now(input int a, input int early, input int late);
+    int limit;
+    bit fault_early, fault_late;
+    limit = (watchdog_shadow & 15) == 0 ? 1 : int'(watchdog_shadow & 15);
+    fault_early = early >= limit;
+    fault_late = late >= limit;
+    if (fault_early != fault_late)
+      fail($sformatf("axis %0d: the watchdog outcome depends on when a reference crossing strobe %0d was taken", a, strobe_count));
+    return fault_early;
+  endfunction
+
+  // Axis flags of the status packet (by axis) or the STATUS register (by field). The enabled flag is read
+  // as the axis running (variant 0), AXIS_EN as copied at the strobe (1), or the AXIS_EN register bit (2).
+  function automatic int unsigned status_flags(input int variant, input bit register);
+    int unsigned flags;
+    flags = 0;
+    for (int a = 0; a < 4; a++) begin
+      bit [3:0] field;
+      case (variant)
+        0: field[0] = ctrl_shadow[a] && !tripped[a] && !lost[a];
+        1: field[0] = ctrl_shadow[a];
+        default: field[0] = ctrl_now[a];
+      endcase
+      field[1] = tripped[a];
+      field[2] = lost[a];
+      field[3] = model.active_bank[a];
+      for (int f = 0; f < 4; f++)
+        if (field[f])
+          flags |= register ? (1 << (4 * f + a)) : (1 << (4 * a + f));
+    end
+    return flags;
+  endfunction
+
+  function automatic int error_total();
+    int total;
+    total = crc_errors + format_errors + overruns;
+    return (total > 255) ? 255 : total;
+  endfunction
+
+  function automatic void capture_value(input int a, input int select, output int unsigned word, output int unsigned mask);
+    word = 0;
+    mask = 32'hFFFF_FFFF;
+    case (select)
+      0: word = {16'(phase_current[2 * a + 1]), 16'(phase_current[2 * a])};
+      1: word = {16'(model.result[a].x0q), 16'(model.result[a].x0d)};
+      2: word = {16'(model.result[a].x2q), 16'(model.result[a].x2d)};
+      3: word = {model.result[a].cost[32:17], 13'd0, 3'(model.result[a].decision)};
+      4: word = {16'(model.est_l[a] >>> 8), 16'(model.est_r[a] >>> 8)};
+      5: word = {16'(model.excitation[a]), 16'(model.est_psi[a] >>> 8)};
+      default: word = 0;
+    endcase
+  endfunction
+
+  function automatic void process_strobe(input longint clock_edge);
+    int ia[4];
+    int ib[4];
+    reference_t refs[4];
+    bit copied[4];
+    bit was_running[4];
+
+    strobe_count++;
+    global_strobe++;
+    -> strobe_event;
+    strobe_edge = clock_edge;
+    next_strobe = clock_edge + 2000;
+
+    // latency of the sample that ends here
+    for (int a = 0; a < 4; a++)
+      if (gates[reading(a)][a].load_changes && gates[reading(a)][a].load_edge < clock_edge) begin
+        longint first;
+        int observed;
+        gate_checker g;
+        g = gates[reading(a)][a];
+        first = g.first_change;
+        if (first != g.load_edge)
+          fail($sformatf("axis %0d: first gate edge of a change at cycle %0d after the strobe, GATE_CYCLE is %0d", a,
+                         first - (g.load_edge - gate_cycle(a)), gate_cycle(a)));
+        observed = int'(first - (g.load_edge - gate_cycle(a)));
+        if (observed - pred_start(a) > worst_axis_latency)
+          worst_axis_latency = observed - pred_start(a);
+        // evaluation: from the first axis entering the predictor to this axis's gate load
+        if (observed - pred_start(0) > worst_evaluation)
+          worst_evaluation = observed - pred_start(0);
+        if (observed - pred_start(a) > 44)
+          fail($sformatf("axis %0d: latency %0d cycles, limit 44", a, observed - pred_start(a)));
+        if (a == 3) begin
+          if (observed > worst_sample_latency)
+            worst_sample_latency = observed;
+          if (observed > 176)
+            fail($sformatf("sample latency %0d cycles, limit 176", observed));
+        end
+        for (int r = 0; r < 2; r++)
+          gates[r][a].load_changes = 0;
+      end
+
+    // decimators
+    for (int ch = 0; ch < 8; ch++)
+      phase_current[ch] = sinc[ch].strobe();
+    for (int a = 0; a < 4; a++) begin
+      ia[a] = phase_current[2 * a];
+      ib[a] = phase_current[2 * a + 1];
+    end
+
+    // configuration as shadowed
+    if (last_config_end > clock_edge - WRITE_MARGIN)
+      fail($sformatf("a shadowed write ended %0d cycles before strobe %0d; the bench cannot tell its sample",
+                     clock_edge - last_config_end, strobe_count));
+    ctrl_shadow = ctrl_now;
+    lambda_shadow = lambda_now;
+    deadtime_shadow = deadtime_now;
+    watchdog_shadow = watchdog_now;
+    rls_shadow = rls_now;
+    exc_shadow = exc_now;
+    bound_shadow = bound_now;
+
+    // references and the watchdog
+    for (int a = 0; a < 4; a++) begin
+      bit enabled;
+      copied[a] = 0;
+      was_running[a] = running[a];
+      enabled = ctrl_shadow[a] && !tripped[a] && !lost[a];
+      if (pending_valid[a] && pending_end[a] <= clock_edge - REFERENCE_MARGIN) begin
+        active_ref[a] = pending_ref[a];
+        pending_valid[a] = 0;
+        copied[a] = 1;
+        count_early[a] = 0;
+        count_late[a] = 0;
+        late_copy[a] = 0;
+      end
+      else if (pending_valid[a] && pending_either[a]) begin
+        active_ref[a] = pending_ref[a];
+        pending_valid[a] = 0;
+        copied[a] = 1;
+        count_early[a] = 0;
+        count_late[a] = enabled ? count_late[a] + 1 : 0;
+        late_copy[a] = 1;
+      end
+      else begin
+        if (pending_valid[a])
+          fail($sformatf("axis %0d: a reference ended %0d cycles before strobe %0d; the bench cannot tell its sample", a,
+                         clock_edge - pending_end[a], strobe_count));
+        count_early[a] = enabled ? count_early[a] + 1 : 0;
+        count_late[a] = (enabled && !late_copy[a]) ? count_late[a] + 1 : 0;
+        late_copy[a] = 0;
+      end
+      if (!enabled) begin
+        count_early[a] = 0;
+        count_late[a] = 0;
+      end
+      else if (lost_now(a, count_early[a], count_late[a])) begin
+        lost[a] = 1;
+        ctrl_now[a] = 0;
+        fault_loose_until = clock_edge + 4;
+      end
+      running[a] = ctrl_shadow[a] && !tripped[a] && !lost[a];
+      refs[a] = active_ref[a];
+    end
+
+    // reference model
+    for (int a = 0; a < 4; a++)
+      for (int w = 0; w < 256; w++)
+        coef_previous[a][w] = model.coef_mem[a][w];
+    model.lambda = int'(lambda_shadow & 'hFFFF);
+    model.exc_floor = int'(exc_shadow & 'hFFFF);
+    model.rls_m = int'(rls_shadow & 'hF);
+    model.rls_nu = int'((rls_shadow >> 4) & 'hF);
+    model.rls_mb = int'((rls_shadow >> 8) & 'h1F);
+    model.rls_q0 = int'((rls_shadow >> 16) & 'h1F);
+    for (int i = 0; i < 6; i++)
+      model.bounds[i] = int'(bound_shadow[i] & 'hFFFF);
+    for (int a = 0; a < 4; a++) begin
+      model.axis_run[a] = running[a];
+      model.est_en[a] = ctrl_shadow[4 + a];
+      model.publish_en[a] = ctrl_shadow[8 + a];
+      model.bank_sel[a] = ctrl_shadow[12 + a];
+    end
+    model.sample(strobe_count, ia, ib, refs);
+    for (int a = 0; a < 4; a++) begin
+      if (model.est_en[a])
+        for (int w = 'h80; w < 'hC0; w++)
+          coef_known[a][w] = 1;
+      model_x2d[a][global_strobe % 1024] = model.result[a].x2d;
+      model_x2q[a][global_strobe % 1024] = model.result[a].x2q;
+    end
+
+    // gate loads of this sample
+    for (int a = 0; a < 4; a++) begin
+      load_pending[a] = 1;
+      load_at[a] = clock_edge + gate_cycle(a);
+      load_run[a] = running[a];
+      load_state[a] = model.result[a].decision;
+      load_dead[a] = 2 * int'(deadtime_shadow & 'hFF);
+      load_enable[a] = (running[a] && !was_running[a]) ? clock_edge : NEVER;
+      touch(a);
+      if (was_running[a] && !running[a])
+        for (int r = 0; r < 2; r++)
+          gates[r][a].soften(load_at[a]);
+    end
+
+    // status packet of this strobe
+    snapshot_valid[strobe_count & 255] = 1;
+    for (int variant = 0; variant < 3; variant++)
+      snapshot_flags[variant][strobe_count & 255] = status_flags(variant, 0);
+
+    // captures
+    for (int a = 0; a < 4; a++)
+      if (capture_busy[a]) begin
+        int index;
+        index = global_strobe - capture_start[a];
+        if (index >= 0 && index < 1024) begin
+          capture_old[a][index] = capture_word[a][index];
+          capture_old_mask[a][index] = capture_mask[a][index];
+          capture_value(a, capture_select[a], capture_word[a][index], capture_mask[a][index]);
+          if (capture_written[a][index] == 0)
+            capture_old_mask[a][index] = 0;
+          capture_written[a][index] = global_strobe;
+          if (index == 1023) begin
+            capture_busy[a] = 0;
+            capture_done[a] = 1;
+            capture_last[a] = global_strobe;
+          end
+        end
+      end
+  endfunction
+
+  // clk edges
+
+  always @(posedge clk) begin
+    real seconds;
+    cycle = cycle + 1;
+    seconds = last_edge_time * 1.0e-9;
+    if (plant[0] != null)
+      for (int a = 0; a < 4; a++)
+        plant[a].step(seconds, ($realtime - last_edge_time) * 1.0e-9, legs[a]);
+    last_edge_time = $realtime;
+    mod_history[cycle % 8] = mod_data;
+    if (rst_n && core_reset && pad_release_edge < 0)
+      pad_release_edge = cycle;
+    if (timing_known && rst_n) begin
+      if (cycle >= release_edge + 9 && (cycle - release_edge) % 5 == 4)
+        for (int ch = 0; ch < 8; ch++)
+          sinc[ch].push(mod_data[ch]);
+      if (cycle == next_strobe)
+        process_strobe(cycle);
+      for (int a = 0; a < 4; a++)
+        if (cycle == strobe_edge + gate_cycle(a) && strobe_count > 0) begin
+          real d, q;
+          plant[a].rotor_current(seconds + period_ns * 1.0e-9, d, q);
+          plant_d[a][global_strobe % 1024] = d * COUNTS_PER_AMPERE;
+          plant_q[a][global_strobe % 1024] = q * COUNTS_PER_AMPERE;
+        end
+    end
+  end
+
+  always @(negedge clk) begin
+    longint clock_edge;
+    bit even;
+    clock_edge = cycle;
+
+    // modulator clocks
+    if (rst_n && !timing_known && pad_release_edge >= 0 && mod_clk0 && !last_mod_clk0 && clock_edge >= pad_release_edge + 4)
+      locate_timing(clock_edge);
+    if (timing_known && rst_n && clock_edge >= release_edge + 5) begin
+      bit expected;
+      expected = ((clock_edge - release_edge) % 5) < 2;
+      if (mod_clk0 !== expected || mod_clk1 !== expected)
+        fail($sformatf("modulator clocks %b%b at edge %0d, %0d expected", mod_clk1, mod_clk0, clock_edge - release_edge, expected));
+    end
+    last_mod_clk0 = mod_clk0;
+
+    // gate outputs
+    if (!timing_known || !rst_n) begin
+      if ((gate_h !== 0 || gate_l !== 0) && clock_edge > 2)
+        fail($sformatf("gate outputs %h %h while the core is in reset", gate_h, gate_l));
+      if (fault_n !== 1 && !rst_n && clock_edge > 2)
+        fail("fault_n is low while the core is in reset");
+      for (int a = 0; a < 4; a++) begin
+        for (int r = 0; r < 2; r++) begin
+          gates[r][a].last_high = gate_h[3 * a +: 3];
+          gates[r][a].last_low = gate_l[3 * a +: 3];
+        end
+      end
+      last_fault_n = fault_n;
+    end
+    else begin
+      even = ((clock_edge - release_edge) % 2) == 0;
+      for (int a = 0; a < 4; a++) begin
+        bit [5:0] pins;
+        pins = {gate_l[3 * a +: 3], gate_h[3 * a +: 3]};
+        // nothing to check while the pins and their expected values hold
+        if (pins == last_pins[a] && clock_edge < next_check[a])
+          continue;
+        if (load_pending[a] && clock_edge == load_at[a]) begin
+          for (int r = 0; r < 2; r++)
+            gates[r][a].load(clock_edge, load_run[a], load_state[a], load_dead[a]);
+          load_pending[a] = 0;
+          decode_at[a] = clock_edge + load_dead[a];
+          decode_run[a] = load_run[a];
+          decode_state[a] = load_state[a];
+        end
+        if (clock_edge == load_enable[a])
+          for (int r = 0; r < 2; r++)
+            gates[r][a].enable(clock_edge, load_dead[a]);
+        next_check[a] = load_pending[a] ? load_at[a] : 64'sh7FFF_FFFF_FFFF;
+        if (load_enable[a] > clock_edge && load_enable[a] < next_check[a])
+          next_check[a] = load_enable[a];
+        if (decode_at[a] > clock_edge && decode_at[a] < next_check[a])
+          next_check[a] = decode_at[a];
+        for (int r = 0; r < 2; r++)
+          if (plausible[r][a]) begin
+            longint next;
+            gates[r][a].advance(clock_edge);
+            gates[r][a].check(clock_edge, even, gate_h[3 * a +: 3], gate_l[3 * a +: 3]);
+            next = gates[r][a].next_event(clock_edge);
+            if (next < next_check[a])
+              next_check[a] = next;
+            if (gates[r][a].messages.size() > 0) begin
+              plausible[r][a] = 0;
+              if (!plausible[1 - r][a])
+                fail(gates[r][a].messages[0]);
+            end
+          end
+        last_pins[a] = pins;
+        if (clock_edge == decode_at[a] && decode_run[a] && !tripped[a]) begin
+          int shown;
+          shown = gates[0][a].decode(gate_h[3 * a +: 3], gate_l[3 * a +: 3]);
+          if (shown != decode_state[a])
+            fail($sformatf("axis %0d sample %0d: state %0d at the gate pins, the model decided %0d", a, strobe_count, shown,
+                           decode_state[a]));
+        end
+      end
+
+      // fault output
+      fault_expect = 0;
+      for (int a = 0; a < 4; a++)
+        if (tripped[a] || lost[a])
+          fault_expect = 1;
+      if (fault_n !== last_fault_n) begin
+        if (fault_changed_edge == clock_edge - 1)
+          fail($sformatf("fault_n changed in consecutive cycles at edge %0d", clock_edge));
+        if (!even)
+          fail($sformatf("fault_n changed at an odd cycle, edge %0d", clock_edge));
+        fault_changed_edge = clock_edge;
+      end
+      if (fault_n !== !fault_expect && clock_edge >= fault_loose_until)
+        fail($sformatf("fault_n is %b at edge %0d, %b expected", fault_n, clock_edge, !fault_expect));
+      last_fault_n = fault_n;
+    end
+
+    // legs for the next plant step
+    for (int a = 0; a < 4; a++)
+      for (int p = 0; p < 3; p++)
+        legs[a][p] = gate_h[3 * a + p] ? LEG_HIGH : (gate_l[3 * a + p] ? LEG_LOW : LEG_OFF);
+  end
+
+  // modulators
+
+  // Each bit changes at a random time 2 to 22 ns after its modulator clock rises, the whole valid window at the pad.
+  // The decimator outputs are compared bit for bit with the bench's own decimators, which proves the four-cycle
+  // multicycle path from the modulator clock to the capturing clk edge.
+  task automatic modulate(input int first);
+    real delay[4];
+    int order[4];
+    real waited;
+    for (int i = 0; i < 4; i++) begin
+      real x;
+      x = plant[(first + i) / 2].phase_current((first + i) % 2) / AMPERES_FULL_SCALE;
+      x = (x > 0.9) ? 0.9 : ((x < -0.9) ? -0.9 : x);
+      mod_next[first + i] = modulator[first + i].next(x);
+      delay[i] = 2.0 + 20.0 * real'($urandom_range(0, 10000)) / 10000.0;
+      order[i] = i;
+    end
+    for (int i = 1; i < 4; i++)
+      for (int j = i; j > 0 && delay[order[j]] < delay[order[j - 1]]; j--) begin
+        int swap;
+        swap = order[j];
+        order[j] = order[j - 1];
+        order[j - 1] = swap;
+      end
+    waited = 0.0;
+    for (int i = 0; i < 4; i++) begin
+      #(delay[order[i]] - waited);
+      waited = delay[order[i]];
+      mod_data[first + order[i]] = mod_next[first + order[i]];
+    end
+  endtask
+
+  always @(posedge mod_clk0)
+    if (plant[0] != null)
+      modulate(0);
+
+  always @(posedge mod_clk1)
+    if (plant[0] != null)
+      modulate(4);
+
+  // host link traffic
+
+  function automatic longint packet_cycles(input packet_t packet);
+    return longint'($ceil(40.0 * real'(2 * packet.length + 2) / period_ns));
+  endfunction
+
+  function automatic bit may_start(input host_op op);
+    if (cycle < op.not_before)
+      return 0;
+    if (op.kind == OP_READ && !op.beyond_limit && outstanding.size() >= 4)
+      return 0;
+    if (op.sync) begin
+      if (!timing_known)
+        return 0;
+      if (cycle + packet_cycles(op.packet) + WRITE_MARGIN >= next_strobe)
+        return 0;
+      if (cycle < strobe_edge + 20)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // read data the chip may return for an address now
+  function automatic void read_values(input int addr, inout int unsigned values[$], output bit any);
+    any = 0;
+    if (addr >= COEF_WINDOW && addr < CAPTURE_WINDOW) begin
+      int a, offset, w, h;
+      a = (addr - COEF_WINDOW) >> 12;
+      offset = (addr - COEF_WINDOW) & 'hFFF;
+      if (a > 3 || offset >= 512) begin
+        values.push_back(0);
+        return;
+      end
+      w = offset >> 1;
+      h = offset & 1;
+      if (!coef_known[a][w]) begin
+        any = 1;
+        return;
+      end
+      values.push_back(32'(model.coef_mem[a][w] >> (32 * h)));
+      values.push_back(32'(coef_previous[a][w] >> (32 * h)));
+      return;
+    end
+    if (addr >= CAPTURE_WINDOW) begin
+      int a, w;
+      a = (addr - CAPTURE_WINDOW) >> 12;
+      w = (addr - CAPTURE_WINDOW) & 'hFFF;
+      if (addr >= 'hC000 || w >= 1024) begin
+        values.push_back(0);
+        return;
+      end
+      if (capture_written[a][w] == 0) begin
+        any = 1;
+        return;
+      end
+      // the word of the current sample may still be the old one
+      if (capture_written[a][w] == global_strobe && capture_old_mask[a][w] == 0) begin
+        any = 1;
+        return;
+      end
+      values.push_back(capture_word[a][w]);
+      if (capture_mask[a][w] != 32'hFFFF_FFFF) begin
+        any = 1;
+        return;
+      end
+      if (capture_written[a][w] == global_strobe) begin
+        values.push_back(capture_old[a][w]);
+        if (capture_old_mask[a][w] != 32'hFFFF_FFFF)
+          any = 1;
+      end
+      return;
+    end
+    case (addr)
+      ADDR_ID: values.push_back(CHIP_ID);
+      ADDR_CTRL: values.push_back(ctrl_now & 'hFFFF);
+      ADDR_STATUS: begin
+        for (int variant = 0; variant < 3; variant++)
+          values.push_back(status_flags(variant, 1));
+      end
+      ADDR_LAMBDA: values.push_back(lambda_now & 'hFFFF);
+      ADDR_DEADTIME: values.push_back(deadtime_now & 'hFF);
+      ADDR_WATCHDOG: values.push_back(watchdog_now & 'hF);
+      ADDR_RLS_CFG: values.push_back(rls_now & RLS_CFG_MASK);
+      ADDR_EXC_FLOOR: values.push_back(exc_now & 'hFFFF);
+      ADDR_LINK_ERRORS: values.push_back(crc_errors | (format_errors << 8) | (overruns << 16));
+      ADDR_SAMPLE: values.push_back(strobe_count);
+      default: begin
+        if (addr >= ADDR_R_MIN && addr < ADDR_R_MIN + 6)
+          values.push_back(bound_now[addr - ADDR_R_MIN] & 'hFFFF);
+        else if (addr >= ADDR_CAPTURE && addr < ADDR_CAPTURE + 4) begin
+          int a;
+          a = addr - ADDR_CAPTURE;
+          values.push_back((capture_select[a] << 1) | (int'(capture_done[a]) << 4) | (int'(capture_busy[a]) << 5));
+          // the last word and the flags may land anywhere in its sample
+          if (capture_done[a] && capture_last[a] == global_strobe)
+            values.push_back((capture_select[a] << 1) | (1 << 5));
+        end
+        else
+          values.push_back(0);
+      end
+    endcase
+  endfunction
+
+  function automatic void count_error(input int kind);
+    if (kind == EXPECT_CRC && crc_errors < 255)
+      crc_errors++;
+    if (kind == EXPECT_FORMAT && format_errors < 255)
+      format_errors++;
+  endfunction
+
+  // effect of a packet that the chip has received completely
+  function automatic void packet_done(input host_op op, input longint end_cycle);
+    op.end_cycle = end_cycle;
+    op.sent = 1;
+    if (core_reset || !timing_known) begin
+      // discarded by the link while the core is in reset, or answered from memory that the reset keeps
+      op.may_drop = 1;
+      if (op.kind == OP_READ) begin
+        bit any;
+        outstanding.push_back(op);
+        op.accept_any = 1;
+        if (op.addr >= COEF_WINDOW && op.addr < CAPTURE_WINDOW) begin
+          read_values(op.addr, op.accept, any);
+          op.accept_any = any;
+          op.accept_strobe = global_strobe;
+        end
+      end
+      else
+        op.done = 1;
+      return;
+    end
+    if (op.cut) begin
+      op.done = 1;
+      return;
+    end
+    if (op.expect_error != EXPECT_NONE) begin
+      count_error(op.expect_error);
+      op.done = 1;
+      return;
+    end
+    if (op.kind == OP_REFERENCE) begin
+      reference_t content;
+      content.seq = op.reference[0];
+      content.id_ref = op.reference[1];
+      content.iq_ref = op.reference[2];
+      content.theta = op.reference[3];
+      content.omega = op.reference[4];
+      reference_done(op.reference[5], content, end_cycle, op.either);
+      op.done = 1;
+      return;
+    end
+    if (op.kind == OP_READ) begin
+      bit any;
+      read_values(op.addr, op.accept, any);
+      op.accept_any = any;
+      op.accept_strobe = global_strobe;
+      outstanding.push_back(op);
+      return;
+    end
+    if (op.kind == OP_WRITE)
+      apply_write(op.addr, op.data, end_cycle);
+    op.done = 1;
+  endfunction
+
+  function automatic void apply_write(input int addr, input int unsigned data, input longint end_cycle);
+    if (addr >= COEF_WINDOW && addr < CAPTURE_WINDOW) begin
+      int a, offset, w;
+      a = (addr - COEF_WINDOW) >> 12;
+      offset = (addr - COEF_WINDOW) & 'hFFF;
+      if (a > 3 || offset >= 512)
+        return;
+      w = offset >> 1;
+      if ((offset & 1) == 0)
+        holding[a] = data;
+      else begin
+        model.coef_mem[a][w] = {data, holding[a]};
+        coef_previous[a][w] = {data, holding[a]};
+        coef_known[a][w] = 1;
+      end
+      return;
+    end
+    case (addr)
+      ADDR_CTRL: begin
+        ctrl_now = data & 'hFFFF;
+        last_config_end = end_cycle;
+      end
+      ADDR_FAULT_CLEAR:
+        for (int a = 0; a < 4; a++) begin
+          if (data[a] && tripped[a] && trip_n[a] === 1 && end_cycle > trip_sample_edge[a] + 4) begin
+            tripped[a] = 0;
+            for (int r = 0; r < 2; r++)
+              gates[r][a].clear_trip();
+            touch(a);
+            fault_loose_until = end_cycle + CLEAR_LATENCY;
+          end
+          if (data[4 + a] && lost[a]) begin
+            lost[a] = 0;
+            fault_loose_until = end_cycle + CLEAR_LATENCY;
+          end
+        end
+      ADDR_LAMBDA: begin
+        lambda_now = data & 'hFFFF;
+        last_config_end = end_cycle;
+      end
+      ADDR_DEADTIME: begin
+        deadtime_now = data & 'hFF;
+        last_config_end = end_cycle;
+      end
+      ADDR_WATCHDOG: begin
+        watchdog_now = data & 'hF;
+        last_config_end = end_cycle;
+      end
+      ADDR_RLS_CFG: begin
+        rls_now = data & RLS_CFG_MASK;
+        last_config_end = end_cycle;
+      end
+      ADDR_EXC_FLOOR: begin
+        exc_now = data & 'hFFFF;
+        last_config_end = end_cycle;
+      end
+      default: begin
+        if (addr >= ADDR_R_MIN && addr < ADDR_R_MIN + 6) begin
+          bound_now[addr - ADDR_R_MIN] = data & 'hFFFF;
+          last_config_end = end_cycle;
+        end
+        if (addr >= ADDR_CAPTURE && addr < ADDR_CAPTURE + 4 && data[0]) begin
+          int a;
+          a = addr - ADDR_CAPTURE;
+          capture_select[a] = int'((data >> 1) & 7);
+          capture_busy[a] = 1;
+          capture_done[a] = 0;
+          capture_start[a] = global_strobe + 1;
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void reference_done(input int a, input reference_t content, input longint end_cycle, input bit either);
+    if (core_reset || !timing_known)
+      return;
+    pending_ref[a] = content;
+    pending_valid[a] = 1;
+    pending_end[a] = end_cycle;
+    pending_either[a] = either;
+  endfunction
+
+  // one reference for strobe k + 1, sent after the status packet of strobe k
+  function automatic void queue_references(input int seq);
+    for (int a = 0; a < 4; a++) begin
+      reference_t content;
+      packet_t packet;
+      int age;
+      longint target;
+      if (!feed[a])
+        continue;
+      if (feed_skip[a] > 0) begin
+        feed_skip[a]--;
+        continue;
+      end
+      age = feed_age[a];
+      target = strobe_edge_of(strobe_count + 1 - age);
+      content.seq = (seq + 1 - age) & 255;
+      reference_values(a, strobe_count + 1, content.id_ref, content.iq_ref);
+      content.theta = angle_code(plant[a].angle_at(edge_seconds(target)));
+      content.omega = speed_code[a];
+      packet = reference_packet(a, content.seq, content.id_ref, content.iq_ref, content.theta, content.omega);
+      if (feed_corrupt[a]) begin
+        packet.data[packet.length - 1] ^= 8'h5A;
+        feed_corrupt[a] = 0;
+        content.seq = -1;
+      end
+      reference_queue.push_back(packet);
+      reference_axis.push_back(a);
+      reference_content.push_back(content);
+    end
+  endfunction
+
+  // current references of axis a for strobe k
+  function automatic void reference_values(input int a, input int k, output int id, output int iq);
+    id = ref_id[a];
+    iq = ref_iq[a];
+    if (profile == 1) begin
+      id = (((k + 5 * a) / 16) % 2 == 1) ? 1200 : -1200;
+      iq = 2500 + (((k + 3 * a) / 11) % 3 - 1) * 1500;
+      if (a == 1)
+        iq = -iq;
+    end
+  endfunction
+
+  initial begin : host_sender
+    host_op op;
+    packet_t packet;
+    longint end_cycle;
+    sending = 0;
+    #1;
+    forever begin
+      @(posedge hclk);
+      if (!hrst_n || host_hold)
+        continue;
+      if (reference_queue.size() > 0) begin
+        int a;
+        reference_t content;
+        packet = reference_queue.pop_front();
+        a = reference_axis.pop_front();
+        content = reference_content.pop_front();
+        sending = 1;
+        u_host.send(packet, end_cycle);
+        sending = 0;
+        if (content.seq >= 0)
+          reference_done(a, content, end_cycle, 0);
+        else
+          count_error(EXPECT_CRC);
+      end
+      else if (op_queue.size() > 0 && may_start(op_queue[0])) begin
+        op = op_queue.pop_front();
+        sending = 1;
+        u_host.send(op.packet, end_cycle);
+        sending = 0;
+        packet_done(op, end_cycle);
+      end
+    end
+  end
+
+  // reads that the overrun rule may have dropped, not yet known
+  function automatic int undecided_reads();
+    int count;
+    count = 0;
+    foreach (outstanding[i])
+      if (outstanding[i].beyond_limit)
+        count++;
+    return count;
+  endfunction
+
+  // status and response packets
+  function automatic void handle_status(input packet_t packet);
+    int seq;
+    int unsigned flags;
+    int reported;
+    seq = packet.data[1];
+    flags = get16(packet, 2);
+    reported = packet.data[4];
+    // a status packet already on its way when rst_n fell may still arrive
+    if (!timing_known) begin
+      if (packet.start_cycle > reset_asserted + 300)
+        fail($sformatf("status packet seq %0d while the core is in reset", seq));
+      return;
+    end
+    if (status_seen && seq != status_next_seq)
+      fail($sformatf("status packet seq %0d, %0d expected", seq, status_next_seq));
+    if (seq != (strobe_count & 255) && seq != ((strobe_count - 1) & 255))
+      fail($sformatf("status packet seq %0d arrived after strobe %0d", seq, strobe_count));
+    status_seen = 1;
+    status_next_seq = (seq + 1) & 255;
+    if (!snapshot_valid[seq])
+      fail($sformatf("status packet seq %0d for a strobe the bench has not seen", seq));
+    else if (flags != snapshot_flags[0][seq] && flags != snapshot_flags[1][seq] && flags != snapshot_flags[2][seq])
+      fail($sformatf("status packet seq %0d: axis flags %h, %h expected", seq, flags, snapshot_flags[0][seq]));
+    if (reported < errors_seen || reported > error_total() + undecided_reads())
+      fail($sformatf("status packet seq %0d: %0d link errors, between %0d and %0d expected", seq, reported, errors_seen,
+                     error_total() + undecided_reads()));
+    errors_seen = reported;
+    if (seq == (strobe_count & 255))
+      queue_references(seq);
+  endfunction
+
+  function automatic void handle_response(input packet_t packet);
+    int addr;
+    int unsigned data;
+    host_op op;
+    addr = get16(packet, 1);
+    data = get32(packet, 3);
+
+    // reads that the chip dropped by the overrun rule, or lost in a reset
+    while (outstanding.size() > 0 && outstanding[0].addr != addr && outstanding[0].may_drop) begin
+      op = outstanding.pop_front();
+      op.dropped = 1;
+      op.done = 1;
+      if (op.beyond_limit && !core_reset && overruns < 255)
+        overruns++;
+    end
+    if (outstanding.size() == 0) begin
+      foreach (stale[i])
+        if (stale[i].addr == addr)
+          fail($sformatf("response for address %h, read before a link reset", addr));
+      fail($sformatf("response for address %h without an outstanding read", addr));
+      return;
+    end
+    op = outstanding.pop_front();
+    if (op.addr != addr) begin
+      fail($sformatf("response for address %h, the oldest read is for %h", addr, op.addr));
+      return;
+    end
+    op.rdata = data;
+    op.response_cycle = packet.start_cycle;
+    op.done = 1;
+    if (op.check && !op.accept_any) begin
+      int unsigned now_values[$];
+      bit any;
+      bit good;
+      // values after a strobe that fell between the request and the response
+      any = 0;
+      if (global_strobe != op.accept_strobe)
+        read_values(addr, now_values, any);
+      good = any;
+      foreach (op.accept[i])
+        if (op.accept[i] == data)
+          good = 1;
+      foreach (now_values[i])
+        if (now_values[i] == data)
+          good = 1;
+      if (!good)
+        fail($sformatf("read of %h returned %h, %h expected", addr, data, (op.accept.size() > 0) ? op.accept[0] : 0));
+    end
+  endfunction
+
+  initial begin : host_receiver
+    packet_t packet;
+    #1;
+    forever begin
+      @(negedge hclk);
+
+      // a read that may be lost and has had no answer for 40 us is taken as lost
+      while (outstanding.size() > 0 && outstanding[0].may_drop && cycle > outstanding[0].end_cycle + 4000) begin
+        host_op op;
+        op = outstanding.pop_front();
+        op.dropped = 1;
+        op.done = 1;
+        if (op.beyond_limit && !core_reset && overruns < 255)
+          overruns++;
+      end
+      while (u_host.receive(packet)) begin
+        if (packet.cut) begin
+          if (hrst_n && timing_known && !(packet.length == 0))
+            fail($sformatf("transmit packet of %0d nibbles cut short outside a link reset", 2 * packet.length));
+          continue;
+        end
+        if (packet.length < 2 || crc8(packet.data, packet.length - 1) != packet.data[packet.length - 1]) begin
+          fail($sformatf("transmit packet with a bad CRC, %0d bytes, header %h", packet.length, packet.data[0]));
+          continue;
+        end
+        if (packet.data[0] == HEADER_STATUS && packet.length == 6)
+          handle_status(packet);
+        else if (packet.data[0] == HEADER_RESPONSE && packet.length == 8)
+          handle_response(packet);
+        else
+          fail($sformatf("transmit packet with header %h and %0d bytes", packet.data[0], packet.length));
+      end
+    end
+  end
+
+  // host operations used by the tests
+
+  task automatic post(input host_op op);
+    op_queue.push_back(op);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    #(period_ns * real'(count));
+  endtask
+
+  task automatic wait_done(input host_op op);
+    longint deadline;
+    deadline = cycle + 200000;
+    while (!op.done && cycle < deadline)
+      @(posedge hclk);
+    if (!op.done)
+      fail($sformatf("no response to the read of %h", op.addr));
+  endtask
+
+  task automatic write_register(input int addr, input int unsigned data);
+    host_op op;
+    op = new(OP_WRITE, addr, data);
+    op.sync = 1;
+    post(op);
+  endtask
+
+  task automatic write_memory(input int addr, input int unsigned data);
+    host_op op;
+    op = new(OP_WRITE, addr, data);
+    post(op);
+  endtask
+
+  task automatic read_check(input int addr);
+    host_op op;
+    op = new(OP_READ, addr, 0);
+    post(op);
+  endtask
+
+  task automatic read(input int addr, output int unsigned data);
+    host_op op;
+    op = new(OP_READ, addr, 0);
+    op.check = 0;
+    post(op);
+    wait_done(op);
+    data = op.rdata;
+  endtask
+
+  task automatic read_expect(input int addr, input int unsigned expected, input int unsigned mask);
+    int unsigned data;
+    read(addr, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("read of %h returned %h, %h expected under mask %h", addr, data, expected, mask));
+  endtask
+
+  // a packet of any shape; expect_error is the count it must raise
+  task automatic send_raw(input packet_t packet, input int expect_error);
+    host_op op;
+    op = new(OP_RAW, 0, 0);
+    op.packet = packet;
+    op.expect_error = expect_error;
+    post(op);
+  endtask
+
+  // a packet sent so that its last nibble is sampled near clk edge target
+  function automatic longint start_for(input packet_t packet, input longint target);
+    return target - longint'($ceil(40.0 * real'(2 * packet.length + 1) / period_ns));
+  endfunction
+
+  task automatic drain();
+    longint deadline;
+    deadline = cycle + 50000 + 200 * longint'(op_queue.size());
+    while ((op_queue.size() > 0 || outstanding.size() > 0 || sending) && cycle < deadline)
+      @(posedge hclk);
+    if (cycle >= deadline)
+      fail("host operations did not complete");
+  endtask
+
+  task automatic wait_strobes(input int count);
+    repeat (count) @(strobe_event);
+  endtask
+
+  task automatic write_word(input int a, input int w, input longint unsigned value);
+    write_memory(coef_addr(a, w, 0), value[31:0]);
+    write_memory(coef_addr(a, w, 1), value[63:32]);
+  endtask
+
+  // Sine words that the angles of axis a reach in the next span samples, or all of them when span is 0.
+  // Loading all 128 words over the link takes 1,024 writes, so short runs load only the part they use.
+  task automatic load_sine(input int a, input int span);
+    bit wanted[128];
+    int first;
+    int last;
+    real now_seconds;
+    now_seconds = $realtime * 1.0e-9;
+    first = int'($floor(plant[a].angle_at(now_seconds) * 128.0 / PI));
+    last = int'($floor(plant[a].angle_at(now_seconds + real'(span) * sample_seconds) * 128.0 / PI));
+    if (first > last) begin
+      int swap;
+      swap = first;
+      first = last;
+      last = swap;
+    end
+    for (int w = 0; w < 128; w++)
+      wanted[w] = span == 0 || last - first > 200;
+    for (int i = first - 8; i <= last + 8; i++)
+      wanted[((i % 256 + 256) % 256) >> 1] = 1;
+    for (int w = 0; w < 128; w++)
+      if (wanted[w] && !coef_known[a][w])
+        write_word(a, w, sine_word(w));
+  endtask
+
+  // candidate table and bank 0, and bank 1 with a flux 20% high when asked
+  task automatic load_tables(input int a, input int span, input bit both_banks);
+    load_sine(a, span);
+    for (int w = 0; w < 4; w++)
+      write_word(a, 'hA0 + w, candidate_word(w));
+    for (int w = 0; w < 6; w++) begin
+      write_word(a, 'h80 + w, bank_word(w, resistance_counts(), inductance_counts(), flux_counts()));
+      if (both_banks)
+        write_word(a, 'h90 + w, bank_word(w, resistance_counts(), inductance_counts(), 1.2 * flux_counts()));
+    end
+  endtask
+
+  task automatic wait_timing();
+    longint deadline;
+    deadline = cycle + 100;
+    while (!timing_known && cycle < deadline)
+      @(posedge clk);
+    if (!timing_known)
+      fail("the modulator clock did not start after the reset");
+  endtask
+
+  // references flowing, then the axes of mask enabled with the rest of control
+  task automatic start_axes(input int mask, input int unsigned control);
+    bit starting;
+    starting = 0;
+    for (int a = 0; a < 4; a++)
+      if (mask[a] && !feed[a]) begin
+        feed[a] = 1;
+        starting = 1;
+      end
+    if (starting)
+      wait_strobes(1);
+    write_register(ADDR_CTRL, (ctrl_now & 'hF) | control | mask);
+    drain();
+    wait_strobes(1);
+  endtask
+
+  // tables, dead time, references and axes; span is the number of samples the run lasts
+  task automatic bring_up(input int mask, input int unsigned control, input int dead, input int span);
+    wait_timing();
+    read_expect(ADDR_ID, CHIP_ID, 32'hFFFF_FFFF);
+    for (int a = 0; a < 4; a++) begin
+      feed[a] = mask[a];
+      load_tables(a, (span == 0) ? 0 : span + 25, 0);
+    end
+    write_register(ADDR_DEADTIME, dead);
+    start_axes(mask, control);
+  endtask
+
+  task automatic arm_capture(input int a, input int select);
+    write_register(ADDR_CAPTURE + a, (select << 1) | 1);
+  endtask
+
+  // read up to count completed capture words of each axis
+  task automatic follow_captures(input int count);
+    for (int a = 0; a < 4; a++)
+      for (int i = 0; i < count; i++) begin
+        int w;
+        w = capture_next_read[a];
+        if (w < 1024 && capture_written[a][w] != 0 && capture_written[a][w] < global_strobe) begin
+          read_check(capture_addr(a, w));
+          capture_next_read[a]++;
+        end
+      end
+  endtask
+
+  task automatic finish_run();
+    if (!finished) begin
+      finished = 1;
+      print_figures();
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // runs
+
+  // all four axes evaluating, estimators publishing and captures writing
+  task automatic run_workload();
+    profile = 1;
+    bring_up(4'hF, 32'h0FF0, 25, 30);
+    for (int a = 0; a < 4; a++)
+      arm_capture(a, a);
+    drain();
+    $display("FIGURE sustained_start_ns %0d", longint'($realtime));
+    for (int s = 0; s < 24; s++) begin
+      wait_strobes(1);
+      follow_captures(1);
+      if (s % 8 == 0) begin
+        read_check(ADDR_STATUS);
+        read_check(ADDR_SAMPLE);
+      end
+    end
+    $display("FIGURE sustained_end_ns %0d", longint'($realtime));
+    drain();
+  endtask
+
+  // register defaults, masks and order, the coefficient window, then bank selection and dead time on running axes
+  task automatic run_config();
+    int unsigned before_write;
+    int unsigned after_write;
+    int unmapped[10];
+    unmapped = '{'h000F, 'h0016, 'h00FF, 'h1234, 'h3FFF, 'h4200, 'h4FFF, 'h7FFF, 'h8400, 'hC000};
+    wait_timing();
+
+    // defaults
+    for (int addr = 0; addr < 'h16; addr++)
+      read_check(addr);
+    foreach (unmapped[i])
+      read_check(unmapped[i]);
+    drain();
+
+    // fields, reserved bits and the order of a write and the reads around it
+    for (int addr = ADDR_LAMBDA; addr <= ADDR_R_MIN + 5; addr++) begin
+      read_check(addr);
+      write_register(addr, 32'hFFFF_FFFF);
+      read_check(addr);
+      write_register(addr, 32'h0000_5A5A ^ addr);
+      read_check(addr);
+    end
+    write_register(ADDR_CTRL, 32'hFFFF_FFF0);
+    read_check(ADDR_CTRL);
+    write_register(ADDR_CTRL, 0);
+    read_check(ADDR_CTRL);
+    foreach (unmapped[i]) begin
+      write_register(unmapped[i], 32'hFFFF_FFFF);
+      read_check(unmapped[i]);
+    end
+    write_register(ADDR_ID, 0);
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    write_register(ADDR_LINK_ERRORS, 32'hFFFF_FFFF);
+    write_register(ADDR_SAMPLE, 0);
+    write_register(ADDR_FAULT_CLEAR, 32'hFF);
+    for (int addr = 0; addr < 'h16; addr++)
+      if (addr < ADDR_CAPTURE || addr >= ADDR_CAPTURE + 4)
+        read_check(addr);
+    write_register(ADDR_LAMBDA, 'h100);
+    write_register(ADDR_DEADTIME, 25);
+    write_register(ADDR_WATCHDOG, 2);
+    write_register(ADDR_RLS_CFG, 'h141048);
+    write_register(ADDR_EXC_FLOOR, 16);
+    for (int i = 0; i < 6; i++)
+      write_register(ADDR_R_MIN + i, (i % 2 == 0) ? ((i == 2) ? 'h100 : 0) : 'hFFFF);
+    drain();
+
+    // tables of every axis, read back in full for axis 0 and in part for the others
+    for (int a = 0; a < 4; a++)
+      load_tables(a, 0, 1);
+    for (int w = 0; w < 256; w++)
+      if (coef_known[0][w]) begin
+        read_check(coef_addr(0, w, 0));
+        read_check(coef_addr(0, w, 1));
+      end
+    for (int a = 1; a < 4; a++)
+      for (int i = 0; i < 16; i++) begin
+        int w;
+        w = (i < 12) ? $urandom_range(0, 127) : ((i < 14) ? 'h80 + $urandom_range(0, 5) : 'hA0 + $urandom_range(0, 3));
+        read_check(coef_addr(a, w, $urandom_range(0, 1)));
+      end
+
+    // the holding register: a half 0 write is not seen until half 1, and each axis has its own
+    write_word(1, 'hC0, 64'h0123_4567_89AB_CDEF);
+    write_memory(coef_addr(1, 'hC0, 0), 32'h1111_2222);
+    read_check(coef_addr(1, 'hC0, 0));
+    read_check(coef_addr(1, 'hC0, 1));
+    write_memory(coef_addr(2, 'hC1, 0), 32'h3333_4444);
+    write_memory(coef_addr(1, 'hC1, 1), 32'h5555_6666);
+    write_memory(coef_addr(2, 'hC1, 1), 32'h7777_8888);
+    write_memory(coef_addr(1, 'hC0, 1), 32'h9999_AAAA);
+    for (int a = 1; a < 3; a++)
+      for (int w = 'hC0; w < 'hC2; w++)
+        for (int h = 0; h < 2; h++)
+          read_check(coef_addr(a, w, h));
+
+    // the capture window is read only
+    read(capture_addr(2, 5), before_write);
+    write_memory(capture_addr(2, 5), ~before_write);
+    read(capture_addr(2, 5), after_write);
+    if (after_write != before_write)
+      fail($sformatf("a write to the capture window changed word 5 of axis 2 from %h to %h", before_write, after_write));
+    drain();
+
+    // bank selection and dead time while the axes run
+    start_axes(4'hF, 0);
+    wait_strobes(3);
+    write_register(ADDR_CTRL, 32'hA00F);
+    read_check(ADDR_CTRL);
+    wait_strobes(3);
+    read_check(ADDR_STATUS);
+    write_register(ADDR_DEADTIME, 0);
+    wait_strobes(3);
+    write_register(ADDR_DEADTIME, 3);
+    wait_strobes(3);
+    write_register(ADDR_DEADTIME, 200);
+    wait_strobes(3);
+    write_register(ADDR_CTRL, 32'h500F);
+    wait_strobes(3);
+    read_check(ADDR_STATUS);
+    drain();
+  endtask
+
+  // packets of the wrong shape or CRC, more than four reads outstanding, and the saturating counts
+  task automatic run_link_errors();
+    packet_t packet;
+    host_op burst[$];
+    host_op op;
+    int dropped;
+    bring_up(4'hF, 0, 25, 60);
+
+    // a reference lost to a CRC error
+    feed_corrupt[1] = 1;
+    wait_strobes(3);
+
+    // a write with a bad CRC is not executed
+    packet = write_packet(ADDR_LAMBDA, 'h55);
+    packet.data[packet.length - 1] ^= 8'h01;
+    send_raw(packet, EXPECT_CRC);
+    read_check(ADDR_LAMBDA);
+
+    // unknown headers and wrong lengths, each with a good CRC
+    packet = write_packet(ADDR_LAMBDA, 'h66);
+    packet.data[0] = 8'h44;
+    packet.length -= 1;
+    seal(packet);
+    send_raw(packet, EXPECT_FORMAT);
+    packet = reference_packet(0, 1, 0, 0, 0, 0);
+    packet.data[0] = 8'h14;
+    packet.length -= 1;
+    seal(packet);
+    send_raw(packet, EXPECT_FORMAT);
+    packet = write_packet(ADDR_LAMBDA, 'h77);
+    packet.length -= 2;
+    seal(packet);
+    send_raw(packet, EXPECT_FORMAT);
+    packet = write_packet(ADDR_LAMBDA, 'h88);
+    packet.length -= 1;
+    packet.data[packet.length] = 8'h12;
+    packet.length += 1;
+    seal(packet);
+    send_raw(packet, EXPECT_FORMAT);
+    packet = read_packet(ADDR_ID);
+    packet.length -= 2;
+    seal(packet);
+    send_raw(packet, EXPECT_FORMAT);
+    packet = reference_packet(2, 1, 0, 0, 0, 0);
+    packet.length -= 1;
+    packet.data[packet.length] = 8'h00;
+    packet.length += 1;
+    seal(packet);
+    send_raw(packet, EXPECT_FORMAT);
+    packet = '{default: 0};
+    packet.data[0] = HEADER_STATUS;
+    packet.length = 5;
+    seal(packet);
+    send_raw(packet, EXPECT_FORMAT);
+    read_check(ADDR_LAMBDA);
+    read_check(ADDR_LINK_ERRORS);
+    drain();
+    wait_strobes(2);
+
+    // a burst of reads faster than the responses drain, so that some are dropped
+    for (int i = 0; i < 14; i++) begin
+      op = new(OP_READ, coef_addr(0, 'hA0 + (i % 4), i / 4 % 2) + ((i >= 8) ? 'h1000 : 0), 0);
+      op.beyond_limit = 1;
+      op.may_drop = 1;
+      burst.push_back(op);
+      post(op);
+    end
+    while (!burst[burst.size() - 1].sent)
+      @(posedge hclk);
+    wait_cycles(3000);
+    op = new(OP_READ, ADDR_LINK_ERRORS, 0);
+    op.beyond_limit = 1;
+    post(op);
+    drain();
+    dropped = 0;
+    foreach (burst[i]) begin
+      int later;
+      if (!burst[i].done)
+        fail($sformatf("read %0d of the burst neither answered nor dropped", i));
+      later = 0;
+      for (int j = 0; j < i; j++)
+        if (!burst[j].dropped && burst[j].response_cycle > burst[i].end_cycle + (burst[i].dropped ? 0 : 40))
+          later++;
+      if (burst[i].dropped) begin
+        dropped++;
+        if (later < 4)
+          fail($sformatf("read %0d of the burst was dropped with %0d reads outstanding", i, later));
+      end
+      else if (later > 3)
+        fail($sformatf("read %0d of the burst was accepted with %0d reads outstanding", i, later));
+    end
+    if (dropped == 0)
+      fail("no read of the burst was dropped");
+
+    // the counts saturate at 255, and so does their sum in the status packet
+    for (int i = 0; i < 258; i++) begin
+      packet = write_packet(ADDR_EXC_FLOOR, i);
+      packet.data[packet.length - 1] ^= 8'h80;
+      send_raw(packet, EXPECT_CRC);
+    end
+    read_check(ADDR_LINK_ERRORS);
+    for (int i = 0; i < 258; i++) begin
+      packet = '{default: 0};
+      packet.data[0] = 8'h44;
+      packet.length = 1;
+      seal(packet);
+      send_raw(packet, EXPECT_FORMAT);
+    end
+    read_check(ADDR_LINK_ERRORS);
+    read_check(ADDR_EXC_FLOOR);
+    drain();
+    wait_strobes(2);
+    if (errors_seen != 255)
+      fail($sformatf("status packets report %0d link errors, 255 expected", errors_seen));
+  endtask
+
+  // a reference sent so that it completes at clk edge target, with the content of strobe k
+  task automatic send_reference_at(input int a, input int k, input longint target, input bit either);
+    host_op op;
+    op = new(OP_REFERENCE, 0, 0);
+    op.reference[0] = k & 255;
+    reference_values(a, k, op.reference[1], op.reference[2]);
+    op.reference[3] = angle_code(plant[a].angle_at(edge_seconds(strobe_edge_of(k))));
+    op.reference[4] = speed_code[a];
+    op.reference[5] = a;
+    op.packet = reference_packet(a, op.reference[0], op.reference[1], op.reference[2], op.reference[3], op.reference[4]);
+    op.either = either;
+    op.not_before = start_for(op.packet, target);
+    post(op);
+  endtask
+
+  // references across the strobe, lost and old ones, and the watchdog
+  task automatic run_references();
+    int offsets[8];
+    offsets = '{-400, -150, -60, -12, 0, 14, 60, 150};
+    bring_up(4'hF, 0, 25, 40);
+
+    // Around the strobe a reference carries the angle of its own seq, so that taking it at either strobe gives
+    // the same angles; only the watchdog count differs, and the bench follows both.
+    for (int round = 0; round < 2; round++) begin
+      int k;
+      wait_strobes(1);
+      k = strobe_count;
+      for (int a = 0; a < 4; a++) begin
+        feed_skip[a] = 1;
+        send_reference_at(a, k + 1, strobe_edge_of(k + 1) + offsets[4 * round + a], 1);
+      end
+      drain();
+    end
+
+    // a reference lost to a CRC error, and references that are several samples old
+    feed_corrupt[2] = 1;
+    feed_age[0] = 3;
+    feed_age[1] = 1;
+    wait_strobes(4);
+    feed_age[0] = 0;
+    feed_age[1] = 0;
+    read_check(ADDR_LINK_ERRORS);
+
+    // the watchdog: WATCHDOG strobes without a reference disable the axis until it is cleared and enabled
+    feed[3] = 0;
+    wait_strobes(3);
+    read_check(ADDR_STATUS);
+    read_check(ADDR_CTRL);
+    write_register(ADDR_FAULT_CLEAR, 1 << 7);
+    read_check(ADDR_STATUS);
+    write_register(ADDR_WATCHDOG, 0);
+    start_axes(4'h8, 0);
+
+    // WATCHDOG = 0 acts as 1
+    feed_skip[1] = 1;
+    wait_strobes(2);
+    read_check(ADDR_STATUS);
+    write_register(ADDR_FAULT_CLEAR, 1 << 5);
+    write_register(ADDR_WATCHDOG, 3);
+    start_axes(4'h2, 0);
+
+    // two strobes without references stay under WATCHDOG = 3
+    feed_skip[0] = 2;
+    wait_strobes(3);
+    read_check(ADDR_STATUS);
+    drain();
+  endtask
+
+  // trip the axis a at the edge offset before the next turn-on after a dead time
+  task automatic trip_at_turn_on(input int a, input int offset);
+    longint sample_edge;
+    int guard;
+    guard = 0;
+    do begin
+      wait_strobes(1);
+      guard++;
+    end while ((model.result[a].decision == model.history[a][1] || !running[a]) && guard < 40);
+    if (guard >= 40)
+      fail($sformatf("axis %0d kept its state for 40 samples", a));
+    sample_edge = strobe_edge + gate_cycle(a) + 2 * (deadtime_shadow & 'hFF) - offset;
+    while (cycle < sample_edge - 1)
+      @(negedge clk);
+    #(period_ns * 0.2);
+    drive_trip(a, 0, sample_edge);
+  endtask
+
+  function automatic void drive_trip(input int a, input bit level, input longint sample_edge);
+    trip_n[a] = level;
+    if (!level) begin
+      trip_sample_edge[a] = sample_edge;
+      if (!tripped[a]) begin
+        tripped[a] = 1;
+        ctrl_now[a] = 0;
+        for (int r = 0; r < 2; r++)
+          gates[r][a].trip(sample_edge);
+        touch(a);
+        fault_loose_until = sample_edge + 6;
+      end
+    end
+  endfunction
+
+  // trips at the end of a dead time, FAULT_CLEAR against a trip that is still low, and fault_n
+  task automatic run_trip();
+    host_op op;
+    longint target;
+    bring_up(4'hF, 32'h00F0, 25, 110);
+    arm_capture(0, 4);
+    arm_capture(1, 5);
+    for (int a = 0; a < 4; a++) begin
+      trip_at_turn_on(a, 3 - a);
+      wait_cycles(300);
+      read_check(ADDR_STATUS);
+      read_check(ADDR_CTRL);
+      follow_captures(4);
+
+      // the trip input is still low, so the clear loses
+      write_register(ADDR_FAULT_CLEAR, 1 << a);
+      read_check(ADDR_STATUS);
+      drain();
+      wait_cycles(200);
+      trip_n[a] = 1;
+      wait_cycles(100);
+
+      // a second trip that starts as the clear arrives wins
+      wait_strobes(1);
+      target = strobe_edge + 1000;
+      op = new(OP_WRITE, ADDR_FAULT_CLEAR, 1 << a);
+      op.not_before = start_for(op.packet, target);
+      post(op);
+      while (cycle < target - 3)
+        @(negedge clk);
+      #(period_ns * 0.3);
+      drive_trip(a, 0, cycle + 1);
+      wait_cycles(60);
+      trip_n[a] = 1;
+      drain();
+      wait_cycles(100);
+      read_check(ADDR_STATUS);
+
+      // a clear with the input high, then the axis is enabled again
+      write_register(ADDR_FAULT_CLEAR, 1 << a);
+      read_check(ADDR_STATUS);
+      drain();
+      start_axes(1 << a, 0);
+      follow_captures(4);
+    end
+    wait_strobes(3);
+    follow_captures(8);
+    drain();
+  endtask
+
+  // rst_n alone in mid-traffic, an access as it ends, tables kept and the estimator initialized again
+  task automatic run_rst_core();
+    host_op op;
+    host_op first_write;
+    host_op first_read;
+    int unsigned value;
+    longint assert_edge;
+    bring_up(4'hF, 32'h00F0, 25, 70);
+    for (int a = 0; a < 4; a++)
+      arm_capture(a, a);
+    drain();
+    wait_strobes(6);
+
+    // reads and references in flight when the reset comes, somewhere in the middle of a sample
+    for (int i = 0; i < 6; i++)
+      read_check(coef_addr(1, 'hA0 + i % 4, i % 2));
+    assert_edge = strobe_edge + 300 + $urandom_range(0, 600);
+    while (cycle < assert_edge)
+      @(posedge clk);
+    #(period_ns * 0.41);
+    rst_n = 0;
+    op = new(OP_READ, ADDR_ID, 0);
+    op.may_drop = 1;
+    post(op);
+    wait_cycles(40);
+
+    // the first accesses complete at the first edges after the release: a register write and a table read
+    first_write = new(OP_WRITE, ADDR_LAMBDA, 'h0ABC);
+    first_write.not_before = start_for(first_write.packet, cycle + 60);
+    post(first_write);
+    first_read = new(OP_READ, coef_addr(3, 'hA1, 1), 0);
+    first_read.may_drop = 1;
+    post(first_read);
+    while (cycle < first_write.not_before + 4 * (2 * first_write.packet.length + 1) - 1)
+      @(posedge clk);
+    #(period_ns * 0.45);
+    rst_n = 1;
+    wait_timing();
+    drain();
+
+    // the write landed or was discarded, and nothing else
+    read(ADDR_LAMBDA, value);
+    if (value != 'h100 && value != 'h0ABC)
+      fail($sformatf("LAMBDA is %h after a write at the end of the reset", value));
+    lambda_now = value;
+
+    // registers at their defaults, tables as loaded
+    for (int addr = 0; addr < 'h16; addr++)
+      read_check(addr);
+    for (int a = 0; a < 4; a++)
+      for (int w = 0; w < 256; w++)
+        if (coef_known[a][w] && w < 'hB0)
+          read_check(coef_addr(a, w, w % 2));
+    drain();
+
+    // axes and estimators again, with the estimator state back at its initial values
+    start_axes(4'hF, 32'h00F0);
+    for (int a = 0; a < 4; a++)
+      for (int w = 'hB0; w < 'hBC; w++)
+        read_check(coef_addr(a, w, 0));
+    wait_strobes(4);
+    for (int a = 0; a < 4; a++)
+      arm_capture(a, 4 + a % 2);
+    wait_strobes(8);
+    follow_captures(8);
+    drain();
+  endtask
+
+  // hrst_n alone in mid-traffic: no stale response, the watchdog stops the axes, a read right after the reset
+  task automatic run_rst_link();
+    host_op op;
+    host_op late;
+    bring_up(4'hF, 0, 25, 80);
+    wait_strobes(2);
+
+    // responses on their way when the link resets
+    wait_cycles(1200);
+    for (int i = 0; i < 4; i++)
+      read_check(coef_addr(2, 'hA0 + i, 0));
+    while (!htx_frame || outstanding.size() < 2)
+      @(posedge hclk);
+    repeat (3) @(posedge hclk);
+    host_hold = 1;
+    while (sending)
+      @(posedge hclk);
+    #(7.1);
+    link_reset_begin();
+
+    // the core keeps running on old references until the watchdog stops every axis
+    wait_strobes(3);
+    while (cycle < strobe_edge + 500)
+      @(posedge clk);
+    @(posedge hclk);
+    #(9.3);
+    hrst_n = 1;
+
+    // the first read starts as the link leaves reset, two hclk edges after the pad
+    repeat (2) @(posedge hclk);
+    late = new(OP_READ, ADDR_STATUS, 0);
+    post(late);
+    host_hold = 0;
+    wait_done(late);
+    if (late.dropped)
+      fail("the read right after the link reset was not answered");
+    for (int a = 0; a < 4; a++)
+      if (!lost[a])
+        fail($sformatf("axis %0d still runs after the link reset", a));
+    write_register(ADDR_FAULT_CLEAR, 32'hF0);
+    read_check(ADDR_STATUS);
+    drain();
+    start_axes(4'hF, 0);
+    wait_strobes(2);
+
+    // a write cut by a short link reset: the part after the reset must be discarded, and may count as an error
+    write_word(0, 'hC3, 64'h0000_0000_0BAD_F00D);
+    drain();
+    wait_strobes(1);
+    while (cycle < strobe_edge + 1000)
+      @(posedge clk);
+    op = new(OP_WRITE, coef_addr(0, 'hC3, 1), 32'h1234_5678);
+    op.cut = 1;
+    post(op);
+    while (!sending)
+      @(posedge hclk);
+    repeat (2) @(posedge hclk);
+    #(4.7);
+    link_reset_begin();
+    repeat (8) @(posedge hclk);
+    #(5.1);
+    hrst_n = 1;
+    wait_done(op);
+    resync_link_errors();
+    read_check(coef_addr(0, 'hC3, 0));
+    read_check(coef_addr(0, 'hC3, 1));
+    drain();
+
+    // a short reset in the middle of a sample, and a read from the first edge after the pad
+    wait_strobes(1);
+    while (cycle < strobe_edge + 1300)
+      @(posedge clk);
+    host_hold = 1;
+    while (sending)
+      @(posedge hclk);
+    read_check(ADDR_ID);
+    #(3.3);
+    link_reset_begin();
+    repeat (12) @(posedge hclk);
+    #(11.9);
+    hrst_n = 1;
+    op = new(OP_READ, ADDR_SAMPLE, 0);
+    op.may_drop = 1;
+    post(op);
+    host_hold = 0;
+    wait_cycles(2000);
+    read_check(ADDR_SAMPLE);
+    read_check(ADDR_STATUS);
+    wait_strobes(3);
+    drain();
+  endtask
+
+  // LINK_ERRORS after a packet that may or may not have counted as one error
+  task automatic resync_link_errors();
+    int unsigned value;
+    int crc, format, overrun;
+    read(ADDR_LINK_ERRORS, value);
+    crc = value & 'hFF;
+    format = (value >> 8) & 'hFF;
+    overrun = (value >> 16) & 'hFF;
+    if (overrun != overruns || crc < crc_errors || format < format_errors || crc + format > crc_errors + format_errors + 1)
+      fail($sformatf("LINK_ERRORS %h after a cut packet, %0d %0d %0d before it", value, crc_errors, format_errors, overruns));
+    crc_errors = crc;
+    format_errors = format;
+  endtask
+
+  // hrst_n asserted by the host: every answer still owed is now stale
+  function automatic void link_reset_begin();
+    hrst_n = 0;
+    status_seen = 0;
+    foreach (outstanding[i])
+      stale.push_back(outstanding[i]);
+    outstanding.delete();
+    reference_queue.delete();
+    reference_axis.delete();
+    reference_content.delete();
+  endfunction
+
+  // hrst_n ends a transmit packet at once
+  always @(negedge hrst_n)
+    if (model != null) begin
+      #(1.0);
+      if (htx_frame !== 0)
+        fail("htx_frame is still high 1 ns after hrst_n fell");
+    end
+
+  always @(negedge hclk)
+    if (!hrst_n && htx_frame === 1 && model != null)
+      fail("htx_frame is high while the link is in reset");
+
+  // 1,024 words of each axis, read while the capture runs, with the word being written read as well
+  task automatic run_capture();
+    profile = 1;
+    bring_up(4'hF, 32'h0FF0, 25, 0);
+    for (int a = 0; a < 4; a++)
+      arm_capture(a, 4 + a);
+    drain();
+    wait_strobes(6);
+    for (int a = 0; a < 4; a++)
+      arm_capture(a, a);
+    drain();
+    for (int a = 0; a < 4; a++)
+      capture_next_read[a] = 0;
+    for (int s = 0; s < 1040; s++) begin
+      wait_strobes(1);
+      if (s < 6)
+        for (int a = 0; a < 4; a++)
+          if (capture_busy[a])
+            read_check(capture_addr(a, global_strobe - capture_start[a]));
+      follow_captures(2);
+      if (s % 64 == 0)
+        for (int a = 0; a < 4; a++)
+          read_check(ADDR_CAPTURE + a);
+      if (!capture_busy[0] && !capture_busy[1] && !capture_busy[2] && !capture_busy[3] && s > 1030)
+        break;
+    end
+    follow_captures(16);
+    drain();
+    wait_strobes(2);
+    for (int a = 0; a < 4; a++) begin
+      if (capture_next_read[a] != 1024)
+        fail($sformatf("axis %0d: %0d capture words read, 1,024 expected", a, capture_next_read[a]));
+      read_check(ADDR_CAPTURE + a);
+      read_check(capture_addr(a, 0));
+      read_check(capture_addr(a, 1023));
+    end
+    drain();
+  endtask
+
+  // LAMBDA and DEADTIME written while the lanes evaluate take effect at the next strobe
+  task automatic run_lambda();
+    int offsets[6];
+    offsets = '{6, 20, 44, 70, 100, 130};
+    bring_up(4'hF, 0, 25, 50);
+    foreach (offsets[i]) begin
+      host_op op;
+      wait_strobes(1);
+      op = new(OP_WRITE, (i == 3) ? ADDR_DEADTIME : ADDR_LAMBDA, (i == 3) ? 6 : ((i % 2 == 0) ? 'h7FFF : 0));
+      op.not_before = start_for(op.packet, strobe_edge + 2000 + offsets[i]);
+      post(op);
+      drain();
+      wait_strobes(1);
+    end
+    wait_strobes(2);
+  endtask
+
+  // a step of iq_ref on axis 0, with the predicted current x2 of a capture against the plant
+  task automatic run_step();
+    int start;
+    real worst;
+    ref_iq[0] = 0;
+    bring_up(4'hF, 0, 25, 50);
+    arm_capture(0, 2);
+    arm_capture(1, 1);
+    arm_capture(2, 3);
+    arm_capture(3, 0);
+    drain();
+    wait_strobes(6);
+    ref_iq[0] = 6000;
+    wait_strobes(20);
+    follow_captures(40);
+    drain();
+    start = capture_start[0];
+    worst = 0.0;
+    for (int w = 0; w < capture_next_read[0]; w++) begin
+      int k;
+      real error_d;
+      real error_q;
+      k = (start + w) % 1024;
+      error_d = real'(model_x2d[0][k]) - plant_d[0][k];
+      error_q = real'(model_x2q[0][k]) - plant_q[0][k];
+      if ($sqrt(error_d * error_d + error_q * error_q) > worst)
+        worst = $sqrt(error_d * error_d + error_q * error_q);
+    end
+    $display("step: largest error of x2 against the plant %0.0f counts over %0d samples", worst, capture_next_read[0]);
+    if (worst > STEP_BOUND)
+      fail($sformatf("x2 differs from the plant by %0.0f counts, bound %0.0f", worst, STEP_BOUND));
+  endtask
+
+  // convergence of R, L and psi towards the plant, publication into the inactive bank and the swap
+  task automatic run_estimator();
+    real truth[3];
+    real estimate[3];
+    real tolerance[3];
+    string names[3];
+    truth[0] = resistance_counts();
+    truth[1] = inductance_counts();
+    truth[2] = flux_counts();
+    tolerance[0] = ESTIMATE_R_TOLERANCE;
+    tolerance[1] = ESTIMATE_L_TOLERANCE;
+    tolerance[2] = ESTIMATE_PSI_TOLERANCE;
+    names = '{"R", "L", "psi"};
+    profile = 1;
+
+    // bounds around the plant, from half to twice R and 0.6 to 1.5 times L and psi
+    write_register(ADDR_R_MIN, round_int(128.0 * truth[0]));
+    write_register(ADDR_R_MIN + 1, round_int(512.0 * truth[0]));
+    write_register(ADDR_R_MIN + 2, round_int(153.6 * truth[1]));
+    write_register(ADDR_R_MIN + 3, round_int(384.0 * truth[1]));
+    write_register(ADDR_R_MIN + 4, round_int(153.6 * truth[2]));
+    write_register(ADDR_R_MIN + 5, round_int(384.0 * truth[2]));
+    bring_up(4'hF, 32'h0FF0, 2, ESTIMATOR_SAMPLES);
+    for (int a = 0; a < 4; a++)
+      arm_capture(a, 4 + a % 2);
+    drain();
+    for (int s = 0; s < ESTIMATOR_SAMPLES; s++) begin
+      wait_strobes(1);
+      follow_captures(1);
+      if (s % 10 == 5)
+        for (int a = 0; a < 4; a++) begin
+          read_check(coef_addr(a, 'hB9 + s / 10 % 3, 0));
+          read_check(coef_addr(a, model.active_bank[a] ? 'h90 : 'h80, 0));
+        end
+      if (s % 20 == 0)
+        read_check(ADDR_STATUS);
+    end
+    drain();
+    for (int a = 0; a < 4; a++) begin
+      estimate[0] = real'(model.est_r[a]) / 65536.0;
+      estimate[1] = real'(model.est_l[a]) / 65536.0;
+      estimate[2] = real'(model.est_psi[a]) / 65536.0;
+      $display("axis %0d estimates: R %0.3f L %0.2f psi %0.2f, plant %0.3f %0.2f %0.2f", a, estimate[0], estimate[1],
+               estimate[2], truth[0], truth[1], truth[2]);
+      for (int i = 0; i < 3; i++)
+        if (estimate[i] < truth[i] * (1.0 - tolerance[i]) || estimate[i] > truth[i] * (1.0 + tolerance[i]))
+          fail($sformatf("axis %0d: %s estimate %0.3f, plant %0.3f, tolerance %0.0f%%", a, names[i], estimate[i], truth[i],
+                         100.0 * tolerance[i]));
+    end
+  endtask
+
+  initial begin : main
+    longint limit_ns;
+    rst_n = 0;
+    hrst_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    trip_n = 4'hF;
+    mod_data = 0;
+    cycle = 0;
+    last_edge_time = 0;
+    finished = 0;
+    core_reset = 1;
+    timing_known = 0;
+    pad_release_edge = -1;
+    release_edge = 0;
+    strobe_count = 0;
+    global_strobe = 0;
+    strobe_edge = 0;
+    next_strobe = 0;
+    last_mod_clk0 = 0;
+    worst_axis_latency = 0;
+    worst_sample_latency = 0;
+    worst_evaluation = 0;
+    fault_changed_edge = NEVER;
+    last_fault_n = 1;
+    status_seen = 0;
+    status_next_seq = 0;
+    host_hold = 0;
+    profile = 0;
+    speed_code = '{4096, -3072, 8192, 2048};
+    for (int a = 0; a < 4; a++) begin
+      feed[a] = 0;
+      feed_age[a] = 0;
+      feed_skip[a] = 0;
+      feed_corrupt[a] = 0;
+      ref_id[a] = 0;
+      ref_iq[a] = 2000;
+      holding[a] = 0;
+      trip_sample_edge[a] = NEVER;
+      capture_next_read[a] = 0;
+      for (int w = 0; w < 256; w++)
+        coef_known[a][w] = 0;
+      for (int w = 0; w < 1024; w++) begin
+        capture_written[a][w] = 0;
+        capture_word[a][w] = 0;
+        capture_mask[a][w] = 0;
+        capture_old[a][w] = 0;
+        capture_old_mask[a][w] = 0;
+      end
+    end
+    for (int i = 0; i < 8; i++)
+      mod_history[i] = 0;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    // the schedule in the package against the specification's limits
+    for (int a = 0; a < 4; a++)
+      if (gate_cycle(a) - pred_start(a) > 44 || gate_cycle(a) % 2 != 0 || gate_cycle(3) > 176)
+        fail($sformatf("axis %0d: PRED_START %0d and GATE_CYCLE %0d break the latency limits", a, pred_start(a),
+                       gate_cycle(a)));
+
+    #1;
+    model = new();
+    for (int a = 0; a < 4; a++) begin
+      for (int r = 0; r < 2; r++) begin
+        gates[r][a] = new(a, r == 1);
+        plausible[r][a] = 1;
+      end
+      plant[a] = new(RESISTANCE, INDUCTANCE, FLUX,
+                     2.0 * PI * real'(speed_code[a]) / (16.0 * 65536.0 * sample_seconds), BUS_VOLTAGE,
+                     0.37 + 1.3 * a);
+      legs[a] = '{LEG_OFF, LEG_OFF, LEG_OFF};
+    end
+    for (int ch = 0; ch < 8; ch++)
+      modulator[ch] = new();
+    core_reset_begin();
+
+    // resets held for more than eight cycles of their clocks
+    #(400.0 + 7.3);
+    hrst_n = 1;
+    #(170.0);
+    rst_n = 1;
+
+    limit_ns = 6_000_000;
+    case (test_name)
+      "capture": limit_ns = 30_000_000;
+      "estimator": limit_ns = 12_000_000;
+      default: ;
+    endcase
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("run %s did not finish in %0d ns", test_name, limit_ns));
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload": run_workload();
+      "config": run_config();
+      "link_errors": run_link_errors();
+      "references": run_references();
+      "trip": run_trip();
+      "rst_core": run_rst_core();
+      "rst_link": run_rst_link();
+      "capture": run_capture();
+      "lambda": run_lambda();
+      "step": run_step();
+      "estimator": run_estimator();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
