@@ -193,12 +193,37 @@ and word 5 of the bank with R, L and psi in Q8.8 (bits 23:8). The swap is then p
 Latency
 -------
 
-================================================  ==============
+The schedule is fixed by ``pred_start()`` and ``gate_cycle()`` in ``foggia_pkg``. An axis enters the predictor every 24 cycles, from edge 1 or 2 so that every gate cycle is even. With ``LANES`` = 5:
+
+================================================  ======
 Step                                              Cycles
-================================================  ==============
-SRAM read (address register, macro, data register)  3
-rotation, delay steps, per-state terms            see foggia_pkg
-issue of 64 sequences at LANES per cycle          ceil(64 / LANES)
-lane pipeline, argmin tree and running minimum    see foggia_pkg
+================================================  ======
+SRAM reads, rotation, delay steps, common terms   19
+issue of 64 sequences, 5 per cycle                13
+lane pipeline, argmin tree and running minimum    4
 gate register                                     1
-================================================  ==============
+per axis, ``GATE_CYCLE - PRED_START``             37
+four axes, ``GATE_CYCLE[3]``                      110
+================================================  ======
+
+The predictor of axis a+1 runs while the lanes of axis a evaluate. The switching penalty of every sequence needs the state that the previous decision loaded, and the decision must load within the fixed latency that the predictor assumes as its computation delay, so neither the argmin tree nor the decision feedback is pipelined beyond this schedule.
+
+Sizing
+------
+
+``LANES`` was set after the first synthesis of the full RTL, before clock gating, to the value whose cell count came nearest the planned 31,000. Cells are logic cells of the flow's synthesis at the slow corner, without buffers, ties, pads and macros.
+
+=====  ===========  ===============  ==============
+LANES  Logic cells  Area (um2)       Per-axis cycles
+=====  ===========  ===============  ==============
+5      84,904       1,156,223        37
+6      88,452       1,184,079        35
+7      92,717       1,232,927        37
+=====  ===========  ===============  ==============
+
+The plan's 31,000 cells assumed about 2,300 cells per lane and a few thousand for the predictor. In this library a 16 x 16 product takes about 1,100 cells, and the predictor needs nine of them to finish an axis in 19 cycles, so the datapath alone is about 36,000 cells. With clock gates in place of enable multiplexers, the design is 76,434 logic cells (1,101,917 um2) with ``LANES`` = 5, and this is the planned size from here on.
+
+Clock gating
+------------
+
+Registers that load together share one clock gate (the kit cell with test enable, behind the ``clock_gate`` wrapper), so that their enable multiplexers are removed and their clock stops while they hold. Gated groups are the lanes with their feed registers, the two argmin stages, the predictor's registers and tables, the estimator and coefficient update, the capture controllers, the decimators' integrators and comb, and each axis's state history. Every gate takes the root clock, and no gate stands behind another. In test mode and during scan shift every gate is held open.

@@ -1,6 +1,7 @@
 module argmin_tree import foggia_pkg::*; (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_enable,
   input  logic                          enable,
   input  logic                          restart,
   input  logic [LANES-1:0]              lane_valid,
@@ -56,10 +57,28 @@ module argmin_tree import foggia_pkg::*; (
     half[1] = first_minimum4(leaf[7:4]);
   end
 
-  always_ff @(posedge clk)
+  // the compare stage runs for each valid cycle and the one after it, which clears enable_held
+  logic compare_clk;
+  logic best_clk;
+
+  clock_gate u_compare_gate (
+    .clk(clk),
+    .enable(enable || enable_held),
+    .test_enable(test_enable),
+    .gated_clk(compare_clk)
+  );
+
+  clock_gate u_best_gate (
+    .clk(clk),
+    .enable(enable_held),
+    .test_enable(test_enable),
+    .gated_clk(best_clk)
+  );
+
+  always_ff @(posedge compare_clk)
     half_held <= half;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge compare_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_held <= 1'b0;
       restart_held <= 1'b0;
@@ -73,12 +92,12 @@ module argmin_tree import foggia_pkg::*; (
   assign running = '{valid: best_valid && !restart_held, cost: best_cost, state: best_state};
   assign winner = first_minimum4({candidate_t'('0), half_held[1], half_held[0], running});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_valid <= 1'b0;
       best_cost <= '0;
       best_state <= '0;
-    end else if (enable_held) begin
+    end else begin
       best_valid <= winner.valid;
       best_cost <= winner.cost;
       best_state <= winner.state;

@@ -1,6 +1,7 @@
 module coef_update (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        publish_valid,
   input  logic [1:0]  publish_axis,
@@ -156,7 +157,17 @@ module coef_update (
   assign product_full = booth(operand_a, operand_chunk);
   assign sum_next = (product_first ? 28'd0 : sum_high) + 28'(signed'(product));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // a publication runs from its request until the cycle after FINISH, which clears publish_done
+  logic busy_clk;
+
+  clock_gate u_busy_gate (
+    .clk(clk),
+    .enable(state != IDLE || publish_valid || publish_done != 4'd0),
+    .test_enable(test_enable),
+    .gated_clk(busy_clk)
+  );
+
+  always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
       product_valid <= 1'b0;
@@ -169,7 +180,7 @@ module coef_update (
   end
 
   // operand and product registers load every cycle, the valid bits gate their use
-  always_ff @(posedge clk) begin
+  always_ff @(posedge busy_clk) begin
     operand_a <= issue_a;
     operand_chunk <= inverse[8 * issue_chunk +: 8];
     operand_first <= issue_first;
@@ -181,16 +192,35 @@ module coef_update (
     product_shift <= operand_shift;
     product_last <= operand_last;
     product_target <= operand_target;
-    if (product_valid) begin
-      sum_target <= product_target;
-      if (product_shift) begin
-        sum_high <= 28'(signed'(sum_next[27:8]));
-        sum_low <= {sum_next[7:0], sum_low[15:8]};
-      end else begin
-        sum_high <= sum_next;
-      end
-    end
   end
+
+  logic sum_clk;
+  logic sum_low_clk;
+
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(product_valid),
+    .test_enable(test_enable),
+    .gated_clk(sum_clk)
+  );
+
+  clock_gate u_sum_low_gate (
+    .clk(clk),
+    .enable(product_valid && product_shift),
+    .test_enable(test_enable),
+    .gated_clk(sum_low_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_target <= product_target;
+    if (product_shift)
+      sum_high <= 28'(signed'(sum_next[27:8]));
+    else
+      sum_high <= sum_next;
+  end
+
+  always_ff @(posedge sum_low_clk)
+    sum_low <= {sum_next[7:0], sum_low[15:8]};
 
   // R b and psi b are never negative, and (v b) >>> 20 is the high part shifted by 4
   assign scale_sum = {sum_high, sum_low[15:6]};
@@ -206,7 +236,7 @@ module coef_update (
   assign pipeline_empty = !issue_valid && !operand_valid && !product_valid && !sum_valid;
 
   // control
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       axis <= 2'd0;
@@ -340,41 +370,126 @@ module coef_update (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (request_load)
-      cu_addr <= request_address;
+  logic address_clk;
 
-    if (state == IDLE && publish_valid) begin
-      bank_base <= active_bank[publish_axis] ? BANK0_BASE : BANK1_BASE;
-      resistance <= publish_r[23:0];
-      inductance <= publish_l[23:0];
-      flux <= publish_psi[23:0];
-      inverse <= INVERSE_MAX;
-      remainder <= SATURATION_LIMIT;
-      cu_wdata <= {16'd0, publish_psi[23:8], publish_l[23:8], publish_r[23:8]};
-    end
+  clock_gate u_address_gate (
+    .clk(clk),
+    .enable(request_load),
+    .test_enable(test_enable),
+    .gated_clk(address_clk)
+  );
 
-    // restoring division, one quotient bit per cycle
-    if (state == DIVIDE && divide_count != 5'd0) begin
+  always_ff @(posedge address_clk)
+    cu_addr <= request_address;
+
+  // operands of a publication
+  logic publish_load;
+  logic publication_clk;
+
+  assign publish_load = state == IDLE && publish_valid;
+
+  clock_gate u_publication_gate (
+    .clk(clk),
+    .enable(publish_load),
+    .test_enable(test_enable),
+    .gated_clk(publication_clk)
+  );
+
+  always_ff @(posedge publication_clk) begin
+    bank_base <= active_bank[publish_axis] ? BANK0_BASE : BANK1_BASE;
+    resistance <= publish_r[23:0];
+    inductance <= publish_l[23:0];
+    flux <= publish_psi[23:0];
+  end
+
+  // restoring division, one quotient bit per cycle
+  logic divide_step;
+  logic divide_clk;
+
+  assign divide_step = state == DIVIDE && divide_count != 5'd0;
+
+  clock_gate u_divide_gate (
+    .clk(clk),
+    .enable(publish_load || divide_step),
+    .test_enable(test_enable),
+    .gated_clk(divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
+    if (divide_step) begin
       inverse <= {inverse[22:0], !trial[25]};
       remainder <= trial[25] ? {remainder[22:0], 1'b0} : trial[23:0];
+    end else begin
+      inverse <= INVERSE_MAX;
+      remainder <= SATURATION_LIMIT;
     end
+  end
 
-    if (state == DIVIDE && divide_count == 5'd0 && !cu_req)
-      cu_wdata <= '0;
+  logic voltage_clk;
 
-    if (state == VOLTAGE && cu_rvalid)
-      voltage <= cu_rdata[16 * (2'(read_index - 4'd1)) +: 16];
+  clock_gate u_voltage_gate (
+    .clk(clk),
+    .enable(state == VOLTAGE && cu_rvalid),
+    .test_enable(test_enable),
+    .gated_clk(voltage_clk)
+  );
 
-    // finished products into the word being assembled
+  always_ff @(posedge voltage_clk)
+    voltage <= cu_rdata[16 * (2'(read_index - 4'd1)) +: 16];
+
+  // word being written, by 16-bit field: the publication, a clear before word 0,
+  // then each finished product in its field
+  logic [3:0]       field_load;
+  logic [3:0][15:0] field_next;
+  logic [3:0][15:0] field;
+
+  always_comb begin
+    field_load = '0;
+    field_next = '0;
+    if (publish_load) begin
+      field_load = '1;
+      field_next = {16'd0, publish_psi[23:8], publish_l[23:8], publish_r[23:8]};
+    end
+    if (state == DIVIDE && divide_count == 5'd0 && !cu_req) begin
+      field_load = '1;
+      field_next = '0;
+    end
     if (sum_valid) begin
       case (sum_target[3:2])
-        TARGET_A: cu_wdata[15:0] <= coefficient_a;
-        TARGET_E: cu_wdata[31:16] <= coefficient_e;
-        default: cu_wdata[16 * sum_target[1:0] +: 16] <= sat16(voltage_sum);
+        TARGET_A: begin
+          field_load[0] = 1'b1;
+          field_next[0] = coefficient_a;
+        end
+        TARGET_E: begin
+          field_load[1] = 1'b1;
+          field_next[1] = coefficient_e;
+        end
+        default: begin
+          field_load[sum_target[1:0]] = 1'b1;
+          field_next[sum_target[1:0]] = sat16(voltage_sum);
+        end
       endcase
     end
   end
+
+  for (genvar f = 0; f < 4; f++) begin : g_field
+    logic        field_clk;
+    logic [15:0] value;
+
+    clock_gate u_field_gate (
+      .clk(clk),
+      .enable(field_load[f]),
+      .test_enable(test_enable),
+      .gated_clk(field_clk)
+    );
+
+    always_ff @(posedge field_clk)
+      value <= field_next[f];
+
+    assign field[f] = value;
+  end
+
+  assign cu_wdata = field;
 
   assign cu_axis = axis;
   assign publish_busy = state != IDLE;

@@ -216,6 +216,7 @@ module foggia_core (
     sinc3 u_sinc3 (
       .clk(clk),
       .rst_n(rst_n_core),
+      .test_enable(test_enable),
       .mod_bit(mod_data[i]),
       .capture(mod_capture),
       .integrate(mod_integrate),
@@ -228,6 +229,7 @@ module foggia_core (
   mpc_sequencer u_sequencer (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .sample_count(sample_count),
     .strobe_number(strobe_number),
     .phase_current(phase_current),
@@ -259,6 +261,7 @@ module foggia_core (
   rls_dcd u_estimator (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .sample_count(sample_count),
     .handoff_valid(handoff_valid),
     .handoff_axis(handoff_axis),
@@ -302,6 +305,7 @@ module foggia_core (
   coef_update u_coef_update (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .publish_valid(publish_valid),
     .publish_axis(publish_axis),
     .publish_r(publish_r),

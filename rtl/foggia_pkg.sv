@@ -1,7 +1,7 @@
 package foggia_pkg;
 
   // sizing
-  localparam int LANES = 6;
+  localparam int LANES = 5;
   localparam int AXES = 4;
   localparam int STATES = 8;
   localparam int SEQUENCES = 64;

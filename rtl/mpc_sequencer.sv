@@ -1,6 +1,7 @@
 module mpc_sequencer import foggia_pkg::*; (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic [10:0]           sample_count,
   input  logic [7:0]            strobe_number,
   input  logic [7:0][15:0]      phase_current,
@@ -82,6 +83,7 @@ module mpc_sequencer import foggia_pkg::*; (
   predictor u_predictor (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
     .next_active    (next_active),
     .next_slot      (next_slot),
     .axis           (axis),
@@ -159,30 +161,6 @@ module mpc_sequencer import foggia_pkg::*; (
 
   assign rotate = issuing;
 
-  logic [6:0]             next_first;
-  logic [2:0]             next_low;
-  logic [2:0]             next_high;
-  logic [2:0]             next_applied;
-  logic [LANES-1:0]       lane_high;
-  logic [LANES-1:0][1:0]  lane_transitions;
-  logic [1:0][1:0]        first_transitions;
-
-  assign next_first = first_sequence(next_count);
-  assign next_low = next_first[5:3];
-  assign next_high = next_low == 3'd7 ? 3'd7 : next_low + 3'd1;
-  assign next_applied = state_history[next_issue_axis][0];
-
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      logic [6:0] sequence_next;
-      sequence_next = next_first + 7'(l);
-      lane_high[l] <= sequence_next[5:3] != next_low;
-      lane_transitions[l] <= transitions(sequence_next[5:3], sequence_next[2:0]);
-    end
-    first_transitions[0] <= transitions(next_applied, next_low);
-    first_transitions[1] <= transitions(next_applied, next_high);
-  end
-
   // pipeline control, stage k holds the issue cycle k edges back
   logic [DEPTH:1]       stage_valid;
   logic [DEPTH:1]       stage_first;
@@ -206,14 +184,62 @@ module mpc_sequencer import foggia_pkg::*; (
     end
   end
 
+  // lane clock, open from the cycle before the first issue cycle of an axis to the last cost load
+  logic lane_enable;
+  logic lane_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      lane_enable <= 1'b0;
+    else
+      lane_enable <= (active && (slot == 5'(ISSUE_SLOT - 2) || slot == 5'(ISSUE_SLOT - 1)))
+                     || issuing || stage_valid[1];
+  end
+
+  clock_gate u_lane_gate (
+    .clk(clk),
+    .enable(lane_enable),
+    .test_enable(test_enable),
+    .gated_clk(lane_clk)
+  );
+
+  logic [6:0]             next_first;
+  logic [2:0]             next_low;
+  logic [2:0]             next_high;
+  logic [2:0]             next_applied;
+  logic [LANES-1:0]       lane_high;
+  logic [LANES-1:0][1:0]  lane_transitions;
+  logic [1:0][1:0]        first_transitions;
+
+  assign next_first = first_sequence(next_count);
+  assign next_low = next_first[5:3];
+  assign next_high = next_low == 3'd7 ? 3'd7 : next_low + 3'd1;
+  assign next_applied = state_history[next_issue_axis][0];
+
+  always_ff @(posedge lane_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [6:0] sequence_next;
+      sequence_next = next_first + 7'(l);
+      lane_high[l] <= sequence_next[5:3] != next_low;
+      lane_transitions[l] <= transitions(sequence_next[5:3], sequence_next[2:0]);
+    end
+    first_transitions[0] <= transitions(next_applied, next_low);
+    first_transitions[1] <= transitions(next_applied, next_high);
+  end
+
   // penalty per leg transition
+  // lambda is copied on the lane clock like every other lane input, so that
+  // the lanes and the argmin tree are driven from gated registers alone
+  logic [15:0]         lambda_one;
   logic [17:0]         lambda_three;
   logic [3:0][17:0]    penalty_table;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge lane_clk) begin
+    lambda_one <= lambda;
     lambda_three <= 18'(lambda) + (18'(lambda) << 1);
+  end
 
-  assign penalty_table = {lambda_three, 18'(lambda) << 1, 18'(lambda), 18'd0};
+  assign penalty_table = {lambda_three, 18'(lambda_one) << 1, 18'(lambda_one), 18'd0};
 
   // first-step errors, one unit per s1 value since the lanes of a cycle see at most two
   // the two table entries of a cycle are fetched a cycle early, which every entry's write time allows
@@ -221,7 +247,7 @@ module mpc_sequencer import foggia_pkg::*; (
   logic [1:0][31:0]      first_ag1;
   logic [1:0][1:0][32:0] first_squares;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     first_g1[0] <= g1_table[next_low];
     first_g1[1] <= g1_table[next_high];
     first_ag1[0] <= ag1_table[next_low];
@@ -230,7 +256,7 @@ module mpc_sequencer import foggia_pkg::*; (
 
   for (genvar u = 0; u < 2; u++) begin : gen_first
     eval_lane u_first (
-      .clk               (clk),
+      .clk               (lane_clk),
       .minuend           (p1),
       .subtrahend        (first_g1[u]),
       .subtrahend_second (32'd0),
@@ -248,20 +274,25 @@ module mpc_sequencer import foggia_pkg::*; (
   logic [LANES-1:0][2:0]        lane_state;
   logic [LANES-1:0]             lane_high_error;
   logic [LANES-1:0]             lane_high_square;
+  logic [3:0]                   compared_count;
   logic [6:0]                   compared_first;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     lane_high_error <= lane_high;
     lane_high_square <= lane_high_error;
   end
 
-  assign compared_first = first_sequence(stage_count[3]);
+  // issue count of the costs in the lane outputs
+  always_ff @(posedge lane_clk)
+    compared_count <= stage_count[2];
+
+  assign compared_first = first_sequence(compared_count);
 
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
     logic [6:0] sequence_compared;
 
     eval_lane u_lane (
-      .clk               (clk),
+      .clk               (lane_clk),
       .minuend           (p2),
       .subtrahend        (lane_high[l] ? first_ag1[1] : first_ag1[0]),
       .subtrahend_second (g2_ring[l]),
@@ -284,6 +315,7 @@ module mpc_sequencer import foggia_pkg::*; (
   argmin_tree u_argmin (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable(test_enable),
     .enable     (stage_valid[3]),
     .restart    (stage_first[3]),
     .lane_valid (lane_valid),
@@ -303,15 +335,25 @@ module mpc_sequencer import foggia_pkg::*; (
   assign decision_state = axis_run[stage_axis[DEPTH]] ? best_state : 3'd0;
   assign decision_cost = best_cost;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_history <= '0;
-    end else begin
-      for (int a = 0; a < AXES; a++) begin
-        if (decision_load[a])
-          state_history[a] <= {state_history[a][4:0], decision_state};
-      end
+  for (genvar a = 0; a < AXES; a++) begin : gen_history
+    logic            history_clk;
+    logic [5:0][2:0] history;
+
+    clock_gate u_history_gate (
+      .clk(clk),
+      .enable(decision_load[a]),
+      .test_enable(test_enable),
+      .gated_clk(history_clk)
+    );
+
+    always_ff @(posedge history_clk or negedge rst_n) begin
+      if (!rst_n)
+        history <= '0;
+      else
+        history <= {history[4:0], decision_state};
     end
+
+    assign state_history[a] = history;
   end
 
 endmodule

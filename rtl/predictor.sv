@@ -1,6 +1,7 @@
 module predictor import foggia_pkg::*; (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic                  next_active,
   input  logic [4:0]            next_slot,
   input  logic [1:0]            axis,
@@ -472,9 +473,28 @@ module predictor import foggia_pkg::*; (
     return c;
   endfunction
 
-  control_t control;
+  // registers without a load condition run from the first slot load until the
+  // last rotation has finished, three edges after next_active falls
+  logic [2:0] active_history;
+  logic       window_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      active_history <= '0;
+    else
+      active_history <= {active_history[1:0], next_active};
+  end
+
+  clock_gate u_window_gate (
+    .clk(clk),
+    .enable(next_active || active_history != 3'd0),
+    .test_enable(test_enable),
+    .gated_clk(window_clk)
+  );
+
+  control_t control;
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n)
       control <= '0;
     else if (next_active)
@@ -536,20 +556,30 @@ module predictor import foggia_pkg::*; (
   logic [31:0] first_sine;
   logic [31:0] second_sine;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n)
       pred_req <= 1'b0;
     else
       pred_req <= request;
   end
 
-  always_ff @(posedge clk) begin
-    if (request) begin
-      pred_addr <= request_address;
-      pred_axis <= axis;
-    end
+  always_ff @(posedge window_clk) begin
     sine_half <= {sine_half[3:0], angle_sum[16]};
     held_word <= pred_rdata;
+  end
+
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk(clk),
+    .enable(request),
+    .test_enable(test_enable),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    pred_addr <= request_address;
+    pred_axis <= axis;
   end
 
   assign bus_sine = sine_half[3] ? pred_rdata[63:32] : pred_rdata[31:0];
@@ -557,16 +587,41 @@ module predictor import foggia_pkg::*; (
   assign bus_sine_sin = bus_sine[15:0];
   assign held_sine_cos = held_sine[31:16];
 
-  always_ff @(posedge clk) begin
-    if (control.load_model) begin
-      model_a <= pred_rdata[15:0];
-      model_e <= pred_rdata[31:16];
-    end
-    if (control.load_first)
-      first_sine <= bus_sine;
-    if (control.load_second)
-      second_sine <= bus_sine;
+  logic model_clk;
+  logic first_sine_clk;
+  logic second_sine_clk;
+
+  clock_gate u_model_gate (
+    .clk(clk),
+    .enable(control.load_model),
+    .test_enable(test_enable),
+    .gated_clk(model_clk)
+  );
+
+  clock_gate u_first_sine_gate (
+    .clk(clk),
+    .enable(control.load_first),
+    .test_enable(test_enable),
+    .gated_clk(first_sine_clk)
+  );
+
+  clock_gate u_second_sine_gate (
+    .clk(clk),
+    .enable(control.load_second),
+    .test_enable(test_enable),
+    .gated_clk(second_sine_clk)
+  );
+
+  always_ff @(posedge model_clk) begin
+    model_a <= pred_rdata[15:0];
+    model_e <= pred_rdata[31:16];
   end
+
+  always_ff @(posedge first_sine_clk)
+    first_sine <= bus_sine;
+
+  always_ff @(posedge second_sine_clk)
+    second_sine <= bus_sine;
 
   // scalar products
   logic [15:0]        scalar_a;
@@ -579,12 +634,19 @@ module predictor import foggia_pkg::*; (
   logic [19:0]        emf_inverted;
   logic [15:0]        ibeta_value;
 
-  always_ff @(posedge clk) begin
-    if (scalar_valid) begin
-      scalar_a <= scalar_a_next;
-      scalar_b <= scalar_b_next;
-      scalar_accumulate <= scalar_accumulate_next;
-    end
+  logic scalar_clk;
+
+  clock_gate u_scalar_gate (
+    .clk(clk),
+    .enable(scalar_valid),
+    .test_enable(test_enable),
+    .gated_clk(scalar_clk)
+  );
+
+  always_ff @(posedge scalar_clk) begin
+    scalar_a <= scalar_a_next;
+    scalar_b <= scalar_b_next;
+    scalar_accumulate <= scalar_accumulate_next;
   end
 
   always_comb begin
@@ -596,20 +658,45 @@ module predictor import foggia_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge window_clk)
     scalar_product <= reduce(scalar_rows);
 
   assign scalar_value = add(scalar_product[0], scalar_product[1], 1'b0);
   assign ibeta_value = sat16(22'(signed'(scalar_value[W-1:14])));
 
-  always_ff @(posedge clk) begin
-    if (control.load_turn)
-      turn_count <= scalar_value[19:0];
-    if (control.load_rotation)
-      rotation_d <= scalar_value[30:15];
-    if (control.load_emf)
-      emf_inverted <= ~scalar_value[33:14];
-  end
+  logic turn_clk;
+  logic rotation_clk;
+  logic emf_clk;
+
+  clock_gate u_turn_gate (
+    .clk(clk),
+    .enable(control.load_turn),
+    .test_enable(test_enable),
+    .gated_clk(turn_clk)
+  );
+
+  clock_gate u_rotation_gate (
+    .clk(clk),
+    .enable(control.load_rotation),
+    .test_enable(test_enable),
+    .gated_clk(rotation_clk)
+  );
+
+  clock_gate u_emf_gate (
+    .clk(clk),
+    .enable(control.load_emf),
+    .test_enable(test_enable),
+    .gated_clk(emf_clk)
+  );
+
+  always_ff @(posedge turn_clk)
+    turn_count <= scalar_value[19:0];
+
+  always_ff @(posedge rotation_clk)
+    rotation_d <= scalar_value[30:15];
+
+  always_ff @(posedge emf_clk)
+    emf_inverted <= ~scalar_value[33:14];
 
   // sine index of theta(t16), bits 23:16 of ((theta_ref + 128) << 8) + 16 omega age + omega t16
   logic [23:0] angle_base;
@@ -630,12 +717,28 @@ module predictor import foggia_pkg::*; (
       offset_next = offset_next + 22'(signed'(omega));
   end
 
-  always_ff @(posedge clk) begin
-    if (control.load_base)
-      angle_base <= {theta_reference + 16'd128, 8'd0};
-    if (control.load_offset)
-      angle_offset <= offset_next;
-  end
+  logic base_clk;
+  logic offset_clk;
+
+  clock_gate u_base_gate (
+    .clk(clk),
+    .enable(control.load_base),
+    .test_enable(test_enable),
+    .gated_clk(base_clk)
+  );
+
+  clock_gate u_offset_gate (
+    .clk(clk),
+    .enable(control.load_offset),
+    .test_enable(test_enable),
+    .gated_clk(offset_clk)
+  );
+
+  always_ff @(posedge base_clk)
+    angle_base <= {theta_reference + 16'd128, 8'd0};
+
+  always_ff @(posedge offset_clk)
+    angle_offset <= offset_next;
 
   logic [1:0][W-1:0] angle_rows;
   logic [W-1:0]      angle_total;
@@ -719,17 +822,24 @@ module predictor import foggia_pkg::*; (
       endcase
     end
 
-    always_ff @(posedge clk) begin
-      if (issue[r].valid) begin
-        coef_c <= next_c;
-        coef_s <= next_s;
-        vector_x <= next_vector[15:0];
-        vector_y <= next_vector[31:16];
-      end
+    logic operand_clk;
+
+    clock_gate u_operand_gate (
+      .clk(clk),
+      .enable(issue[r].valid),
+      .test_enable(test_enable),
+      .gated_clk(operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+      coef_c <= next_c;
+      coef_s <= next_s;
+      vector_x <= next_vector[15:0];
+      vector_y <= next_vector[31:16];
     end
 
     // only the first rotator runs model steps
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge window_clk or negedge rst_n) begin
       if (!rst_n) begin
         operation <= '0;
       end else begin
@@ -785,7 +895,7 @@ module predictor import foggia_pkg::*; (
 
     assign finished[r] = finish;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge window_clk) begin
       sum_d <= sum_d_next;
       sum_q <= sum_q_next;
       carry_d <= part_cx[0];
@@ -794,7 +904,7 @@ module predictor import foggia_pkg::*; (
       post_y <= vector_y;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge window_clk or negedge rst_n) begin
       if (!rst_n)
         finish <= '0;
       else
@@ -868,58 +978,172 @@ module predictor import foggia_pkg::*; (
     return finish.valid && finish.dest == dest && finish.index == 3'(index);
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (finished[0].valid && finished[0].dest == DEST_MEASURED)
-      measured <= result[0];
-    if (finished[0].valid && finished[0].dest == DEST_PREDICTED)
-      predicted <= result[0];
-    if (finished[0].valid && finished[0].dest == DEST_FREE)
-      free_current <= result[0];
-    if (finished[1].valid && finished[1].dest == DEST_STATE)
-      state_term <= result[1];
-    for (int i = 0; i < 8; i++) begin
-      if (written(finished[G1_FROM_SECOND[i]], DEST_G1, i))
-        g1_table[i] <= result[G1_FROM_SECOND[i]];
-      if (written(finished[G1_FROM_SECOND[i]], DEST_AG1, i))
-        ag1_table[i] <= result[G1_FROM_SECOND[i]];
-    end
-  end
+  logic measured_clk;
+  logic predicted_clk;
+  logic free_clk;
+  logic state_term_clk;
 
-  // the ring turns by LANES states per issue cycle, so lane l always reads position l
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (written(finished[G2_FROM_SECOND[i]], DEST_G2, i))
-        g2_ring[i] <= result[G2_FROM_SECOND[i]];
-      else if (rotate)
-        g2_ring[i] <= g2_ring[(i + LANES) % 8];
+  clock_gate u_measured_gate (
+    .clk(clk),
+    .enable(finished[0].valid && finished[0].dest == DEST_MEASURED),
+    .test_enable(test_enable),
+    .gated_clk(measured_clk)
+  );
+
+  clock_gate u_predicted_gate (
+    .clk(clk),
+    .enable(finished[0].valid && finished[0].dest == DEST_PREDICTED),
+    .test_enable(test_enable),
+    .gated_clk(predicted_clk)
+  );
+
+  clock_gate u_free_gate (
+    .clk(clk),
+    .enable(finished[0].valid && finished[0].dest == DEST_FREE),
+    .test_enable(test_enable),
+    .gated_clk(free_clk)
+  );
+
+  clock_gate u_state_term_gate (
+    .clk(clk),
+    .enable(finished[1].valid && finished[1].dest == DEST_STATE),
+    .test_enable(test_enable),
+    .gated_clk(state_term_clk)
+  );
+
+  always_ff @(posedge measured_clk)
+    measured <= result[0];
+
+  always_ff @(posedge predicted_clk)
+    predicted <= result[0];
+
+  always_ff @(posedge free_clk)
+    free_current <= result[0];
+
+  always_ff @(posedge state_term_clk)
+    state_term <= result[1];
+
+  for (genvar i = 0; i < 8; i++) begin : gen_table
+    logic        g1_written;
+    logic        ag1_written;
+    logic        g2_written;
+    logic        g1_clk;
+    logic        ag1_clk;
+    logic        g2_clk;
+    logic [31:0] g1_entry;
+    logic [31:0] ag1_entry;
+    logic [31:0] g2_entry;
+
+    assign g1_written = written(finished[G1_FROM_SECOND[i]], DEST_G1, i);
+    assign ag1_written = written(finished[G1_FROM_SECOND[i]], DEST_AG1, i);
+    assign g2_written = written(finished[G2_FROM_SECOND[i]], DEST_G2, i);
+
+    clock_gate u_g1_gate (
+      .clk(clk),
+      .enable(g1_written),
+      .test_enable(test_enable),
+      .gated_clk(g1_clk)
+    );
+
+    clock_gate u_ag1_gate (
+      .clk(clk),
+      .enable(ag1_written),
+      .test_enable(test_enable),
+      .gated_clk(ag1_clk)
+    );
+
+    clock_gate u_g2_gate (
+      .clk(clk),
+      .enable(g2_written || rotate),
+      .test_enable(test_enable),
+      .gated_clk(g2_clk)
+    );
+
+    always_ff @(posedge g1_clk)
+      g1_entry <= result[G1_FROM_SECOND[i]];
+
+    always_ff @(posedge ag1_clk)
+      ag1_entry <= result[G1_FROM_SECOND[i]];
+
+    // the ring turns by LANES states per issue cycle, so lane l always reads position l
+    always_ff @(posedge g2_clk) begin
+      if (g2_written)
+        g2_entry <= result[G2_FROM_SECOND[i]];
+      else
+        g2_entry <= g2_ring[(i + LANES) % 8];
     end
+
+    assign g1_table[i] = g1_entry;
+    assign ag1_table[i] = ag1_entry;
+    assign g2_ring[i] = g2_entry;
   end
 
   // errors against the reference
-  always_ff @(posedge clk) begin
-    if (control.load_error_first)
-      p1 <= {sat16(22'(signed'(iq_reference)) - 22'(signed'(free_current[31:16]))),
-             sat16(22'(signed'(id_reference)) - 22'(signed'(free_current[15:0])))};
-    if (control.load_error_second)
-      p2 <= {sat16(22'(signed'(iq_reference)) - 22'(signed'(free_current[31:16]))),
-             sat16(22'(signed'(id_reference)) - 22'(signed'(free_current[15:0])))};
-  end
+  logic error_first_clk;
+  logic error_second_clk;
+
+  clock_gate u_error_first_gate (
+    .clk(clk),
+    .enable(control.load_error_first),
+    .test_enable(test_enable),
+    .gated_clk(error_first_clk)
+  );
+
+  clock_gate u_error_second_gate (
+    .clk(clk),
+    .enable(control.load_error_second),
+    .test_enable(test_enable),
+    .gated_clk(error_second_clk)
+  );
+
+  always_ff @(posedge error_first_clk)
+    p1 <= {sat16(22'(signed'(iq_reference)) - 22'(signed'(free_current[31:16]))),
+           sat16(22'(signed'(id_reference)) - 22'(signed'(free_current[15:0])))};
+
+  always_ff @(posedge error_second_clk)
+    p2 <= {sat16(22'(signed'(iq_reference)) - 22'(signed'(free_current[31:16]))),
+           sat16(22'(signed'(id_reference)) - 22'(signed'(free_current[15:0])))};
 
   // estimator handoff
-  always_ff @(posedge clk) begin
-    if (control.load_currents) begin
-      ialpha <= current_a;
-      ibeta <= ibeta_value;
-    end
-    if (control.load_zalpha)
-      handoff_zalpha <= 16'(-scalar_value[29:14]);
-    if (control.load_zbeta) begin
-      handoff_zbeta <= scalar_value[29:14];
-      handoff_axis <= axis;
-    end
+  logic currents_clk;
+  logic zalpha_clk;
+  logic zbeta_clk;
+
+  clock_gate u_currents_gate (
+    .clk(clk),
+    .enable(control.load_currents),
+    .test_enable(test_enable),
+    .gated_clk(currents_clk)
+  );
+
+  clock_gate u_zalpha_gate (
+    .clk(clk),
+    .enable(control.load_zalpha),
+    .test_enable(test_enable),
+    .gated_clk(zalpha_clk)
+  );
+
+  clock_gate u_zbeta_gate (
+    .clk(clk),
+    .enable(control.load_zbeta),
+    .test_enable(test_enable),
+    .gated_clk(zbeta_clk)
+  );
+
+  always_ff @(posedge currents_clk) begin
+    ialpha <= current_a;
+    ibeta <= ibeta_value;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge zalpha_clk)
+    handoff_zalpha <= 16'(-scalar_value[29:14]);
+
+  always_ff @(posedge zbeta_clk) begin
+    handoff_zbeta <= scalar_value[29:14];
+    handoff_axis <= axis;
+  end
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n)
       handoff_valid <= 1'b0;
     else

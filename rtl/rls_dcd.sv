@@ -1,6 +1,7 @@
 module rls_dcd (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
   input  logic [10:0]          sample_count,
 
   input  logic                 handoff_valid,
@@ -183,26 +184,58 @@ module rls_dcd (
   logic [3:0][2:0]  hold;
   logic [3:0]       enabled_before;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      current_alpha <= '0;
-      current_beta <= '0;
-      last_alpha <= '0;
-      last_beta <= '0;
-    end else if (handoff_valid) begin
-      current_alpha[handoff_axis] <= handoff_ialpha;
-      current_beta[handoff_axis] <= handoff_ibeta;
-      last_alpha[handoff_axis] <= current_alpha[handoff_axis];
-      last_beta[handoff_axis] <= current_beta[handoff_axis];
+  for (genvar a = 0; a < 4; a++) begin : g_handoff
+    logic        handoff_clk;
+    logic [15:0] axis_current_alpha;
+    logic [15:0] axis_current_beta;
+    logic [15:0] axis_last_alpha;
+    logic [15:0] axis_last_beta;
+    logic [15:0] axis_emf_alpha;
+    logic [15:0] axis_emf_beta;
+
+    clock_gate u_handoff_gate (
+      .clk(clk),
+      .enable(handoff_valid && handoff_axis == 2'(a)),
+      .test_enable(test_enable),
+      .gated_clk(handoff_clk)
+    );
+
+    always_ff @(posedge handoff_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        axis_current_alpha <= '0;
+        axis_current_beta <= '0;
+        axis_last_alpha <= '0;
+        axis_last_beta <= '0;
+      end else begin
+        axis_current_alpha <= handoff_ialpha;
+        axis_current_beta <= handoff_ibeta;
+        axis_last_alpha <= axis_current_alpha;
+        axis_last_beta <= axis_current_beta;
+      end
     end
+
+    always_ff @(posedge handoff_clk) begin
+      axis_emf_alpha <= handoff_zalpha;
+      axis_emf_beta <= handoff_zbeta;
+    end
+
+    assign current_alpha[a] = axis_current_alpha;
+    assign current_beta[a] = axis_current_beta;
+    assign last_alpha[a] = axis_last_alpha;
+    assign last_beta[a] = axis_last_beta;
+    assign emf_alpha[a] = axis_emf_alpha;
+    assign emf_beta[a] = axis_emf_beta;
   end
 
-  always_ff @(posedge clk) begin
-    if (handoff_valid) begin
-      emf_alpha[handoff_axis] <= handoff_zalpha;
-      emf_beta[handoff_axis] <= handoff_zbeta;
-    end
-  end
+  // the sequence of one sample runs from START_CYCLE until the state returns to IDLE, with every pipeline empty
+  logic busy_clk;
+
+  clock_gate u_busy_gate (
+    .clk(clk),
+    .enable(state != IDLE || sample_count == START_CYCLE),
+    .test_enable(test_enable),
+    .gated_clk(busy_clk)
+  );
 
   // regression rows of the axis in work, current and difference terms formed one at a time
   logic [1:0]            axis;
@@ -232,13 +265,48 @@ module rls_dcd (
   assign excitation_next = ((state == MEASURE) ? 17'd0 : excitation)
                            + {1'b0, excitation_step ^ {16{excitation_step[15]}}} + 17'(excitation_step[15]);
 
-  always_ff @(posedge clk) begin
-    if (state == SELECT)
-      phi_term[phi_step[1]][phi_step[0]] <= phi_step[0] ? sat16(34'(signed'(phi_sum))) : phi_sum[16:1];
-    // |x| as (x ^ s) + s, alpha then beta
-    if (state == MEASURE || state == TOTAL)
-      excitation <= excitation_next;
+  for (genvar row = 0; row < 2; row++) begin : g_phi_term
+    logic        mean_clk;
+    logic        difference_clk;
+    logic [15:0] mean;
+    logic [15:0] difference;
+
+    clock_gate u_mean_gate (
+      .clk(clk),
+      .enable(state == SELECT && phi_step == {1'(row), 1'b0}),
+      .test_enable(test_enable),
+      .gated_clk(mean_clk)
+    );
+
+    clock_gate u_difference_gate (
+      .clk(clk),
+      .enable(state == SELECT && phi_step == {1'(row), 1'b1}),
+      .test_enable(test_enable),
+      .gated_clk(difference_clk)
+    );
+
+    always_ff @(posedge mean_clk)
+      mean <= phi_sum[16:1];
+
+    always_ff @(posedge difference_clk)
+      difference <= sat16(34'(signed'(phi_sum)));
+
+    assign phi_term[row][0] = mean;
+    assign phi_term[row][1] = difference;
   end
+
+  // |x| as (x ^ s) + s, alpha then beta
+  logic excitation_clk;
+
+  clock_gate u_excitation_gate (
+    .clk(clk),
+    .enable(state == MEASURE || state == TOTAL),
+    .test_enable(test_enable),
+    .gated_clk(excitation_clk)
+  );
+
+  always_ff @(posedge excitation_clk)
+    excitation <= excitation_next;
 
   // update decision of the axis
   logic       initialize;
@@ -276,30 +344,64 @@ module rls_dcd (
   logic [3:0]        write_index;
   logic [39:0]       write_value;
 
-  assign read_a = word[read_a_index];
-  assign read_b = word[read_b_index];
+  // the index runs past the last word while a candidate word is read; nothing uses the value then
+  assign read_a = (read_a_index < 4'd14) ? word[read_a_index] : '0;
+  assign read_b = (read_b_index < 4'd14) ? word[read_b_index] : '0;
 
   for (genvar i = 0; i < 9; i++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (write_enable && write_index == 4'(i))
-        entry_word[i] <= write_value;
-    end
+    logic        entry_clk;
+    logic [39:0] entry_value;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(write_enable && write_index == 4'(i)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      entry_value <= write_value;
+
+    assign entry_word[i] = entry_value;
+
     assign word[i] = entry_word[i];
   end
 
   for (genvar i = 0; i < 3; i++) begin : g_theta
-    always_ff @(posedge clk) begin
-      if (write_enable && write_index == THETA_BASE + 4'(i))
-        theta_word[i] <= write_value[32:0];
-    end
+    logic        theta_clk;
+    logic [32:0] theta_value;
+
+    clock_gate u_theta_gate (
+      .clk(clk),
+      .enable(write_enable && write_index == THETA_BASE + 4'(i)),
+      .test_enable(test_enable),
+      .gated_clk(theta_clk)
+    );
+
+    always_ff @(posedge theta_clk)
+      theta_value <= write_value[32:0];
+
+    assign theta_word[i] = theta_value;
+
     assign word[THETA_BASE + i] = 40'(signed'(theta_word[i]));
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_row
-    always_ff @(posedge clk) begin
-      if (write_enable && write_index == ROW_BASE + 4'(i))
-        row_word[i] <= write_value[33:0];
-    end
+    logic        row_clk;
+    logic [33:0] row_value;
+
+    clock_gate u_row_gate (
+      .clk(clk),
+      .enable(write_enable && write_index == ROW_BASE + 4'(i)),
+      .test_enable(test_enable),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk)
+      row_value <= write_value[33:0];
+
+    assign row_word[i] = row_value;
+
     assign word[ROW_BASE + i] = 40'(signed'(row_word[i]));
   end
 
@@ -379,7 +481,7 @@ module rls_dcd (
       write_data = (request_index == 5'd0 || request_index == 5'd3 || request_index == 5'd5) ? 40'd256 : 40'd0;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n) begin
       est_req <= 1'b0;
       est_we <= 1'b0;
@@ -390,15 +492,21 @@ module rls_dcd (
   end
 
   logic [39:0] est_value;
+  logic        request_clk;
 
-  always_ff @(posedge clk) begin
-    if (request_free && request_want) begin
-      if (request_index < CANDIDATE_WORD)
-        est_addr <= EST_BASE + 8'(request_index);
-      else
-        est_addr <= CAND_BASE + 8'(request_state[2:1]);
-      est_value <= write_data;
-    end
+  clock_gate u_request_gate (
+    .clk(clk),
+    .enable(request_free && request_want),
+    .test_enable(test_enable),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (request_index < CANDIDATE_WORD)
+      est_addr <= EST_BASE + 8'(request_index);
+    else
+      est_addr <= CAND_BASE + 8'(request_state[2:1]);
+    est_value <= write_data;
   end
 
   assign est_wdata = 64'(signed'(est_value));
@@ -520,7 +628,7 @@ module rls_dcd (
   assign product_full = booth(operand_a, operand_chunk);
   assign sum_next = (product_first ? 28'd0 : sum_high) + 28'(signed'(product));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
       product_valid <= 1'b0;
@@ -533,7 +641,7 @@ module rls_dcd (
   end
 
   // operand and product registers load every cycle, the valid bits gate their use
-  always_ff @(posedge clk) begin
+  always_ff @(posedge busy_clk) begin
     operand_a <= issue_a;
     operand_chunk <= {issue_top && chunk_bits[7], chunk_bits};
     operand_first <= issue_first;
@@ -545,16 +653,35 @@ module rls_dcd (
     product_shift <= operand_shift;
     product_last <= operand_last;
     product_target <= operand_target;
-    if (product_valid) begin
-      sum_target <= product_target;
-      if (product_shift) begin
-        sum_high <= 28'(signed'(sum_next[27:8]));
-        sum_low <= {sum_next[7:0], sum_low[23:8]};
-      end else begin
-        sum_high <= sum_next;
-      end
-    end
   end
+
+  logic sum_clk;
+  logic sum_low_clk;
+
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(product_valid),
+    .test_enable(test_enable),
+    .gated_clk(sum_clk)
+  );
+
+  clock_gate u_sum_low_gate (
+    .clk(clk),
+    .enable(product_valid && product_shift),
+    .test_enable(test_enable),
+    .gated_clk(sum_low_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_target <= product_target;
+    if (product_shift)
+      sum_high <= 28'(signed'(sum_next[27:8]));
+    else
+      sum_high <= sum_next;
+  end
+
+  always_ff @(posedge sum_low_clk)
+    sum_low <= {sum_next[7:0], sum_low[23:8]};
 
   // descent
   logic [1:0]  pivot;
@@ -723,14 +850,14 @@ module rls_dcd (
 
   assign present_b = present_source ^ {49{present_carry}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n)
       adder_valid <= 1'b0;
     else
       adder_valid <= present_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge busy_clk) begin
     adder_a <= present_a;
     adder_b <= present_b;
     adder_carry <= present_carry;
@@ -751,7 +878,7 @@ module rls_dcd (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge busy_clk) begin
     if (adder_valid && adder_order) begin
       if (adder_index == 4'd0)
         larger01 <= order_result;
@@ -774,17 +901,26 @@ module rls_dcd (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == LOAD && est_rvalid && return_index >= CANDIDATE_WORD) begin
-      if (state_history[axis][return_lag][0]) begin
-        voltage_alpha <= est_rdata[47:32];
-        voltage_beta <= est_rdata[63:48];
-      end else begin
-        voltage_alpha <= est_rdata[15:0];
-        voltage_beta <= est_rdata[31:16];
-      end
-    end
+  logic voltage_clk;
 
+  clock_gate u_voltage_gate (
+    .clk(clk),
+    .enable(state == LOAD && est_rvalid && return_index >= CANDIDATE_WORD),
+    .test_enable(test_enable),
+    .gated_clk(voltage_clk)
+  );
+
+  always_ff @(posedge voltage_clk) begin
+    if (state_history[axis][return_lag][0]) begin
+      voltage_alpha <= est_rdata[47:32];
+      voltage_beta <= est_rdata[63:48];
+    end else begin
+      voltage_alpha <= est_rdata[15:0];
+      voltage_beta <= est_rdata[31:16];
+    end
+  end
+
+  always_ff @(posedge busy_clk) begin
     if (state == SCALE) begin
       scaled <= shifted;
     end else if (state == TEST && too_small) begin
@@ -797,7 +933,7 @@ module rls_dcd (
 
   assign pipeline_empty = !operand_valid && !product_valid && !sum_valid && !adder_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       axis <= 2'd0;
