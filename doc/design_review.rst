@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work began, and again later from the requirements and the plan alone. Each finding below gives the failing case, its severity, the fix taken into the specification or the reason for none, and the test, script or run that covers it. A cover marked *planned* does not exist yet and is listed in ``tb/pending`` or ``signoff/pending``.
+The plan was reviewed before design work began, and again later from the requirements and the plan alone. Each finding below gives the failing case, its severity, the fix taken into the specification or the reason for none, and the test, script or run that covers it. A cover marked *planned* does not exist yet and is listed in ``signoff/pending``.
 
 First review
 ------------

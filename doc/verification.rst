@@ -41,7 +41,7 @@ lambda        LAMBDA written during an evaluation takes effect at the next strob
 step          a current step; the predicted current from a capture against the plant within 160 counts
 ============  ==============================================================================================
 
-What the testbench does not cover yet is listed in ``tb/pending``.
+What the testbench does not cover yet is listed in ``signoff/pending``.
 
 Checks of the checks
 --------------------

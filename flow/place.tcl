@@ -1,0 +1,69 @@
+source flow/kit.tcl
+source flow/constraints.tcl
+set_thread_count 8
+set build $::env(BUILD)
+
+read_db $build/3_pdn.odb
+foreach lib $kit_libs(slow) {
+  read_liberty $lib
+}
+set_dont_use $kit_dont_use
+source $kit_platform/setRC.tcl
+source flow/layers.tcl
+
+# Nets between a pad and its port carry the board's load, which no buffer in the core can help.
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {[$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+  }
+}
+
+# global placement
+# OpenROAD's timing-driven mode stops inside its resizer on this design (an assertion in
+# RequiredCmp::requiredsSave), so placement is driven by wire length, and timing is repaired after
+# legalization at the slow corner.
+global_placement -density 0.65
+write_db $build/4_1_global_place.odb
+
+# scan chains
+# The constraints are read once the chains exist, since they name the chains' first registers.
+source flow/scan_chains.tcl
+read_constraints func
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+
+# legal placement and timing repair
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# supplies of the cells that placement added
+global_connect
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$pin getMTerm] getName] is unconnected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# timing at the slow corner, clocks ideal
+estimate_parasitics -placement
+check_constrained
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -format full_clock_expanded -digits 3 > $build/4_place_setup.rpt
+report_checks -path_delay min -format full_clock_expanded -digits 3 > $build/4_place_hold.rpt
+
+write_db $build/4_place.odb

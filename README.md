@@ -1,0 +1,55 @@
+# Foggia-MPC
+
+Foggia-MPC is a four-axis predictive current controller for robot-joint servo drives, in IHP SG13G2 at 100 MHz. Every 20 us it decimates the bitstreams of eight sigma-delta modulators into phase currents, predicts each axis's currents two steps ahead for all 64 sequences of the eight inverter states, applies the first state of the cheapest sequence with dead time and a trip latch, and updates each axis's resistance, inductance and flux linkage by ERLS-DCD. It is one flat level, `foggia`, with eight SRAMs in a 74-pad ring and a 4-bit host link.
+
+<img src="runs/foggia_placed.png" width="360" alt="placed foggia">
+
+The picture is the placed design (global and detailed placement, no clock tree or routing yet).
+
+## Status
+
+The design is **not signed off**. RTL, testbench, reference model, constraints and the flow through placement exist; the clock tree, routing, GDS and the full sign-off run do not exist yet. Figures are from commit `FIGURES_COMMIT` unless a row says otherwise.
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| clk, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | WNS >= 0 | PLACED_WNS ns (placement, ideal clocks, no parasitics) | runs/ |
+| hold at slow and fast, 0.05 ns uncertainty | >= 0 | not yet judged (no clock tree) | |
+| scan shift mode at 25 MHz | met | not yet judged | |
+| clock insertion from the pad / skew | <= 3.5 ns / <= 0.6 ns | not yet built | |
+| per-axis latency, strobe to gate register | <= 44 cycles | 37 cycles | bench, every run |
+| four-axis latency | <= 176 cycles | 110 cycles | bench, every run |
+| utilization at the floorplan | 52% | FLOORPLAN_UTIL | floorplan log |
+| signals on Metal1 to Metal5, grid on TopMetal1/2 | met | flow settings, floorplan check | scripts/check_floorplan.tcl |
+| static IR drop at 1.25 x peak power | <= 2% per rail | not yet measured | |
+| current density | < 70% of the LEF DC limit | not yet measured | |
+| cell count (plan) | about 31,000 | 76,434 logic cells, LANES = 5 | flow synthesis |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; `foggia_pkg.sv` holds LANES, formats and the schedule |
+| model/ | bit-accurate reference model used by the testbench |
+| tb/ | self-checking top-level testbench |
+| constraints/ | `func.sdc` and `shift.sdc` and the files they source, by clock and interface |
+| flow/ | Yosys and OpenROAD scripts, one per stage, checkpoints in `build/foggia/` |
+| signoff/ | sign-off configuration, the specification's limits, `signoff/pending` |
+| scripts/ | the project's own checks and the CI steps |
+| doc/ | specification, interface, design review, verification, integration notes |
+| runs/ | run table, run records, layout picture |
+
+## Tools and commands
+
+The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator 5, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`, and the installed sign-off command `signoff`, which is the project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command of continuous integration: `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make synth`, `make floorplan`, `make pdn`, `make place` | one flow stage each, rebuilt when the content of its inputs changes |
+| `make bench` | the testbench's runs under the sign-off command |
+
+`build/` is a local folder (or a link to one) and is never committed.
+
+## Open items
+
+See `signoff/pending`, which also lists what the testbench does not cover.
