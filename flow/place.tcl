@@ -39,6 +39,36 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+
+# The resizer can string dozens of rebuffer cells on one side path, about 0.11 ns each, and then
+# stop on that path. Such chains are taken out and the path is repaired once more.
+proc rebuffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {![$pin isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match rebuffer* [[$driver getInst] getName]]} {
+          lappend names [$inst getName] [[$driver getInst] getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+set chained [rebuffer_chains]
+puts "rebuffer cells in chains: [llength $chained]"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

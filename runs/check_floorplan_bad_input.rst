@@ -18,7 +18,7 @@ on which it passes.
    * - A database that does not exist
      - the script stops with an error, exit code 1
 
-The second input is made by ``openroad -exit runs/check_floorplan_bad_input.tcl`` from
+The second input is made by ``openroad -exit tests/cases/check_floorplan_bad_input.tcl`` from
 ``build/foggia/4_place.odb`` and checked with::
 
    PLACED_DB=build/foggia/bad_input.odb openroad -no_init -exit scripts/check_floorplan.tcl

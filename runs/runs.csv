@@ -10,3 +10,4 @@ full_place_td_2,LANES=5,global place (stopped in the resizer),,,,,,,76244,e72b51
 full_place_2,LANES=5,place with repair_timing,-0.12,-1.69,-0.60,,,1313061,76434,e72b516+
 full_place_3,LANES=5 with datapath clock gates,place with repair_timing,-0.61,-5.09,-0.63,,,1305827,76129,00797d9+
 full_place_3_shift,LANES=5 with datapath clock gates,place (shift mode read afterwards),1.03,0.00,-0.63,,,1305827,76129,00797d9+
+full_place_4,LANES=5 with datapath clock gates,place with repair_timing and rebuffer chains removed,-0.00,-0.01,-0.63,,,1305827,76129,00797d9+
