@@ -8,21 +8,32 @@ The picture is the placed design (global and detailed placement, no clock tree o
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, reference model, constraints and the flow through placement exist; the clock tree, routing, GDS and the full sign-off run do not exist yet. Figures are from commit `FIGURES_COMMIT` unless a row says otherwise.
+The design is **not signed off**. RTL, testbench, reference model, constraints and the flow through placement exist; the clock tree, routing, GDS and the full sign-off run do not exist yet. Latency and coverage figures are from the sign-off command's bench run on commit `00797d9`; layout figures from the placement of that RTL by the flow of commit `ef8162d` (record in `runs/rebuffer_chains.rst`).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| clk, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | WNS >= 0 | PLACED_WNS ns (placement, ideal clocks, no parasitics) | runs/ |
-| hold at slow and fast, 0.05 ns uncertainty | >= 0 | not yet judged (no clock tree) | |
-| scan shift mode at 25 MHz | met | not yet judged | |
-| clock insertion from the pad / skew | <= 3.5 ns / <= 0.6 ns | not yet built | |
-| per-axis latency, strobe to gate register | <= 44 cycles | 37 cycles | bench, every run |
-| four-axis latency | <= 176 cycles | 110 cycles | bench, every run |
-| utilization at the floorplan | 52% | FLOORPLAN_UTIL | floorplan log |
+| clk, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | WNS >= 0 | -0.00 ns, TNS -0.01 ns (after placement, ideal clocks, placement parasitics) | runs/runs.csv |
+| hold at slow and fast, 0.05 ns uncertainty | >= 0 | -0.63 ns at slow, before the clock tree and any hold repair | runs/runs.csv |
+| scan shift mode at 25 MHz | met | setup +1.03 ns after placement; hold not yet judged | runs/runs.csv |
+| clock insertion from the pad / skew | <= 3.5 ns / <= 0.6 ns | no clock tree yet | |
+| per-axis latency, predictor entry to gate register | <= 44 cycles | 37 cycles | bench, worst over every run |
+| four-axis latency, strobe to fourth gate register | <= 176 cycles | 110 cycles | bench, worst over every run |
+| utilization at the floorplan | 52% | 52.0% (core 1821.6 x 1822.0 um, die 2522 um) | doc/physical.rst |
 | signals on Metal1 to Metal5, grid on TopMetal1/2 | met | flow settings, floorplan check | scripts/check_floorplan.tcl |
-| static IR drop at 1.25 x peak power | <= 2% per rail | not yet measured | |
-| current density | < 70% of the LEF DC limit | not yet measured | |
-| cell count (plan) | about 31,000 | 76,434 logic cells, LANES = 5 | flow synthesis |
+| static IR drop at 1.25 x peak power | <= 2% per rail | not measured; grid sized from an estimated 75 mW | runs/pdn_first_sizing.rst |
+| current density | < 70% of the LEF DC limit | not measured | |
+| cell count (plan) | about 31,000 | 76,129 logic cells, LANES = 5; the plan is corrected in the specification | flow synthesis |
+
+## Verification status
+
+| Check (sign-off command) | Result on commit `00797d9` |
+|---|---|
+| lock, design | pass |
+| bench (11 runs on the RTL) | pass; 89 s of simulation, over the command's 40 s aim |
+| coverage of lines and branches | pass (at least 90% each) |
+| mutants | pass; 4 of 30 and 4 of 20 survived, each listed in `signoff/pending` for a better test |
+| early constraints on the placed database | pass (`runs/signoff_early.rst`) |
+| everything after placement | not run: no clock tree, routing or GDS yet |
 
 ## Layout of the repository
 
