@@ -16,7 +16,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 
-# Each stage has a checksum of its inputs, rewritten only when their content changes, so that a stage is
+# each stage has a checksum of its inputs, rewritten only when their content changes, so that a stage is
 # rebuilt for a changed input and not for a touched one.
 $(BUILD)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -51,7 +51,7 @@ check-floorplan: $(BUILD)/4_place.odb
 
 ci-flow: place check-floorplan
 
-# The picture needs no display, so Qt draws it offscreen. Sixteen colours keep the file near 100 kB.
+# the picture needs no display, so Qt draws it offscreen. Sixteen colours keep the file near 100 kB.
 picture: $(BUILD)/4_place.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 	convert $(BUILD)/4_place.png -colors 16 PNG8:runs/foggia_placed.png

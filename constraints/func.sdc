@@ -4,7 +4,7 @@ source constraints/clk.sdc
 source constraints/mod_clk.sdc
 source constraints/hclk.sdc
 
-# Functional mode holds the test pins low.
+# functional mode holds the test pins low.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

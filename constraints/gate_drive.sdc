@@ -2,7 +2,7 @@ set clk_board [at_mean_arrival clk]
 set_output_delay {*}$clk_board -min 0.0 [get_ports {gate_h* gate_l* fault_n}]
 set_output_delay {*}$clk_board -max 8.0 [get_ports {gate_h* gate_l* fault_n}]
 
-# The gate and fault registers load only on every second clk cycle, on a fixed phase. The testbench asserts
+# the gate and fault registers load only on every second clk cycle, on a fixed phase. The testbench asserts
 # that no gate output or fault_n changes in two consecutive cycles.
 set_multicycle_path -setup 2 -to [get_ports {gate_h* gate_l* fault_n}]
 set_multicycle_path -hold 1 -to [get_ports {gate_h* gate_l* fault_n}]

@@ -5,7 +5,7 @@ set_input_delay {*}$mod_clk0_board -max 22.0 [get_ports {mod_data[0] mod_data[1]
 set_input_delay {*}$mod_clk1_board -min 2.0 [get_ports {mod_data[4] mod_data[5] mod_data[6] mod_data[7]}]
 set_input_delay {*}$mod_clk1_board -max 22.0 [get_ports {mod_data[4] mod_data[5] mod_data[6] mod_data[7]}]
 
-# The decimator input registers load only when the divider count is 3, four clk edges after the edge that
+# the decimator input registers load only when the divider count is 3, four clk edges after the edge that
 # raised the modulator clock. The testbench moves mod_data at random inside the 2 to 22 ns window and checks
 # every decimator output against the model.
 set_multicycle_path -setup -end 4 -from [get_ports mod_data*] -to [get_clocks clk]

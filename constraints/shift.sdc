@@ -1,10 +1,10 @@
 # clocks
-# The modulator divider is left untimed as a clock here, and its outputs are timed as data against clk.
+# the modulator divider is left untimed as a clock here, and its outputs are timed as data against clk.
 set clk_period 40.0
 source constraints/clk.sdc
 source constraints/hclk.sdc
 
-# Scan shift holds both test pins high.
+# scan shift holds both test pins high.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -12,7 +12,7 @@ source constraints/board.sdc
 source /opt/signoff/sdc.tcl
 
 # tester strobes
-# Chain 0 holds the hclk registers and enters and leaves on hrx_data[0] and htx_data[0]. Chains 1 to 3 hold
+# chain 0 holds the hclk registers and enters and leaves on hrx_data[0] and htx_data[0]. Chains 1 to 3 hold
 # the clk registers.
 set hclk_tester [at_mean_arrival hclk]
 set_input_delay {*}$hclk_tester -min 2.0 [get_ports {hrx_frame hrx_data[0]}]

@@ -7,7 +7,7 @@ proc read_constraints {mode} {
   }
 }
 
-# Every input, output, register and endpoint is timed. Clock outputs and paths that only a set_max_delay
+# every input, output, register and endpoint is timed. Clock outputs and paths that only a set_max_delay
 # bounds count as timed, as in sign-off.
 proc check_constrained {} {
   set sources {}

@@ -24,12 +24,12 @@ set dbu [$block getDbUnitsPerMicron]
 remove_buffers
 
 # scan flops
-# Every flop is swapped for its scan twin here, because scan_replace fails once the power grid is built.
+# every flop is swapped for its scan twin here, because scan_replace fails once the power grid is built.
 scan_replace
 read_constraints func
 
 # core size
-# Utilization counts standard cells, scan flops included, over the core less the macros.
+# utilization counts standard cells, scan flops included, over the core less the macros.
 set target_utilization 0.52
 set site_width 0.48
 set row_height 3.78
@@ -55,8 +55,8 @@ proc master_size {name} {
 lassign [master_size RM_IHPSG13_1P_256x64_c2_bm_bist] coef_width coef_height
 lassign [master_size RM_IHPSG13_1P_1024x32_c2_bm_bist] capture_width capture_height
 
-# The two capture pairs on the east edge, with their halos and a gap between them, set the smallest core.
-# The two coefficient pairs stand back to back, 4 um apart, so that the macros' edge shapes never touch.
+# the two capture pairs on the east edge, with their halos and a gap between them, set the smallest core.
+# the two coefficient pairs stand back to back, 4 um apart, so that the macros' edge shapes never touch.
 set macro_halo 20.0
 set coef_channel 100.0
 set coef_pair_gap 4.0
@@ -70,7 +70,7 @@ set core_width [expr {ceil($core_side / $site_width) * $site_width}]
 set core_height [expr {ceil($core_side / $row_height) * $row_height}]
 
 # die size
-# Twenty pads a side at their 80 um pitch, with a filler wherever two supply pads would abut, set the die
+# twenty pads a side at their 80 um pitch, with a filler wherever two supply pads would abut, set the die
 # unless the core needs more.
 set pad_width 80.0
 set pad_height 180.0
@@ -79,7 +79,7 @@ set sealring_offset 70.0
 set supply_gap 1.0
 set ring_space 30.0
 
-# Pads are listed from the southwest corner, west and east sides from south to north, north and south
+# pads are listed from the southwest corner, west and east sides from south to north, north and south
 # sides from west to east. Signal pads go by their port, supply pads by their instance.
 set pad_order(west) {
   clk rst_n trip_n[0] trip_n[1] trip_n[2] trip_n[3] mod_clk0 mod_data[0] mod_data[1] mod_data[2] mod_data[3]
@@ -147,7 +147,7 @@ puts [format "floorplan: die %.2f um, core %.2f x %.2f um, cell area %.0f um2, m
   [expr {100 * $cell_area / ($core_width * $core_height - $macro_area)}]]
 
 # routing tracks
-# The kit cells' pins lie on 0.48 um columns and 0.42 um rows, which the platform's tracks miss.
+# the kit cells' pins lie on 0.48 um columns and 0.42 um rows, which the platform's tracks miss.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch $track_y
 }
@@ -155,7 +155,7 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # supplies
-# Pads are joined to the supply nets before abutment, which would otherwise name the ring nets itself.
+# pads are joined to the supply nets before abutment, which would otherwise name the ring nets itself.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
@@ -173,7 +173,7 @@ make_fake_io_site -name corner_site -width $pad_height -height $pad_height
 make_io_sites -horizontal_site pad_site -vertical_site pad_site -corner_site corner_site \
   -offset [expr {$bondpad_size + $sealring_offset}]
 
-# Each side is spread evenly over its row, keeping a filler between abutting supply pads.
+# each side is spread evenly over its row, keeping a filler between abutting supply pads.
 set row_start $pad_depth
 set row_length [expr {$die_side - 2 * $pad_depth}]
 foreach {side row} {west IO_WEST north IO_NORTH south IO_SOUTH east IO_EAST} {
@@ -206,7 +206,7 @@ set pads [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bondpad_size}]] $pads
 remove_io_rows
 
-# Signal ports are pinned on Metal5 of their bond pad, since signals stay at or below Metal5. Supply ports
+# signal ports are pinned on Metal5 of their bond pad, since signals stay at or below Metal5. Supply ports
 # keep their TopMetal2 pins.
 set metal5 [[$db getTech] findLayer Metal5]
 foreach port [$block getBTerms] {
@@ -223,7 +223,7 @@ foreach port [$block getBTerms] {
 }
 
 # macros
-# Coefficient SRAMs form two facing pairs in the northwest corner and capture SRAMs a pair each in the
+# coefficient SRAMs form two facing pairs in the northwest corner and capture SRAMs a pair each in the
 # northeast and southeast corners. Pins are on the bottom edge of an unrotated SRAM, so the lower SRAM of a
 # pair is mirrored to face the channel.
 set core_left $core_x
@@ -275,7 +275,7 @@ foreach name [concat $coef $capture] {
 }
 
 # rows and keep-outs
-# Rows are cut under each macro and its halo. The channels keep their own pin registers, and a soft
+# rows are cut under each macro and its halo. The channels keep their own pin registers, and a soft
 # blockage keeps other logic out of them.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 

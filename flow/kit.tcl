@@ -6,7 +6,7 @@ set kit_tech_lef $kit_platform/lef/sg13g2_tech.lef
 set kit_cell_lefs [list $kit_platform/lef/sg13g2_stdcell.lef $kit_platform/lef/sg13g2_io.lef $kit_platform/lef/bondpad_70x70.lef]
 
 # memories
-# The kit's own views are read. The platform holds no 1024x32 macro, and its copy of the 256x64 Liberty
+# the kit's own views are read. The platform holds no 1024x32 macro, and its copy of the 256x64 Liberty
 # gives the output pins' max_capacitance in farads (6.4e-14) where the file's unit is the picofarad.
 set kit_macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist}
 
@@ -26,7 +26,7 @@ foreach name $kit_macros {
 }
 
 # liberty by corner
-# Cells are the platform's views and pads the kit's, as in sign-off. The macros' fast corner is
+# cells are the platform's views and pads the kit's, as in sign-off. The macros' fast corner is
 # characterised at -55 C, the cells' at -40 C.
 set kit_io $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 set kit_libs(slow) [list $kit_platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit_io/sg13g2_io_slow_1p08V_3p0V_125C.lib]
@@ -39,7 +39,7 @@ foreach name $kit_macros {
 }
 
 # cells kept out of synthesis and repair
-# Pads would otherwise serve as buffers, and the clock gate comes only from the clock_gate wrapper.
+# pads would otherwise serve as buffers, and the clock gate comes only from the clock_gate wrapper.
 set kit_dont_use {
   sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
   sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_ebufn_* sg13g2_einvn_*

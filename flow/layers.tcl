@@ -1,8 +1,8 @@
-# Signals and clocks route on Metal2 to Metal5. Metal1 carries the cells' pins and rails, and the top
+# signals and clocks route on Metal2 to Metal5. Metal1 carries the cells' pins and rails, and the top
 # metals carry only the power grid.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Global routing keeps Metal2 and Metal3 sparse, which shortens detailed routing on this kit. Placement
+# global routing keeps Metal2 and Metal3 sparse, which shortens detailed routing on this kit. Placement
 # runs without routability mode, so these figures do not inflate cells there.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

@@ -16,8 +16,8 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # memory grid
-# The SRAMs take Metal1 to Metal4, so Metal5 straps cross their upright Metal4 supply pins and rise to
-# TopMetal1. A 20 um pitch puts straps of both nets over the periphery (VDD!) and the array (VDDARRAY!).
+# the SRAMs take Metal1 to Metal4, so Metal5 straps cross their upright Metal4 supply pins and rise to
+# topMetal1. A 20 um pitch puts straps of both nets over the periphery (VDD!) and the array (VDDARRAY!).
 define_pdn_grid -name memory -macro -cells $kit_macros -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid memory -layer Metal5 -width 4.0 -pitch 20.0 -spacing 6.0 -offset 3.0
 add_pdn_connect -grid memory -layers {Metal4 Metal5}

@@ -11,7 +11,7 @@ set_dont_use $kit_dont_use
 source $kit_platform/setRC.tcl
 source flow/layers.tcl
 
-# Nets between a pad and its port carry the board's load, which no buffer in the core can help.
+# nets between a pad and its port carry the board's load, which no buffer in the core can help.
 foreach port [[ord::get_db_block] getBTerms] {
   set net [$port getNet]
   if {[$net getSigType] eq "SIGNAL"} {
@@ -20,14 +20,14 @@ foreach port [[ord::get_db_block] getBTerms] {
 }
 
 # global placement
-# OpenROAD's timing-driven mode stops inside its resizer on this design (an assertion in
-# RequiredCmp::requiredsSave), so placement is driven by wire length, and timing is repaired after
+# openROAD's timing-driven mode stops inside its resizer on this design (an assertion in
+# requiredCmp::requiredsSave), so placement is driven by wire length, and timing is repaired after
 # legalization at the slow corner.
 global_placement -density 0.65
 write_db $build/4_1_global_place.odb
 
 # scan chains
-# The constraints are read once the chains exist, since they name the chains' first registers.
+# the constraints are read once the chains exist, since they name the chains' first registers.
 source flow/scan_chains.tcl
 read_constraints func
 
@@ -40,7 +40,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 
-# The resizer can string dozens of rebuffer cells on one side path, about 0.11 ns each, and then
+# the resizer can string dozens of rebuffer cells on one side path, about 0.11 ns each, and then
 # stop on that path. Such chains are taken out and the path is repaired once more.
 proc rebuffer_chains {} {
   set names {}

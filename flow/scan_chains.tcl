@@ -1,4 +1,4 @@
-# Four chains are stitched by location after global placement. Chain 0 holds the hclk registers, chains 1 to
+# four chains are stitched by location after global placement. Chain 0 holds the hclk registers, chains 1 to
 # 3 share the clk registers. Chain i enters from the hrx_data[i] pad and leaves through the test multiplexer
 # in front of the htx_data[i] pad, so no port is added.
 
@@ -55,7 +55,7 @@ proc first_stage {inst root} {
   return [expr {[$source findITerm SCE] ne "NULL" && [clock_root $source] ne $root}]
 }
 
-# Registers are ordered in bands 40 um high, left to right and right to left in turn.
+# registers are ordered in bands 40 um high, left to right and right to left in turn.
 proc serpentine {insts} {
   set band_height [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set keyed {}
@@ -93,7 +93,7 @@ for {set i 0} {$i < 4} {incr i} {
   set chain [lindex $chains $i]
   set root [expr {$i == 0 ? $hclk_pad : $clk_pad}]
 
-  # The last register must not be a synchronizer's first stage, whose value may be metastable at the pin.
+  # the last register must not be a synchronizer's first stage, whose value may be metastable at the pin.
   set last [expr {[llength $chain] - 1}]
   while {$last >= 0 && [first_stage [lindex $chain $last] $root]} {
     incr last -1

@@ -18,7 +18,7 @@ hierarchy -check -top foggia
 synth -top foggia -flatten
 
 # register names
-# Flops are named after their outputs, so that equivalence matches registers by name.
+# flops are named after their outputs, so that equivalence matches registers by name.
 splitnets
 yosys rename -wire t:*DFF*
 opt_clean

@@ -71,7 +71,7 @@ module cdc_fifo #(
 
   // write side flush handshake
   // A side raises its request at reset and acknowledges the other side's request once it has stopped.
-  // Pointers are cleared only while both sides are known to be stopped, and the request is withdrawn
+  // pointers are cleared only while both sides are known to be stopped, and the request is withdrawn
   // one cycle after the clear, so the other side never acts on a pointer that is changing.
   assign write_clear = write_stopped & (write_ack | write_peer_ack);
 
@@ -91,7 +91,7 @@ module cdc_fifo #(
   end
 
   // write pointer and storage
-  // The pointer is kept only in Gray code, so that a push enable that falls at an asynchronous reset
+  // the pointer is kept only in Gray code, so that a push enable that falls at an asynchronous reset
   // can change at most one bit. It has no reset of its own and is cleared by the handshake.
   assign write_binary = gray_to_binary(write_gray);
   assign wready = ~write_stopped & ~write_peer_request;

@@ -72,7 +72,7 @@ module link_rx (
   logic        report_overrun;
 
   // input registers
-  // They have no reset, so that the first nibbles of a packet that starts in the first cycle after
+  // they have no reset, so that the first nibbles of a packet that starts in the first cycle after
   // hrst_n is released are not lost while the reset synchronizer still holds the receiver.
   always_ff @(posedge hclk) begin
     frame_input <= hrx_frame;
@@ -119,7 +119,7 @@ module link_rx (
   assign format_good = is_reference | is_write | is_read;
   assign read_allowed = (outstanding < 3'(MAX_READS));
 
-  // The pushes need both the synchronized core state and the FIFO's own flush state, so that a packet
+  // the pushes need both the synchronized core state and the FIFO's own flush state, so that a packet
   // completing during either reset or the following handshake is dropped without a count.
   assign accepting = core_ready & cmd_wready;
   assign packet_good = packet_end & whole_bytes & crc_good & format_good;
@@ -194,7 +194,7 @@ module link_rx (
   end
 
   // outstanding reads
-  // Reads in flight are lost with the FIFO contents during a flush, so the count restarts there.
+  // reads in flight are lost with the FIFO contents during a flush, so the count restarts there.
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n)
       outstanding <= 3'd0;

@@ -49,7 +49,7 @@ module link_tx (
   // a new packet starts after at least one idle cycle
   assign rsp_rpop = ~busy & ~htx_frame & ~rsp_rempty;
 
-  // An hclk-domain reset drops the frame at once through the asynchronous reset of the output register.
+  // an hclk-domain reset drops the frame at once through the asynchronous reset of the output register.
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
       busy <= 1'b0;

@@ -162,7 +162,7 @@ module reg_file
   assign strobe_number = sample_number[7:0];
 
   // command register
-  // The head of the command FIFO is registered before it is decoded, which keeps the FIFO's read
+  // the head of the command FIFO is registered before it is decoded, which keeps the FIFO's read
   // multiplexer out of the decode and write-enable paths. Commands execute one at a time, in order.
   assign execute = command_valid & (state == IDLE);
   assign cmd_rpop = (~command_valid | execute) & ~cmd_rempty;
@@ -333,7 +333,7 @@ module reg_file
   end
 
   // watchdog
-  // The count, the limit and the enable are the values copied at this strobe. WATCHDOG = 0 acts as 1.
+  // the count, the limit and the enable are the values copied at this strobe. WATCHDOG = 0 acts as 1.
   for (genvar a = 0; a < AXES; a++) begin : gen_watchdog
     logic [4:0] count_next;
     logic [3:0] limit;
@@ -356,7 +356,7 @@ module reg_file
   end
 
   // strobe count
-  // The carry into the upper half is registered, since the strobes are far apart.
+  // the carry into the upper half is registered, since the strobes are far apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_number <= 32'd0;

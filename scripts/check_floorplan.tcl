@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 }
 
 # utilization at the floorplan
-# Standard cells, scan flops included, over the core less the macros: 52% with a point either way.
+# standard cells, scan flops included, over the core less the macros: 52% with a point either way.
 set floorplan [[load $floorplan_db] getBlock]
 set cell_area 0.0
 set macro_area 0.0
@@ -78,7 +78,7 @@ if {[box [$floorplan getCoreArea]] ne $core} {
 verdict utilization $problems
 
 # keep-outs
-# No row and no cell lies within 20 um of a macro, and each channel between facing macros has a blockage.
+# no row and no cell lies within 20 um of a macro, and each channel between facing macros has a blockage.
 set halo [expr {20 * $dbu}]
 set problems {}
 set guards {}
@@ -124,7 +124,7 @@ foreach upper $macros {
 verdict keep-outs $problems
 
 # pads
-# Sides and order from the southwest corner: west and east from south to north, north and south from west
+# sides and order from the southwest corner: west and east from south to north, north and south from west
 # to east. A filler stands between supply pads that would abut.
 set expected(west) {
   clk rst_n trip_n[0] trip_n[1] trip_n[2] trip_n[3] mod_clk0 mod_data[0] mod_data[1] mod_data[2] mod_data[3]
@@ -197,7 +197,7 @@ foreach side {west north south east} {
 verdict pads $problems
 
 # macros
-# Eight SRAMs, unrotated (R0, or MX to face a channel), fixed, on the manufacturing grid, inside the core
+# eight SRAMs, unrotated (R0, or MX to face a channel), fixed, on the manufacturing grid, inside the core
 # and apart. The coefficient SRAMs stand flush with the top and left core edges, the capture pairs flush
 # with the right edge, one at the top and one at the bottom.
 set grid [[[$block getDataBase] getTech] getManufacturingGrid]
@@ -254,7 +254,7 @@ if {[info exists tops(RM_IHPSG13_1P_1024x32_c2_bm_bist)] && ([tcl::mathfunc::max
 verdict macros $problems
 
 # routing layers
-# Signals and clocks route on Metal1 to Metal5 in every flow script, and no signal shape in the database
+# signals and clocks route on Metal1 to Metal5 in every flow script, and no signal shape in the database
 # lies above Metal5.
 set allowed {Metal1 Metal2 Metal3 Metal4 Metal5}
 set problems {}
@@ -303,7 +303,7 @@ foreach net [$block getNets] {
 verdict routing_layers $problems
 
 # scan chains
-# Four chains from the hrx_data pads to the test multiplexers in front of the htx_data pads. Chain 0 holds
+# four chains from the hrx_data pads to the test multiplexers in front of the htx_data pads. Chain 0 holds
 # every hclk register, chains 1 to 3 the clk registers within one register of each other in length.
 proc driver_of {net} {
   if {$net eq "NULL"} {
