@@ -76,7 +76,8 @@
       "+test=references",
       "+test=estimator",
       "+test=lambda",
-      "+test=step"
+      "+test=step",
+      "+test=datapath"
     ]
   },
   "spec": "doc/specification.rst",

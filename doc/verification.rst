@@ -33,12 +33,13 @@ config        table load and read-back, order of writes and reads
 capture       arm, 1,024 words, read-out compared with the model, a capture write against a host read
 trip          a trip on each axis at the end of a dead time, trip against FAULT_CLEAR, ``fault_n``
 rst_core      ``rst_n`` alone in mid-traffic, an access in the first cycle after it ends, tables kept, estimator reinitialized
-rst_link      ``hrst_n`` alone in mid-traffic, axes disabled by the watchdog, no stale response, a read in the first cycle after it
+rst_link      ``hrst_n`` alone in mid-traffic, axes disabled by the watchdog, no stale response, a read in the first cycle after it; resets with reads outstanding or waiting for the SRAM, then four reads in a row and a burst
 link_errors   CRC errors, unknown headers, short and long packets, more than four outstanding reads
-references    references across the strobe, a lost packet, extrapolation from the strobe number, the watchdog
+references    references across the strobe, a lost packet, extrapolation from the strobe number, the watchdog; hclk stopped for ten strobes, after which the queued status packets come out in order
 estimator     convergence towards the plant's R, L and psi; publication and bank swap
 lambda        LAMBDA written during an evaluation takes effect at the next strobe
 step          a current step; the predicted current from a capture against the plant within 160 counts
+datapath      full-range tables, banks and references with any speed on axes 1 to 3, sent in a new order every sample and to one axis alone; every capture select, each on two or more axes and 0 to 5 on axis 0; RLS_CFG written during a sample; decisions of axis 0 won or lost by less than LAMBDA against the first issue cycle
 ============  ==============================================================================================
 
 What the testbench does not cover yet is listed in ``signoff/pending``.
@@ -46,4 +47,4 @@ What the testbench does not cover yet is listed in ``signoff/pending``.
 Checks of the checks
 --------------------
 
-The testbench's checks were each seen to fail on a deliberately corrupted copy of the pads: a gate edge one cycle late, a swapped state, both gates of a phase high, a glitch on ``fault_n``, a lost modulator clock, corrupted modulator bits, lost transmit packets, an axis two cycles late, stretched high-side pulses and a corrupted receive nibble. Mutants of the RTL are drawn and run by the sign-off command.
+The testbench's checks were each seen to fail on a deliberately corrupted copy of the pads: a gate edge one cycle late, a swapped state, both gates of a phase high, a glitch on ``fault_n``, a lost modulator clock, corrupted modulator bits, lost transmit packets, an axis two cycles late, stretched high-side pulses and a corrupted receive nibble. The order check of status packets after a pause of hclk failed on an RTL mutant that inverts the low bit of the response FIFO's synchronized read pointer, and the plan of axis 0 in the datapath run failed on copies of the model whose first issue cycle costs one LAMBDA more or less, or takes the LAMBDA of the previous sample. Mutants of the RTL are drawn and run by the sign-off command.

@@ -31,6 +31,10 @@ module foggia_tb;
   localparam real ESTIMATE_L_TOLERANCE = 0.05;
   localparam real ESTIMATE_PSI_TOLERANCE = 0.05;
 
+  // datapath run: LAMBDA, and the lone voltage term of state 1 in the table of axis 0
+  localparam int MARGIN_LAMBDA = 'h8000;
+  localparam int MARGIN_STEP = 4;
+
   // pins
   logic        clk;
   logic        rst_n;
@@ -221,6 +225,11 @@ module foggia_tb;
   int capture_next_read[4];
   event strobe_event;
   longint reset_asserted;
+  bit hclk_paused;
+  bit status_gap;
+  int error_slack;
+  int angle_center[4];
+  int margin_close;
 
   // clocks
   initial begin
@@ -235,7 +244,11 @@ module foggia_tb;
   initial begin
     hclk = 0;
     #(3.217 + 0.001 * real'($urandom_range(0, 5000)));
-    forever #20.0 hclk = ~hclk;
+    forever begin
+      #20.0;
+      if (hclk || !hclk_paused)
+        hclk = ~hclk;
+    end
   end
 
   // the gate checks of axis a run again at the next edge
@@ -1078,11 +1091,25 @@ module foggia_tb;
 
   // one reference for strobe k + 1, sent after the status packet of strobe k
   function automatic void queue_references(input int seq);
-    for (int a = 0; a < 4; a++) begin
+    int order[4];
+    order = '{0, 1, 2, 3};
+    // the datapath run sends the axes in a new order every sample, so that each axis's reference is often not the last
+    if (profile == 2)
+      for (int i = 3; i > 0; i--) begin
+        int j;
+        int swap;
+        j = $urandom_range(0, i);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+    foreach (order[i]) begin
       reference_t content;
       packet_t packet;
+      int a;
       int age;
       longint target;
+      a = order[i];
       if (!feed[a])
         continue;
       if (feed_skip[a] > 0) begin
@@ -1093,8 +1120,7 @@ module foggia_tb;
       target = strobe_edge_of(strobe_count + 1 - age);
       content.seq = (seq + 1 - age) & 255;
       reference_values(a, strobe_count + 1, content.id_ref, content.iq_ref);
-      content.theta = angle_code(plant[a].angle_at(edge_seconds(target)));
-      content.omega = speed_code[a];
+      reference_angle(a, target, content.theta, content.omega);
       packet = reference_packet(a, content.seq, content.id_ref, content.iq_ref, content.theta, content.omega);
       if (feed_corrupt[a]) begin
         packet.data[packet.length - 1] ^= 8'h5A;
@@ -1117,6 +1143,49 @@ module foggia_tb;
       if (a == 1)
         iq = -iq;
     end
+    if (profile == 2) begin
+      id = (a == 0) ? 0 : extreme_field();
+      iq = (a == 0) ? margin_error(k) : extreme_field();
+    end
+  endfunction
+
+  // Angle and speed of a reference: the plant's, or on the datapath run's axes 1 to 3 any speed and an angle
+  // within 2,048 of the centre of the sine words loaded.
+  function automatic void reference_angle(input int a, input longint target, output int theta, output int omega);
+    if (profile == 2 && a != 0) begin
+      theta = (angle_center[a] + int'($urandom_range(0, 4096)) - 2048) & 'hFFFF;
+      omega = wrap16(longint'($urandom));
+    end
+    else begin
+      theta = angle_code(plant[a].angle_at(edge_seconds(target)));
+      omega = speed_code[a];
+    end
+  endfunction
+
+  // a table or reference field: an extreme value one time in four, else any
+  function automatic int extreme_field();
+    case ($urandom_range(0, 15))
+      0: return 32767;
+      1: return -32768;
+      2: return -1;
+      3: return 1;
+      default: return wrap16(longint'($urandom));
+    endcase
+  endfunction
+
+  function automatic longint unsigned extreme_word();
+    return pack4(extreme_field(), extreme_field(), extreme_field(), extreme_field());
+  endfunction
+
+  // Current error of axis 0 in the datapath run, in a cycle of 12 samples: +700 keeps state 0, +3000 moves
+  // to state 1, -700 keeps state 1 and -3000 moves back to state 0.
+  function automatic int margin_error(input int k);
+    case (k % 12)
+      0, 1, 2, 3: return 700;
+      4, 5: return 3000;
+      6, 7, 8, 9: return -700;
+      default: return -3000;
+    endcase
   endfunction
 
   initial begin : host_sender
@@ -1177,19 +1246,30 @@ module foggia_tb;
         fail($sformatf("status packet seq %0d while the core is in reset", seq));
       return;
     end
-    if (status_seen && seq != status_next_seq)
-      fail($sformatf("status packet seq %0d, %0d expected", seq, status_next_seq));
-    if (seq != (strobe_count & 255) && seq != ((strobe_count - 1) & 255))
-      fail($sformatf("status packet seq %0d arrived after strobe %0d", seq, strobe_count));
+    // After a pause of hclk the response FIFO may have dropped status packets, but those sent keep their order.
+    if (status_gap) begin
+      if (status_seen && ((seq - status_next_seq) & 255) > 32)
+        fail($sformatf("status packet seq %0d after the host clock paused, %0d or later expected", seq, status_next_seq));
+      if (((strobe_count - seq) & 255) > 32)
+        fail($sformatf("status packet seq %0d arrived after strobe %0d", seq, strobe_count));
+      if (seq == (strobe_count & 255))
+        status_gap = 0;
+    end
+    else begin
+      if (status_seen && seq != status_next_seq)
+        fail($sformatf("status packet seq %0d, %0d expected", seq, status_next_seq));
+      if (seq != (strobe_count & 255) && seq != ((strobe_count - 1) & 255))
+        fail($sformatf("status packet seq %0d arrived after strobe %0d", seq, strobe_count));
+    end
     status_seen = 1;
     status_next_seq = (seq + 1) & 255;
     if (!snapshot_valid[seq])
       fail($sformatf("status packet seq %0d for a strobe the bench has not seen", seq));
     else if (flags != snapshot_flags[0][seq] && flags != snapshot_flags[1][seq] && flags != snapshot_flags[2][seq])
       fail($sformatf("status packet seq %0d: axis flags %h, %h expected", seq, flags, snapshot_flags[0][seq]));
-    if (reported < errors_seen || reported > error_total() + undecided_reads())
+    if (reported < errors_seen || reported > error_total() + undecided_reads() + error_slack)
       fail($sformatf("status packet seq %0d: %0d link errors, between %0d and %0d expected", seq, reported, errors_seen,
-                     error_total() + undecided_reads()));
+                     error_total() + undecided_reads() + error_slack));
     errors_seen = reported;
     if (seq == (strobe_count & 255))
       queue_references(seq);
@@ -1210,18 +1290,17 @@ module foggia_tb;
       if (op.beyond_limit && !core_reset && overruns < 255)
         overruns++;
     end
-    if (outstanding.size() == 0) begin
+    if (outstanding.size() == 0 || outstanding[0].addr != addr) begin
       foreach (stale[i])
         if (stale[i].addr == addr)
           fail($sformatf("response for address %h, read before a link reset", addr));
-      fail($sformatf("response for address %h without an outstanding read", addr));
+      if (outstanding.size() == 0)
+        fail($sformatf("response for address %h without an outstanding read", addr));
+      else
+        fail($sformatf("response for address %h, the oldest read is for %h", addr, outstanding[0].addr));
       return;
     end
     op = outstanding.pop_front();
-    if (op.addr != addr) begin
-      fail($sformatf("response for address %h, the oldest read is for %h", addr, op.addr));
-      return;
-    end
     op.rdata = data;
     op.response_cycle = packet.start_cycle;
     op.done = 1;
@@ -1592,12 +1671,56 @@ module foggia_tb;
     drain();
   endtask
 
-  // packets of the wrong shape or CRC, more than four reads outstanding, and the saturating counts
-  task automatic run_link_errors();
-    packet_t packet;
+  // Reads faster than the responses drain, from the coefficient words of two axes. A read may be dropped only
+  // when four earlier reads are still waiting for their responses to start, and some read must be dropped.
+  task automatic read_burst(input int count, input int first_axis);
     host_op burst[$];
     host_op op;
     int dropped;
+    for (int i = 0; i < count; i++) begin
+      op = new(OP_READ, coef_addr(first_axis + i / 8, 'hA0 + (i % 4), i / 4 % 2), 0);
+      op.beyond_limit = 1;
+      op.may_drop = 1;
+      burst.push_back(op);
+      post(op);
+    end
+    while (!burst[burst.size() - 1].sent)
+      @(posedge hclk);
+    wait_cycles(3000);
+
+    // the dropped reads at the end of the burst are known only once this response has come
+    op = new(OP_READ, ADDR_LINK_ERRORS, 0);
+    op.beyond_limit = 1;
+    op.check = 0;
+    post(op);
+    drain();
+    if (op.rdata != (crc_errors | (format_errors << 8) | (overruns << 16)))
+      fail($sformatf("LINK_ERRORS %h after a burst of reads, %0d %0d %0d expected", op.rdata, crc_errors, format_errors,
+                     overruns));
+    dropped = 0;
+    foreach (burst[i]) begin
+      int later;
+      if (!burst[i].done)
+        fail($sformatf("read %0d of the burst neither answered nor dropped", i));
+      later = 0;
+      for (int j = 0; j < i; j++)
+        if (!burst[j].dropped && burst[j].response_cycle > burst[i].end_cycle + (burst[i].dropped ? 0 : 40))
+          later++;
+      if (burst[i].dropped) begin
+        dropped++;
+        if (later < 4)
+          fail($sformatf("read %0d of the burst was dropped with %0d reads outstanding", i, later));
+      end
+      else if (later > 3)
+        fail($sformatf("read %0d of the burst was accepted with %0d reads outstanding", i, later));
+    end
+    if (dropped == 0)
+      fail("no read of the burst was dropped");
+  endtask
+
+  // packets of the wrong shape or CRC, more than four reads outstanding, and the saturating counts
+  task automatic run_link_errors();
+    packet_t packet;
     bring_up(4'hF, 0, 25, 60);
 
     // a reference lost to a CRC error
@@ -1652,39 +1775,7 @@ module foggia_tb;
     wait_strobes(2);
 
     // a burst of reads faster than the responses drain, so that some are dropped
-    for (int i = 0; i < 14; i++) begin
-      op = new(OP_READ, coef_addr(0, 'hA0 + (i % 4), i / 4 % 2) + ((i >= 8) ? 'h1000 : 0), 0);
-      op.beyond_limit = 1;
-      op.may_drop = 1;
-      burst.push_back(op);
-      post(op);
-    end
-    while (!burst[burst.size() - 1].sent)
-      @(posedge hclk);
-    wait_cycles(3000);
-    op = new(OP_READ, ADDR_LINK_ERRORS, 0);
-    op.beyond_limit = 1;
-    post(op);
-    drain();
-    dropped = 0;
-    foreach (burst[i]) begin
-      int later;
-      if (!burst[i].done)
-        fail($sformatf("read %0d of the burst neither answered nor dropped", i));
-      later = 0;
-      for (int j = 0; j < i; j++)
-        if (!burst[j].dropped && burst[j].response_cycle > burst[i].end_cycle + (burst[i].dropped ? 0 : 40))
-          later++;
-      if (burst[i].dropped) begin
-        dropped++;
-        if (later < 4)
-          fail($sformatf("read %0d of the burst was dropped with %0d reads outstanding", i, later));
-      end
-      else if (later > 3)
-        fail($sformatf("read %0d of the burst was accepted with %0d reads outstanding", i, later));
-    end
-    if (dropped == 0)
-      fail("no read of the burst was dropped");
+    read_burst(14, 0);
 
     // the counts saturate at 255, and so does their sum in the status packet
     for (int i = 0; i < 258; i++) begin
@@ -1774,6 +1865,38 @@ module foggia_tb;
     wait_strobes(3);
     read_check(ADDR_STATUS);
     drain();
+
+    // hclk stops for ten strobes, and the watchdog stops the axes meanwhile
+    pause_host_clock(10);
+    read_check(ADDR_STATUS);
+    drain();
+  endtask
+
+  // Stop hclk after the status packet of a strobe, with an even number of packets sent since the last flush so
+  // that the read pointer of the response FIFO is even, and start it again. The packets queued meanwhile must
+  // come out in the order of their strobes, with none repeated.
+  task automatic pause_host_clock(input int strobes);
+    int guard;
+    guard = 0;
+    do begin
+      wait_strobes(1);
+      wait_cycles(300);
+      if (u_host.frames % 2 != 0) begin
+        read_check(ADDR_ID);
+        drain();
+      end
+      guard++;
+      if (guard > 10)
+        fail("no quiet time to stop the host clock");
+    end while (u_host.frames % 2 != 0 || cycle > strobe_edge + 1500 || htx_frame || sending ||
+               op_queue.size() > 0 || outstanding.size() > 0 || reference_queue.size() > 0);
+    hclk_paused = 1;
+    wait_strobes(strobes);
+    status_gap = 1;
+    hclk_paused = 0;
+    wait_strobes(2);
+    if (status_gap)
+      fail("the status packets did not catch up after the host clock started again");
   endtask
 
   // trip the axis a at the edge offset before the next turn-on after a dead time
@@ -2017,9 +2140,62 @@ module foggia_tb;
     read_check(ADDR_STATUS);
     wait_strobes(3);
     drain();
+
+    // the axes stop, so that link resets in every sample leave the watchdog quiet
+    write_register(ADDR_CTRL, 0);
+    drain();
+    wait_strobes(1);
+    for (int a = 0; a < 4; a++)
+      feed[a] = 0;
+
+    // a link reset with reads outstanding, then four reads in a row and a burst, counted from zero again
+    for (int i = 0; i < 10; i++) begin
+      op = new(OP_READ, coef_addr(3, 'hA0 + i % 4, i / 4 % 2), 0);
+      op.beyond_limit = 1;
+      op.may_drop = 1;
+      post(op);
+    end
+    while (!op.sent)
+      @(posedge hclk);
+    host_hold = 1;
+    #(6.3);
+    link_reset_begin();
+    repeat (10) @(posedge hclk);
+    #(8.7);
+    hrst_n = 1;
+    repeat (2) @(posedge hclk);
+    host_hold = 0;
+    resync_link_errors();
+    for (int i = 0; i < 4; i++)
+      read_check(ADDR_R_MIN + i);
+    drain();
+    read_burst(12, 1);
+
+    // Link resets while a coefficient read that ends just before a strobe waits for the SRAM behind the
+    // predictor. No response to it may follow the reset, and a read after the reset is answered.
+    for (int i = 0; i < 5; i++) begin
+      wait_strobes(1);
+      op = new(OP_READ, coef_addr(2, 'hA0 + i % 4, 1), 0);
+      op.not_before = start_for(op.packet, strobe_edge + 1987);
+      post(op);
+      while (!op.sent)
+        @(posedge clk);
+      host_hold = 1;
+      while (cycle < op.end_cycle + 8 + 5 * i)
+        @(posedge clk);
+      #(period_ns * 0.37);
+      link_reset_begin();
+      repeat (9) @(posedge hclk);
+      #(6.1);
+      hrst_n = 1;
+      repeat (2) @(posedge hclk);
+      host_hold = 0;
+      read_check(ADDR_SAMPLE);
+      drain();
+    end
   endtask
 
-  // LINK_ERRORS after a packet that may or may not have counted as one error
+  // LINK_ERRORS after a packet that may or may not have counted as one error, or reads lost in a link reset
   task automatic resync_link_errors();
     int unsigned value;
     int crc, format, overrun;
@@ -2027,18 +2203,24 @@ module foggia_tb;
     crc = value & 'hFF;
     format = (value >> 8) & 'hFF;
     overrun = (value >> 16) & 'hFF;
-    if (overrun != overruns || crc < crc_errors || format < format_errors || crc + format > crc_errors + format_errors + 1)
+    if (overrun < overruns || overrun > overruns + error_slack || crc < crc_errors || format < format_errors ||
+        crc + format > crc_errors + format_errors + 1)
       fail($sformatf("LINK_ERRORS %h after a cut packet, %0d %0d %0d before it", value, crc_errors, format_errors, overruns));
     crc_errors = crc;
     format_errors = format;
+    overruns = overrun;
+    error_slack = 0;
   endtask
 
   // hrst_n asserted by the host: every answer still owed is now stale
   function automatic void link_reset_begin();
     hrst_n = 0;
     status_seen = 0;
-    foreach (outstanding[i])
+    foreach (outstanding[i]) begin
       stale.push_back(outstanding[i]);
+      if (outstanding[i].beyond_limit)
+        error_slack++;
+    end
     outstanding.delete();
     reference_queue.delete();
     reference_axis.delete();
@@ -2146,6 +2328,143 @@ module foggia_tb;
       fail($sformatf("x2 differs from the plant by %0.0f counts, bound %0.0f", worst, STEP_BOUND));
   endtask
 
+  // Axis 0 of the datapath run: a rotation by the identity at every angle loaded, no decay, no speed and a
+  // table whose only voltage term is MARGIN_STEP counts in q for state 1. With g that term and p the q error,
+  // the costs of (1, 1) and (0, 0) differ by 6 p g - 5 g^2 beside the switching penalty, so a current error of
+  // 700 or -700 keeps the previous state by a margin of about half of LAMBDA. The first issue cycle then holds
+  // the winner or the runner-up, and a change of its costs by one LAMBDA changes the decision.
+  task automatic load_margin_tables();
+    int index;
+    index = ((angle_code(plant[0].angle_at($realtime * 1.0e-9)) + 128) >> 8) & 255;
+    for (int i = -8; i <= 8; i += 2)
+      write_word(0, ((index + i) & 255) >> 1, pack4(0, 16384, 0, 16384));
+    write_word(0, 'h80, pack4(16384, 0, 0, 0));
+    write_word(0, 'h81, pack4(0, 0, 0, MARGIN_STEP));
+    for (int w = 2; w < 6; w++)
+      write_word(0, 'h80 + w, 0);
+    for (int w = 0; w < 4; w++)
+      write_word(0, 'hA0 + w, candidate_word(w));
+  endtask
+
+  // sine words within 40 entries of a random centre, bank 0 and the candidate table, all of extreme fields
+  task automatic load_extreme_tables(input int a);
+    bit written[128];
+    int index;
+    foreach (written[w])
+      written[w] = 0;
+    angle_center[a] = $urandom_range(0, 'hFFFF);
+    index = ((angle_center[a] + 128) >> 8) & 255;
+    for (int i = -40; i <= 40; i++) begin
+      int w;
+      w = ((index + i) & 255) >> 1;
+      if (!written[w]) begin
+        written[w] = 1;
+        write_word(a, w, extreme_word());
+      end
+    end
+    for (int w = 0; w < 6; w++)
+      write_word(a, 'h80 + w, extreme_word());
+    for (int w = 0; w < 4; w++)
+      write_word(a, 'hA0 + w, extreme_word());
+  endtask
+
+  // The decision of axis 0 against its plan: with S the previous state, state 1 wins when
+  // 6 p g - 5 g^2 > LAMBDA (1 - 2 S), and a close call is one within LAMBDA of that bound.
+  function automatic void check_margin();
+    int error;
+    int previous;
+    int lambda;
+    int bound;
+    int delta;
+    int expected;
+    if (!running[0] || !model.axis_run[0])
+      return;
+    error = sext16(active_ref[0].iq_ref);
+    previous = model.history[0][1];
+    lambda = model.lambda;
+    bound = lambda * (1 - 2 * previous);
+    delta = 6 * error * MARGIN_STEP - 5 * MARGIN_STEP * MARGIN_STEP;
+    expected = (delta > bound) ? 1 : 0;
+    if (delta - bound < lambda && bound - delta < lambda)
+      margin_close++;
+    if (previous > 1 || model.result[0].decision != expected)
+      fail($sformatf("axis 0 decided %0d for a q error of %0d after state %0d; the margin plan no longer holds",
+                     model.result[0].decision, error, previous));
+  endfunction
+
+  // extreme tables and references on axes 1 to 3 in a new order every sample, one axis alone in two samples,
+  // every capture select, RLS_CFG written during a sample, and decisions of axis 0 by less than LAMBDA
+  task automatic run_datapath();
+    int selects[6][4];
+    int unsigned settings[6];
+    int offsets[6];
+    host_op op;
+    bit lambda_lowered;
+    bit lambda_restored;
+    selects = '{'{3, 5, 4, 0}, '{5, 4, 1, 2}, '{1, 6, 5, 3}, '{2, 0, 7, 5}, '{4, 3, 2, 1}, '{0, 7, 6, 4}};
+    settings = '{'h18_0314, 'h10_108C, 'h1F_000F, 'h12_0A66, 'h0B_0521, 'h14_1048};
+    offsets = '{10, 40, 75, 110, 150, 30};
+    lambda_lowered = 0;
+    lambda_restored = 0;
+    profile = 2;
+    wait_timing();
+    read_expect(ADDR_ID, CHIP_ID, 32'hFFFF_FFFF);
+    load_margin_tables();
+    for (int a = 1; a < 4; a++)
+      load_extreme_tables(a);
+    write_register(ADDR_LAMBDA, MARGIN_LAMBDA);
+    start_axes(4'hF, 32'h00F0);
+
+    for (int phase = 0; phase < 6; phase++) begin
+      follow_captures(4);
+      for (int a = 0; a < 4; a++) begin
+        arm_capture(a, selects[phase][a]);
+        capture_next_read[a] = 0;
+      end
+      for (int step = 0; step < 4; step++) begin
+        int sample;
+        sample = 4 * phase + step;
+        wait_strobes(1);
+        check_margin();
+
+        // a lower LAMBDA from a sample that keeps state 1 by less than the old LAMBDA, and back
+        if (sample >= 10 && !lambda_lowered && strobe_count % 12 == 5) begin
+          write_register(ADDR_LAMBDA, MARGIN_LAMBDA / 4);
+          lambda_lowered = 1;
+        end
+        else if (lambda_lowered && !lambda_restored && strobe_count % 12 == 9) begin
+          write_register(ADDR_LAMBDA, MARGIN_LAMBDA);
+          lambda_restored = 1;
+        end
+        follow_captures(4);
+
+        // the next sample has a reference for one axis only
+        if (sample == 5 || sample == 14)
+          for (int a = 0; a < 4; a++)
+            feed_skip[a] = (a == sample % 4) ? 0 : 1;
+
+        // RLS_CFG lands in the next sample, before or while its estimates are formed
+        if (sample >= 8 && sample < 20 && sample % 2 == 0) begin
+          op = new(OP_WRITE, ADDR_RLS_CFG, settings[(sample - 8) / 2]);
+          op.not_before = start_for(op.packet, strobe_edge + 2000 + offsets[(sample - 8) / 2]);
+          post(op);
+        end
+        if (sample >= 8)
+          for (int a = 0; a < 4; a++)
+            read_check(coef_addr(a, 'hB9 + sample % 3, 0));
+      end
+    end
+    wait_strobes(1);
+    check_margin();
+    follow_captures(4);
+    drain();
+    $display("datapath: %0d decisions of axis 0 within LAMBDA of the first issue cycle", margin_close);
+    if (margin_close < 8)
+      fail($sformatf("only %0d close decisions on axis 0", margin_close));
+    if (!lambda_restored)
+      fail("LAMBDA was not lowered and restored in the samples planned for it");
+  endtask
+
   // convergence of R, L and psi towards the plant, publication into the inactive bank and the swap
   task automatic run_estimator();
     real truth[3];
@@ -2197,6 +2516,8 @@ module foggia_tb;
     end
   endtask
 
+
+
   initial begin : main
     longint limit_ns;
     rst_n = 0;
@@ -2227,6 +2548,10 @@ module foggia_tb;
     host_hold = 0;
     profile = 0;
     speed_code = '{4096, -3072, 8192, 2048};
+    hclk_paused = 0;
+    status_gap = 0;
+    error_slack = 0;
+    margin_close = 0;
     for (int a = 0; a < 4; a++) begin
       feed[a] = 0;
       feed_age[a] = 0;
@@ -2255,6 +2580,10 @@ module foggia_tb;
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+
+    // the margin axis of the datapath run stands still
+    if (test_name == "datapath")
+      speed_code[0] = 0;
 
     // the schedule in the package against the specification's limits
     for (int a = 0; a < 4; a++)
@@ -2310,6 +2639,7 @@ module foggia_tb;
       "lambda": run_lambda();
       "step": run_step();
       "estimator": run_estimator();
+      "datapath": run_datapath();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

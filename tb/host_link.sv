@@ -17,6 +17,7 @@ module host_link (
   int nibbles;
   bit in_packet;
   bit reset_seen;
+  int frames;
 
   initial begin
     hrx_frame = 0;
@@ -25,6 +26,7 @@ module host_link (
     nibbles = 0;
     in_packet = 0;
     reset_seen = 0;
+    frames = 0;
   end
 
   // the receive nibbles are driven 2 to 16 ns after the rising edge of hclk
@@ -58,6 +60,7 @@ module host_link (
         nibbles = 0;
         in_packet = 1;
         reset_seen = !hrst_n;
+        frames++;
       end
       if (nibbles < 2 * $size(current.data)) begin
         if (nibbles % 2 == 0)

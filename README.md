@@ -26,12 +26,12 @@ The design is **not signed off**. RTL, testbench, reference model, constraints a
 
 ## Verification status
 
-| Check (sign-off command) | Result on commit `00797d9` |
+| Check (sign-off command) | Result |
 |---|---|
 | lock, design | pass |
-| bench (11 runs on the RTL) | pass; 89 s of simulation, over the command's 40 s aim |
-| coverage of lines and branches | pass (at least 90% each) |
-| mutants | pass; 4 of 30 and 4 of 20 survived, each listed in `signoff/pending` for a better test |
+| bench (12 runs on the RTL) | pass; 67 to 74 s of simulation, over the command's 40 s aim |
+| coverage of lines and branches | pass, at least 90% each (commit `00797d9`, eleven runs) |
+| mutants | pass: 29 of 30 and 18 of 20 caught; the three survivors show at no pad, as `signoff/pending` explains |
 | early constraints on the placed database | pass (`runs/signoff_early.rst`) |
 | everything after placement | not run: no clock tree, routing or GDS yet |
 
