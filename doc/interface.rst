@@ -111,7 +111,7 @@ status     0x50    seq (8), axis flags (16), errors (8)                         
 response   0x60    addr (16), data (32)                                            8
 =========  ======  ============================================================  =====
 
-A status packet is produced at every strobe while the core is out of reset. ``seq`` is the strobe number (the low eight bits of ``SAMPLE``), the axis flags hold for axis a the bits 4a (enabled), 4a+1 (tripped), 4a+2 (references lost) and 4a+3 (active coefficient bank), and ``errors`` is the sum of the three error counts of ``LINK_ERRORS``, saturated at 255. A response packet answers each read with its address and data.
+A status packet is produced at every strobe while the core is out of reset. It is queued behind any response produced in the same cycle, and dropped, never delayed, when the response FIFO is full or flushing. ``hclk`` may stop while ``hrst_n`` is high; the queued packets then leave in order once it runs again. ``seq`` is the strobe number (the low eight bits of ``SAMPLE``), the axis flags hold for axis a the bits 4a (enabled), 4a+1 (tripped), 4a+2 (references lost) and 4a+3 (active coefficient bank), and ``errors`` is the sum of the three error counts of ``LINK_ERRORS``, saturated at 255. A response packet answers each read with its address and data.
 
 Register map
 ------------
