@@ -11,3 +11,5 @@ full_place_2,LANES=5,place with repair_timing,-0.12,-1.69,-0.60,,,1313061,76434,
 full_place_3,LANES=5 with datapath clock gates,place with repair_timing,-0.61,-5.09,-0.63,,,1305827,76129,00797d9+
 full_place_3_shift,LANES=5 with datapath clock gates,place (shift mode read afterwards),1.03,0.00,-0.63,,,1305827,76129,00797d9+
 full_place_4,LANES=5 with datapath clock gates,place with repair_timing and rebuffer chains removed,-0.00,-0.01,-0.63,,,1305827,76129,00797d9+
+lanes_5_synth,LANES=5 before clock gates,synth,,,,,,1156223,84904,fd8be62+
+lanes_7_synth,LANES=7 before clock gates,synth,,,,,,1232927,92717,fd8be62+
