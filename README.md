@@ -55,7 +55,7 @@ The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator 5, KLayou
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command of continuous integration (`.ci/run` calls it): `signoff run --only lock,design,bench,mutants` beside the flow through placement, then `signoff run --early` on the placed database and the floorplan check; about 17 minutes on 15 cores, ending with a `N passed, N failed` line |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | one flow stage each, rebuilt when the content of its inputs changes |
 | `make bench` | the testbench's runs under the sign-off command |
 
