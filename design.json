@@ -101,7 +101,7 @@
   "lineage": {
     "kind": "own",
     "documents": [
-      "Modeling, identification and control of interleaved DC-DC converters (reference thesis), section 2.4.3 and table 2.6"
+      "Modeling, System Identification, and Control of Interleaved DC-DC Converters, doctoral thesis, 2019, section 2.4.3 and table 2.6"
     ]
   }
 }

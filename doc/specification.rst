@@ -129,7 +129,7 @@ The gate register of axis a loads the decision at cycle ``GATE_CYCLE[a]``. Bit p
 Estimator
 ---------
 
-The estimator identifies R, L and psi of each running axis from the measured currents and the applied states, with exponentially weighted recursive least squares solved by dichotomous coordinate descent (ERLS-DCD), the multiplier-free update named in the reference thesis (Modeling, identification and control of interleaved DC-DC converters, section 2.4.3 and table 2.6). It runs after the four decisions of each sample and finishes before the next strobe.
+The estimator identifies R, L and psi of each running axis from the measured currents and the applied states, with exponentially weighted recursive least squares solved by dichotomous coordinate descent (ERLS-DCD), the multiplier-free update named in the reference thesis (Modeling, System Identification, and Control of Interleaved DC-DC Converters, doctoral thesis, 2019, section 2.4.3 and table 2.6). It runs after the four decisions of each sample and finishes before the next strobe.
 
 Regression
 ~~~~~~~~~~
