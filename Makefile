@@ -8,13 +8,26 @@ SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/abc.script flow/kit.tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
 PDN_INPUTS := $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/kit.tcl
 PLACE_INPUTS := $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_chains.tcl flow/layers.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
+CTS_INPUTS := $(BUILD)/4_place.odb flow/cts.tcl flow/clock_balance.tcl flow/layers.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
+CTS_REPAIR_INPUTS := $(BUILD)/5_1_cts_tree.odb flow/cts_repair.tcl flow/layers.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
+GRT_INPUTS := $(BUILD)/5_cts.odb flow/grt.tcl flow/layers.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
+ROUTE_INPUTS := $(BUILD)/6_1_grt.odb flow/route.tcl flow/layers.tcl flow/kit.tcl
+ECO_INPUTS := $(BUILD)/6_2_route.odb flow/eco.tcl flow/layers.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
+FINAL_INPUTS := $(BUILD)/6_3_eco.odb flow/final.tcl flow/kit.tcl
+VIEWS_INPUTS := $(BUILD)/6_final.odb flow/views.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
 
-.PHONY: synth floorplan pdn place ci-flow check-floorplan picture clean-flow FORCE
+.PHONY: synth floorplan pdn place cts grt route eco final views ci-flow check-floorplan picture clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
+grt: $(BUILD)/6_1_grt.odb
+route: $(BUILD)/6_2_route.odb
+eco: $(BUILD)/6_3_eco.odb
+final: $(BUILD)/6_final.odb
+views: $(BUILD)/6_final_slow.lib $(BUILD)/6_final_typ.lib $(BUILD)/6_final_fast.lib
 
 # each stage has a checksum of its inputs, rewritten only when their content changes, so that a stage is
 # rebuilt for a changed input and not for a touched one.
@@ -30,6 +43,20 @@ $(BUILD)/3_pdn.sum: INPUTS = $(PDN_INPUTS)
 $(BUILD)/3_pdn.sum: $(BUILD)/2_floorplan.odb
 $(BUILD)/4_place.sum: INPUTS = $(PLACE_INPUTS)
 $(BUILD)/4_place.sum: $(BUILD)/3_pdn.odb
+$(BUILD)/5_1_cts_tree.sum: INPUTS = $(CTS_INPUTS)
+$(BUILD)/5_1_cts_tree.sum: $(BUILD)/4_place.odb
+$(BUILD)/5_cts.sum: INPUTS = $(CTS_REPAIR_INPUTS)
+$(BUILD)/5_cts.sum: $(BUILD)/5_1_cts_tree.odb
+$(BUILD)/6_1_grt.sum: INPUTS = $(GRT_INPUTS)
+$(BUILD)/6_1_grt.sum: $(BUILD)/5_cts.odb
+$(BUILD)/6_2_route.sum: INPUTS = $(ROUTE_INPUTS)
+$(BUILD)/6_2_route.sum: $(BUILD)/6_1_grt.odb
+$(BUILD)/6_3_eco.sum: INPUTS = $(ECO_INPUTS)
+$(BUILD)/6_3_eco.sum: $(BUILD)/6_2_route.odb
+$(BUILD)/6_final.sum: INPUTS = $(FINAL_INPUTS)
+$(BUILD)/6_final.sum: $(BUILD)/6_3_eco.odb
+$(BUILD)/6_views.sum: INPUTS = $(VIEWS_INPUTS)
+$(BUILD)/6_views.sum: $(BUILD)/6_final.odb
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	yosys -c flow/synth.tcl > $(BUILD)/1_synth.log 2>&1 || { tail -20 $(BUILD)/1_synth.log; exit 1; }
@@ -46,6 +73,32 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.sum
 	$(OPENROAD) flow/place.tcl > $(BUILD)/4_place.log 2>&1 || { tail -20 $(BUILD)/4_place.log; exit 1; }
 	@grep -E '^(worst slack|tns)' $(BUILD)/4_place.log
 
+$(BUILD)/5_1_cts_tree.odb: $(BUILD)/5_1_cts_tree.sum
+	$(OPENROAD) flow/cts.tcl > $(BUILD)/5_1_cts_tree.log 2>&1 || { tail -20 $(BUILD)/5_1_cts_tree.log; exit 1; }
+	@grep -E '^(clk trunk|clock gate copies|clock balance)' $(BUILD)/5_1_cts_tree.log
+
+$(BUILD)/5_cts.odb: $(BUILD)/5_cts.sum
+	$(OPENROAD) flow/cts_repair.tcl > $(BUILD)/5_cts.log 2>&1 || { tail -20 $(BUILD)/5_cts.log; exit 1; }
+	@grep -E '^(worst slack|tns)' $(BUILD)/5_cts.log
+
+$(BUILD)/6_1_grt.odb: $(BUILD)/6_1_grt.sum
+	$(OPENROAD) flow/grt.tcl > $(BUILD)/6_1_grt.log 2>&1 || { tail -20 $(BUILD)/6_1_grt.log; exit 1; }
+	@grep -E '^(worst slack|tns|global route overflow)' $(BUILD)/6_1_grt.log
+
+$(BUILD)/6_2_route.odb: $(BUILD)/6_2_route.sum
+	$(OPENROAD) flow/route.tcl > $(BUILD)/6_2_route.log 2>&1 || { tail -20 $(BUILD)/6_2_route.log; exit 1; }
+
+$(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.sum
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/6_3_eco.log 2>&1 || { tail -20 $(BUILD)/6_3_eco.log; exit 1; }
+	@grep -E '^(routed worst slack|eco:)' $(BUILD)/6_3_eco.log
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.sum
+	$(OPENROAD) flow/final.tcl > $(BUILD)/6_final.log 2>&1 || { tail -20 $(BUILD)/6_final.log; exit 1; }
+
+# hand-off timing views, one corner per session
+$(BUILD)/6_final_%.lib: $(BUILD)/6_views.sum
+	CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/6_views_$*.log 2>&1 || { tail -20 $(BUILD)/6_views_$*.log; exit 1; }
+
 check-floorplan: $(BUILD)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
@@ -60,7 +113,10 @@ clean-flow:
 	rm -f $(BUILD)/[0-9]_*
 
 # verification and continuous integration
-.PHONY: bench ci
+.PHONY: bench ci four-state
+
+four-state: $(BUILD)/1_synth.v
+	scripts/four_state_reset.sh $(BUILD)/1_synth.v
 
 bench:
 	signoff run signoff/foggia.toml --only lock,design,bench -j 8 --out build/signoff/bench

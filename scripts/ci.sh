@@ -41,6 +41,10 @@ echo "=== floorplan check"
 make check-floorplan
 record floorplan-check $?
 
+echo "=== four-state reset"
+scripts/four_state_reset.sh
+record four-state-reset $?
+
 wait "$function_job"
 status=$?
 echo "=== sign-off lock, design, bench, mutants"

@@ -1,0 +1,131 @@
+# branch balancing after the tree is built
+# the tree builder balances each gated net on its own, so the branches below clock gates arrive later than
+# the registers that the clock reaches directly. Each branch is measured at the slow corner, and delay
+# cells go in at the input of every branch that arrives early: the clock pin of a gate, the root of the
+# ungated register tree, and the clock pin of each SRAM.
+
+# latest arrival of a clock pin, in ns
+proc clock_arrival {pin} {
+  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set arrival [[$paths next] arrival]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    error "no clock arrival at $pin"
+  }
+  return [expr {$latest * 1e9}]
+}
+
+# the pin at which a leaf's branch starts: the clock pin of the gate above it, the SRAM's own clock pin,
+# or the input of the first cell below the trunk.
+proc branch_input {leaf trunk_end} {
+  if {[[[$leaf getInst] getMaster] isBlock]} {
+    return $leaf
+  }
+  set net [$leaf getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return [$inst findITerm CLK]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      error "clock path above [$leaf getName] has no buffer input at [$inst getName]"
+    }
+    if {[$input getNet] eq $trunk_end} {
+      return $input
+    }
+    set net [$input getNet]
+  }
+}
+
+proc iterm_name {pin} {
+  return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+
+# leaves grouped by branch, with their mean arrival
+proc branch_arrivals {leaves trunk_end} {
+  set sums [dict create]
+  foreach leaf $leaves {
+    set input [branch_input $leaf $trunk_end]
+    dict lappend sums $input [clock_arrival [iterm_name $leaf]]
+  }
+  set means [dict create]
+  dict for {input values} $sums {
+    dict set means $input [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+# delay cells at the slow corner with one light load, in ns
+set delay_cells {sg13g2_dlygate4sd3_1 0.56 sg13g2_dlygate4sd2_1 0.28 sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_2 0.10}
+
+proc insert_delay {input delay tag} {
+  global delay_cells
+  set chain {}
+  foreach {cell step} $delay_cells {
+    while {$delay >= $step} {
+      lappend chain $cell
+      set delay [expr {$delay - $step}]
+    }
+  }
+  lassign [$input getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  foreach cell $chain {
+    set name clk_delay_${tag}_$count
+    insert_buffer -buffer_cell $cell -net [get_nets [[$input getNet] getName]] -load_pins [get_pins [iterm_name $input]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+    incr count
+  }
+  return $count
+}
+
+proc balance_branches {leaves trunk_end tolerance tag} {
+  sta::worst_slack_cmd max
+  set means [branch_arrivals $leaves $trunk_end]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set inserted 0
+  set index 0
+  dict for {input mean} $means {
+    set deficit [expr {$latest - $mean}]
+    if {$deficit > $tolerance} {
+      incr inserted [insert_delay $input $deficit ${tag}_$index]
+    }
+    incr index
+  }
+  puts [format "clock balance %s: %d branches, latest mean %.3f ns, earliest %.3f ns, %d delay cells" \
+    $tag [dict size $means] $latest [tcl::mathfunc::min {*}[dict values $means]] $inserted]
+}
+
+# register and SRAM clock pins below a net, through buffers, delay cells and gates
+proc tree_leaves {net} {
+  set leaves {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend leaves $pin
+      continue
+    }
+    if {![$master isCore]} continue
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm X]
+    }
+    if {$output ne "NULL"} {
+      lappend leaves {*}[tree_leaves [$output getNet]]
+    } elseif {[[$pin getMTerm] getName] eq "CLK"} {
+      lappend leaves $pin
+    }
+  }
+  return $leaves
+}

@@ -1,0 +1,47 @@
+source flow/kit.tcl
+source flow/constraints.tcl
+set_thread_count 8
+set build $::env(BUILD)
+
+read_db $build/5_1_cts_tree.odb
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $kit_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+set_dont_use $kit_dont_use
+source $kit_platform/setRC.tcl
+source flow/layers.tcl
+
+# timing with the tree
+# the constraints are read again with the tree built, so that port delays count from the registers' mean
+# clock arrival at each corner.
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# repair
+# the gate copies add loads to every enable net, so electrical repair comes first.
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+check_constrained
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -format full_clock_expanded -digits 3 > $build/5_cts_setup.rpt
+report_checks -path_delay min -format full_clock_expanded -digits 3 > $build/5_cts_hold.rpt
+
+write_db $build/5_cts.odb

@@ -1,0 +1,49 @@
+source flow/kit.tcl
+source flow/constraints.tcl
+set_thread_count 8
+set build $::env(BUILD)
+
+read_db $build/5_cts.odb
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $kit_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+set_dont_use $kit_dont_use
+source $kit_platform/setRC.tcl
+source flow/layers.tcl
+set ::clock_tree_built 1
+read_constraints func
+
+# global route
+# the run goes on through congestion so that its report and database can be read; the overflow is checked
+# at the end of the stage.
+tee -variable grt_log {global_route -congestion_report_file $build/6_1_grt_congestion.rpt -allow_congestion -verbose}
+set overflow -1
+foreach line [split $grt_log \n] {
+  if {[regexp {^Total\s+\d+\s+\d+\s+[-\d.]+%\s+(\d+)} $line -> total]} {
+    set overflow $total
+  }
+}
+
+# antennas
+# the margin leaves room for the longer wires that detailed routing draws.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+
+# timing at global route
+estimate_parasitics -global_routing
+report_clock_skew
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -format full_clock_expanded -digits 3 > $build/6_1_grt_setup.rpt
+report_checks -path_delay min -format full_clock_expanded -digits 3 > $build/6_1_grt_hold.rpt
+
+write_db $build/6_1_grt.odb
+puts "global route overflow: $overflow"
+if {$overflow != 0} {
+  error "global route leaves $overflow overflow"
+}

@@ -1,0 +1,38 @@
+source flow/kit.tcl
+set_thread_count 8
+set build $::env(BUILD)
+
+read_db $build/6_1_grt.odb
+source $kit_platform/setRC.tcl
+source flow/layers.tcl
+
+# fill cells
+# plain fill only, since the kit's decap cells break rule M1.b next to some cells. Filling before detailed
+# routing lets the router see every cell's Metal1.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# detailed route
+detailed_route \
+  -bottom_routing_layer Metal1 \
+  -top_routing_layer Metal5 \
+  -output_drc $build/6_2_route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+# antennas that the routed wires still break get diodes and are routed again.
+set antenna_nets [check_antennas -report_file $build/6_2_route_antenna.rpt]
+if {$antenna_nets > 0} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  check_placement -verbose
+  global_connect
+  detailed_route \
+    -bottom_routing_layer Metal1 \
+    -top_routing_layer Metal5 \
+    -output_drc $build/6_2_route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  check_antennas -report_file $build/6_2_route_antenna.rpt
+}
+write_db $build/6_2_route.odb
