@@ -96,7 +96,7 @@ Second review
    * - S1
      - ``rst_n`` falling just before a clk edge during an estimator write clears the address registers asynchronously while the SRAM pin registers sample them, so a write can land in the sine table, which the host does not reload.
      - serious
-     - The clk-domain logic that feeds SRAM pins is reset by a synchronously asserted copy of ``rst_n``, and the SRAM enables are blocked from the first synchronizer stage, one cycle before that logic is cleared. Only the gate outputs and ``fault_n`` clear at once.
+     - The clk-domain logic that feeds SRAM pins, the SRAM enables included, is reset by a synchronously asserted copy of ``rst_n``, so every pin register changes only at a clock edge. Only the gate outputs and ``fault_n`` clear at once. (An earlier form blocked the enables from the synchronizer's first stage, which then fed more than its second stage; the crossings check rejected it.)
      - Bench run ``rst_core`` (tables read back); static timing of the reset paths. Not observable in zero-delay simulation.
    * - S2
      - An ``hrst_n`` alone clears the write pointer of the command FIFO at once, and the clk side samples several Gray bits changing together, sees a false fill level and executes stale entries.

@@ -57,7 +57,7 @@ The modulator clocks are high for two and low for three clk cycles. Each modulat
 Clocks and resets
 -----------------
 
-clk and hclk are independent. Both clocks must run while their resets are asserted, and each reset must be held for at least 8 cycles of its clock. ``hrst_n`` is asserted asynchronously in the hclk domain and released synchronously through a reset synchronizer. ``rst_n`` clears the gate outputs and ``fault_n`` at once in the same way, while the rest of the clk domain takes its reset through a second synchronizer that also asserts it synchronously, two edges after the pad. The SRAM enables are blocked one edge earlier, so that no register that feeds an SRAM pin changes between clock edges while a write can still be captured.
+clk and hclk are independent. Both clocks must run while their resets are asserted, and each reset must be held for at least 8 cycles of its clock. ``hrst_n`` is asserted asynchronously in the hclk domain and released synchronously through a reset synchronizer. ``rst_n`` clears the gate outputs and ``fault_n`` at once in the same way, while the rest of the clk domain takes its reset through a second synchronizer that also asserts it synchronously, two edges after the pad. The SRAM enables and pin registers clear at that same edge, so that no register that feeds an SRAM pin changes between clock edges and the SRAM sees only values registered before the reset.
 
 A reset of the clk domain alone (``rst_n``):
 

@@ -7,6 +7,15 @@ proc read_constraints {mode} {
   }
 }
 
+# the flow's repairs see the test pins free, although each mode holds them by case analysis. Held
+# constant, the scan enable and test mode nets would be left unbuffered across the whole core, and the
+# scan paths would get no hold repair.
+proc free_test_pins {} {
+  set pins [get_ports {test_mode scan_en}]
+  unset_case_analysis $pins
+  set_input_delay -clock clk 0.0 $pins
+}
+
 # every input, output, register and endpoint is timed. Clock outputs and paths that only a set_max_delay
 # bounds count as timed, as in sign-off.
 proc check_constrained {} {

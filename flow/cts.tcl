@@ -14,6 +14,7 @@ set_dont_use $kit_dont_use
 source $kit_platform/setRC.tcl
 source flow/layers.tcl
 read_constraints func
+free_test_pins
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

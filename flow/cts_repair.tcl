@@ -19,6 +19,7 @@ source flow/layers.tcl
 # clock arrival at each corner.
 set ::clock_tree_built 1
 read_constraints func
+free_test_pins
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

@@ -15,6 +15,7 @@ source $kit_platform/setRC.tcl
 source flow/layers.tcl
 set ::clock_tree_built 1
 read_constraints func
+free_test_pins
 
 # global route
 # the run goes on through congestion so that its report and database can be read; the overflow is checked

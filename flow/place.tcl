@@ -30,6 +30,7 @@ write_db $build/4_1_global_place.odb
 # the constraints are read once the chains exist, since they name the chains' first registers.
 source flow/scan_chains.tcl
 read_constraints func
+free_test_pins
 
 # electrical repair
 estimate_parasitics -placement

@@ -78,6 +78,8 @@ module coef_update (
 
   logic [1:0]  axis;
   logic [7:0]  bank_base;
+  logic        bank_high;
+  logic [5:0]  cu_offset;
   logic [23:0] resistance;
   logic [23:0] inductance;
   logic [23:0] flux;
@@ -380,7 +382,11 @@ module coef_update (
   );
 
   always_ff @(posedge address_clk)
-    cu_addr <= request_address;
+    cu_offset <= request_address[5:0];
+
+  // the coefficient banks and the candidate words lie between 0x80 and 0xbf, so the top two address bits
+  // are not stored
+  assign cu_addr = {2'b10, cu_offset};
 
   // operands of a publication
   logic publish_load;
@@ -396,11 +402,14 @@ module coef_update (
   );
 
   always_ff @(posedge publication_clk) begin
-    bank_base <= active_bank[publish_axis] ? BANK0_BASE : BANK1_BASE;
+    bank_high <= !active_bank[publish_axis];
     resistance <= publish_r[23:0];
     inductance <= publish_l[23:0];
     flux <= publish_psi[23:0];
   end
+
+  // the inactive bank is 0x80 or 0x90
+  assign bank_base = {3'b100, bank_high, 4'b0000};
 
   // restoring division, one quotient bit per cycle
   logic divide_step;

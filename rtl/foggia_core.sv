@@ -16,7 +16,6 @@ module foggia_core (
   // resets and test control
   logic rst_n_gate;
   logic rst_n_core;
-  logic rst_n_sram;
   logic hrst_n_sync;
   logic test_enable;
 
@@ -161,15 +160,14 @@ module foggia_core (
 
   // reset synchronizers
   // the gate outputs and fault_n clear at the pad edge, the rest of the clk
-  // domain two edges later, and the SRAM enables one edge before that
+  // domain two edges later, SRAM pin registers and enables at one edge
   reset_sync #(
     .ASYNC_ASSERT(1'b1)
   ) u_reset_gate (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .rst_n_sync(rst_n_gate),
-    .rst_n_early()
+    .rst_n_sync(rst_n_gate)
   );
 
   reset_sync #(
@@ -178,8 +176,7 @@ module foggia_core (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .rst_n_sync(rst_n_core),
-    .rst_n_early(rst_n_sram)
+    .rst_n_sync(rst_n_core)
   );
 
   reset_sync #(
@@ -188,8 +185,7 @@ module foggia_core (
     .clk(hclk),
     .rst_n(hrst_n),
     .test_mode(test_mode),
-    .rst_n_sync(hrst_n_sync),
-    .rst_n_early()
+    .rst_n_sync(hrst_n_sync)
   );
 
   // sample timing
@@ -475,7 +471,7 @@ module foggia_core (
 
   coef_ram u_coef_ram0 (
     .clk(clk),
-    .rst_n(rst_n_sram),
+    .rst_n(rst_n_core),
     .req(coef_req[0]),
     .we(coef_we[0]),
     .addr(coef_addr[0]),
@@ -485,7 +481,7 @@ module foggia_core (
 
   coef_ram u_coef_ram1 (
     .clk(clk),
-    .rst_n(rst_n_sram),
+    .rst_n(rst_n_core),
     .req(coef_req[1]),
     .we(coef_we[1]),
     .addr(coef_addr[1]),
@@ -495,7 +491,7 @@ module foggia_core (
 
   coef_ram u_coef_ram2 (
     .clk(clk),
-    .rst_n(rst_n_sram),
+    .rst_n(rst_n_core),
     .req(coef_req[2]),
     .we(coef_we[2]),
     .addr(coef_addr[2]),
@@ -505,7 +501,7 @@ module foggia_core (
 
   coef_ram u_coef_ram3 (
     .clk(clk),
-    .rst_n(rst_n_sram),
+    .rst_n(rst_n_core),
     .req(coef_req[3]),
     .we(coef_we[3]),
     .addr(coef_addr[3]),
@@ -574,7 +570,7 @@ module foggia_core (
   // capture SRAMs
   capture_ram u_capture_ram0 (
     .clk(clk),
-    .rst_n(rst_n_sram),
+    .rst_n(rst_n_core),
     .req(capture_req[0]),
     .we(capture_we[0]),
     .addr(capture_addr[0]),
@@ -584,7 +580,7 @@ module foggia_core (
 
   capture_ram u_capture_ram1 (
     .clk(clk),
-    .rst_n(rst_n_sram),
+    .rst_n(rst_n_core),
     .req(capture_req[1]),
     .we(capture_we[1]),
     .addr(capture_addr[1]),
@@ -594,7 +590,7 @@ module foggia_core (
 
   capture_ram u_capture_ram2 (
     .clk(clk),
-    .rst_n(rst_n_sram),
+    .rst_n(rst_n_core),
     .req(capture_req[2]),
     .we(capture_we[2]),
     .addr(capture_addr[2]),
@@ -604,7 +600,7 @@ module foggia_core (
 
   capture_ram u_capture_ram3 (
     .clk(clk),
-    .rst_n(rst_n_sram),
+    .rst_n(rst_n_core),
     .req(capture_req[3]),
     .we(capture_we[3]),
     .addr(capture_addr[3]),

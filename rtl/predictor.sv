@@ -885,6 +885,8 @@ module predictor import foggia_pkg::*; (
       sum_q_next[1][0] = ~part_sx[0];
     end
 
+    logic [HI-2:0]      sum_d_low;
+    logic [HI-1:0]      sum_d_high;
     logic [1:0][HI-1:0] sum_d;
     logic [1:0][HI-1:0] sum_q;
     logic               carry_d;
@@ -895,8 +897,12 @@ module predictor import foggia_pkg::*; (
 
     assign finished[r] = finish;
 
+    // the compressor sets the top bit of the first d sum for every input, so that bit is not stored
+    assign sum_d = {sum_d_high, 1'b1, sum_d_low};
+
     always_ff @(posedge window_clk) begin
-      sum_d <= sum_d_next;
+      sum_d_low <= sum_d_next[0][HI-2:0];
+      sum_d_high <= sum_d_next[1];
       sum_q <= sum_q_next;
       carry_d <= part_cx[0];
       carry_q <= part_cy[0];

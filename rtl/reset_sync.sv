@@ -4,16 +4,14 @@ module reset_sync #(
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst_n_sync,
-  output logic rst_n_early
+  output logic rst_n_sync
 );
 
   logic stage1;
   logic stage2;
 
   // synchronous assertion keeps every register that feeds an SRAM pin
-  // stable up to a clean edge, and stage1 blocks the SRAM enables a cycle
-  // before those registers clear
+  // stable up to a clean edge
   if (ASYNC_ASSERT) begin : g_async
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -34,6 +32,5 @@ module reset_sync #(
   // in test mode the pad drives the reset tree directly, so that scan shift
   // through the synchronizer stages never resets the chains
   assign rst_n_sync = test_mode ? rst_n : stage2;
-  assign rst_n_early = test_mode ? rst_n : stage1;
 
 endmodule

@@ -493,6 +493,7 @@ module rls_dcd (
 
   logic [39:0] est_value;
   logic        request_clk;
+  logic [4:0]  est_offset;
 
   clock_gate u_request_gate (
     .clk(clk),
@@ -503,11 +504,15 @@ module rls_dcd (
 
   always_ff @(posedge request_clk) begin
     if (request_index < CANDIDATE_WORD)
-      est_addr <= EST_BASE + 8'(request_index);
+      est_offset <= 5'(EST_BASE + 8'(request_index));
     else
-      est_addr <= CAND_BASE + 8'(request_state[2:1]);
+      est_offset <= 5'(CAND_BASE + 8'(request_state[2:1]));
     est_value <= write_data;
   end
+
+  // estimator state and candidate words lie between 0xa0 and 0xbf, so only the low five address bits
+  // are stored. A stored constant bit would differ from the netlist until its first load.
+  assign est_addr = {3'b101, est_offset};
 
   assign est_wdata = 64'(signed'(est_value));
   assign est_axis = axis;
