@@ -112,6 +112,24 @@ picture: $(BUILD)/4_place.odb
 clean-flow:
 	rm -f $(BUILD)/[0-9]_*
 
+# sign-off: the command on the final layout, then the project's own checks. Every step runs, and the
+# target fails if any of them failed.
+.PHONY: signoff signoff-checks
+signoff: $(BUILD)/6_final.gds views
+	signoff run signoff/foggia.toml -j 8 --out build/signoff/foggia > build/signoff_foggia.log 2>&1; \
+	  status=$$?; tail -60 build/signoff_foggia.log; \
+	  grep -q '^SIGNOFF PASS' build/signoff_foggia.log || status=1; \
+	  $(MAKE) signoff-checks || status=1; \
+	  exit $$status
+
+signoff-checks:
+	status=0; \
+	  scripts/scan_flush.sh $(BUILD)/6_final.odb || status=1; \
+	  scripts/four_state_reset.sh $(BUILD)/6_final.odb || status=1; \
+	  scripts/clock_tree.sh $(BUILD)/6_final.odb build/signoff/foggia/parasitics || status=1; \
+	  python3 scripts/power_grid.py build/signoff/foggia || status=1; \
+	  exit $$status
+
 # verification and continuous integration
 .PHONY: bench ci four-state
 
