@@ -6,7 +6,7 @@ export BUILD RTL_FILES
 SDC := $(sort $(wildcard constraints/*.sdc))
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/abc.script flow/kit.tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
-PDN_INPUTS := $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/kit.tcl
+PDN_INPUTS := $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/pad_straps.tcl flow/kit.tcl
 PLACE_INPUTS := $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_chains.tcl flow/layers.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
 CTS_INPUTS := $(BUILD)/4_place.odb flow/cts.tcl flow/clock_balance.tcl flow/layers.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
 CTS_REPAIR_INPUTS := $(BUILD)/5_1_cts_tree.odb flow/cts_repair.tcl flow/layers.tcl flow/kit.tcl flow/constraints.tcl $(SDC)

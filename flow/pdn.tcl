@@ -24,6 +24,7 @@ add_pdn_connect -grid memory -layers {Metal4 Metal5}
 add_pdn_connect -grid memory -layers {Metal5 TopMetal1}
 
 pdngen
+source flow/pad_straps.tcl
 
 # supply check
 foreach net {VDD VSS} {

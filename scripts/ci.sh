@@ -26,7 +26,7 @@ signoff_step() {
   [ "$status" -eq 0 ] && grep -q '^SIGNOFF \(PARTIAL\|OPEN\|PASS\)' "$log"
 }
 
-signoff_step build/ci/function.log --only lock,design,bench,mutants -j 6 --out build/signoff/ci > /dev/null &
+signoff_step build/ci/function.log --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci > /dev/null &
 function_job=$!
 
 echo "=== flow through placement"
@@ -47,7 +47,7 @@ record four-state-reset $?
 
 wait "$function_job"
 status=$?
-echo "=== sign-off lock, design, bench, mutants"
+echo "=== sign-off lock, design, bench, coverage, mutants"
 cat build/ci/function.log
 record signoff-function "$status"
 
