@@ -31,6 +31,9 @@ module foggia_tb;
   localparam real ESTIMATE_L_TOLERANCE = 0.05;
   localparam real ESTIMATE_PSI_TOLERANCE = 0.05;
 
+  // capture run: samples of sine table loaded ahead of the angles
+  localparam int CAPTURE_LEAD = 24;
+
   // datapath run: LAMBDA, and the lone voltage term of state 1 in the table of axis 0
   localparam int MARGIN_LAMBDA = 'h8000;
   localparam int MARGIN_STEP = 4;
@@ -79,6 +82,7 @@ module foggia_tb;
   longint cycle;
 
   host_link u_host (
+    .clk       (clk),
     .hclk      (hclk),
     .hrst_n    (hrst_n),
     .cycle     (cycle),
@@ -125,6 +129,7 @@ module foggia_tb;
   int speed_code[4];
   int legs[4][3];
   bit [7:0] mod_next;
+  longint mod_due[8];
 
   // registers as the bench expects them
   int unsigned ctrl_now;
@@ -240,10 +245,20 @@ module foggia_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // hclk is asynchronous to clk, started at a fractional offset
+  // The host clock is asynchronous to clk, started at a fractional offset. Its period is four periods of the
+  // 10 ns clk, so every edge falls at the same point of a clk cycle, and only that cycle matters to the design.
+  // The start is therefore moved to the falling clk edge of the same cycle, which spares the simulation a time
+  // step at every hclk edge.
   initial begin
+    real offset;
+    real period;
     hclk = 0;
-    #(3.217 + 0.001 * real'($urandom_range(0, 5000)));
+    offset = 3.217 + 0.001 * real'($urandom_range(0, 5000));
+    period = 10.0;
+    void'($value$plusargs("period_ns=%f", period));
+    if (period == 10.0)
+      offset = (offset < 5.0) ? 0.0 : 10.0;
+    #(offset);
     forever begin
       #20.0;
       if (hclk || !hclk_paused)
@@ -606,6 +621,20 @@ module foggia_tb;
       refs[a] = active_ref[a];
     end
 
+    // sine words of this sample, on the axes whose results are checked
+    for (int a = 0; a < 4; a++)
+      if (running[a] || (capture_busy[a] && capture_select[a] >= 1 && capture_select[a] <= 3)) begin
+        int instants[5];
+        instants = '{-32, -24, state_t16(a) - 16, state_t16(a), state_t16(a) + 16};
+        foreach (instants[i]) begin
+          int w;
+          w = (((model.angle(refs[a], strobe_count, instants[i]) + 128) >> 8) & 255) >> 1;
+          if (!coef_known[a][w])
+            fail($sformatf("axis %0d reads sine word %0d at strobe %0d, which the bench has not loaded", a, w,
+                           strobe_count));
+        end
+      end
+
     // reference model
     for (int a = 0; a < 4; a++)
       for (int w = 0; w < 256; w++)
@@ -707,6 +736,11 @@ module foggia_tb;
     bit even;
     clock_edge = cycle;
 
+    // modulator bits due in this clk cycle
+    for (int ch = 0; ch < 8; ch++)
+      if (mod_due[ch] == clock_edge)
+        mod_data[ch] = mod_next[ch];
+
     // modulator clocks
     if (rst_n && !timing_known && pad_release_edge >= 0 && mod_clk0 && !last_mod_clk0 && clock_edge >= pad_release_edge + 4)
       locate_timing(clock_edge);
@@ -807,33 +841,20 @@ module foggia_tb;
 
   // Each bit changes at a random time 2 to 22 ns after its modulator clock rises, the whole valid window at the pad.
   // The decimator outputs are compared bit for bit with the bench's own decimators, which proves the four-cycle
-  // multicycle path from the modulator clock to the capturing clk edge.
-  task automatic modulate(input int first);
-    real delay[4];
-    int order[4];
-    real waited;
+  // multicycle path from the modulator clock to the capturing clk edge. The pads are sampled by rising clk edges
+  // only, so a bit is driven at the falling edge inside the clk cycle that its time falls in: the design sees the
+  // same bits at every edge, and the bench spends no time step of its own on a bit.
+  function automatic void modulate(input int first);
     for (int i = 0; i < 4; i++) begin
       real x;
+      real delay;
       x = plant[(first + i) / 2].phase_current((first + i) % 2) / AMPERES_FULL_SCALE;
       x = (x > 0.9) ? 0.9 : ((x < -0.9) ? -0.9 : x);
       mod_next[first + i] = modulator[first + i].next(x);
-      delay[i] = 2.0 + 20.0 * real'($urandom_range(0, 10000)) / 10000.0;
-      order[i] = i;
+      delay = 2.0 + 20.0 * real'($urandom_range(0, 10000)) / 10000.0;
+      mod_due[first + i] = cycle + longint'($floor(delay / period_ns));
     end
-    for (int i = 1; i < 4; i++)
-      for (int j = i; j > 0 && delay[order[j]] < delay[order[j - 1]]; j--) begin
-        int swap;
-        swap = order[j];
-        order[j] = order[j - 1];
-        order[j - 1] = swap;
-      end
-    waited = 0.0;
-    for (int i = 0; i < 4; i++) begin
-      #(delay[order[i]] - waited);
-      waited = delay[order[i]];
-      mod_data[first + order[i]] = mod_next[first + order[i]];
-    end
-  endtask
+  endfunction
 
   always @(posedge mod_clk0)
     if (plant[0] != null)
@@ -1445,16 +1466,15 @@ module foggia_tb;
     write_memory(coef_addr(a, w, 1), value[63:32]);
   endtask
 
-  // Sine words that the angles of axis a reach in the next span samples, or all of them when span is 0.
-  // Loading all 128 words over the link takes 1,024 writes, so short runs load only the part they use.
-  task automatic load_sine(input int a, input int span);
-    bit wanted[128];
+  // Sine words that the angles of axis a reach between two times, with 8 entries on either side, or all of
+  // them. Loading all 128 words of the four axes over the link takes 1,024 writes, so short runs load only the
+  // part they use.
+  function automatic void sine_words(input int a, input real first_seconds, input real last_seconds, input bit all,
+                                     output bit wanted[128]);
     int first;
     int last;
-    real now_seconds;
-    now_seconds = $realtime * 1.0e-9;
-    first = int'($floor(plant[a].angle_at(now_seconds) * 128.0 / PI));
-    last = int'($floor(plant[a].angle_at(now_seconds + real'(span) * sample_seconds) * 128.0 / PI));
+    first = int'($floor(plant[a].angle_at(first_seconds) * 128.0 / PI));
+    last = int'($floor(plant[a].angle_at(last_seconds) * 128.0 / PI));
     if (first > last) begin
       int swap;
       swap = first;
@@ -1462,17 +1482,39 @@ module foggia_tb;
       last = swap;
     end
     for (int w = 0; w < 128; w++)
-      wanted[w] = span == 0 || last - first > 200;
+      wanted[w] = all || last - first > 200;
     for (int i = first - 8; i <= last + 8; i++)
       wanted[((i % 256 + 256) % 256) >> 1] = 1;
+  endfunction
+
+  task automatic load_sine(input int a, input real first_seconds, input real last_seconds, input bit all);
+    bit wanted[128];
+    sine_words(a, first_seconds, last_seconds, all, wanted);
     for (int w = 0; w < 128; w++)
       if (wanted[w] && !coef_known[a][w])
         write_word(a, w, sine_word(w));
   endtask
 
+  // Time at which the tables of all four axes, loaded from now on, are in and the axes run. A table word takes
+  // two write packets of 18 hclk cycles, and the references take about a fifth of the link, so a word takes
+  // 1.8 us. The axes start about two samples after the last word.
+  function automatic real tables_ready(input int span);
+    bit wanted[128];
+    int words;
+    real now_seconds;
+    now_seconds = $realtime * 1.0e-9;
+    words = 40;
+    for (int a = 0; a < 4; a++) begin
+      sine_words(a, now_seconds, now_seconds + real'(span) * sample_seconds, 0, wanted);
+      foreach (wanted[w])
+        if (wanted[w] && !coef_known[a][w])
+          words++;
+    end
+    return now_seconds + real'(words) * 1.8e-6 + 2.0 * sample_seconds;
+  endfunction
+
   // candidate table and bank 0, and bank 1 with a flux 20% high when asked
-  task automatic load_tables(input int a, input int span, input bit both_banks);
-    load_sine(a, span);
+  task automatic load_tables(input int a, input bit both_banks);
     for (int w = 0; w < 4; w++)
       write_word(a, 'hA0 + w, candidate_word(w));
     for (int w = 0; w < 6; w++) begin
@@ -1507,13 +1549,18 @@ module foggia_tb;
     wait_strobes(1);
   endtask
 
-  // tables, dead time, references and axes; span is the number of samples the run lasts
+  // Tables, dead time, references and axes, for a run that lasts span samples once its axes run. The sine
+  // words are those of the angles from the start of the axes to the end of the run, and two samples more on
+  // either side.
   task automatic bring_up(input int mask, input int unsigned control, input int dead, input int span);
+    real start;
     wait_timing();
     read_expect(ADDR_ID, CHIP_ID, 32'hFFFF_FFFF);
+    start = tables_ready(span);
     for (int a = 0; a < 4; a++) begin
       feed[a] = mask[a];
-      load_tables(a, (span == 0) ? 0 : span + 25, 0);
+      load_sine(a, start - 2.0 * sample_seconds, start + real'(span + 2) * sample_seconds, 0);
+      load_tables(a, 0);
     end
     write_register(ADDR_DEADTIME, dead);
     start_axes(mask, control);
@@ -1616,8 +1663,10 @@ module foggia_tb;
     drain();
 
     // tables of every axis, read back in full for axis 0 and in part for the others
-    for (int a = 0; a < 4; a++)
-      load_tables(a, 0, 1);
+    for (int a = 0; a < 4; a++) begin
+      load_sine(a, 0.0, 0.0, 1);
+      load_tables(a, 1);
+    end
     for (int w = 0; w < 256; w++)
       if (coef_known[0][w]) begin
         read_check(coef_addr(0, w, 0));
@@ -1721,7 +1770,7 @@ module foggia_tb;
   // packets of the wrong shape or CRC, more than four reads outstanding, and the saturating counts
   task automatic run_link_errors();
     packet_t packet;
-    bring_up(4'hF, 0, 25, 60);
+    bring_up(4'hF, 0, 25, 32);
 
     // a reference lost to a CRC error
     feed_corrupt[1] = 1;
@@ -1936,7 +1985,7 @@ module foggia_tb;
   task automatic run_trip();
     host_op op;
     longint target;
-    bring_up(4'hF, 32'h00F0, 25, 110);
+    bring_up(4'hF, 32'h00F0, 25, 36);
     arm_capture(0, 4);
     arm_capture(1, 5);
     for (int a = 0; a < 4; a++) begin
@@ -1989,7 +2038,7 @@ module foggia_tb;
     host_op first_read;
     int unsigned value;
     longint assert_edge;
-    bring_up(4'hF, 32'h00F0, 25, 70);
+    bring_up(4'hF, 32'h00F0, 25, 48);
     for (int a = 0; a < 4; a++)
       arm_capture(a, a);
     drain();
@@ -2054,7 +2103,7 @@ module foggia_tb;
   task automatic run_rst_link();
     host_op op;
     host_op late;
-    bring_up(4'hF, 0, 25, 80);
+    bring_up(4'hF, 0, 25, 36);
     wait_strobes(2);
 
     // responses on their way when the link resets
@@ -2242,7 +2291,7 @@ module foggia_tb;
   // 1,024 words of each axis, read while the capture runs, with the word being written read as well
   task automatic run_capture();
     profile = 1;
-    bring_up(4'hF, 32'h0FF0, 25, 0);
+    bring_up(4'hF, 32'h0FF0, 25, CAPTURE_LEAD);
     for (int a = 0; a < 4; a++)
       arm_capture(a, 4 + a);
     drain();
@@ -2262,12 +2311,18 @@ module foggia_tb;
       if (s % 64 == 0)
         for (int a = 0; a < 4; a++)
           read_check(ADDR_CAPTURE + a);
-      if (!capture_busy[0] && !capture_busy[1] && !capture_busy[2] && !capture_busy[3] && s > 1030)
+
+      // The rest of the sine tables is written while the axes run, CAPTURE_LEAD samples ahead of the angles,
+      // so that no write goes to a word that an axis reads in the same sample.
+      for (int a = 0; a < 4; a++)
+        load_sine(a, $realtime * 1.0e-9, $realtime * 1.0e-9 + real'(CAPTURE_LEAD) * sample_seconds, 0);
+      if (!capture_busy[0] && !capture_busy[1] && !capture_busy[2] && !capture_busy[3])
         break;
     end
-    follow_captures(16);
-    drain();
+
+    // the last words and the flags, two strobes after the records ended
     wait_strobes(2);
+    follow_captures(16);
     for (int a = 0; a < 4; a++) begin
       if (capture_next_read[a] != 1024)
         fail($sformatf("axis %0d: %0d capture words read, 1,024 expected", a, capture_next_read[a]));
@@ -2282,7 +2337,7 @@ module foggia_tb;
   task automatic run_lambda();
     int offsets[6];
     offsets = '{6, 20, 44, 70, 100, 130};
-    bring_up(4'hF, 0, 25, 50);
+    bring_up(4'hF, 0, 25, 28);
     foreach (offsets[i]) begin
       host_op op;
       wait_strobes(1);
@@ -2300,7 +2355,7 @@ module foggia_tb;
     int start;
     real worst;
     ref_iq[0] = 0;
-    bring_up(4'hF, 0, 25, 50);
+    bring_up(4'hF, 0, 25, 36);
     arm_capture(0, 2);
     arm_capture(1, 1);
     arm_capture(2, 3);
@@ -2487,7 +2542,7 @@ module foggia_tb;
     write_register(ADDR_R_MIN + 3, round_int(384.0 * truth[1]));
     write_register(ADDR_R_MIN + 4, round_int(153.6 * truth[2]));
     write_register(ADDR_R_MIN + 5, round_int(384.0 * truth[2]));
-    bring_up(4'hF, 32'h0FF0, 2, ESTIMATOR_SAMPLES);
+    bring_up(4'hF, 32'h0FF0, 2, ESTIMATOR_SAMPLES + 6);
     for (int a = 0; a < 4; a++)
       arm_capture(a, 4 + a % 2);
     drain();
@@ -2526,6 +2581,8 @@ module foggia_tb;
     scan_en = 0;
     trip_n = 4'hF;
     mod_data = 0;
+    for (int ch = 0; ch < 8; ch++)
+      mod_due[ch] = NEVER;
     cycle = 0;
     last_edge_time = 0;
     finished = 0;

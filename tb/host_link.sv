@@ -1,6 +1,7 @@
 `timescale 1ns / 1ps
 
 module host_link (
+  input  logic        clk,
   input  logic        hclk,
   input  logic        hrst_n,
   input  longint      cycle,
@@ -29,22 +30,28 @@ module host_link (
     frames = 0;
   end
 
-  // the receive nibbles are driven 2 to 16 ns after the rising edge of hclk
-  function automatic real drive_delay();
-    return 2.0 + 14.0 * real'($urandom_range(0, 1000)) / 1000.0;
-  endfunction
+  // The receive nibbles are driven at the first clk edge at least 2 ns after the rising edge of hclk, inside
+  // the 2 ns to 16 ns window. Only hclk samples them, so any time in the window shows the design the same
+  // nibbles, and a clk edge costs the simulation no time step of its own.
+  task automatic drive_wait();
+    realtime rise;
+    rise = $realtime;
+    do
+      @(clk);
+    while ($realtime - rise < 2.0);
+  endtask
 
   // one packet, whole bytes, most significant nibble first; returns the cycle of the edge that samples the last nibble
   task automatic send(input packet_t packet, output longint end_cycle);
     for (int i = 0; i < 2 * packet.length; i++) begin
       @(posedge hclk);
-      #(drive_delay());
+      drive_wait();
       hrx_frame = 1;
       hrx_data = (i % 2 == 0) ? packet.data[i / 2][7:4] : packet.data[i / 2][3:0];
     end
     @(posedge hclk);
     end_cycle = cycle;
-    #(drive_delay());
+    drive_wait();
     hrx_frame = 0;
     hrx_data = 4'($urandom_range(0, 15));
   endtask
