@@ -120,8 +120,6 @@ registers = [
   "u_core.comb_step[0]",
   "u_core.comb_step[1]",
   "u_core.comb_step[2]",
-  "u_core.cu_addr[7]",
-  "u_core.est_addr[7]",
   "u_core.g_axis[0].u_capture.strobe",
   "u_core.host_addr[7]",
   "u_core.host_axis[0]",
@@ -129,7 +127,6 @@ registers = [
   "u_core.host_rvalid",
   "u_core.u_coef_arbiter.host_valid_pipe[0]",
   "u_core.u_coef_arbiter.host_valid_pipe[1]",
-  "u_core.u_coef_update.bank_base[7]",
   "u_core.u_coef_update.product[24]",
   "u_core.u_estimator.adder_a[39]",
   "u_core.u_estimator.adder_a[40]",
@@ -173,7 +170,6 @@ registers = [
   "u_core.u_sequencer.u_predictor.control[59]",
   "u_core.u_sequencer.u_predictor.control[63]",
   "u_core.u_sequencer.u_predictor.finished[18]",
-  "u_core.u_sequencer.u_predictor.gen_rotator[0].sum_d[19]",
   "u_core.u_sequencer.u_predictor.gen_rotator[1].operation[18]",
   "u_core.u_sequencer.u_predictor.gen_rotator[1].post_x[0]",
   "u_core.u_sequencer.u_predictor.gen_rotator[1].post_x[1]",
@@ -207,6 +203,5 @@ registers = [
   "u_core.u_sequencer.u_predictor.gen_rotator[1].post_y[13]",
   "u_core.u_sequencer.u_predictor.gen_rotator[1].post_y[14]",
   "u_core.u_sequencer.u_predictor.gen_rotator[1].post_y[15]",
-  "u_core.u_sequencer.u_predictor.gen_rotator[1].sum_d[19]",
 ]
 reason = "synthesis merges registers that always hold equal values (the register file's copies of one address, the capture strobe and comb_step, the sequencer's active flag and the predictor's history) and removes those that are constant or unread, so these have no partner of their name"
