@@ -1,22 +1,23 @@
 Floorplan, clocking and power
 =============================
 
-The chip is one flat level. Its outline follows from the synthesized cell area and the macro arrangement below, and is fixed at RTL freeze.
+The chip is one flat level. Its outline follows from the synthesized cell area and the macro arrangement below, and was fixed at RTL freeze (commit c952505).
 
 Outline
 -------
 
 Utilization is the standard-cell area at the floorplan, with every flop already its scan twin, over the core area less the macros' area. It starts at 52%.
 
-========================================  ==================  ===============================
-Figure                                    Plan                Flow (LANES = 5, commit 00797d9)
-========================================  ==================  ===============================
-logic cells at synthesis                  about 31,000        76,129
-cell area at the floorplan, scan flops    0.73 mm2            1.240 mm2
+========================================  ==================  =====================================
+Figure                                    Plan                Flow (LANES = 5, frozen RTL c952505)
+========================================  ==================  =====================================
+logic cells at synthesis                  about 31,000        76,663
+cell area at the floorplan, scan flops    0.73 mm2            1.244 mm2
 SRAM area                                 0.93 mm2            0.933 mm2
-core                                      about 1.54 mm       1821.60 x 1821.96 um
-die                                       2.24 mm             2522 um
-========================================  ==================  ===============================
+utilization at the floorplan              52%                 51.9%
+core                                      about 1.54 mm       1,824.00 x 1,825.74 um
+die                                       2.24 mm             2,526 x 2,526 um (6,380,676 um2)
+========================================  ==================  =====================================
 
 Twenty pads a side at the 80 um pitch, with 180 um corner cells, the 70 um bond pads and the 70 um seal-ring offset, need a die of 2,243 um. The core that the cells need at 52% is larger, so the core and not the pads sets the die, and the pads of each side are spread evenly along their row. A 1 um filler separates supply pads that would otherwise abut, because the kit's supply pads break its spacing rules when they touch.
 
@@ -43,7 +44,19 @@ mod_clk0/1  clk/5, generated on the output pads  50 ns            200 ns
 htx_clk     hclk forwarded to its pad            40 ns            40 ns
 ==========  ===================================  ===============  ===============
 
-Setup uncertainty is 0.3 ns on clk and the modulator clocks and 1.2 ns on hclk and htx_clk; hold uncertainty is 0.05 ns. The clock tree is to be built with a buffered trunk from the clk pad to the centroid of the sinks, with insertion of at most 3.5 ns from the pad and skew of at most 0.6 ns, the SRAM clock pins balanced against their pin registers. It does not exist yet.
+Setup uncertainty is 0.3 ns on clk and the modulator clocks and 1.2 ns on hclk and htx_clk; hold uncertainty is 0.05 ns.
+
+Clock tree
+----------
+
+Insertion from the pad is at most 3.5 ns and skew at most 0.6 ns at every corner, to every register and SRAM clock pin. The clk pad stands at the southwest corner, while the leaves' centroid lies near the middle of the logic, about 0.8 mm east and 0.6 mm north of it. The tree is built in four steps (flow/cts.tcl).
+
+#. Trunk. Buffers (sg13g2_buf_16) at equal spacing of at most 600 um carry clk from the pad east and then north to the centroid of its leaves. Its wires have twice the default width and spacing on Metal2 to Metal5, which halves their resistance and keeps coupling off the longest clock wires.
+#. Gate copies. The placer spreads the registers behind one clock gate over up to 1.1 mm (the lane array's gate clocks 1,014 registers, the predictor's window gate 422), which would give those branches twice the depth of the rest of the tree. Each gate is copied, with the same enable and test enable, until every copy clocks at most 48 registers within 150 um, and each copy is placed at the centre of its group.
+#. Tree. The tree builder clusters leaves by eight, since every kit cell has a fanout limit of 8 that binds clock nets too, and buffers wires every 300 um.
+#. Branch balancing. The builder balances each gated net on its own, so a branch below a gate arrives later than the registers that the clock reaches directly. Each branch (a gate copy, the ungated register tree, each SRAM) is measured at the slow corner, and delay cells go in at the input of every branch whose mean arrival is more than 80 ps early, in two passes.
+
+Each SRAM clock pin is a branch of its own, so it arrives with the pin registers around it, within the same 80 ps. After the tree, the constraints are read again with the clock tree built, so that port delays count from the registers' mean clock arrival, and setup and hold are repaired at the slow and fast corners.
 
 Timing exceptions
 -----------------
@@ -61,4 +74,13 @@ scan data pins in func                        scan enable is held low, so the fi
 Power grid
 ----------
 
-A ring of 10 um on TopMetal1 and TopMetal2 joins the twelve core supply pads. Straps of 6 um at a 60 um pitch run north-south on TopMetal1 and east-west on TopMetal2 over the whole core, SRAMs included, and Metal1 follow-pin rails join TopMetal1. Over each SRAM, Metal5 straps of 4 um at a 20 um pitch cross its Metal4 supply pins and join TopMetal1. This first sizing rests on an estimated 75 mW (1.25 times the top of a 40 to 60 mW estimate) and is an estimate: it is redone from the measured peak power of the workload run, and the ring is to be widened beside each pad, where the current density limit binds first.
+A ring of two 10 um bands, on TopMetal1 on the west and east sides and on TopMetal2 on the north and south sides, joins the twelve core supply pads. Straps of 6 um at a 60 um pitch run north-south on TopMetal1 and east-west on TopMetal2 over the whole core, SRAMs included, and Metal1 follow-pin rails join TopMetal1. Over each SRAM, Metal5 straps of 4 um at a 20 um pitch cross its Metal4 supply pins and join TopMetal1.
+
+pdngen joins the west and east pads to the ring with TopMetal2 straps. On the north and south sides the ring bands and the pads' rails would need a strap that crosses the other net on its own layer, so flow/pad_straps.tcl draws them: the VDD pads, whose rail lies farther from the core, get a TopMetal2 strap from their rail across the VSS rail to the outer (VDD) band, and the VSS pads a TopMetal1 strap that continues their rail across the outer band to the inner (VSS) band, joined there by TopVia2 cuts. Each strap keeps 2 um from every shape of the other net on its layer, so a pad's strap can be split around a core strap.
+
+The sizing rests on an estimated 75 mW (1.25 times the top of a 40 to 60 mW estimate). The project's check (scripts/power_grid.py) holds the sign-off command's measured currents and drops, scaled to 1.25 times the workload's power, to the 2% drop and the 70% current-density limits on every ring segment, strap, via and pad connection.
+
+Routing
+-------
+
+Signals and clocks route on Metal2 to Metal5, with Metal1 left to the cells' pins and rails and the top metals to the grid. Global routing derates Metal2 by 0.5, Metal3 by 0.4 and Metal4 and Metal5 by 0.15, which keeps the two lower layers sparse for the detailed router. Antenna diodes (sg13g2_antennanp) are placed after global routing with a 30% ratio margin and again after detailed routing wherever a net still breaks the rule. Fill cells go in before detailed routing, plain fill only, because the kit's decap cells break its Metal1 spacing rule next to some cells. An ECO stage then extracts the routed wires, repairs what misses at the slow or fast corner, and routes again only the nets whose cells were added, resized or moved.

@@ -221,9 +221,14 @@ LANES  Logic cells  Area (um2)       Per-axis cycles
 7      92,717       1,232,927        37
 =====  ===========  ===============  ==============
 
-The plan's 31,000 cells assumed about 2,300 cells per lane and a few thousand for the predictor. In this library a 16 x 16 product takes about 1,100 cells, and the predictor needs nine of them to finish an axis in 19 cycles, so the datapath alone is about 36,000 cells. With clock gates in place of enable multiplexers, the design is 76,434 logic cells (1,101,917 um2) with ``LANES`` = 5, and this is the planned size from here on.
+The plan's 31,000 cells assumed about 2,300 cells per lane and a few thousand for the predictor. In this library a 16 x 16 product takes about 1,100 cells, and the predictor needs nine of them to finish an axis in 19 cycles, so the datapath alone is about 36,000 cells. With clock gates in place of enable multiplexers, the design is 76,434 logic cells (1,101,917 um2) with ``LANES`` = 5, and this is the planned size from here on. The frozen RTL synthesizes to 76,663 logic cells (1,100,481 um2).
 
 Clock gating
 ------------
 
 Registers that load together share one clock gate (the kit cell with test enable, behind the ``clock_gate`` wrapper), so that their enable multiplexers are removed and their clock stops while they hold. Gated groups are the lanes with their feed registers, the two argmin stages, the predictor's registers and tables, the estimator and coefficient update, the capture controllers, the decimators' integrators and comb, and each axis's state history. Every gate takes the root clock, and no gate stands behind another. In test mode and during scan shift every gate is held open.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``c952505``, after the crossings and rtl checks on the placed netlist called for the last changes (the core reset synchronizer and the constant register bits, recorded in runs/netlist_checks.rst). From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline is fixed with it: a die of 2,526 x 2,526 um (6,380,676 um2) around a core of 1,824.00 x 1,825.74 um, set by the core at 52% utilization and not by the pads.

@@ -32,6 +32,13 @@ source flow/scan_chains.tcl
 read_constraints func
 free_test_pins
 
+# tie cells
+# every kit flop has a reset pin, so synthesis ties the reset of each flop without one to a single tie
+# cell: one net of some 7,000 pins across the whole core. Each tied pin now gets a tie cell of its own
+# beside it (7,051 high and 880 low).
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
