@@ -9,16 +9,21 @@ Testbench
 The testbench contains:
 
 * a plant for each axis: a surface permanent-magnet motor in continuous time (R 0.5 ohm, L 1 mH, psi 0.01 V s, 48 V bus), fed by the inverter that the gate outputs form, with a leg whose switches are both off conducting through the diode that its current selects;
-* two second-order sigma-delta modulators per axis, whose bits change at a random time inside the 2 ns to 22 ns window after each modulator clock edge at the pad. Every decimator output is compared with the model, which is how the multicycle constraint on ``mod_data`` is shown to hold;
-* a host that loads the tables and banks, configures and enables the axes, sends references every sample with the strobe number taken from the status packets, reads back, and arms and reads the captures, checking every response and status packet;
+* two second-order sigma-delta modulators per axis. Each bit is given a random time inside the 2 ns to 22 ns window after its modulator clock edge at the pad, and is driven at the falling clk edge of the clk cycle in which that time falls. The pads are sampled only by rising clk edges, so the design sees the same bits as at the random time. Every decimator output is compared with the model, which is how the multicycle constraint on ``mod_data`` is shown to hold;
+* a host that loads the tables and banks, configures and enables the axes, sends references every sample with the strobe number taken from the status packets, reads back, and arms and reads the captures, checking every response and status packet. hclk starts at the falling clk edge of the clk cycle in which its random offset falls, and the receive nibbles change at the first clk edge 2 ns or more after the rising edge of hclk;
 * the model, fed with the bits that were sent, the references as latched and the configuration as shadowed. Every decision observed at the gate pins and every capture word read out is compared with it.
+
+The tables that a run needs are loaded before its axes start. A run loads only the sine words around the angles that its axes pass through, because the whole table of four axes takes 1,024 write packets. The capture run writes the rest of its sine tables while the axes run, 24 samples ahead of the angles.
+
+The sign-off command also runs the testbench on the netlists from random starts and from all ones, which fill the SRAMs and the testbench's own variables. The testbench makes its objects at 1 ns and acts on no pin change before then, since the changes at time 0 come from the start values alone. On read-back it expects known contents only in the SRAM words that the host has written and in those that the chip writes: the estimator state (words 0xB0 to 0xBB) once the estimator of the axis is enabled, and the six words of the inactive bank at each publication.
 
 Assertions active in every run:
 
 * no gate output or ``fault_n`` changes in two consecutive clk cycles (this proves the two-cycle output paths);
 * the first gate edge of a new decision falls exactly at ``GATE_CYCLE[a]`` after the strobe;
 * per-axis latency at most 44 cycles and sample latency at most 176 cycles on every sample;
-* both switches of a phase are never on together, and the dead time holds.
+* both switches of a phase are never on together, and the dead time holds;
+* an axis that runs, or that captures select 1 to 3, reads no sine word that the testbench has not loaded.
 
 Each run prints ``FIGURE axis_latency_cycles``, ``FIGURE sample_latency_cycles`` and ``FIGURE evaluation_cycles`` once at its end, as the worst over the run, followed by ``BENCH PASS`` or ``BENCH FAIL``.
 
@@ -47,4 +52,4 @@ What the testbench does not cover yet is listed in ``signoff/pending``.
 Checks of the checks
 --------------------
 
-The testbench's checks were each seen to fail on a deliberately corrupted copy of the pads: a gate edge one cycle late, a swapped state, both gates of a phase high, a glitch on ``fault_n``, a lost modulator clock, corrupted modulator bits, lost transmit packets, an axis two cycles late, stretched high-side pulses and a corrupted receive nibble. The order check of status packets after a pause of hclk failed on an RTL mutant that inverts the low bit of the response FIFO's synchronized read pointer, and the plan of axis 0 in the datapath run failed on copies of the model whose first issue cycle costs one LAMBDA more or less, or takes the LAMBDA of the previous sample. Mutants of the RTL are drawn and run by the sign-off command.
+The testbench's checks were each seen to fail on a deliberately corrupted copy of the pads: a gate edge one cycle late, a swapped state, both gates of a phase high, a glitch on ``fault_n``, a lost modulator clock, corrupted modulator bits, lost transmit packets, an axis two cycles late, stretched high-side pulses and a corrupted receive nibble. The order check of status packets after a pause of hclk failed on an RTL mutant that inverts the low bit of the response FIFO's synchronized read pointer, and the plan of axis 0 in the datapath run failed on copies of the model whose first issue cycle costs one LAMBDA more or less, or takes the LAMBDA of the previous sample. The sine word assertion failed, in ten of the twelve runs, on a testbench whose estimate of the table-load time counted all 128 sine words of each axis (``axis 0 reads sine word 13 at strobe 14, which the bench has not loaded`` in the workload run). That change is kept as ``tests/cases/bench_sine_load_bad.patch``. Mutants of the RTL are drawn and run by the sign-off command.

@@ -12,7 +12,10 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 60.0 -spacing 24.0 -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 60.0 -spacing 24.0 -offset 20.0 -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# the stacks from the follow-pin rails up to TopMetal1 are two cuts wide. As wide as the 6 um straps,
+# they took twelve Metal2 and Metal4 tracks under every strap at every row, and the first global routes
+# overflowed on the vertical layers in exactly those columns.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # memory grid

@@ -654,10 +654,14 @@ module foggia_tb;
       model.bank_sel[a] = ctrl_shadow[12 + a];
     end
     model.sample(strobe_count, ia, ib, refs);
+    // words the chip writes: the estimator state from its initialization, the inactive bank at a publication
     for (int a = 0; a < 4; a++) begin
       if (model.est_en[a])
-        for (int w = 'h80; w < 'hC0; w++)
+        for (int w = 'hB0; w < 'hBC; w++)
           coef_known[a][w] = 1;
+      if (model.published[a])
+        for (int w = 0; w < 6; w++)
+          coef_known[a][model.bank_base(!model.active_bank[a]) + w] = 1;
       model_x2d[a][global_strobe % 1024] = model.result[a].x2d;
       model_x2q[a][global_strobe % 1024] = model.result[a].x2q;
     end
@@ -731,111 +735,113 @@ module foggia_tb;
     end
   end
 
-  always @(negedge clk) begin
-    longint clock_edge;
-    bit even;
-    clock_edge = cycle;
+  // the objects are made at 1 ns, and clk can fall at time 0 when it starts at 1
+  always @(negedge clk)
+    if (model != null) begin
+      longint clock_edge;
+      bit even;
+      clock_edge = cycle;
 
-    // modulator bits due in this clk cycle
-    for (int ch = 0; ch < 8; ch++)
-      if (mod_due[ch] == clock_edge)
-        mod_data[ch] = mod_next[ch];
+      // modulator bits due in this clk cycle
+      for (int ch = 0; ch < 8; ch++)
+        if (mod_due[ch] == clock_edge)
+          mod_data[ch] = mod_next[ch];
 
-    // modulator clocks
-    if (rst_n && !timing_known && pad_release_edge >= 0 && mod_clk0 && !last_mod_clk0 && clock_edge >= pad_release_edge + 4)
-      locate_timing(clock_edge);
-    if (timing_known && rst_n && clock_edge >= release_edge + 5) begin
-      bit expected;
-      expected = ((clock_edge - release_edge) % 5) < 2;
-      if (mod_clk0 !== expected || mod_clk1 !== expected)
-        fail($sformatf("modulator clocks %b%b at edge %0d, %0d expected", mod_clk1, mod_clk0, clock_edge - release_edge, expected));
-    end
-    last_mod_clk0 = mod_clk0;
-
-    // gate outputs
-    if (!timing_known || !rst_n) begin
-      if ((gate_h !== 0 || gate_l !== 0) && clock_edge > 2)
-        fail($sformatf("gate outputs %h %h while the core is in reset", gate_h, gate_l));
-      if (fault_n !== 1 && !rst_n && clock_edge > 2)
-        fail("fault_n is low while the core is in reset");
-      for (int a = 0; a < 4; a++) begin
-        for (int r = 0; r < 2; r++) begin
-          gates[r][a].last_high = gate_h[3 * a +: 3];
-          gates[r][a].last_low = gate_l[3 * a +: 3];
-        end
+      // modulator clocks
+      if (rst_n && !timing_known && pad_release_edge >= 0 && mod_clk0 && !last_mod_clk0 && clock_edge >= pad_release_edge + 4)
+        locate_timing(clock_edge);
+      if (timing_known && rst_n && clock_edge >= release_edge + 5) begin
+        bit expected;
+        expected = ((clock_edge - release_edge) % 5) < 2;
+        if (mod_clk0 !== expected || mod_clk1 !== expected)
+          fail($sformatf("modulator clocks %b%b at edge %0d, %0d expected", mod_clk1, mod_clk0, clock_edge - release_edge, expected));
       end
-      last_fault_n = fault_n;
-    end
-    else begin
-      even = ((clock_edge - release_edge) % 2) == 0;
-      for (int a = 0; a < 4; a++) begin
-        bit [5:0] pins;
-        pins = {gate_l[3 * a +: 3], gate_h[3 * a +: 3]};
-        // nothing to check while the pins and their expected values hold
-        if (pins == last_pins[a] && clock_edge < next_check[a])
-          continue;
-        if (load_pending[a] && clock_edge == load_at[a]) begin
-          for (int r = 0; r < 2; r++)
-            gates[r][a].load(clock_edge, load_run[a], load_state[a], load_dead[a]);
-          load_pending[a] = 0;
-          decode_at[a] = clock_edge + load_dead[a];
-          decode_run[a] = load_run[a];
-          decode_state[a] = load_state[a];
-        end
-        if (clock_edge == load_enable[a])
-          for (int r = 0; r < 2; r++)
-            gates[r][a].enable(clock_edge, load_dead[a]);
-        next_check[a] = load_pending[a] ? load_at[a] : 64'sh7FFF_FFFF_FFFF;
-        if (load_enable[a] > clock_edge && load_enable[a] < next_check[a])
-          next_check[a] = load_enable[a];
-        if (decode_at[a] > clock_edge && decode_at[a] < next_check[a])
-          next_check[a] = decode_at[a];
-        for (int r = 0; r < 2; r++)
-          if (plausible[r][a]) begin
-            longint next;
-            gates[r][a].advance(clock_edge);
-            gates[r][a].check(clock_edge, even, gate_h[3 * a +: 3], gate_l[3 * a +: 3]);
-            next = gates[r][a].next_event(clock_edge);
-            if (next < next_check[a])
-              next_check[a] = next;
-            if (gates[r][a].messages.size() > 0) begin
-              plausible[r][a] = 0;
-              if (!plausible[1 - r][a])
-                fail(gates[r][a].messages[0]);
-            end
+      last_mod_clk0 = mod_clk0;
+
+      // gate outputs
+      if (!timing_known || !rst_n) begin
+        if ((gate_h !== 0 || gate_l !== 0) && clock_edge > 2)
+          fail($sformatf("gate outputs %h %h while the core is in reset", gate_h, gate_l));
+        if (fault_n !== 1 && !rst_n && clock_edge > 2)
+          fail("fault_n is low while the core is in reset");
+        for (int a = 0; a < 4; a++) begin
+          for (int r = 0; r < 2; r++) begin
+            gates[r][a].last_high = gate_h[3 * a +: 3];
+            gates[r][a].last_low = gate_l[3 * a +: 3];
           end
-        last_pins[a] = pins;
-        if (clock_edge == decode_at[a] && decode_run[a] && !tripped[a]) begin
-          int shown;
-          shown = gates[0][a].decode(gate_h[3 * a +: 3], gate_l[3 * a +: 3]);
-          if (shown != decode_state[a])
-            fail($sformatf("axis %0d sample %0d: state %0d at the gate pins, the model decided %0d", a, strobe_count, shown,
-                           decode_state[a]));
         end
+        last_fault_n = fault_n;
+      end
+      else begin
+        even = ((clock_edge - release_edge) % 2) == 0;
+        for (int a = 0; a < 4; a++) begin
+          bit [5:0] pins;
+          pins = {gate_l[3 * a +: 3], gate_h[3 * a +: 3]};
+          // nothing to check while the pins and their expected values hold
+          if (pins == last_pins[a] && clock_edge < next_check[a])
+            continue;
+          if (load_pending[a] && clock_edge == load_at[a]) begin
+            for (int r = 0; r < 2; r++)
+              gates[r][a].load(clock_edge, load_run[a], load_state[a], load_dead[a]);
+            load_pending[a] = 0;
+            decode_at[a] = clock_edge + load_dead[a];
+            decode_run[a] = load_run[a];
+            decode_state[a] = load_state[a];
+          end
+          if (clock_edge == load_enable[a])
+            for (int r = 0; r < 2; r++)
+              gates[r][a].enable(clock_edge, load_dead[a]);
+          next_check[a] = load_pending[a] ? load_at[a] : 64'sh7FFF_FFFF_FFFF;
+          if (load_enable[a] > clock_edge && load_enable[a] < next_check[a])
+            next_check[a] = load_enable[a];
+          if (decode_at[a] > clock_edge && decode_at[a] < next_check[a])
+            next_check[a] = decode_at[a];
+          for (int r = 0; r < 2; r++)
+            if (plausible[r][a]) begin
+              longint next;
+              gates[r][a].advance(clock_edge);
+              gates[r][a].check(clock_edge, even, gate_h[3 * a +: 3], gate_l[3 * a +: 3]);
+              next = gates[r][a].next_event(clock_edge);
+              if (next < next_check[a])
+                next_check[a] = next;
+              if (gates[r][a].messages.size() > 0) begin
+                plausible[r][a] = 0;
+                if (!plausible[1 - r][a])
+                  fail(gates[r][a].messages[0]);
+              end
+            end
+          last_pins[a] = pins;
+          if (clock_edge == decode_at[a] && decode_run[a] && !tripped[a]) begin
+            int shown;
+            shown = gates[0][a].decode(gate_h[3 * a +: 3], gate_l[3 * a +: 3]);
+            if (shown != decode_state[a])
+              fail($sformatf("axis %0d sample %0d: state %0d at the gate pins, the model decided %0d", a, strobe_count, shown,
+                             decode_state[a]));
+          end
+        end
+
+        // fault output
+        fault_expect = 0;
+        for (int a = 0; a < 4; a++)
+          if (tripped[a] || lost[a])
+            fault_expect = 1;
+        if (fault_n !== last_fault_n) begin
+          if (fault_changed_edge == clock_edge - 1)
+            fail($sformatf("fault_n changed in consecutive cycles at edge %0d", clock_edge));
+          if (!even)
+            fail($sformatf("fault_n changed at an odd cycle, edge %0d", clock_edge));
+          fault_changed_edge = clock_edge;
+        end
+        if (fault_n !== !fault_expect && clock_edge >= fault_loose_until)
+          fail($sformatf("fault_n is %b at edge %0d, %b expected", fault_n, clock_edge, !fault_expect));
+        last_fault_n = fault_n;
       end
 
-      // fault output
-      fault_expect = 0;
+      // legs for the next plant step
       for (int a = 0; a < 4; a++)
-        if (tripped[a] || lost[a])
-          fault_expect = 1;
-      if (fault_n !== last_fault_n) begin
-        if (fault_changed_edge == clock_edge - 1)
-          fail($sformatf("fault_n changed in consecutive cycles at edge %0d", clock_edge));
-        if (!even)
-          fail($sformatf("fault_n changed at an odd cycle, edge %0d", clock_edge));
-        fault_changed_edge = clock_edge;
-      end
-      if (fault_n !== !fault_expect && clock_edge >= fault_loose_until)
-        fail($sformatf("fault_n is %b at edge %0d, %b expected", fault_n, clock_edge, !fault_expect));
-      last_fault_n = fault_n;
+        for (int p = 0; p < 3; p++)
+          legs[a][p] = gate_h[3 * a + p] ? LEG_HIGH : (gate_l[3 * a + p] ? LEG_LOW : LEG_OFF);
     end
-
-    // legs for the next plant step
-    for (int a = 0; a < 4; a++)
-      for (int p = 0; p < 3; p++)
-        legs[a][p] = gate_h[3 * a + p] ? LEG_HIGH : (gate_l[3 * a + p] ? LEG_LOW : LEG_OFF);
-  end
 
   // modulators
 

@@ -56,35 +56,37 @@ module host_link (
     hrx_data = 4'($urandom_range(0, 15));
   endtask
 
-  // transmit link, sampled in the middle of each htx_clk cycle
-  always @(negedge htx_clk) begin
-    if (!hrst_n)
-      reset_seen = 1;
-    if (htx_frame) begin
-      if (!in_packet) begin
-        current = '{default: 0};
-        current.start_cycle = cycle;
-        nibbles = 0;
-        in_packet = 1;
-        reset_seen = !hrst_n;
-        frames++;
+  // transmit link, sampled in the middle of each htx_clk cycle. A fall at time 0 comes from the start values
+  // alone, and would count a frame that no packet made.
+  always @(negedge htx_clk)
+    if ($realtime > 0) begin
+      if (!hrst_n)
+        reset_seen = 1;
+      if (htx_frame) begin
+        if (!in_packet) begin
+          current = '{default: 0};
+          current.start_cycle = cycle;
+          nibbles = 0;
+          in_packet = 1;
+          reset_seen = !hrst_n;
+          frames++;
+        end
+        if (nibbles < 2 * $size(current.data)) begin
+          if (nibbles % 2 == 0)
+            current.data[nibbles / 2][7:4] = htx_data;
+          else
+            current.data[nibbles / 2][3:0] = htx_data;
+        end
+        nibbles++;
       end
-      if (nibbles < 2 * $size(current.data)) begin
-        if (nibbles % 2 == 0)
-          current.data[nibbles / 2][7:4] = htx_data;
-        else
-          current.data[nibbles / 2][3:0] = htx_data;
+      else if (in_packet) begin
+        in_packet = 0;
+        current.length = (nibbles + 1) / 2;
+        current.end_cycle = cycle;
+        current.cut = reset_seen || (nibbles % 2 != 0);
+        received.push_back(current);
       end
-      nibbles++;
     end
-    else if (in_packet) begin
-      in_packet = 0;
-      current.length = (nibbles + 1) / 2;
-      current.end_cycle = cycle;
-      current.cut = reset_seen || (nibbles % 2 != 0);
-      received.push_back(current);
-    end
-  end
 
   function automatic bit receive(output packet_t packet);
     if (received.size() == 0)
