@@ -28,7 +28,7 @@ The SRAMs are unrotated or mirrored about the x axis only, lie on the manufactur
 
 * The four coefficient SRAMs (784 x 119 um) sit flush with the top and left core edges as two facing pairs, axis 0 over axis 1 and axis 2 over axis 3, the lower SRAM of each pair mirrored so that both face a 100 um channel that holds their pin registers. The block is about 784 x 675 um and opens east to the logic and west towards the modulator pads.
 * The capture SRAMs of axes 0 and 1 (417 x 336 um) sit flush with the top and right edges as a facing pair around a 60 um channel, and those of axes 2 and 3 likewise at the bottom right.
-* Soft placement blockages cover the channels, so that the placer leaves them to the registers that serve the SRAMs.
+* Soft placement blockages cover the channels, so that the placer leaves them to the registers that serve the SRAMs. After global placement, every cell of a coefficient SRAM wrapper (139 each) is moved into the channel that its SRAM's pins face, and legalization spreads them over the channel's rows. Left to the placer, the read registers went south towards their loads, and their wires crossed the lower SRAM of each pair, whose Metal2 to Metal4 are blocked. The capture channels keep only 20 um of rows between their halos, too few for their wrappers' registers.
 
 The host link and register file are placed under the north host pads, the decimators near the west pads, the predictor near the coefficient block, the lanes and argmin tree in the middle of the logic, and the gate drives near the south and east pads. These places come from the placer, led by the pads and macros; no region constraint is used.
 

@@ -24,6 +24,45 @@ foreach port [[ord::get_db_block] getBTerms] {
 # requiredCmp::requiredsSave), so placement is driven by wire length, and timing is repaired after
 # legalization at the slow corner.
 global_placement -density 0.65
+
+# coefficient SRAM pin registers
+# left to the placer, the read registers went south towards their loads, and their wires crossed the
+# lower SRAM of each pair, whose Metal2 to Metal4 are blocked: the global route overflowed over the SRAMs.
+# Every cell of a coefficient SRAM wrapper moves into the channel that the SRAM's pins face, at its own
+# x and the channel's middle row, and legalization spreads them over the channel's rows.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist" ? $inst : [continue]}}]
+foreach sram $srams {
+  set box [$sram getBBox]
+  set facing_up [expr {[$sram getOrient] eq "MX"}]
+  set edge [expr {$facing_up ? [$box yMax] : [$box yMin]}]
+  set far {}
+  foreach other $srams {
+    set other_box [$other getBBox]
+    if {$other eq $sram || [$other_box xMin] != [$box xMin]} continue
+    set other_edge [expr {$facing_up ? [$other_box yMin] : [$other_box yMax]}]
+    if {$facing_up ? $other_edge > $edge : $other_edge < $edge} {
+      if {$far eq {} || abs($other_edge - $edge) < abs($far - $edge)} {
+        set far $other_edge
+      }
+    }
+  }
+  if {$far eq {}} {
+    error "[$sram getName] faces no other SRAM"
+  }
+  set middle [expr {($edge + $far) / 2}]
+  set prefix [string range [$sram getName] 0 [string last . [$sram getName]]]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string first $prefix [$inst getName]] != 0} continue
+    lassign [$inst getLocation] x y
+    set x [expr {max([$box xMin] + 5 * $dbu, min($x, [$box xMax] - 20 * $dbu))}]
+    $inst setLocation $x $middle
+    incr moved
+  }
+  puts "placement: $moved cells of [string trimright $prefix .] moved into the channel at y [expr {$middle / $dbu}]"
+}
 write_db $build/4_1_global_place.odb
 
 # scan chains

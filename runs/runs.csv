@@ -13,3 +13,11 @@ full_place_3_shift,LANES=5 with datapath clock gates,place (shift mode read afte
 full_place_4,LANES=5 with datapath clock gates,place with repair_timing and rebuffer chains removed,-0.00,-0.01,-0.63,,,1305827,76129,00797d9+
 lanes_5_synth,LANES=5 before clock gates,synth,,,,,,1156223,84904,fd8be62+
 lanes_7_synth,LANES=7 before clock gates,synth,,,,,,1232927,92717,fd8be62+
+cts_trial_1,frozen RTL not yet; stock tree below a 7-buffer trunk,clock tree (no repair),,,,,,,,25b7716+
+cts_trial_2,gate copies and branch balancing,clock tree with repair,-0.81,-0.99,-2.90,,,,,25b7716+
+grt_trial_1,Metal2/Metal3 derated 0.65/0.5; tie net and scan enable unbuffered,global route (stopped after 20 extra iterations),,,,not converged,,,,3d294c7
+full_place_5,frozen RTL; a tie cell per tied pin,place with repair_timing,-0.02,-0.22,-0.58,,,1380415,76663,e070411
+full_cts_5,frozen RTL,clock tree with repair,-0.04,-0.11,-2.57,,,1589338,76663,e070411
+grt_quick_5,supply via stacks 6 um wide,global route (3 congestion iterations),,,,9056,,,76663,e070411
+grt_quick_6,supply via stacks two cuts wide,global route (3 congestion iterations),,,,7638,,,76663,e2ab390
+grt_6,supply via stacks two cuts wide,global route (stopped after 31 extra iterations),,,,not converged,,,76663,e2ab390

@@ -78,7 +78,8 @@ if {[box [$floorplan getCoreArea]] ne $core} {
 verdict utilization $problems
 
 # keep-outs
-# no row and no cell lies within 20 um of a macro, and each channel between facing macros has a blockage.
+# no row and no cell lies within 20 um of a macro, and each channel between facing macros has a blockage
+# or a region that holds its SRAMs' pin registers.
 set halo [expr {20 * $dbu}]
 set problems {}
 set guards {}
@@ -116,8 +117,20 @@ foreach upper $macros {
         set covered 1
       }
     }
+    foreach region [$block getRegions] {
+      set members 0
+      foreach group [$region getGroups] {
+        incr members [llength [$group getInsts]]
+      }
+      foreach region_box [$region getBoundaries] {
+        lassign [box $region_box] bx0 by0 bx1 by1
+        if {$bx0 <= $ux0 && $bx1 >= $ux1 && $by0 <= $ly1 && $by1 >= $uy0 && $members > 0} {
+          set covered 1
+        }
+      }
+    }
     if {!$covered} {
-      lappend problems "no blockage over the channel between [$upper getName] and [$lower getName]"
+      lappend problems "no blockage or register region over the channel between [$upper getName] and [$lower getName]"
     }
   }
 }
