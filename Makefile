@@ -16,7 +16,7 @@ ECO_INPUTS := $(BUILD)/6_2_route.odb flow/eco.tcl flow/layers.tcl flow/kit.tcl f
 FINAL_INPUTS := $(BUILD)/6_3_eco.odb flow/final.tcl flow/kit.tcl
 VIEWS_INPUTS := $(BUILD)/6_final.odb flow/views.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
 
-.PHONY: synth floorplan pdn place cts grt route eco final views ci-flow check-floorplan picture clean-flow FORCE
+.PHONY: synth floorplan pdn place cts grt route eco final gds views ci-flow check-floorplan picture clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -27,6 +27,7 @@ grt: $(BUILD)/6_1_grt.odb
 route: $(BUILD)/6_2_route.odb
 eco: $(BUILD)/6_3_eco.odb
 final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 views: $(BUILD)/6_final_slow.lib $(BUILD)/6_final_typ.lib $(BUILD)/6_final_fast.lib
 
 # each stage has a checksum of its inputs, rewritten only when their content changes, so that a stage is
@@ -94,6 +95,19 @@ $(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.sum
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sum
 	$(OPENROAD) flow/final.tcl > $(BUILD)/6_final.log 2>&1 || { tail -20 $(BUILD)/6_final.log; exit 1; }
+
+# final GDS: the stream of the final database with the kit's cell layouts, the seal ring and fill
+GDS_INPUTS := $(BUILD)/6_final.odb flow/gds.tcl flow/gds.py flow/kit.tcl
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+$(BUILD)/6_final_gds.sum: INPUTS = $(GDS_INPUTS)
+$(BUILD)/6_final_gds.sum: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final_gds.sum
+	GDS_ODB=$(BUILD)/6_final.odb GDS_DEF=$(BUILD)/6_final.def $(OPENROAD) flow/gds.tcl > $(BUILD)/6_final_def.log 2>&1 || { tail -20 $(BUILD)/6_final_def.log; exit 1; }
+	$(KLAYOUT_KIT) klayout -zz -n sg13g2 -r flow/gds.py -rd def_file=$(BUILD)/6_final.def -rd views=$(BUILD)/6_final.views \
+	  -rd output=$@ -rd threads=4 > $(BUILD)/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/6_final_gds.log; exit 1; }
+	@tail -1 $(BUILD)/6_final_gds.log
 
 # hand-off timing views, one corner per session
 $(BUILD)/6_final_%.lib: $(BUILD)/6_views.sum

@@ -84,3 +84,9 @@ Routing
 -------
 
 Signals and clocks route on Metal2 to Metal5, with Metal1 left to the cells' pins and rails and the top metals to the grid. Global routing derates Metal2 by 0.5, Metal3 by 0.4 and Metal4 and Metal5 by 0.15, which keeps the two lower layers sparse for the detailed router. Antenna diodes (sg13g2_antennanp) are placed after global routing with a 30% ratio margin and again after detailed routing wherever a net still breaks the rule. Fill cells go in before detailed routing, plain fill only, because the kit's decap cells break its Metal1 spacing rule next to some cells. An ECO stage then extracts the routed wires, repairs what misses at the slow or fast corner, and routes again only the nets whose cells were added, resized or moved.
+
+Stream-out
+----------
+
+flow/gds.tcl writes the final database's DEF, and flow/gds.py reads it in KLayout with the technology, cell and SRAM LEFs, replaces every cell by its layout from the kit (standard cells, I/O cells, SRAMs) and the bond pad's from the platform, and adds the seal ring and fill in the top cell ``foggia`` itself. Labels go on the pin datatype that the kit's LVS deck reads. The seal ring is the kit's own generator at the die size. Fill is drawn in 7 x 7 tiles inside the seal ring: Activ and GatPoly squares away from every cell's outline and the bond-pad openings, metal squares kept 0.45 um (TopMetal 3.1 um) from each layer's own shapes, with the pitch of each tile set for about 45% density. Plain filler cells in the rows keep GatPoly clear of its lower limit (about 18% of the die against 15% without them). The stage stops if any cell is left without a layout.
+
