@@ -75,16 +75,49 @@ proc free_spans {x0 x1 y0 y1 blocking clearance} {
   return $spans
 }
 
-# TopVia2 cuts at their 1.96 um pitch inside the overlap of two boxes, 1 um in from its edges
+# TopVia2 cuts at their 1.96 um pitch inside the overlap of two boxes, 1.45 um in from its edges, and
+# 1.1 um clear of every TopVia2 that pdngen already placed there
+proc via_boxes {} {
+  global nets
+  set boxes {}
+  foreach net [list $nets(VDD) $nets(VSS)] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[string match via6_7* [$via getName]] || [$via getName] eq "TopVia2EWNS"} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
 proc add_cuts {swire x0 y0 x1 y1} {
   global cut_via dbu
   set pitch [expr {round(1.96 * $dbu)}]
   set margin [expr {round(1.45 * $dbu)}]
+  set keep [expr {round(1.55 * $dbu)}]
+  set existing [via_boxes]
   set count 0
   for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {incr x $pitch} {
     for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {incr y $pitch} {
-      odb::dbSBox_create $swire $cut_via $x $y STRIPE
-      incr count
+      set clear 1
+      foreach box $existing {
+        lassign $box bx0 by0 bx1 by1
+        if {$x + $keep > $bx0 && $x - $keep < $bx1 && $y + $keep > $by0 && $y - $keep < $by1} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        odb::dbSBox_create $swire $cut_via $x $y STRIPE
+        incr count
+      }
     }
   }
   return $count
@@ -171,7 +204,14 @@ foreach inst [$block getInsts] {
   }
   set y0 [expr {min([lindex $start 1], [lindex $own_band 1])}]
   set y1 [expr {max([lindex $start 3], [lindex $own_band 3])}]
+  # shapes of the same net other than the rail and band also keep their distance, since a gap narrower
+  # than the spacing rule between two shapes of one net is a spacing fault as well
   set blocking [box_list $nets($other) $layer($strap_layer)]
+  foreach box [box_list $nets($own) $layer($strap_layer)] {
+    if {$box ne $own_band} {
+      lappend blocking $box
+    }
+  }
   if {$strap_layer == 1} {
     lappend blocking [dict get $rails $other]
   }
