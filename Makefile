@@ -118,10 +118,12 @@ check-floorplan: $(BUILD)/4_place.odb
 
 ci-flow: place check-floorplan
 
-# the picture needs no display, so Qt draws it offscreen. Sixteen colours keep the file near 100 kB.
-picture: $(BUILD)/4_place.odb
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+# the pictures need no display, so Qt draws them offscreen. Sixteen colours keep each file near 100 kB.
+picture: $(BUILD)/4_place.odb $(BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=4_place $(OPENROAD) flow/picture.tcl
 	convert $(BUILD)/4_place.png -colors 16 PNG8:runs/foggia_placed.png
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_final $(OPENROAD) flow/picture.tcl
+	convert $(BUILD)/6_final.png -colors 16 PNG8:runs/foggia_routed.png
 
 clean-flow:
 	rm -f $(BUILD)/[0-9]_*

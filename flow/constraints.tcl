@@ -23,6 +23,14 @@ proc free_test_pins {} {
   set_false_path -through [get_pins -quiet {gen_scan_out[*].u_select/A1}]
 }
 
+# with the slow and fast corners in one session, the forwarded htx_clk takes the slow corner's pad delay in
+# the fast corner's hold check (4.5 ns for 1.5 ns), so the host transmit outputs show a hold miss that
+# does not exist. Sign-off times each corner in a session of its own; the flow leaves those hold checks
+# to it.
+proc skip_forwarded_hold {} {
+  set_false_path -hold -to [get_ports {htx_frame htx_data[*]}]
+}
+
 # a pin held by a tie cell is a constant, not an untimed endpoint
 proc tied_pin {name} {
   set pin [get_pins -quiet $name]

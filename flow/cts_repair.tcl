@@ -20,6 +20,7 @@ source flow/layers.tcl
 set ::clock_tree_built 1
 read_constraints func
 free_test_pins
+skip_forwarded_hold
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

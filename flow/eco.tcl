@@ -16,6 +16,7 @@ source flow/layers.tcl
 set ::clock_tree_built 1
 read_constraints func
 free_test_pins
+skip_forwarded_hold
 
 # timing on the routed wires
 proc routed_timing {} {

@@ -16,6 +16,7 @@ source flow/layers.tcl
 set ::clock_tree_built 1
 read_constraints func
 free_test_pins
+skip_forwarded_hold
 
 # global route
 # the lower layers are derated a little more than the upper ones, for the detailed router's pin access.
@@ -26,19 +27,13 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-tee -variable grt_log {global_route -congestion_report_file $build/6_1_grt_congestion.rpt -allow_congestion -verbose}
+tee -variable grt_log [list global_route -congestion_report_file $build/6_1_grt_congestion.rpt -allow_congestion -verbose]
 set overflow -1
 foreach line [split $grt_log \n] {
   if {[regexp {^Total\s+\d+\s+\d+\s+[-\d.]+%\s+(\d+)} $line -> total]} {
     set overflow $total
   }
 }
-
-# antennas
-# the margin leaves room for the longer wires that detailed routing draws.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-check_placement -verbose
-global_connect
 
 # timing at global route
 estimate_parasitics -global_routing

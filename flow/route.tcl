@@ -1,5 +1,5 @@
 source flow/kit.tcl
-set_thread_count 8
+set_thread_count 12
 set build $::env(BUILD)
 
 read_db $build/6_1_grt.odb
@@ -21,7 +21,10 @@ detailed_route \
   -droute_end_iter 64 \
   -verbose 1
 
-# antennas that the routed wires still break get diodes and are routed again.
+# antennas
+# diodes go in once the wires are drawn, only on the nets that break the rule. Repaired after global
+# routing with a 30% margin, 432 nets took 398 diodes, and the incremental reroute of the 28,137 nets
+# that the diodes' legalization touched had not finished after 25 minutes.
 set antenna_nets [check_antennas -report_file $build/6_2_route_antenna.rpt]
 if {$antenna_nets > 0} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10

@@ -28,6 +28,20 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# output pads drive the board
+[[timing.macro_pin]]
+name = [
+  "u_pad_mod_clk0/pad",
+  "u_pad_mod_clk1/pad",
+  "u_pad_htx_clk/pad",
+  "u_pad_htx_frame/pad",
+  "u_pad_fault_n/pad",
+  "gen_htx_data[*].u_pad/pad",
+  "gen_gate[*].u_pad_high/pad",
+  "gen_gate[*].u_pad_low/pad",
+]
+reason = "each output pad drives the board's 10 pF, the specification's load, above the 0.7 to 2.6 pF limit in the pad's Liberty; its delay tables reach 10 to 30 pF"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
