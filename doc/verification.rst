@@ -53,3 +53,32 @@ Checks of the checks
 --------------------
 
 The testbench's checks were each seen to fail on a deliberately corrupted copy of the pads: a gate edge one cycle late, a swapped state, both gates of a phase high, a glitch on ``fault_n``, a lost modulator clock, corrupted modulator bits, lost transmit packets, an axis two cycles late, stretched high-side pulses and a corrupted receive nibble. The order check of status packets after a pause of hclk failed on an RTL mutant that inverts the low bit of the response FIFO's synchronized read pointer, and the plan of axis 0 in the datapath run failed on copies of the model whose first issue cycle costs one LAMBDA more or less, or takes the LAMBDA of the previous sample. The sine word assertion failed, in ten of the twelve runs, on a testbench whose estimate of the table-load time counted all 128 sine words of each axis (``axis 0 reads sine word 13 at strobe 14, which the bench has not loaded`` in the workload run). That change is kept as ``tests/cases/bench_sine_load_bad.patch``. Mutants of the RTL are drawn and run by the sign-off command.
+
+The project's own checks
+------------------------
+
+The sign-off command does not trace scan chains, simulate with unknowns, or measure the targets below, so short scripts of the project's own stand in. Each ends with a PASS or FAIL line and exits non-zero on a failure, and each was seen to fail on the bad input kept in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - What it checks
+     - Bad input
+   * - ``scripts/scan_flush.sh``
+     - traces the four chains from ``hrx_data`` to the test multiplexers in front of ``htx_data`` and shifts random bits through all of them in Verilator at 25 MHz in shift mode
+     - ``scan_flush_bad_input.tcl`` breaks a register's scan input, reset or clock
+   * - ``scripts/four_state_reset.sh``
+     - simulates a gate netlist in Icarus from an all-unknown start, with both reset orders, and fails if a control output is unknown after reset or off its reset value
+     - ``four_state_reset_bad_input.py`` removes the reset of a trip latch
+   * - ``scripts/clock_tree.sh``
+     - insertion (at most 3.5 ns) and skew (at most 0.6 ns) from each clock pad to every register and SRAM clock pin, one corner per session
+     - ``clock_tree_placed.sh`` runs it on the placed database, which has no tree
+   * - ``scripts/power_grid.py``
+     - the sign-off command's supply currents and drops scaled to 1.25 times the workload: at most 2% drop per rail, and under 70% of the LEF's DC limit on every ring segment, strap, via and pad connection
+     - ``power_grid/`` holds a strap over its limit, a rail over 2%, a missing column and a stray via
+   * - ``scripts/check_floorplan.tcl``
+     - utilization, keep-outs, pad sides, macro orientation, scan chains and routing layers of the placed database, in CI
+     - ``check_floorplan_bad_input.tcl``
+
+Skew is the spread of the late arrivals of the rising edge over the sinks, with the constraints' derates on every arrival. Taken as OpenSTA does, latest late arrival against earliest early arrival, it is about 0.3 ns larger at the slow corner.

@@ -66,8 +66,6 @@ if {$setup < 0 || $hold < 0} {
   puts "eco: [dict size $touched] nets rerouted"
 
   detailed_route \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer Metal5 \
     -output_drc $build/6_3_eco_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1

@@ -30,7 +30,7 @@ set_global_routing_layer_adjustment Metal5 0.1
 tee -variable grt_log [list global_route -congestion_report_file $build/6_1_grt_congestion.rpt -allow_congestion -verbose]
 set overflow -1
 foreach line [split $grt_log \n] {
-  if {[regexp {^Total\s+\d+\s+\d+\s+[-\d.]+%\s+(\d+)} $line -> total]} {
+  if {[regexp {^Total\s+\d+\s+\d+\s+[-\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
     set overflow $total
   }
 }

@@ -3,6 +3,9 @@ set_thread_count 12
 set build $::env(BUILD)
 
 read_db $build/6_1_grt.odb
+foreach lib $kit_libs(slow) {
+  read_liberty $lib
+}
 source $kit_platform/setRC.tcl
 source flow/layers.tcl
 
@@ -15,8 +18,6 @@ check_placement -verbose
 
 # detailed route
 detailed_route \
-  -bottom_routing_layer Metal1 \
-  -top_routing_layer Metal5 \
   -output_drc $build/6_2_route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
@@ -31,8 +32,6 @@ if {$antenna_nets > 0} {
   check_placement -verbose
   global_connect
   detailed_route \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer Metal5 \
     -output_drc $build/6_2_route_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1

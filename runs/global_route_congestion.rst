@@ -29,4 +29,49 @@ no vertical access to its pins. The stacks are now two cuts wide (``add_pdn_conn
 0.7 um on Metal2 to Metal4, against 6 um before.
 
 A trial that rebuilt the grid on the placed database to measure the change was stopped after ten
-minutes in pdngen, so the figure after the fix comes from the next full run (runs/runs.csv).
+minutes in pdngen. On the next full run (commit e2ab390) the same short route still ended with 7,638
+overflow, now almost all over the coefficient SRAMs themselves::
+
+   u_core.coef_rdata[N]            4,704 overflowing gcells crossed
+   u_core.u_coef_ramN.write_data   4,196
+   u_core.u_coef_ramN.address      1,088
+
+The placer had pulled the read and write registers of the coefficient SRAMs out of their channels
+towards their loads, so their wires ran north-south over the lower SRAM of each pair, where Metal2 to
+Metal4 are blocked. A placement region per channel for those registers stopped the detailed placer
+(648 cells refused, repair buffers and tie cells among them, which belong to no region). Instead, each
+wrapper's 139 cells are now moved into the channel that their SRAM's pins face after global placement
+(commit 581b28c), and the wires leave the channels through their east mouths.
+
+.. list-table:: Global route of the clock-tree database
+   :header-rows: 1
+
+   * - Run
+     - Derating M2/M3/M4/M5
+     - Congestion iterations
+     - Overflow
+   * - grt_quick_5 (via stacks 6 um wide)
+     - 0.5 / 0.4 / 0.15 / 0.15
+     - 3
+     - 9,056
+   * - grt_quick_6 (stacks two cuts wide)
+     - 0.5 / 0.4 / 0.15 / 0.15
+     - 3
+     - 7,638
+   * - registers in the channels, short route
+     - 0.5 / 0.4 / 0.15 / 0.15
+     - 3
+     - 13,934
+   * - the same, full route
+     - 0.5 / 0.4 / 0.15 / 0.15
+     - stopped after 35 extra iterations
+     - not converged
+   * - the same, full route
+     - 0.3 / 0.2 / 0.1 / 0.1
+     - 50
+     - 498 (453 in the flow's run)
+
+The short route with the registers in the channels shows more overflow after three iterations, since
+every channel wire now has to find the east mouth, but the full route converges where the earlier
+ones did not. What is left lies at the channels' east mouths (x 1,100 to 1,200 um, y 1,500 to
+2,050 um), mostly on Metal3 and Metal5. Detailed routing was started with it (runs/runs.csv).
