@@ -2,8 +2,9 @@ source flow/kit.tcl
 set_thread_count 8
 set build $::env(BUILD)
 
-read_db $build/6_3_eco.odb
-source $kit_platform/setRC.tcl
+# the ECO round's database, unless another stage's is named
+set source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "6_3_eco"}]
+read_db $build/$source.odb
 write_db $build/6_final.odb
 write_verilog $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final_pg.v
