@@ -21,3 +21,8 @@ full_cts_5,frozen RTL,clock tree with repair,-0.04,-0.11,-2.57,,,1589338,76663,e
 grt_quick_5,supply via stacks 6 um wide,global route (3 congestion iterations),,,,9056,,,76663,e070411
 grt_quick_6,supply via stacks two cuts wide,global route (3 congestion iterations),,,,7638,,,76663,e2ab390
 grt_6,supply via stacks two cuts wide,global route (stopped after 31 extra iterations),,,,not converged,,,76663,e2ab390
+full_place_6,frozen RTL; coefficient pin registers in their channels,place with repair_timing,0.02,0.00,-0.58,,,1378158,76663,581b28c
+full_cts_6,frozen RTL,clock tree with repair,-0.05,-0.07,-2.57,,,1579482,76663,581b28c
+full_grt_6,derating 0.3/0.2/0.1/0.1,global route (50 iterations),-6.50,-1797.10,-2.81,453,,,76663,6b32752
+full_drt_6,derating 0.3/0.2/0.1/0.1,detailed route (in progress: 32889 violations after three iterations),,,,,32889,,76663,6b32752
+power_estimate_1,placement of 25b7716; typical corner; placement parasitics,supply drop and current density (own analyze_power_grid run),,,,,,,,25b7716
