@@ -24,5 +24,5 @@ grt_6,supply via stacks two cuts wide,global route (stopped after 31 extra itera
 full_place_6,frozen RTL; coefficient pin registers in their channels,place with repair_timing,0.02,0.00,-0.58,,,1378158,76663,581b28c
 full_cts_6,frozen RTL,clock tree with repair,-0.05,-0.07,-2.57,,,1579482,76663,581b28c
 full_grt_6,derating 0.3/0.2/0.1/0.1,global route (50 iterations),-6.50,-1797.10,-2.81,453,,,76663,6b32752
-full_drt_6,derating 0.3/0.2/0.1/0.1,detailed route (in progress: 32889 violations after three iterations),,,,,32889,,76663,6b32752
+full_drt_6,fill before routing,detailed route (0 router violations in 49 min; stopped in antenna repair: 804 diodes refused),,,,,0,,76663,6b32752
 power_estimate_1,placement of 25b7716; typical corner; placement parasitics,supply drop and current density (own analyze_power_grid run),,,,,,,,25b7716

@@ -8,7 +8,7 @@ The picture is the placed design of the frozen RTL (commit `581b28c`).
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit `c952505` with the outline: a die of 2,526 x 2,526 um (6,380,676 um2) around a core of 1,824.00 x 1,825.74 um, which the core at 52% sets, not the pads. The flow is written through clock tree, global and detailed routing, an ECO round, the final database, the GDS with seal ring and fill, and the timing views. The frozen RTL has been placed, clocked and globally routed; its detailed routing had not converged when these figures were taken, so no GDS of it has been through the sign-off command yet. Figures below name their run; `runs/runs.csv` has the table and `runs/*.rst` the records.
+The design is **not signed off**. The RTL was frozen at commit `c952505` with the outline: a die of 2,526 x 2,526 um (6,380,676 um2) around a core of 1,824.00 x 1,825.74 um, which the core at 52% sets, not the pads. The flow is written through clock tree, global and detailed routing, an ECO round, the final database, the GDS with seal ring and fill, and the timing views. The frozen RTL has been placed, clocked and globally routed, and its first detailed route reached zero router violations in 49 minutes; that stage then stopped in antenna repair, because fill cells left the diodes no room (`runs/detailed_route.rst`). The stage has been corrected, but its second run did not finish in this session, so no GDS of the frozen RTL has been through the sign-off command yet. Figures below name their run; `runs/runs.csv` has the table and `runs/*.rst` the records.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ The design is **not signed off**. The RTL was frozen at commit `c952505` with th
 | gatesim | all twelve runs pass on the synthesized and the placed netlist, from three random starts and from all ones (1,201 s at four threads) |
 | crossings, structure, equiv, rtl | pass on the placed netlist of the frozen RTL (`runs/netlist_checks.rst`) |
 | early constraints on the placed database | pass in CI |
-| layout, timing, power, DRC and LVS on the routed layout | not yet run: detailed routing of the frozen RTL is still open (see below) |
+| layout, timing, power, DRC and LVS on the routed layout | not yet run: no routed database of the frozen RTL was kept (see Status) |
 
 The project's own checks: the scan flush through all four chains passes on the placed and clock-tree databases; the four-state reset simulation passes on the synthesized, placed and clock-tree netlists; the clock insertion and skew check passes on the clock-tree database with placement parasitics; the supply check passes on its estimate. None of them has run on a routed database yet.
 
