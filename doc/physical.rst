@@ -26,7 +26,7 @@ Macros
 
 The SRAMs are unrotated or mirrored about the x axis only, lie on the manufacturing grid, and keep a halo of 20 um where they face logic. Their pins are all on one long edge.
 
-* The four coefficient SRAMs (784 x 119 um) sit flush with the top and left core edges as two facing pairs, axis 0 over axis 1 and axis 2 over axis 3, the lower SRAM of each pair mirrored so that both face a 100 um channel that holds their pin registers. The block is about 784 x 675 um and opens east to the logic and west towards the modulator pads.
+* The four coefficient SRAMs (784 x 119 um) sit flush with the top and left core edges as two facing pairs, axis 0 over axis 1 and axis 2 over axis 3, the lower SRAM of each pair mirrored so that both face a 150 um channel that holds their pin registers. The block is about 784 x 779 um and opens east to the logic and west towards the modulator pads. Every wire of a channel leaves it through a mouth, since the SRAMs block Metal2 to Metal4 and Metal3 runs along the channel; with 100 um channels, as first planned, the global route overflowed at the east mouths (453 after 50 iterations, run full_grt_6), so the channels were widened to 150 um.
 * The capture SRAMs of axes 0 and 1 (417 x 336 um) sit flush with the top and right edges as a facing pair around a 60 um channel, and those of axes 2 and 3 likewise at the bottom right.
 * Soft placement blockages cover the channels, so that the placer leaves them to the registers that serve the SRAMs. After global placement, every cell of a coefficient SRAM wrapper (139 each) is moved into the channel that its SRAM's pins face, and legalization spreads them over the channel's rows. Left to the placer, the read registers went south towards their loads, and their wires crossed the lower SRAM of each pair, whose Metal2 to Metal4 are blocked. The capture channels keep only 20 um of rows between their halos, too few for their wrappers' registers.
 
@@ -49,12 +49,13 @@ Setup uncertainty is 0.3 ns on clk and the modulator clocks and 1.2 ns on hclk a
 Clock tree
 ----------
 
-Insertion from the pad is at most 3.5 ns and skew at most 0.6 ns at every corner, to every register and SRAM clock pin. The clk pad stands at the southwest corner, while the leaves' centroid lies near the middle of the logic, about 0.8 mm east and 0.6 mm north of it. The tree is built in four steps (flow/cts.tcl).
+Insertion from the pad is at most 3.5 ns and skew at most 0.6 ns at every corner, to every register and SRAM clock pin. The clk pad stands at the southwest corner, while the leaves' centroid lies near the middle of the logic, about 0.8 mm east and 0.6 mm north of it. The tree is built in five steps (flow/cts.tcl).
 
 #. Trunk. Buffers (sg13g2_buf_16) at equal spacing of at most 600 um carry clk from the pad east and then north to the centroid of its leaves. Its wires have twice the default width and spacing on Metal2 to Metal5, which halves their resistance and keeps coupling off the longest clock wires.
 #. Gate copies. The placer spreads the registers behind one clock gate over up to 1.1 mm (the lane array's gate clocks 1,014 registers, the predictor's window gate 422), which would give those branches twice the depth of the rest of the tree. Each gate is copied, with the same enable and test enable, until every copy clocks at most 48 registers within 150 um, and each copy is placed at the centre of its group.
+#. Channel taps. A coefficient channel can be reached only through its mouths. Left to the tree builder, upper branches joined points below the SRAMs to points inside the channels, and at global route such a wire went round the SRAMs (0.6 pF and 1.4 ns on one branch, run full_grt_6). The clock pins of the registers in each coefficient channel hang on a buffer at the channel's mouth to the logic (its east end), so that their subtree stays inside the channel and a single clock wire enters it. The SRAMs' own clock pins stay on the main tree.
 #. Tree. The tree builder clusters leaves by eight, since every kit cell has a fanout limit of 8 that binds clock nets too, and buffers wires every 300 um.
-#. Branch balancing. The builder balances each gated net on its own, so a branch below a gate arrives later than the registers that the clock reaches directly. Each branch (a gate copy, the ungated register tree, each SRAM) is measured at the slow corner, and delay cells go in at the input of every branch whose mean arrival is more than 80 ps early, in two passes.
+#. Branch balancing. The builder balances each gated net on its own, so a branch below a gate arrives later than the registers that the clock reaches directly. Each branch (a gate copy, the ungated register tree, a channel tap, each SRAM) is measured at the slow corner, and delay cells go in at the input of every branch whose mean arrival is more than 80 ps early, in two passes.
 
 Each SRAM clock pin is a branch of its own, so it arrives with the pin registers around it, within the same 80 ps. After the tree, the constraints are read again with the clock tree built, so that port delays count from the registers' mean clock arrival, and setup and hold are repaired at the slow and fast corners.
 

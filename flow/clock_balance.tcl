@@ -2,7 +2,7 @@
 # the tree builder balances each gated net on its own, so the branches below clock gates arrive later than
 # the registers that the clock reaches directly. Each branch is measured at the slow corner, and delay
 # cells go in at the input of every branch that arrives early: the clock pin of a gate, the root of the
-# ungated register tree, and the clock pin of each SRAM.
+# ungated register tree, the input of a channel's tap buffer, and the clock pin of each SRAM.
 
 # latest arrival of a clock pin, in ns
 proc clock_arrival {pin} {
@@ -34,6 +34,9 @@ proc branch_input {leaf trunk_end} {
     set inst [$driver getInst]
     if {[$inst findITerm GCLK] ne "NULL"} {
       return [$inst findITerm CLK]
+    }
+    if {[string match clk_tap_* [$inst getName]]} {
+      return [$inst findITerm A]
     }
     set input [$inst findITerm A]
     if {$input eq "NULL"} {

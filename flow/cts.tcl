@@ -168,6 +168,50 @@ foreach gate [$block getInsts] {
 }
 puts "clock gate copies: $clones"
 
+# coefficient channel taps
+# a coefficient channel can be reached only through its east mouth, since the SRAMs on either side
+# block Metal2 to Metal4. Left to the tree builder, upper branches joined points below the SRAMs to
+# points inside the channels, and at global route their wires went round the SRAMs (0.6 pF and 1.4 ns
+# on one such branch). The clock pins in each channel therefore hang on a buffer at the channel's end
+# that faces the core's middle (its mouth to the logic), so that the subtree below stays inside the
+# channel and one wire leaves it. The SRAMs'
+# own clock pins stay on the tree, so that they are balanced against their registers.
+set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
+set taps 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  set inside {}
+  foreach pin [$driven getITerms] {
+    if {![$pin isInputSignal] || [[[$pin getInst] getMaster] isBlock]} continue
+    lassign [$pin getAvgXY] found x y
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      lappend inside $pin
+    }
+  }
+  if {[llength $inside] == 0} continue
+  set tap [odb::dbInst_create $block $tap_master clk_tap_$taps]
+  set tap_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set core_centre [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+  if {abs([$box xMax] - $core_centre) < abs([$box xMin] - $core_centre)} {
+    set tap_x [expr {[$box xMax] - 40 * $dbu}]
+  } else {
+    set tap_x [expr {[$box xMin] + 40 * $dbu}]
+  }
+  $tap setLocation $tap_x $tap_y
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect $driven
+  set tap_net [odb::dbNet_create $block clk_tap_$taps]
+  $tap_net setSigType CLOCK
+  [$tap findITerm X] connect $tap_net
+  foreach pin $inside {
+    $pin disconnect
+    $pin connect $tap_net
+  }
+  puts "clock channel tap: clk_tap_$taps drives [llength $inside] clock pins in the channel at y [expr {$tap_y / $dbu}]"
+  incr taps
+}
+
 # the trunk's wires are twice the usual width and spacing, which halves their resistance and keeps
 # neighbours' coupling off the longest clock wires.
 create_ndr -name clk_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}

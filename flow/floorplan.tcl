@@ -57,8 +57,11 @@ lassign [master_size RM_IHPSG13_1P_1024x32_c2_bm_bist] capture_width capture_hei
 
 # the two capture pairs on the east edge, with their halos and a gap between them, set the smallest core.
 # the two coefficient pairs stand back to back, 4 um apart, so that the macros' edge shapes never touch.
+# Every wire of a coefficient channel leaves it through its east mouth, since the SRAMs block Metal2 to
+# Metal4 and Metal3 runs along the channel: with 100 um channels the global route overflowed there
+# (453 after 50 iterations), so the channels are 150 um.
 set macro_halo 20.0
-set coef_channel 100.0
+set coef_channel 150.0
 set coef_pair_gap 4.0
 set capture_channel 60.0
 set capture_gap_min 20.0

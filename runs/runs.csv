@@ -26,3 +26,6 @@ full_cts_6,frozen RTL,clock tree with repair,-0.05,-0.07,-2.57,,,1579482,76663,5
 full_grt_6,derating 0.3/0.2/0.1/0.1,global route (50 iterations),-6.50,-1797.10,-2.81,453,,,76663,6b32752
 full_drt_6,fill before routing,detailed route (0 router violations in 49 min; stopped in antenna repair: 804 diodes refused),,,,,0,,76663,6b32752
 power_estimate_1,placement of 25b7716; typical corner; placement parasitics,supply drop and current density (own analyze_power_grid run),,,,,,,,25b7716
+full_place_7,frozen RTL; coefficient channels 150 um,place with repair_timing,-0.02,-0.02,-0.55,,,1380735,76663,b8a4b5b+
+full_cts_7,frozen RTL; channel tap buffers,clock tree with repair,-0.52,-1.57,0.02,,,1586245,76663,b8a4b5b+
+grt_7,derating 0.3/0.2/0.1/0.1; no repair at global route,global route (no extra iterations; 8 min),-4.36,-1061.33,-0.43,0,,,76663,b8a4b5b+
