@@ -84,7 +84,7 @@ The sizing rests on an estimated 75 mW (1.25 times the top of a 40 to 60 mW esti
 Routing
 -------
 
-Signals and clocks route on Metal2 to Metal5, with Metal1 left to the cells' pins and rails and the top metals to the grid. Global routing derates Metal2 by 0.3, Metal3 by 0.2 and Metal4 and Metal5 by 0.1, which keeps the two lower layers a little sparser for the detailed router's pin access. Antenna diodes (sg13g2_antennanp) are placed after detailed routing on the nets that break the rule, which are then routed again; a repair after global routing, with a 30% margin, touched 28,137 nets through the diodes' legalization and was stopped. Fill cells go in after routing and antenna repair, plain fill only, because the kit's decap cells break its Metal1 spacing rule next to some cells; placed before routing, they left no room for the diodes (804 refused by the legalizer). An ECO stage then extracts the routed wires, repairs what misses at the slow or fast corner, and routes again only the nets whose cells were added, resized or moved.
+Signals and clocks route on Metal2 to Metal5, with Metal1 left to the cells' pins and rails and the top metals to the grid. Global routing derates Metal2 by 0.3, Metal3 by 0.2 and Metal4 and Metal5 by 0.1, which keeps the two lower layers a little sparser for the detailed router's pin access. Wires and timing are then repaired on the global route's parasitics and the changed nets routed again: placement sees a wire into a coefficient channel as a straight line across the SRAM beside it, while the route goes round through the channel's mouth, up to three times as long, and small gates then drove 0.3 pF into the channels (setup -4.36 ns at global route before this repair, run grt_7). Antenna diodes (sg13g2_antennanp) are placed after detailed routing on the nets that break the rule, which are then routed again; a repair after global routing, with a 30% margin, touched 28,137 nets through the diodes' legalization and was stopped. Fill cells go in after routing and antenna repair, plain fill only, because the kit's decap cells break its Metal1 spacing rule next to some cells; placed before routing, they left no room for the diodes (804 refused by the legalizer). An ECO stage then extracts the routed wires, repairs what misses at the slow or fast corner, and routes again only the nets whose cells were added, resized or moved.
 
 Stream-out
 ----------

@@ -1,6 +1,6 @@
 source flow/kit.tcl
 source flow/constraints.tcl
-set_thread_count 8
+set_thread_count 12
 set build $::env(BUILD)
 
 read_db $build/6_2_route.odb
@@ -45,7 +45,8 @@ if {$setup < 0 || $hold < 0} {
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 0.03
   detailed_placement
-  global_route -end_incremental
+  # the incremental route stops on any overflow unless it is allowed (GRT-0116 at global route)
+  global_route -end_incremental -allow_congestion
 
   set touched {}
   foreach inst [$block getInsts] {
@@ -69,6 +70,16 @@ if {$setup < 0 || $hold < 0} {
     -output_drc $build/6_3_eco_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
+  # rerouted nets can break the antenna rule again; the diodes go in before the fill, as in routing.
+  if {[check_antennas -report_file $build/6_3_eco_antenna.rpt] > 0} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    check_placement -verbose
+    global_connect
+    detailed_route \
+      -output_drc $build/6_3_eco_drc.rpt \
+      -droute_end_iter 64 \
+      -verbose 1
+  }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose

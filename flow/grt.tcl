@@ -22,7 +22,8 @@ skip_forwarded_hold
 # the lower layers are derated a little more than the upper ones, for the detailed router's pin access.
 # At 0.65 and 0.5 on Metal2 and Metal3, and at 0.5 and 0.4, the route had not converged after thirty
 # extra iterations; at 0.3, 0.2, 0.1 and 0.1 it ends with its overflow at the coefficient channels' east
-# mouths. The run goes on through congestion so that its report and database can be read.
+# mouths. With the channels at 150 um it ends with no overflow and no extra iteration (run grt_7). The run
+# goes on through congestion so that its report and database can be read.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
@@ -33,6 +34,38 @@ foreach line [split $grt_log \n] {
   if {[regexp {^Total\s+\d+\s+\d+\s+[-\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
     set overflow $total
   }
+}
+
+# repair on the routed wires
+# placement sees a wire into a coefficient channel as a straight line across the SRAM beside it, but the
+# route goes round through the channel's mouth, up to three times as long. Small gates then drove 0.3 pF
+# into the channels, with 3 to 6 ns of slew (setup -4.36 ns before this repair, run grt_7). Wires are
+# repaired here, on the global route's parasitics, and the changed nets are routed again.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+# no optimize_mirroring here: after it, the incremental route stopped with GRT-0228 (an edge usage of
+# 65535, an underflow) in run grt_8. The incremental route stops on any overflow (GRT-0116, run grt_9)
+# unless it is allowed, like the first route, so that the database can be read.
+detailed_placement
+check_placement -verbose
+global_connect
+file delete -force $build/6_1_grt_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/6_1_grt_congestion.rpt
+# the incremental route prints no congestion table, so its overflow is summed from its report.
+if {[file exists $build/6_1_grt_congestion.rpt]} {
+  set report [open $build/6_1_grt_congestion.rpt]
+  set overflow 0
+  foreach line [split [read $report] \n] {
+    if {[regexp {overflow:(\d+)} $line -> count]} {
+      incr overflow $count
+    }
+  }
+  close $report
 }
 
 # timing at global route

@@ -75,3 +75,56 @@ The short route with the registers in the channels shows more overflow after thr
 every channel wire now has to find the east mouth, but the full route converges where the earlier
 ones did not. What is left lies at the channels' east mouths (x 1,100 to 1,200 um, y 1,500 to
 2,050 um), mostly on Metal3 and Metal5. Detailed routing was started with it (runs/runs.csv).
+
+Wider channels, channel clock taps and repair at global route
+-------------------------------------------------------------
+
+The full route of full_grt_6 left its overflow at the channels' east mouths, and its timing showed why
+the channels mattered for timing too (setup -6.50 ns, hold -2.81 ns). The two worst kinds of path read
+on that database:
+
+* Clock. One branch of the tree joined a buffer below coefficient SRAM 3 (789, 1365) to one inside the
+  channel above it (789, 1686). Metal2 to Metal4 are blocked over the SRAM, so the route went round
+  through a mouth: 0.615 pF and 1.41 ns of wire on one net, and the channel's registers were clocked up
+  to 7.2 ns after the pad against about 2.7 ns elsewhere.
+* Data. Gates placed below the SRAMs drove registers in the channels over the same detour.
+
+Run grt_7 (commit 522dd9b) made two changes: the channels are 150 um instead of 100 um, and the clock
+pins in each channel hang on one buffer at the channel's mouth, so that their subtree stays in the
+channel (flow/cts.tcl). The global route then needed no extra iteration and ended with no overflow in
+8 minutes (83 before), with setup -4.36 ns and hold -0.43 ns. The worst paths were now small gates
+(nor3_1, nand4_1, a21oi_1) driving about 0.3 pF into the channels with 3 to 6 ns of slew: placement
+had seen those wires as straight lines across the SRAMs.
+
+Run grt_8 added electrical, setup and hold repair on the global route's parasitics (flow/grt.tcl)::
+
+   [INFO RSZ-0034] Found 117 slew violations.
+   [INFO RSZ-0036] Found 149 capacitance violations.
+   [INFO RSZ-0038] Inserted 215 buffers in 247 nets.
+   setup: WNS -2.608 ns, 1,852 endpoints at the start; final 0.000, 0 endpoints
+   [INFO RSZ-0032] Inserted 40 hold buffers.   (hold WNS -0.462 -> +0.051)
+
+but the incremental route that follows stopped::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (102, 75) usage=65535 limit=3400
+
+after optimize_mirroring had flipped 42,050 cells between the start and the end of the incremental
+route. Mirroring is no longer run there.
+
+Run grt_9, without the mirroring, repaired the same way (setup 0.000 ns and hold +0.051 ns on the
+global route's parasitics), and its incremental route then stopped on the overflow that it left::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The incremental route is now allowed to end with congestion, like the first route, and its overflow
+is summed from its congestion report, since it prints no table of its own.
+
+Run grt_10 (commit of this record) completed: after the repair and the incremental route, with the
+estimate on the global route's wires,
+
+   worst slack max -0.72 ns, TNS -50.11 ns; worst slack min 0.00 ns; overflow 0
+
+(no congestion report was written by the incremental route). The channels' registers are still
+clocked latest: 3.76 ns from the pad against 2.57 ns for the earliest register. On the worst such
+branch, a leaf buffer of the main tree drives 0.224 pF towards the tap (0.69 ns), and branch balancing
+had put a delay buffer ahead of the tap, since with placement parasitics that branch was early.

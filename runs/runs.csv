@@ -29,3 +29,6 @@ power_estimate_1,placement of 25b7716; typical corner; placement parasitics,supp
 full_place_7,frozen RTL; coefficient channels 150 um,place with repair_timing,-0.02,-0.02,-0.55,,,1380735,76663,b8a4b5b+
 full_cts_7,frozen RTL; channel tap buffers,clock tree with repair,-0.52,-1.57,0.02,,,1586245,76663,b8a4b5b+
 grt_7,derating 0.3/0.2/0.1/0.1; no repair at global route,global route (no extra iterations; 8 min),-4.36,-1061.33,-0.43,0,,,76663,b8a4b5b+
+grt_8,repair on the global route's parasitics,global route (stopped in the incremental route: GRT-0228 after optimize_mirroring),0.00,0.00,0.05,,,,76663,522dd9b+
+grt_9,repair without mirroring,global route (stopped in the incremental route: GRT-0116 on its overflow),0.00,0.00,0.05,,,,76663,522dd9b+
+grt_10,repair on the global route's parasitics; incremental route allowed to end with congestion,global route with repair,-0.72,-50.11,0.00,0,,,76663,522dd9b+
