@@ -9,7 +9,6 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/board.sdc
-source /opt/signoff/sdc.tcl
 
 # interfaces
 source constraints/modulator.sdc

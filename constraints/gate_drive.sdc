@@ -1,4 +1,6 @@
-set clk_board [at_mean_arrival clk]
+# port budgets count from the clock's edge at its pad, as the specification states them (pin timing at
+# the pads), so the clock's latency inside the chip is part of every port path.
+set clk_board [list -clock clk]
 set_output_delay {*}$clk_board -min 0.0 [get_ports {gate_h* gate_l* fault_n}]
 set_output_delay {*}$clk_board -max 8.0 [get_ports {gate_h* gate_l* fault_n}]
 

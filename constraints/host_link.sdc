@@ -1,8 +1,10 @@
-set hclk_board [at_mean_arrival hclk]
+# port budgets count from the clock's edge at its pad, as the specification states them (pin timing at
+# the pads), so the clock's latency inside the chip is part of every port path.
+set hclk_board [list -clock hclk]
 set_input_delay {*}$hclk_board -min 2.0 [get_ports {hrx_frame hrx_data*}]
 set_input_delay {*}$hclk_board -max 16.0 [get_ports {hrx_frame hrx_data*}]
 
-set htx_clk_board [at_mean_arrival htx_clk]
+set htx_clk_board [list -clock htx_clk]
 set_output_delay {*}$htx_clk_board -min 0.0 [get_ports {htx_frame htx_data*}]
 set_output_delay {*}$htx_clk_board -max 18.0 [get_ports {htx_frame htx_data*}]
 

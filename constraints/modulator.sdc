@@ -1,5 +1,7 @@
-set mod_clk0_board [at_mean_arrival mod_clk0]
-set mod_clk1_board [at_mean_arrival mod_clk1]
+# port budgets count from the clock's edge at its pad, as the specification states them (pin timing at
+# the pads), so the clock's latency inside the chip is part of every port path.
+set mod_clk0_board [list -clock mod_clk0]
+set mod_clk1_board [list -clock mod_clk1]
 set_input_delay {*}$mod_clk0_board -min 2.0 [get_ports {mod_data[0] mod_data[1] mod_data[2] mod_data[3]}]
 set_input_delay {*}$mod_clk0_board -max 22.0 [get_ports {mod_data[0] mod_data[1] mod_data[2] mod_data[3]}]
 set_input_delay {*}$mod_clk1_board -min 2.0 [get_ports {mod_data[4] mod_data[5] mod_data[6] mod_data[7]}]

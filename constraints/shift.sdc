@@ -9,21 +9,21 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/board.sdc
-source /opt/signoff/sdc.tcl
 
 # tester strobes
+# budgets count from the shift clock's edge at its pad (pin timing at the pads).
 # chain 0 holds the hclk registers and enters and leaves on hrx_data[0] and htx_data[0]. Chains 1 to 3 hold
 # the clk registers.
-set hclk_tester [at_mean_arrival hclk]
+set hclk_tester [list -clock hclk]
 set_input_delay {*}$hclk_tester -min 2.0 [get_ports {hrx_frame hrx_data[0]}]
 set_input_delay {*}$hclk_tester -max 16.0 [get_ports {hrx_frame hrx_data[0]}]
 
-set clk_tester [at_mean_arrival clk]
+set clk_tester [list -clock clk]
 set clk_inputs [get_ports {hrx_data[1] hrx_data[2] hrx_data[3] mod_data*}]
 set_input_delay {*}$clk_tester -min 2.0 $clk_inputs
 set_input_delay {*}$clk_tester -max 16.0 $clk_inputs
 
-set htx_clk_tester [at_mean_arrival htx_clk]
+set htx_clk_tester [list -clock htx_clk]
 set_output_delay {*}$htx_clk_tester -min 0.0 [get_ports {htx_frame htx_data[0]}]
 set_output_delay {*}$htx_clk_tester -max 18.0 [get_ports {htx_frame htx_data[0]}]
 

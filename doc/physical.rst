@@ -57,7 +57,7 @@ Insertion from the pad is at most 3.5 ns and skew at most 0.6 ns at every corner
 #. Tree. The tree builder clusters leaves by eight, since every kit cell has a fanout limit of 8 that binds clock nets too, and buffers wires every 300 um.
 #. Branch balancing. The builder balances each gated net on its own, so a branch below a gate arrives later than the registers that the clock reaches directly. Each branch (a gate copy, the ungated register tree, a channel tap, each SRAM) is measured at the slow corner, and delay cells go in at the input of every branch whose mean arrival is more than 80 ps early, in two passes.
 
-Each SRAM clock pin is a branch of its own, so it arrives with the pin registers around it, within the same 80 ps. After the tree, the constraints are read again with the clock tree built, so that port delays count from the registers' mean clock arrival, and setup and hold are repaired at the slow and fast corners.
+Each SRAM clock pin is a branch of its own, so it arrives with the pin registers around it, within the same 80 ps. After the tree, the constraints are read again with the clock tree built, so that clocks are propagated, and setup and hold are repaired at the slow and fast corners. Port budgets count from each clock's edge at its pad, as the specification states them, so the insertion inside the chip is part of every port path. Until the first sign-off of a routed layout they counted from the registers' mean clock arrival, which the sign-off command's sdc check refused at pads (runs/first_signoff.rst).
 
 Timing exceptions
 -----------------

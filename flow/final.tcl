@@ -5,6 +5,18 @@ set build $::env(BUILD)
 # the ECO round's database, unless another stage's is named
 set source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "6_3_eco"}]
 read_db $build/$source.odb
+
+# a Verilog netlist can't hold a net and a cell of one name, and the clock-tree stage named each trunk
+# and tap net after its buffer. Such nets take a _net suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from cells"
 write_db $build/6_final.odb
 write_verilog $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final_pg.v

@@ -32,3 +32,5 @@ grt_7,derating 0.3/0.2/0.1/0.1; no repair at global route,global route (no extra
 grt_8,repair on the global route's parasitics,global route (stopped in the incremental route: GRT-0228 after optimize_mirroring),0.00,0.00,0.05,,,,76663,522dd9b+
 grt_9,repair without mirroring,global route (stopped in the incremental route: GRT-0116 on its overflow),0.00,0.00,0.05,,,,76663,522dd9b+
 grt_10,repair on the global route's parasitics; incremental route allowed to end with congestion,global route with repair,-0.72,-50.11,0.00,0,,,76663,522dd9b+
+full_drt_7,150 um channels; repair at global route,detailed route (0 router violations in 59 min; antenna repair then left 27 nets; second route 0 violations),,,,,0,,76663,e4e57e6
+routed_fill_1,detailed route checkpoint with fill; no antenna repair; no ECO,whole sign-off (pin-timed ports; nets renamed apart from cells),-5.13,-1033,-0.23,0,,,76663,e4e57e6+

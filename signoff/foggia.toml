@@ -2,10 +2,15 @@ include = "signoff/foggia.limits.toml"
 design = "design.json"
 patience = 4
 
+# the folder of the final database and GDS; another layout of the same netlist is judged with
+# -D layout=FOLDER
+[vars]
+layout = "build/foggia"
+
 [files]
 synth = "build/foggia/1_synth.v"
-odb = "build/foggia/6_final.odb"
-gds = "build/foggia/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
