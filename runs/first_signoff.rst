@@ -78,3 +78,21 @@ capacitance limits once routed, and the predictor's and estimator's paths that s
 setup. Repair at global route met slew and capacitance on the global route's estimate, so the routed
 wires are longer again than that estimate; the ECO round, which repairs on extracted wires, has not
 run yet.
+
+The decks, which ended last (4,173 s)::
+
+   OPEN  drc   3 of 9 items passed
+         fail rule/M2.j: Min. global Metal2 density 35%
+         fail rule/M2Fil.h: 12, M3Fil.h: 2, M4Fil.h: 3, M5Fil.h: 1 windows of 800 x 800 um under 25%
+         fail rule/Slt.c.TM2: 4 TopMetal2 shapes wider than 30 um without slits
+         note: not counted: 916 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_*)
+   lvs   pass (SRAMs, pads and pad fillers as black boxes)
+   SIGNOFF FAIL foggia (not signed off)
+
+Every check listed as failed besides these failed only on its pending row, which is now removed. The
+run wrote runs/signoff.csv (power 54.485 mW, setup -5.1303 ns, hold -0.2283 ns, wire length 6.97 m).
+
+scripts/power_grid.py on the run's report, at 1.25 times 54.49 mW: drop 0.346% on VDD and 0.299% on
+VSS (limit 2%); the densest element is a Metal1 cell-pin segment judged at the minimum width, 0.450
+mA/um against 0.700 mA/um (70% of the limit); the ring, straps, vias and pad connections use at most
+14.1% of it (a TopVia2 cut of a south VSS pad strap). POWER-GRID PASS.
