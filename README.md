@@ -75,7 +75,7 @@ The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator 5, Icarus
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of continuous integration (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then `signoff run --early` on the placed database, the floorplan check and the four-state reset simulation; it ends with a `N passed, N failed` line |
-| `make signoff` | every stage from synthesis to the GDS and the timing views, then `signoff run signoff/foggia.toml` and the project's checks (scan flush, four-state reset, clock insertion and skew, supply drop and current density); several hours |
+| `make signoff` | every stage from synthesis to the GDS and the timing views, then `signoff run signoff/foggia.toml` and the project's checks (scan flush, four-state reset, clock insertion and skew, supply drop and current density); several hours. Not yet run end to end: the ECO stage has not run on a routed database, and the layout of the first sign-off was taken from the routing stage's checkpoint |
 | `make synth` ... `make route`, `make eco`, `make final`, `make gds`, `make views` | one flow stage each, rebuilt when the content of its inputs changes |
 | `make bench`, `make four-state` | the testbench's runs under the sign-off command; the four-state reset simulation of the synthesized netlist |
 
