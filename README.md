@@ -12,7 +12,7 @@ The design is **not signed off**. The RTL was frozen at commit `c952505` with th
 
 A routed, filled GDS with seal ring has been through the whole `signoff run signoff/foggia.toml` in both modes (`func`, `shift`) at the three corners with extracted parasitics, DRC and LVS, power and IR on the workload (`runs/first_signoff.rst`, record in `runs/signoff.csv`). The layout judged, `routed_fill_1`, is the detailed route's checkpoint of the frozen RTL (zero router violations) with fill cells placed, built with the flow scripts of commit `e4e57e6`; its final database and GDS come from `flow/final.tcl` with `FINAL_SOURCE=6_2_route` after the fill, in a folder of its own. It has neither the antenna repair nor the ECO round: the routing stage's second route, after the diodes, ended later (zero violations, 27 nets still over the antenna ratio, against 391 before), and the ECO round has not run. The run itself read the constraints, final stage and configuration of commit `219beab`, which differ from those that built the layout in three ways that the first runs called for: port budgets count from each clock's edge at its pad (the sign-off `sdc` check), the final stage renames the clock-tree nets that shared a buffer's name (Verilog can't hold both), and signoff/foggia.toml names the layout's folder as a variable.
 
-Closed in that run: placement, macros, grid, routing (technology rules, no open or short), corners, parasitics, sdc, constrained, exceptions, equivalence, rtl, structure, crossings, size, gatesim on the final netlist, power and IR, LVS, bench, coverage and mutants; and the project's scan flush, four-state reset and supply checks. Open: timing (setup -5.13 ns, recovery -1.60 ns, hold -0.23 ns), slew and capacitance on the wires into and out of the coefficient channels, clock-pin slew at two hclk registers, antennas, DRC (Metal2 global density, fill coverage windows, TopMetal2 slots), and the project's clock-tree check (insertion 3.62 ns, skew 1.01 ns at slow). `signoff/pending` lists each with its figure. What limits the layout is the coefficient block: its channels' registers are clocked about 1 ns after the rest, and the wires that leave the channels are long enough, once routed, to break the slew and capacitance limits and the predictor's setup. Next: the ECO round on the routed database (repair on extracted wires), the channel taps fed from the upper tree, the GDS stage's Metal2 fill and slots in the wide TopMetal2 straps, and the layout rebuilt with the pin-timed constraints.
+Closed in that run: placement, macros, grid, routing (technology rules, no open or short), corners, parasitics, sdc, constrained, exceptions, equivalence, rtl, structure, crossings, size, gatesim on the final netlist, power and IR, LVS, bench, coverage and mutants; and the project's scan flush, four-state reset and supply checks. Open: timing (setup -5.13 ns, recovery -1.60 ns, hold -0.23 ns), slew and capacitance (929 and 340 pins at slow, the worst on the wires into and out of the coefficient channels), clock-pin slew at two hclk registers, antennas, DRC (Metal2 global density, fill coverage windows, TopMetal2 slots), and the project's clock-tree check (insertion 3.62 ns, skew 1.01 ns at slow). `signoff/pending` lists each with its figure. What limits the layout is the coefficient block: its channels' registers are clocked about 1 ns after the rest, and the wires that leave the channels are long enough, once routed, to break the slew and capacitance limits and the predictor's setup. Next: the ECO round on the routed database (repair on extracted wires), the channel taps fed from the upper tree, the GDS stage's Metal2 fill and slots in the wide TopMetal2 straps, and the layout rebuilt with the pin-timed constraints.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
