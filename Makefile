@@ -1,7 +1,8 @@
 BUILD := build/foggia
+FLOORPLAN := rows
 RTL_FILES ?= rtl/foggia_pkg.sv $(filter-out rtl/foggia_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 OPENROAD := openroad -no_init -exit
-export BUILD RTL_FILES
+export BUILD RTL_FILES FLOORPLAN
 
 SDC := $(sort $(wildcard constraints/*.sdc))
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/abc.script flow/kit.tcl
@@ -34,7 +35,7 @@ views: $(BUILD)/6_final_slow.lib $(BUILD)/6_final_typ.lib $(BUILD)/6_final_fast.
 # rebuilt for a changed input and not for a touched one.
 $(BUILD)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS) > $@.new
+	@{ sha256sum $(INPUTS); echo "FLOORPLAN $(FLOORPLAN)"; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(BUILD)/1_synth.sum: INPUTS = $(SYNTH_INPUTS)
@@ -76,7 +77,7 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.sum
 
 $(BUILD)/5_1_cts_tree.odb: $(BUILD)/5_1_cts_tree.sum
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/5_1_cts_tree.log 2>&1 || { tail -20 $(BUILD)/5_1_cts_tree.log; exit 1; }
-	@grep -E '^(clk trunk|clock gate copies|clock balance)' $(BUILD)/5_1_cts_tree.log
+	@grep -E '^(clk trunk|clock gate copies|clock lift|clock balance)' $(BUILD)/5_1_cts_tree.log
 
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.sum
 	$(OPENROAD) flow/cts_repair.tcl > $(BUILD)/5_cts.log 2>&1 || { tail -20 $(BUILD)/5_cts.log; exit 1; }

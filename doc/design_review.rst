@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work began, and again later from the requirements and the plan alone. Each finding below gives the failing case, its severity, the fix taken into the specification or the reason for none, and the test, script or run that covers it. A cover marked *planned* does not exist yet and is listed in ``signoff/pending``.
+The plan was reviewed before design work began, and again later from the requirements and the plan alone. Each finding below gives the failing case, its severity, the fix taken into the specification or the reason for none, and the test, script or run that covers it. A cover marked *planned* does not exist yet and is listed in ``signoff/pending``, and a finding marked *open* has a cover that has not run yet.
 
 First review
 ------------
@@ -54,7 +54,7 @@ First review
      - Scan shift cleared the chains through the reset synchronizers.
      - serious
      - In test mode each synchronized reset is taken from its pad.
-     - Scan flush script through every chain (*planned* with the chains).
+     - ``scripts/scan_flush.sh`` flushes every scan chain of the final netlist. It passed on the routed layout ``routed_fill_1`` in 169 s (First sign-off of a routed layout, The whole run).
    * - R9
      - A trip or a fault clear could change a gate output in consecutive cycles, breaking the two-cycle output paths.
      - serious
@@ -118,6 +118,46 @@ Second review
      - serious
      - Five states of history and B-spline weights shifted by each axis's latency; the hold after initialization or enable lasts five samples.
      - Bench run ``estimator`` against the plant.
+
+Coefficient SRAM floorplan
+--------------------------
+
+The first sign-off of a routed layout traced its worst slew, capacitance and clock-tree misses to the channels of the coefficient SRAMs. The floorplan revision and the faults that it must avoid are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - The facing pairs of coefficient SRAMs force every coefficient SRAM signal through the 150 um mouth of a channel. Routed, the wires into and out of the channels are up to three times their placed length, and the worst of the 929 slew and 340 capacitance misses at slow lie on them. The channels' registers are the latest clock sinks, with an insertion of 3.62 ns and a skew of 1.01 ns at slow against limits of 3.5 ns and 0.6 ns.
+     - serious
+     - The coefficient SRAMs stand in two rows along the north and south core edges, with their pin edges facing the logic between the rows and a routing gap of 60 um in each row. The capture SRAMs form one column on the east edge. Each SRAM's clock pin is balanced ahead of its pin registers for hold (F4).
+     - Both floorplans taken through detailed routing, extraction and the same repair, and compared in one table of a run record under runs/ (slew and capacitance misses, setup and hold slack, clock insertion and skew). The comparison decides between them (*open*).
+   * - F2
+     - An SRAM row blocks Metal1 to Metal4, and Metal5 carries the grid's straps over it, so no signal can cross a row, and the pads behind a row have no direct way to the logic.
+     - serious
+     - No route crosses a row. The 60 um gap between the two SRAMs of a row and the strips past the rows' east ends serve as the routes from the pads behind a row.
+     - Detailed routing of the rows floorplan in the comparison of F1, which shows whether the gaps and strips carry their nets within the slew, capacitance and timing limits (*open*).
+   * - F3
+     - The capture column, centred between the rows on the east edge, leaves bands of only about 18 and 20 um between the halos under the rows' east ends, and the pin registers in front of that part of each row must fit in them.
+     - minor
+     - Every cell of a coefficient SRAM wrapper is placed in a band just outside the halo in front of the SRAM's pin edge, at its own x, and legalization spreads the cells.
+     - Placement and detailed routing of the rows floorplan in the comparison of F1 (*open*).
+   * - F4
+     - With the pin registers as ordinary sinks of the clock tree, they are clocked at about the same time as their SRAM, and the SRAM's input hold of about 1 ns at slow exceeds their clock-to-output of about 0.35 ns.
+     - serious
+     - Each SRAM's clock pin is balanced 0.3 ns ahead of its pin registers, which also gives the read path time.
+     - Hold slack at every SRAM input pin on the extracted layout of the rows floorplan, in the comparison of F1 (*open*).
+   * - F5
+     - A floorplan trial judged at global route cannot see the fault of F1. Repair at global route met slew and capacitance on the global route's estimate, and the routed wires were longer again.
+     - serious
+     - Both floorplans go to detailed route, extraction and repair before they are compared.
+     - The comparison of F1, made on detailed routes with extracted parasitics (*open*).
 
 Changes to the plan
 -------------------

@@ -91,6 +91,15 @@ proc insert_delay {input delay tag} {
   return $count
 }
 
+# an SRAM's input pins need about 1 ns of hold at slow, against some 0.35 ns of clock-to-output from the
+# register beside them, so each SRAM's clock pin is balanced to arrive this much before its registers.
+# That also gives the read path time.
+set sram_lead 0.3
+
+proc branch_lead {input} {
+  return [expr {[[[$input getInst] getMaster] isBlock] ? $::sram_lead : 0.0}]
+}
+
 proc balance_branches {leaves trunk_end tolerance tag} {
   sta::worst_slack_cmd max
   set means [branch_arrivals $leaves $trunk_end]
@@ -98,7 +107,7 @@ proc balance_branches {leaves trunk_end tolerance tag} {
   set inserted 0
   set index 0
   dict for {input mean} $means {
-    set deficit [expr {$latest - $mean}]
+    set deficit [expr {$latest - $mean - [branch_lead $input]}]
     if {$deficit > $tolerance} {
       incr inserted [insert_delay $input $deficit ${tag}_$index]
     }
@@ -131,4 +140,50 @@ proc tree_leaves {net} {
     }
   }
   return $leaves
+}
+
+# late branches
+# a tap buffer, a clock gate or an SRAM hangs on the tree as a leaf, so the registers below a tap or a
+# gate, and the SRAM itself, come a level or more after the other registers. Balancing by delay cells
+# would then delay every other branch. Instead each such branch input that arrives late against the
+# mean of all clock pins moves up the tree, one buffer at a time, onto the input net of the buffer that drove it.
+proc lift_branches {leaves trunk_end tolerance} {
+  set lifted 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    sta::worst_slack_cmd max
+    set sums [dict create]
+    set total 0.0
+    foreach leaf $leaves {
+      set arrival [clock_arrival [iterm_name $leaf]]
+      dict lappend sums [branch_input $leaf $trunk_end] $arrival
+      set total [expr {$total + $arrival}]
+    }
+    set reference [expr {$total / [llength $leaves]}]
+    set means [dict map {input values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+    set moved 0
+    dict for {input mean} $means {
+      set is_tap [string match clk_tap_* [[$input getInst] getName]]
+      set is_sram [[[$input getInst] getMaster] isBlock]
+      set is_gate [expr {[[$input getInst] findITerm GCLK] ne "NULL"}]
+      if {!$is_tap && !$is_sram && !$is_gate} continue
+      if {$mean - $reference + [branch_lead $input] <= $tolerance} continue
+      set net [$input getNet]
+      if {$net eq $trunk_end} continue
+      set driver [[$net getFirstOutput] getInst]
+      set above [$driver findITerm A]
+      if {$above eq "NULL" || ![string match clkbuf* [$driver getName]]} continue
+      $input disconnect
+      $input connect [$above getNet]
+      incr moved
+      set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+      if {[llength $loads] == 0} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+    }
+    if {$moved == 0} break
+    incr lifted $moved
+    estimate_parasitics -placement
+  }
+  puts "clock lift: $lifted moves of tap, gate and SRAM clock inputs up the tree"
 }

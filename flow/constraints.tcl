@@ -5,6 +5,14 @@ proc read_constraints {mode} {
   if {[llength $warnings]} {
     error "constraints/$mode.sdc:\n[join $warnings \n]"
   }
+  # once the tree is built, every clock that reaches registers through it is propagated, as in sign-off
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach clock [all_clocks] {
+      if {![$clock is_virtual]} {
+        set_propagated_clock $clock
+      }
+    }
+  }
 }
 
 # the flow's repairs see the test pins free, although each mode holds them by case analysis. Held

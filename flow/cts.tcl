@@ -64,6 +64,15 @@ set core [$block getCoreArea]
 lassign [[$clk_net getFirstOutput] getAvgXY] found pad_x pad_y
 set start_x [expr {[$core xMin] + 10 * $dbu}]
 set start_y [expr {max($pad_y, [$core yMin] + 10 * $dbu)}]
+# where an SRAM stands in front of the pad, the trunk starts just above it and its halo
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {$start_x >= [$box xMin] - 20 * $dbu && $start_x <= [$box xMax] + 20 * $dbu &&
+      $start_y >= [$box yMin] - 20 * $dbu && $start_y <= [$box yMax] + 20 * $dbu} {
+    set start_y [expr {[$box yMax] + 25 * $dbu}]
+  }
+}
 set east [expr {$centre_x - $start_x}]
 set north [expr {$centre_y - $start_y}]
 set trunk_length [expr {$east + $north}]
@@ -240,6 +249,8 @@ detailed_placement
 # branches
 source flow/clock_balance.tcl
 set hclk_net [pad_net hclk]
+estimate_parasitics -placement
+lift_branches [tree_leaves $driven] $driven 0.08
 for {set pass 1} {$pass <= 2} {incr pass} {
   estimate_parasitics -placement
   balance_branches [tree_leaves $driven] $driven 0.08 clk_$pass

@@ -226,9 +226,12 @@ foreach port [$block getBTerms] {
 }
 
 # macros
-# coefficient SRAMs form two facing pairs in the northwest corner and capture SRAMs a pair each in the
-# northeast and southeast corners. Pins are on the bottom edge of an unrotated SRAM, so the lower SRAM of a
-# pair is mirrored to face the channel.
+# FLOORPLAN selects the arrangement of the SRAMs. In both, pins are on the bottom edge of an unrotated
+# SRAM, so an SRAM is mirrored (MX) where its pins must face north.
+set floorplan [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "rows"}]
+if {$floorplan ni {rows channels}} {
+  error "FLOORPLAN is '$floorplan', not rows or channels"
+}
 set core_left $core_x
 set core_right [expr {$core_x + $core_width}]
 set core_bottom $core_y
@@ -254,41 +257,76 @@ proc macros_by_axis {master} {
 
 set coef [macros_by_axis RM_IHPSG13_1P_256x64_c2_bm_bist]
 set capture [macros_by_axis RM_IHPSG13_1P_1024x32_c2_bm_bist]
+set channels {}
 
-set y [expr {$core_top - $coef_height}]
-place_macro -macro_name [lindex $coef 0] -location [list $core_left $y] -orientation R0 -exact
-set y [expr {$y - $coef_channel - $coef_height}]
-place_macro -macro_name [lindex $coef 1] -location [list $core_left $y] -orientation MX -exact
-set y [expr {$y - $coef_pair_gap - $coef_height}]
-place_macro -macro_name [lindex $coef 2] -location [list $core_left $y] -orientation R0 -exact
-set y [expr {$y - $coef_channel - $coef_height}]
-place_macro -macro_name [lindex $coef 3] -location [list $core_left $y] -orientation MX -exact
+if {$floorplan eq "rows"} {
+  # coefficient rows
+  # every coefficient SRAM turns its pin edge to the logic between the rows: axes 0 and 1 along the north
+  # edge, axes 2 and 3 along the south. Nothing crosses a row, since the SRAMs block Metal1 to Metal4 and
+  # Metal5 carries the grid's straps over them, so the pads behind a row reach the logic through a gap
+  # of about 60 um between its two SRAMs or past its east end.
+  set row_gap 60.0
+  set second_x [expr {$core_left + ceil(($coef_width + $row_gap) / $site_width) * $site_width}]
+  place_macro -macro_name [lindex $coef 0] -location [list $core_left [expr {$core_top - $coef_height}]] -orientation R0 -exact
+  place_macro -macro_name [lindex $coef 1] -location [list $second_x [expr {$core_top - $coef_height}]] -orientation R0 -exact
+  place_macro -macro_name [lindex $coef 2] -location [list $core_left $core_bottom] -orientation MX -exact
+  place_macro -macro_name [lindex $coef 3] -location [list $second_x $core_bottom] -orientation MX -exact
 
-set x [expr {$core_right - $capture_width}]
-set y [expr {$core_top - $capture_height}]
-place_macro -macro_name [lindex $capture 0] -location [list $x $y] -orientation R0 -exact
-set y [expr {$y - $capture_channel - $capture_height}]
-place_macro -macro_name [lindex $capture 1] -location [list $x $y] -orientation MX -exact
-set y [expr {$core_bottom + $capture_height + $capture_channel}]
-place_macro -macro_name [lindex $capture 2] -location [list $x $y] -orientation R0 -exact
-place_macro -macro_name [lindex $capture 3] -location [list $x $core_bottom] -orientation MX -exact
+  # capture column
+  # the two capture pairs stand back to back in one column on the east edge, centred between the rows.
+  # That leaves about 59 um above and below the column, under the rows' east ends, for the two halos
+  # and a band of about 19 um of pin registers.
+  set column [expr {4 * $capture_height + 2 * $capture_channel + $coef_pair_gap}]
+  set between [expr {$core_height - 2 * $coef_height}]
+  set x [expr {$core_right - $capture_width}]
+  set y [expr {$core_bottom + $coef_height + round(($between - $column) / 2 / $row_height) * $row_height}]
+  place_macro -macro_name [lindex $capture 3] -location [list $x $y] -orientation MX -exact
+  set y [expr {$y + $capture_height + $capture_channel}]
+  place_macro -macro_name [lindex $capture 2] -location [list $x $y] -orientation R0 -exact
+  set y [expr {$y + $capture_height + $coef_pair_gap}]
+  place_macro -macro_name [lindex $capture 1] -location [list $x $y] -orientation MX -exact
+  set y [expr {$y + $capture_height + $capture_channel}]
+  place_macro -macro_name [lindex $capture 0] -location [list $x $y] -orientation R0 -exact
+  lappend channels [lindex $capture 0] [lindex $capture 1] [lindex $capture 2] [lindex $capture 3]
+} else {
+  # coefficient SRAMs form two facing pairs in the northwest corner and capture SRAMs a pair each in the
+  # northeast and southeast corners.
+  set y [expr {$core_top - $coef_height}]
+  place_macro -macro_name [lindex $coef 0] -location [list $core_left $y] -orientation R0 -exact
+  set y [expr {$y - $coef_channel - $coef_height}]
+  place_macro -macro_name [lindex $coef 1] -location [list $core_left $y] -orientation MX -exact
+  set y [expr {$y - $coef_pair_gap - $coef_height}]
+  place_macro -macro_name [lindex $coef 2] -location [list $core_left $y] -orientation R0 -exact
+  set y [expr {$y - $coef_channel - $coef_height}]
+  place_macro -macro_name [lindex $coef 3] -location [list $core_left $y] -orientation MX -exact
+
+  set x [expr {$core_right - $capture_width}]
+  set y [expr {$core_top - $capture_height}]
+  place_macro -macro_name [lindex $capture 0] -location [list $x $y] -orientation R0 -exact
+  set y [expr {$y - $capture_channel - $capture_height}]
+  place_macro -macro_name [lindex $capture 1] -location [list $x $y] -orientation MX -exact
+  set y [expr {$core_bottom + $capture_height + $capture_channel}]
+  place_macro -macro_name [lindex $capture 2] -location [list $x $y] -orientation R0 -exact
+  place_macro -macro_name [lindex $capture 3] -location [list $x $core_bottom] -orientation MX -exact
+  set channels [concat $coef $capture]
+}
 
 foreach name [concat $coef $capture] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
 # rows and keep-outs
-# rows are cut under each macro and its halo. The channels keep their own pin registers, and a soft
-# blockage keeps other logic out of them.
+# rows are cut under each macro and its halo. Each channel between a facing pair keeps its own pin
+# registers, and a soft blockage keeps other logic out of it.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-foreach {upper lower} [list [lindex $coef 0] [lindex $coef 1] [lindex $coef 2] [lindex $coef 3] \
-                            [lindex $capture 0] [lindex $capture 1] [lindex $capture 2] [lindex $capture 3]] {
+foreach {upper lower} $channels {
   set top [[$block findInst $upper] getBBox]
   set bottom [[$block findInst $lower] getBBox]
   set channel [odb::dbBlockage_create $block [$top xMin] [$bottom yMax] [$top xMax] [$top yMin]]
   $channel setSoft
 }
+puts "floorplan: $floorplan arrangement of the SRAMs"
 
 report_design_area
 write_db $build/2_floorplan.odb

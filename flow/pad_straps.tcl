@@ -50,6 +50,22 @@ proc pin_boxes {inst pin layer_object} {
   return $boxes
 }
 
+# a top-metal shape wider than 30 um needs slits (rule Slt.c), so a strap is drawn as fingers of at most
+# 25 um with 5 um between them.
+proc fingers {x0 x1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set most [expr {25 * $dbu}]
+  set gap [expr {5 * $dbu}]
+  set count [expr {int(ceil(double($x1 - $x0 + $gap) / ($most + $gap)))}]
+  set width [expr {($x1 - $x0 - ($count - 1) * $gap) / $count}]
+  set edges {}
+  for {set i 0} {$i < $count} {incr i} {
+    set left [expr {$x0 + $i * ($width + $gap)}]
+    lappend edges $left [expr {$i == $count - 1 ? $x1 : $left + $width}]
+  }
+  return $edges
+}
+
 # parts of the span x0..x1 that keep the clearance to every box that overlaps y0..y1
 proc free_spans {x0 x1 y0 y1 blocking clearance} {
   set spans [list [list $x0 $x1]]
@@ -219,11 +235,13 @@ foreach inst [$block getInsts] {
   foreach span [free_spans [lindex $start 0] [lindex $start 2] $y0 $y1 $blocking $clearance] {
     lassign $span x0 x1
     if {$x1 - $x0 < 4 * $dbu} continue
-    odb::dbSBox_create $swire $layer($strap_layer) $x0 $y0 $x1 $y1 STRIPE
-    incr straps
-    if {$strap_layer == 1} {
-      incr cuts [add_cuts $swire $x0 [lindex $own_band 1] $x1 [lindex $own_band 3]]
+    foreach {finger_x0 finger_x1} [fingers $x0 $x1] {
+      odb::dbSBox_create $swire $layer($strap_layer) $finger_x0 $y0 $finger_x1 $y1 STRIPE
+      if {$strap_layer == 1} {
+        incr cuts [add_cuts $swire $finger_x0 [lindex $own_band 1] $finger_x1 [lindex $own_band 3]]
+      }
     }
+    incr straps
   }
 }
 puts "pad straps: $straps straps with $cuts TopVia2 cuts on the north and south supply pads"

@@ -26,12 +26,14 @@ foreach port [[ord::get_db_block] getBTerms] {
 global_placement -density 0.65
 
 # coefficient SRAM pin registers
-# left to the placer, the read registers went south towards their loads, and their wires crossed the
-# lower SRAM of each pair, whose Metal2 to Metal4 are blocked: the global route overflowed over the SRAMs.
-# Every cell of a coefficient SRAM wrapper moves into the channel that the SRAM's pins face, at its own
-# x and the channel's middle row, and legalization spreads them over the channel's rows.
+# left to the placer, the read registers went towards their loads, and their wires crossed other SRAMs or
+# left long nets on the SRAMs' weak outputs. Every cell of a coefficient SRAM wrapper moves in front of
+# the SRAM's pin edge, at its own x: into the middle of the channel where two SRAMs face each other, or
+# into a band just outside the halo where the SRAM faces the open logic. Legalization spreads them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set halo [expr {20 * $dbu}]
+set band [expr {20 * $dbu}]
 set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist" ? $inst : [continue]}}]
 foreach sram $srams {
   set box [$sram getBBox]
@@ -48,10 +50,11 @@ foreach sram $srams {
       }
     }
   }
-  if {$far eq {}} {
-    error "[$sram getName] faces no other SRAM"
+  if {$far ne {} && abs($far - $edge) < 400 * $dbu} {
+    set middle [expr {($edge + $far) / 2}]
+  } else {
+    set middle [expr {$facing_up ? $edge + $halo + $band / 2 : $edge - $halo - $band / 2}]
   }
-  set middle [expr {($edge + $far) / 2}]
   set prefix [string range [$sram getName] 0 [string last . [$sram getName]]]
   set moved 0
   foreach inst [$block getInsts] {
@@ -61,7 +64,7 @@ foreach sram $srams {
     $inst setLocation $x $middle
     incr moved
   }
-  puts "placement: $moved cells of [string trimright $prefix .] moved into the channel at y [expr {$middle / $dbu}]"
+  puts "placement: $moved cells of [string trimright $prefix .] moved before the pin edge at y [expr {$middle / $dbu}]"
 }
 write_db $build/4_1_global_place.odb
 

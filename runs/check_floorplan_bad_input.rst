@@ -1,46 +1,131 @@
 Floorplan check on a bad input
 ==============================
 
-The floorplan check was run on three inputs that must fail, besides the placed design of the full RTL
-on which it passes.
+The floorplan check follows the rows arrangement of the SRAMs (``FLOORPLAN = rows``). Besides
+utilization, halos, pads, routing layers and scan chains, it checks the two coefficient rows along the
+top and bottom core edges, the capture column on the right edge, a soft blockage over each capture
+channel, no blockage in a row gap, and the coefficient SRAMs' pin registers in front of their pin edges.
+It was run with ``scripts/check_floorplan.tcl`` as revised in the working tree of commit df35edc, on two layouts built from
+the same netlist with the working tree's ``flow/floorplan.tcl`` and ``flow/place.tcl``, and on inputs
+that must fail.
 
 .. list-table::
    :header-rows: 1
 
    * - Input
      - Result
-   * - Placed design of the full RTL (LANES = 5), ``make check-floorplan``
-     - all six checks pass, in 18 s
-   * - The same design with one coefficient SRAM turned to MY and the clk and rst_n pads swapped
-     - pads and macros fail, exit code 1
+   * - Rows layout, ``build/trial_rows`` (``FLOORPLAN = rows``)
+     - all nine checks pass, in 9 s
+   * - Channel layout, ``build/trial_channels`` (``FLOORPLAN = channels``)
+     - coefficient_rows, capture_column and pin_registers fail, exit code 1
+   * - The rows layout with one north-row SRAM mirrored, the clk and rst_n pads swapped and the
+       blockage over the upper capture channel removed
+     - keep-outs, pads, coefficient_rows and pin_registers fail, exit code 1
    * - The stand-in core, whose cells fill 17.3% of the free core
-     - utilization fails, exit code 1
+     - utilization fails, exit code 1 (earlier version of the check, not repeated)
    * - A database that does not exist
      - the script stops with an error, exit code 1
 
-The second input is made by ``openroad -exit tests/cases/check_floorplan_bad_input.tcl`` from
-``build/foggia/4_place.odb`` and checked with::
+Each layout was checked from the repository with::
 
-   PLACED_DB=build/foggia/bad_input.odb openroad -no_init -exit scripts/check_floorplan.tcl
+   BUILD=build/trial_rows openroad -no_init -exit scripts/check_floorplan.tcl
+
+The check that came before it, written for the channels, gives the opposite verdicts on the same two
+databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Check for the channels
+     - Check for the rows
+   * - Rows
+     - macros fails (two coefficient SRAMs off the left edge, capture pairs off the top and bottom edges)
+     - all pass
+   * - Channels
+     - all pass
+     - three checks fail
+
+Channel layout
+--------------
+
+The coefficient SRAMs stand in two facing pairs at the left edge and the capture pairs in the corners,
+so the check printed::
+
+   PASS utilization
+   PASS keep-outs
+   PASS pads
+   PASS macros
+   FAIL coefficient_rows
+     u_core.u_coef_ram1.u_sram is MX, not R0: its pins do not face the logic
+     u_core.u_coef_ram1.u_sram is not flush with the top core edge (top at 1904.72 um, edge at 2173.50 um)
+     u_core.u_coef_ram1.u_sram does not stand east of u_core.u_coef_ram0.u_sram
+     u_core.u_coef_ram2.u_sram is R0, not MX: its pins do not face the logic
+     u_core.u_coef_ram2.u_sram is not flush with the bottom core edge (bottom at 1663.16 um, edge at 347.76 um)
+     u_core.u_coef_ram3.u_sram is not flush with the bottom core edge (bottom at 1394.38 um, edge at 347.76 um)
+     u_core.u_coef_ram3.u_sram does not stand east of u_core.u_coef_ram2.u_sram
+   FAIL capture_column
+     u_core.u_capture_ram2.u_sram and u_core.u_capture_ram1.u_sram stand 359.90 um apart, not back to back (4 to 40 um)
+     the capture column leaves -1434.18 um to the south row and -387.56 um to the north row, less than two halos
+   FAIL pin_registers
+     7 of 139 registers of u_core.u_coef_ram0 lie outside (290.88, 1954.72) to (1195.36, 2054.72), first u_core.u_coef_ram0.rdata\[60\]$_DFF_P_ at (1081.92, 1954.26)
+     11 of 139 registers of u_core.u_coef_ram1 lie outside (290.88, 1904.72) to (1195.36, 2004.72), first u_core.u_coef_ram1.rdata\[56\]$_DFF_P_ at (1081.92, 2007.18)
+     2 of 139 registers of u_core.u_coef_ram2 lie outside (290.88, 1563.16) to (1195.36, 1663.16), first u_core.u_coef_ram2.write_data\[53\]$_DFFE_PP_ at (1115.52, 1561.14)
+     2 of 139 registers of u_core.u_coef_ram3 lie outside (290.88, 1513.16) to (1195.36, 1613.16), first u_core.u_coef_ram3.write_data\[52\]$_DFFE_PP_ at (1115.52, 1621.62)
+   PASS routing_layers
+   scan chain lengths: 558 3116 3116 3116
+   PASS scan_chains
+   check_floorplan: 3 failed
+
+The negative spaces of the capture column mean that it overlaps the coefficient SRAMs in height. The
+pin registers fail because the 150 um channels hold them up to 129 um from the pin edge, beyond the
+100 um band of the rows.
+
+Mutated database
+----------------
+
+The third input is made from the rows layout and checked with::
+
+   BUILD=build/trial_rows BAD_INPUT=/var/cache/foggia/fpcheck/bad_input.odb \
+     openroad -no_init -exit tests/cases/check_floorplan_bad_input.tcl
+   BUILD=build/trial_rows PLACED_DB=/var/cache/foggia/fpcheck/bad_input.odb \
+     openroad -no_init -exit scripts/check_floorplan.tcl
 
 which printed::
 
    PASS utilization
-   PASS keep-outs
+   FAIL keep-outs
+     no soft blockage over the channel between u_core.u_capture_ram0.u_sram and u_core.u_capture_ram1.u_sram
    FAIL pads
      west: rst_n clk {trip_n[0]} {trip_n[1]} {trip_n[2]} {trip_n[3]} mod_clk0 {mod_data[0]} ...
-   FAIL macros
-     u_core.u_coef_ram3.u_sram is MY
+   PASS macros
+   FAIL coefficient_rows
+     u_core.u_coef_ram1.u_sram is MX, not R0: its pins do not face the logic
+   PASS capture_column
+   FAIL pin_registers
+     139 of 139 registers of u_core.u_coef_ram1 lie outside (1135.68, 2173.50) to (2040.16, 2273.50), first u_core.u_coef_ram1.address\[0\]$_DFFE_PP_ at (1200.48, 2014.74)
    PASS routing_layers
-   scan chain lengths: 558 3116 3117 3117
+   scan chain lengths: 558 3116 3116 3116
    PASS scan_chains
-   check_floorplan: 2 failed
+   check_floorplan: 4 failed
 
-The stand-in gave ``FAIL utilization 17.3% (cells 241771 um2, core 2330263 um2, macros 933453 um2)``.
+The mirrored SRAM turns its pins to the pad ring, so its band lies beyond the top core edge and none of
+its registers are in it. The earlier mutation turned an SRAM to MY, which only the general orientation
+test of the macros check still catches, and was replaced by the mirror that the rows check must see.
 
-The first version of the check took 8 minutes on the full design, because each register's clock was
-traced by scanning every pin of the 9,000-load clock net. It now asks each net for its driver, and
-checks each cell once against all halos.
+A copy of the rows layout with a blockage in the north row gap, the capture column moved up two rows, the
+south row gap widened by 30 um and capture axis 2 turned to MX was also checked. It failed with
+``a blockage lies in the gap between u_core.u_coef_ram0.u_sram and u_core.u_coef_ram1.u_sram``,
+``the capture column is not centred between the rows: 68.04 um below, 50.30 um above``, ``2 rows between
+the halos of the capture column and the north row, expected at least 4``, ``the south row gap is 90.32 um,
+not 40 to 80 um`` and ``u_core.u_capture_ram2.u_sram is MX, not R0: its pins do not face its channel``.
+That copy was made by hand and is not kept in ``tests/cases/``.
+
+Not checked
+-----------
+
+``make check-floorplan`` was not run, because ``build/foggia`` has not been rebuilt with the rows
+floorplan. The stand-in core was not checked again, since the utilization check is unchanged.
 
 Constraint checks of the flow
 -----------------------------

@@ -1,3 +1,4 @@
+set_thread_count 1
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/foggia"}]
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build/2_floorplan.odb"}]
 set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/4_place.odb"}]
@@ -52,6 +53,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SRAMs by axis, from the index in the instance name
+foreach macro $macros {
+  if {![regexp {(\d+)} [$macro getName] -> axis]} continue
+  switch [[$macro getMaster] getName] {
+    RM_IHPSG13_1P_256x64_c2_bm_bist {set coef($axis) $macro}
+    RM_IHPSG13_1P_1024x32_c2_bm_bist {set capture($axis) $macro}
+  }
+}
+
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
 # utilization at the floorplan
 # standard cells, scan flops included, over the core less the macros: 52% with a point either way.
 set floorplan [[load $floorplan_db] getBlock]
@@ -78,8 +92,8 @@ if {[box [$floorplan getCoreArea]] ne $core} {
 verdict utilization $problems
 
 # keep-outs
-# no row and no cell lies within 20 um of a macro, and each channel between facing macros has a blockage
-# or a region that holds its SRAMs' pin registers.
+# no row and no cell lies within 20 um of a macro. A soft blockage covers each channel between facing
+# SRAMs, and none lies in the gap of a coefficient row, which carries the wires of the pads behind it.
 set halo [expr {20 * $dbu}]
 set problems {}
 set guards {}
@@ -113,24 +127,22 @@ foreach upper $macros {
     set covered 0
     foreach blockage [$block getBlockages] {
       lassign [box [$blockage getBBox]] bx0 by0 bx1 by1
-      if {$bx0 <= $ux0 && $bx1 >= $ux1 && $by0 <= $ly1 && $by1 >= $uy0} {
+      if {[$blockage isSoft] && $bx0 <= $ux0 && $bx1 >= $ux1 && $by0 <= $ly1 && $by1 >= $uy0} {
         set covered 1
       }
     }
-    foreach region [$block getRegions] {
-      set members 0
-      foreach group [$region getGroups] {
-        incr members [llength [$group getInsts]]
-      }
-      foreach region_box [$region getBoundaries] {
-        lassign [box $region_box] bx0 by0 bx1 by1
-        if {$bx0 <= $ux0 && $bx1 >= $ux1 && $by0 <= $ly1 && $by1 >= $uy0 && $members > 0} {
-          set covered 1
-        }
-      }
-    }
     if {!$covered} {
-      lappend problems "no blockage or register region over the channel between [$upper getName] and [$lower getName]"
+      lappend problems "no soft blockage over the channel between [$upper getName] and [$lower getName]"
+    }
+  }
+}
+foreach {west east} {0 1 2 3} {
+  if {![info exists coef($west)] || ![info exists coef($east)]} continue
+  lassign [box [$coef($west) getBBox]] x0 y0 gap_x0 y1
+  set gap [list $gap_x0 $y0 [[$coef($east) getBBox] xMin] $y1]
+  foreach blockage [$block getBlockages] {
+    if {[overlap [box [$blockage getBBox]] $gap]} {
+      lappend problems "a blockage lies in the gap between [$coef($west) getName] and [$coef($east) getName]"
     }
   }
 }
@@ -210,9 +222,8 @@ foreach side {west north south east} {
 verdict pads $problems
 
 # macros
-# eight SRAMs, unrotated (R0, or MX to face a channel), fixed, on the manufacturing grid, inside the core
-# and apart. The coefficient SRAMs stand flush with the top and left core edges, the capture pairs flush
-# with the right edge, one at the top and one at the bottom.
+# eight SRAMs, unrotated (R0, or MX where the pins must face north), fixed, on the manufacturing grid,
+# inside the core and apart.
 set grid [[[$block getDataBase] getTech] getManufacturingGrid]
 set problems {}
 set count(RM_IHPSG13_1P_256x64_c2_bm_bist) 0
@@ -243,28 +254,171 @@ foreach macro $macros {
       lappend problems "$name overlaps [$other getName]"
     }
   }
-  if {$master eq "RM_IHPSG13_1P_256x64_c2_bm_bist" && $x0 != $core_x0} {
-    lappend problems "$name is not flush with the left core edge"
-  }
-  if {$master eq "RM_IHPSG13_1P_1024x32_c2_bm_bist" && $x1 != $core_x1} {
-    lappend problems "$name is not flush with the right core edge"
-  }
-  lappend tops($master) $y1
-  lappend bottoms($master) $y0
 }
 foreach {master count_expected} {RM_IHPSG13_1P_256x64_c2_bm_bist 4 RM_IHPSG13_1P_1024x32_c2_bm_bist 4} {
   if {$count($master) != $count_expected} {
     lappend problems "$count($master) of $master, expected $count_expected"
   }
 }
-if {[info exists tops(RM_IHPSG13_1P_256x64_c2_bm_bist)] && [tcl::mathfunc::max {*}$tops(RM_IHPSG13_1P_256x64_c2_bm_bist)] != $core_y1} {
-  lappend problems "the coefficient SRAMs are not flush with the top core edge"
-}
-if {[info exists tops(RM_IHPSG13_1P_1024x32_c2_bm_bist)] && ([tcl::mathfunc::max {*}$tops(RM_IHPSG13_1P_1024x32_c2_bm_bist)] != $core_y1 ||
-    [tcl::mathfunc::min {*}$bottoms(RM_IHPSG13_1P_1024x32_c2_bm_bist)] != $core_y0)} {
-  lappend problems "the capture pairs do not reach the top and bottom core edges"
+foreach axis {0 1 2 3} {
+  if {![info exists coef($axis)]} {
+    lappend problems "no coefficient SRAM of axis $axis"
+  }
+  if {![info exists capture($axis)]} {
+    lappend problems "no capture SRAM of axis $axis"
+  }
 }
 verdict macros $problems
+
+# coefficient rows
+# axes 0 and 1 along the top core edge with their pins facing south (R0), axes 2 and 3 along the bottom
+# edge facing north (MX). Each row starts at the left edge, and its second SRAM stands on the site grid
+# 40 to 80 um east of the first, so that the gap (about 60 um) clears both halos.
+set problems {}
+foreach {west east side orient} {0 1 north R0 2 3 south MX} {
+  if {![info exists coef($west)] || ![info exists coef($east)]} {
+    lappend problems "the $side row lacks an SRAM"
+    continue
+  }
+  foreach axis [list $west $east] {
+    set name [$coef($axis) getName]
+    lassign [box [$coef($axis) getBBox]] x0 y0 x1 y1
+    if {[$coef($axis) getOrient] ne $orient} {
+      lappend problems "$name is [$coef($axis) getOrient], not $orient: its pins do not face the logic"
+    }
+    if {$side eq "north" && $y1 != $core_y1} {
+      lappend problems [format "%s is not flush with the top core edge (top at %.2f um, edge at %.2f um)" $name [microns $y1] [microns $core_y1]]
+    }
+    if {$side eq "south" && $y0 != $core_y0} {
+      lappend problems [format "%s is not flush with the bottom core edge (bottom at %.2f um, edge at %.2f um)" $name [microns $y0] [microns $core_y0]]
+    }
+  }
+  lassign [box [$coef($west) getBBox]] west_x0 west_y0 west_x1 west_y1
+  lassign [box [$coef($east) getBBox]] east_x0 east_y0 east_x1 east_y1
+  if {$west_x0 != $core_x0} {
+    lappend problems "[$coef($west) getName] is not flush with the left core edge"
+  }
+  if {($east_x0 - $core_x0) % $site_width} {
+    lappend problems "[$coef($east) getName] is off the site grid"
+  }
+  set gap [microns [expr {$east_x0 - $west_x1}]]
+  if {$east_x0 < $west_x1} {
+    lappend problems "[$coef($east) getName] does not stand east of [$coef($west) getName]"
+  } elseif {$gap < 40.0 || $gap > 80.0} {
+    lappend problems [format "the %s row gap is %.2f um, not 40 to 80 um" $side $gap]
+  }
+}
+verdict coefficient_rows $problems
+
+# capture column
+# flush with the right core edge, from the bottom: axis 3 (MX) and axis 2 (R0) facing a channel, then
+# axis 1 (MX) and axis 0 (R0) back to back with the first pair and facing a channel of their own. The
+# column stands between the rows with the two spaces above and below it within a row height of each other.
+set problems {}
+set column {}
+foreach axis {3 2 1 0} orient {MX R0 MX R0} {
+  if {![info exists capture($axis)]} continue
+  set name [$capture($axis) getName]
+  lassign [box [$capture($axis) getBBox]] x0 y0 x1 y1
+  if {[$capture($axis) getOrient] ne $orient} {
+    lappend problems "$name is [$capture($axis) getOrient], not $orient: its pins do not face its channel"
+  }
+  if {$x1 != $core_x1} {
+    lappend problems "$name is not flush with the right core edge"
+  }
+  lappend column [list $axis $name $x0 $y0 $x1 $y1]
+}
+if {[llength $column] == 4} {
+  set bottom_up [lmap sram [lsort -integer -index 3 $column] {lindex $sram 0}]
+  if {$bottom_up ne {3 2 1 0}} {
+    lappend problems "the capture SRAMs stand in the order of axes $bottom_up from the bottom, not 3 2 1 0"
+  }
+  if {[llength [lsort -unique [lmap sram $column {lindex $sram 2}]]] > 1} {
+    lappend problems "the capture SRAMs do not stand in one column"
+  }
+  foreach lower [lrange $column 0 2] upper [lrange $column 1 3] kind {channel back channel} {
+    set space [microns [expr {[lindex $upper 3] - [lindex $lower 5]}]]
+    set between "[lindex $lower 1] and [lindex $upper 1]"
+    if {$kind eq "channel" && ($space < 40.0 || $space > 80.0)} {
+      lappend problems [format "the channel between %s is %.2f um, not 40 to 80 um" $between $space]
+    }
+    if {$kind eq "back" && ($space < 4.0 || $space >= 40.0)} {
+      lappend problems [format "%s stand %.2f um apart, not back to back (4 to 40 um)" $between $space]
+    }
+  }
+}
+set rows_ready [expr {[llength $column] == 4 && [info exists coef(0)] && [info exists coef(1)] && [info exists coef(2)] && [info exists coef(3)]}]
+if {$rows_ready} {
+  set column_x0 [lindex $column 0 2]
+  set column_y0 [lindex $column 0 3]
+  set column_y1 [lindex $column 3 5]
+  set south_top [expr {max([[$coef(2) getBBox] yMax], [[$coef(3) getBBox] yMax])}]
+  set north_bottom [expr {min([[$coef(0) getBBox] yMin], [[$coef(1) getBBox] yMin])}]
+  set below [expr {$column_y0 - $south_top}]
+  set above [expr {$north_bottom - $column_y1}]
+  if {$below < 2 * $halo || $above < 2 * $halo} {
+    lappend problems [format "the capture column leaves %.2f um to the south row and %.2f um to the north row, less than two halos" [microns $below] [microns $above]]
+  } else {
+    if {abs($above - $below) > $row_height} {
+      lappend problems [format "the capture column is not centred between the rows: %.2f um below, %.2f um above" [microns $below] [microns $above]]
+    }
+
+    # the pin register band of place.tcl is 20 um deep, about five rows, and the centring can take one
+    # of them, so each band needs at least four rows.
+    foreach side {south north} low [list [expr {$south_top + $halo}] [expr {$column_y1 + $halo}]] high [list [expr {$column_y0 - $halo}] [expr {$north_bottom - $halo}]] {
+      set heights {}
+      foreach row [$block getRows] {
+        lassign [box [$row getBBox]] x0 y0 x1 y1
+        if {$y0 >= $low && $y1 <= $high && $x1 > $column_x0} {
+          lappend heights $y0
+        }
+      }
+      set band_rows [llength [lsort -unique $heights]]
+      if {$band_rows < 4} {
+        lappend problems "$band_rows rows between the halos of the capture column and the $side row, expected at least 4"
+      }
+    }
+  }
+}
+verdict capture_column $problems
+
+# coefficient SRAM pin registers
+# every register of a coefficient SRAM wrapper lies in front of the SRAM's pin edge. Legalization spreads
+# the 20 um band that place.tcl fills, most where the capture column leaves little room (up to 82 um from
+# the edge and 46 um past a side in the first rows placement), so the band is 100 um deep and reaches
+# 60 um past either side. Tie cells stand by their loads and are not counted.
+set depth [expr {100 * $dbu}]
+set reach [expr {60 * $dbu}]
+set problems {}
+foreach axis {0 1 2 3} {
+  if {![info exists coef($axis)]} continue
+  set sram $coef($axis)
+  set wrapper [string range [$sram getName] 0 [string last . [$sram getName]]-1]
+  lassign [box [$sram getBBox]] x0 y0 x1 y1
+  if {[$sram getOrient] eq "MX"} {
+    set band [list [expr {$x0 - $reach}] $y1 [expr {$x1 + $reach}] [expr {$y1 + $depth}]]
+  } else {
+    set band [list [expr {$x0 - $reach}] [expr {$y0 - $depth}] [expr {$x1 + $reach}] $y0]
+  }
+  lassign $band band_x0 band_y0 band_x1 band_y1
+  set registers 0
+  set astray {}
+  foreach inst [$block getInsts] {
+    if {[string first $wrapper. [$inst getName]] != 0 || [$inst findITerm CLK] eq "NULL"} continue
+    incr registers
+    lassign [box [$inst getBBox]] cell_x0 cell_y0 cell_x1 cell_y1
+    if {![$inst isPlaced] || $cell_x0 < $band_x0 || $cell_y0 < $band_y0 || $cell_x1 > $band_x1 || $cell_y1 > $band_y1} {
+      lappend astray [format "%s at (%.2f, %.2f)" [$inst getName] [microns $cell_x0] [microns $cell_y0]]
+    }
+  }
+  if {!$registers} {
+    lappend problems "no registers in $wrapper"
+  } elseif {[llength $astray]} {
+    lappend problems [format "%d of %d registers of %s lie outside (%.2f, %.2f) to (%.2f, %.2f), first %s" \
+      [llength $astray] $registers $wrapper {*}[lmap value $band {microns $value}] [lindex $astray 0]]
+  }
+}
+verdict pin_registers $problems
 
 # routing layers
 # signals and clocks route on Metal1 to Metal5 in every flow script, and no signal shape in the database
