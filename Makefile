@@ -15,7 +15,6 @@ GRT_INPUTS := $(BUILD)/5_cts.odb flow/grt.tcl flow/layers.tcl flow/kit.tcl flow/
 ROUTE_INPUTS := $(BUILD)/6_1_grt.odb flow/route.tcl flow/layers.tcl flow/kit.tcl
 ECO_INPUTS := $(BUILD)/6_2_route.odb flow/eco.tcl flow/layers.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
 FINAL_INPUTS := $(BUILD)/6_3_eco.odb flow/final.tcl flow/kit.tcl
-VIEWS_INPUTS := $(BUILD)/6_final.odb flow/views.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
 
 .PHONY: synth floorplan pdn place cts grt route eco final gds views ci-flow check-floorplan picture clean-flow FORCE
 
@@ -29,7 +28,6 @@ route: $(BUILD)/6_2_route.odb
 eco: $(BUILD)/6_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
-views: $(BUILD)/6_final_slow.lib $(BUILD)/6_final_typ.lib $(BUILD)/6_final_fast.lib
 
 # each stage has a checksum of its inputs, rewritten only when their content changes, so that a stage is
 # rebuilt for a changed input and not for a touched one.
@@ -57,8 +55,6 @@ $(BUILD)/6_3_eco.sum: INPUTS = $(ECO_INPUTS)
 $(BUILD)/6_3_eco.sum: $(BUILD)/6_2_route.odb
 $(BUILD)/6_final.sum: INPUTS = $(FINAL_INPUTS)
 $(BUILD)/6_final.sum: $(BUILD)/6_3_eco.odb
-$(BUILD)/6_views.sum: INPUTS = $(VIEWS_INPUTS)
-$(BUILD)/6_views.sum: $(BUILD)/6_final.odb
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	yosys -c flow/synth.tcl > $(BUILD)/1_synth.log 2>&1 || { tail -20 $(BUILD)/1_synth.log; exit 1; }
@@ -110,9 +106,6 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final_gds.sum
 	  -rd output=$@ -rd threads=4 > $(BUILD)/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/6_final_gds.log; exit 1; }
 	@tail -1 $(BUILD)/6_final_gds.log
 
-# hand-off timing views, one corner per session
-$(BUILD)/6_final_%.lib: $(BUILD)/6_views.sum
-	CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/6_views_$*.log 2>&1 || { tail -20 $(BUILD)/6_views_$*.log; exit 1; }
 
 check-floorplan: $(BUILD)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -158,3 +151,5 @@ bench:
 
 ci:
 	scripts/ci.sh
+
+include views.mk

@@ -1,4 +1,3 @@
-import math
 import os
 import re
 import runpy
@@ -170,7 +169,7 @@ class Tiles(pya.TileOutputReceiver):
         self.tiles = {}
 
     def put(self, ix, iy, tile, value, dbu, clip):
-        entry = self.tiles.setdefault((ix, iy), [tile, 0.0, pya.Region()])
+        entry = self.tiles.setdefault((ix, iy), [tile.dup(), 0.0, pya.Region()])
         if isinstance(value, pya.Region):
             entry[2] += value
         else:
@@ -251,45 +250,181 @@ for name, layer in (("Activ", 1), ("GatPoly", 5)):
 log("Activ and GatPoly fill, " + ", ".join(summary))
 
 # metals
-# the squares' pitch is set tile by tile so that each tile comes near 45% of its area, the middle of the
-# kit's limits, within a fill density of 10 to 69%. Squares keep half their least gap from a tile's edge
-# because the pitch changes there. Metal1, whose cells leave little room, also gets small squares between
-# the large ones.
-target = 0.45
+# the room left by each metal's own shapes is opened to the least filler width and cut into pieces below the
+# largest, first across the layer's routing direction and then, where still too wide, along it, so that the
+# channels between wires keep narrow pieces. Each tile aims at the middle of the global limits. Tiles in an
+# 800 um window that would fall short of its least coverage are raised up to a ceiling below the window's
+# most, so that windows with pads or SRAMs get denser fill in their open part. A tile is brought down to its
+# goal by shrinking its pieces.
 metals = [
-    ("Metal1", 8, 0.45, 3.0, 0.6, 1.2),
-    ("Metal2", 10, 0.45, 3.0, 0.6, 0),
-    ("Metal3", 30, 0.45, 3.0, 0.6, 0),
-    ("Metal4", 50, 0.45, 3.0, 0.6, 0),
-    ("Metal5", 67, 0.45, 3.0, 0.6, 0),
-    ("TopMetal1", 126, 3.1, 7.0, 3.1, 0),
-    ("TopMetal2", 134, 3.1, 7.0, 3.1, 0),
+    # values of the SG13G2 Layout Rules, sections 5.16 to 5.26, with 30 nm or more to spare on every space:
+    # name, layer, routing direction, space to the layer and to TRANS, space between pieces, least and largest
+    # width, global and window limits
+    ("Metal1", 8, "horizontal", 0.45, 1.05, 0.6, 1.0, 4.8, (0.35, 0.60), (0.25, 0.75)),
+    ("Metal2", 10, "vertical", 0.45, 1.05, 0.6, 1.0, 4.8, (0.35, 0.60), (0.25, 0.75)),
+    ("Metal3", 30, "horizontal", 0.45, 1.05, 0.6, 1.0, 4.8, (0.35, 0.60), (0.25, 0.75)),
+    ("Metal4", 50, "vertical", 0.45, 1.05, 0.6, 1.0, 4.8, (0.35, 0.60), (0.25, 0.75)),
+    ("Metal5", 67, "horizontal", 0.45, 1.05, 0.6, 1.0, 4.8, (0.35, 0.60), (0.25, 0.75)),
+    ("TopMetal1", 126, "vertical", 3.1, 4.95, 3.1, 5.0, 9.0, (0.25, 0.70), None),
+    ("TopMetal2", 134, "horizontal", 3.1, 4.95, 3.1, 5.0, 9.0, (0.25, 0.70), None),
 ]
-for name, layer, space, size, least_gap, small_size in metals:
+window_margin = 0.10
+global_margin = 0.05
+
+# the kit's density deck steps its 800 um windows by 400 um and adds a row and a column flush with the top
+# and right edges. Goals are planned on windows stepped by 200 um, which include those.
+window = um(800.0)
+
+
+def starts(low, high):
+    return sorted({*range(low, high - window + 1, um(200.0)), max(high - window, low)})
+
+
+windows = [pya.Box(x, y, x + window, y + window) for x in starts(die.left, die.right)
+           for y in starts(die.bottom, die.top)]
+trans = layout.find_layer(26, 0)
+
+
+def metal_tiles(layer, direction, space, blocked, gap, width, block):
+    """by tile, in threads: the layer's own area and the filler pieces that fit at full size"""
+    pitch = um(block + gap)
+    tile = pitch * max(1, round(um(200.0) / pitch))
+    rows = pya.Region()
+    columns = pya.Region()
+    for step in range(die.width() // pitch + 2):
+        x = die.left + step * pitch
+        columns.insert(pya.Box(x - um(gap / 2), die.bottom, x + um(gap / 2), die.top))
+    for step in range(die.height() // pitch + 2):
+        y = die.bottom + step * pitch
+        rows.insert(pya.Box(die.left, y - um(gap / 2), die.right, y + um(gap / 2)))
+    across, along, extent = (rows, columns, "width") if direction == "vertical" else (columns, rows, "height")
+
+    processor = pya.TilingProcessor()
+    processor.dbu = dbu
+    processor.tile_origin(die.left * dbu, die.bottom * dbu)
+    processor.tile_size(tile * dbu, tile * dbu)
+    processor.tiles(-(-die.width() // tile), -(-die.height() // tile))
+    processor.tile_border(space + 2.0, space + 2.0)
+    processor.threads = threads
+    for name, datatype in (("drawn", 0), ("pins", 2)):
+        index = layout.find_layer(layer, datatype)
+        processor.input(name, top.begin_shapes_rec(index) if index is not None else pya.Region())
+    processor.input("zone", fill_zone)
+    processor.input("blocked", blocked)
+    processor.input("across", across)
+    processor.input("along", along)
+    receiver = Tiles()
+    processor.output("tiles", receiver)
+    half = um(width / 2)
+    # opening can leave two pieces closer than their space where a narrow neck joined them, so pieces that
+    # break the width or space are dropped
+    processor.queue(
+        f"_output(tiles, (drawn & _tile).area);"
+        f"var room = ((zone & _tile.sized({-um(gap / 2)})) - blocked - (drawn + pins).sized({um(space)}))"
+        f".sized({-half}).sized({half});"
+        f"var strips = (room - across).sized({-half}).sized({half});"
+        f"var fitting = strips.with_bbox_{extent}(0, {um(block) + 1}, false);"
+        f"var wide = strips.with_bbox_{extent}(0, {um(block) + 1}, true);"
+        f"var pieces = (fitting + (wide - along).sized({-half}).sized({half})).rectilinear;"
+        f"var faults = pieces.width_check({um(width)}).polygons(1)"
+        f" + pieces.space_check({um(gap)}).polygons(1);"
+        f"_output(tiles, pieces.not_interacting(faults), false)")
+    processor.execute("metal fill area")
+    return [receiver.tiles[key] for key in sorted(receiver.tiles)]
+
+
+def plan(tiles, aim, ceiling, floors):
+    """fill area of each tile, raised in steps where a window falls short of its floor"""
+    areas = [(box & die).area() for box, _, _ in tiles]
+    drawn = [area for _, area, _ in tiles]
+    tops = [min(pieces.area(), max(ceiling * area - own, 0.0)) for (_, own, pieces), area in zip(tiles, areas)]
+    goals = [min(max(aim * area - own, 0.0), most) for own, area, most in zip(drawn, areas, tops)]
+    groups = []
+    for frame, floor in floors:
+        weights = [((box & frame).area() / areas[index], index) for index, (box, _, _) in enumerate(tiles)
+                   if box.overlaps(frame)]
+        groups.append((weights, (frame & die).area(), floor))
+    for _ in range(50):
+        raised = False
+        for weights, frame_area, floor in groups:
+            short = floor * frame_area - sum(weight * (drawn[index] + goals[index]) for weight, index in weights)
+            spare = sum(weight * (tops[index] - goals[index]) for weight, index in weights)
+            if short <= 1e-4 * frame_area or spare <= 1e-4 * frame_area:
+                continue
+            share = min(1.0, short / spare)
+            for _, index in weights:
+                goals[index] += share * (tops[index] - goals[index])
+            raised = True
+        if not raised:
+            break
+    return goals
+
+
+def coverage(tiles, filled, frame):
+    covered = sum((box & frame).area() / (box & die).area() * (drawn + area)
+                  for (box, drawn, _), area in zip(tiles, filled) if box.overlaps(frame))
+    return covered / (frame & die).area()
+
+
+def shrunk(pieces, shrink, width):
+    half = um(width / 2)
+    return pieces.sized(-shrink - half).sized(half) if shrink else pieces
+
+
+def thinned(pieces, goal, width, block, gap):
+    """the pieces shrunk, in 10 nm steps, until their area comes nearest the goal"""
+    if pieces.area() <= goal:
+        return pieces
+    low, high = 0, um((block - width) / 2) // 10
+    if shrunk(pieces, 10 * high, width).area() > goal:
+        low = high
+    while high - low > 1:
+        middle = (low + high) // 2
+        if shrunk(pieces, 10 * middle, width).area() > goal:
+            low = middle
+        else:
+            high = middle
+    options = [pya.Region(), shrunk(pieces, 10 * high, width), shrunk(pieces, 10 * low, width)]
+    best = min(options, key=lambda region: abs(region.area() - goal))
+    faults = best.width_check(um(width)).polygons(1) + best.space_check(um(gap)).polygons(1)
+    return best.not_interacting(faults)
+
+
+for name, layer, direction, space, trans_space, gap, width, block, global_limits, window_limits in metals:
     blocked = hard_boxes.get(layer, pya.Region()).sized(um(1.0))
     for nofill in ((layer, 23), (160, 0)):
         index = layout.find_layer(*nofill)
         if index is not None:
             blocked += pya.Region(top.begin_shapes_rec(index))
-    cell = fill_cell([(layer, 22, 0)], um(size))
-    small_cell = fill_cell([(layer, 22, 0)], um(small_size)) if small_size else None
-    drawn_total = 0.0
-    pitches = []
-    for box, drawn, allowed in tiled([(layer, 0), (layer, 2)], um(space), blocked):
-        drawn_total += drawn
-        if allowed.is_empty():
-            continue
-        needed = (target * box.area() - drawn) / allowed.area()
-        density = min(max(needed, 0.1), (size / (size + least_gap)) ** 2)
-        gap = max(um(least_gap), int(round(um(size) * (1 / math.sqrt(density) - 1) / 10)) * 10)
-        pitches.append((um(size) + gap) * dbu)
-        inner = pya.Region(box.enlarged(-um(least_gap / 2), -um(least_gap / 2)))
-        fill(allowed & inner, cell, um(size), gap, small_cell, um(small_size), um(least_gap))
-    total = (drawn_total + filled_area(layer)) / die_area
+    if trans is not None:
+        blocked += pya.Region(top.begin_shapes_rec(trans)).sized(um(trans_space))
+    tiles = metal_tiles(layer, direction, space, blocked, gap, width, block)
+
+    aim = sum(global_limits) / 2
+    floors = [(die, global_limits[0] + global_margin)]
+    ceiling = global_limits[1] - window_margin
+    if window_limits:
+        floors += [(frame, window_limits[0] + window_margin) for frame in windows]
+        ceiling = window_limits[1] - window_margin
+    goals = plan(tiles, aim, ceiling, floors)
+
+    fill = pya.Region()
+    filled = []
+    for (_, _, pieces), goal in zip(tiles, goals):
+        region = thinned(pieces, goal, width, block, gap)
+        filled.append(region.area())
+        fill += region
+    scratch.shapes(layout.layer(layer, 22)).insert(fill)
+
+    drawn_total = sum(drawn for _, drawn, _ in tiles)
+    total = (drawn_total + sum(filled)) / die_area
     summary.append(f"{name} {100 * total:.1f}%")
-    pitch_range = f"{min(pitches):.2f} to {max(pitches):.2f} um" if pitches else "no room"
-    log(f"{name} fill: {100 * drawn_total / die_area:.1f}% drawn, squares {size:.1f} um at {pitch_range}, "
-        f"{100 * total:.1f}% in all")
+    windows_note = ""
+    if window_limits:
+        covered = [coverage(tiles, filled, frame) for frame in windows]
+        windows_note = f", 800 um windows {100 * min(covered):.1f} to {100 * max(covered):.1f}%"
+    log(f"{name} fill: {100 * drawn_total / die_area:.1f}% drawn, {100 * sum(filled) / die_area:.1f}% filler "
+        f"in pieces of {width:.1f} to {block:.1f} um, {100 * total:.1f}% in all{windows_note}")
 
 # flat into the top cell
 scratch.flatten(-1, True)
