@@ -8,9 +8,9 @@ SDC := $(sort $(wildcard constraints/*.sdc))
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/abc.script flow/kit.tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
 PDN_INPUTS := $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/pad_straps.tcl flow/kit.tcl
-PLACE_INPUTS := $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_chains.tcl flow/layers.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
+PLACE_INPUTS := $(BUILD)/3_pdn.odb flow/place.tcl flow/repair.tcl flow/scan_chains.tcl flow/layers.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
 CTS_INPUTS := $(BUILD)/4_place.odb flow/cts.tcl flow/clock_balance.tcl flow/layers.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
-CTS_REPAIR_INPUTS := $(BUILD)/5_1_cts_tree.odb flow/cts_repair.tcl flow/layers.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
+CTS_REPAIR_INPUTS := $(BUILD)/5_1_cts_tree.odb flow/cts_repair.tcl flow/repair.tcl flow/reset_tree.tcl flow/layers.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
 GRT_INPUTS := $(BUILD)/5_cts.odb flow/grt.tcl flow/layers.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
 ROUTE_INPUTS := $(BUILD)/6_1_grt.odb flow/route.tcl flow/layers.tcl flow/kit.tcl
 ECO_INPUTS := $(BUILD)/6_2_route.odb flow/eco.tcl flow/layers.tcl flow/kit.tcl flow/constraints.tcl $(SDC)
@@ -77,7 +77,7 @@ $(BUILD)/5_1_cts_tree.odb: $(BUILD)/5_1_cts_tree.sum
 
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.sum
 	$(OPENROAD) flow/cts_repair.tcl > $(BUILD)/5_cts.log 2>&1 || { tail -20 $(BUILD)/5_cts.log; exit 1; }
-	@grep -E '^(worst slack|tns)' $(BUILD)/5_cts.log
+	@grep -E '^(worst slack|tns|reset tree)' $(BUILD)/5_cts.log
 
 $(BUILD)/6_1_grt.odb: $(BUILD)/6_1_grt.sum
 	$(OPENROAD) flow/grt.tcl > $(BUILD)/6_1_grt.log 2>&1 || { tail -20 $(BUILD)/6_1_grt.log; exit 1; }

@@ -24,13 +24,22 @@ Twenty pads a side at the 80 um pitch, with 180 um corner cells, the 70 um bond 
 Macros
 ------
 
-The SRAMs are unrotated or mirrored about the x axis only, lie on the manufacturing grid, and keep a halo of 20 um where they face logic. Their pins are all on one long edge.
+The SRAMs are unrotated or mirrored about the x axis only, lie on the manufacturing grid, and keep a halo of 20 um where they face logic. Their pins are all on one long edge, spread evenly along it, with the address and controls in the middle. Over an SRAM, Metal1 to Metal4 are blocked and Metal5 carries the grid's east-west straps, so no signal crosses an SRAM.
 
-* The four coefficient SRAMs (784 x 119 um) sit flush with the top and left core edges as two facing pairs, axis 0 over axis 1 and axis 2 over axis 3, the lower SRAM of each pair mirrored so that both face a 150 um channel that holds their pin registers. The block is about 784 x 779 um and opens east to the logic and west towards the modulator pads. Every wire of a channel leaves it through a mouth, since the SRAMs block Metal2 to Metal4 and Metal3 runs along the channel; with 100 um channels, as first planned, the global route overflowed at the east mouths (453 after 50 iterations, run full_grt_6), so the channels were widened to 150 um.
-* The capture SRAMs of axes 0 and 1 (417 x 336 um) sit flush with the top and right edges as a facing pair around a 60 um channel, and those of axes 2 and 3 likewise at the bottom right.
-* Soft placement blockages cover the channels, so that the placer leaves them to the registers that serve the SRAMs. After global placement, every cell of a coefficient SRAM wrapper (139 each) is moved into the channel that its SRAM's pins face, and legalization spreads them over the channel's rows. Left to the placer, the read registers went south towards their loads, and their wires crossed the lower SRAM of each pair, whose Metal2 to Metal4 are blocked. The capture channels keep only 20 um of rows between their halos, too few for their wrappers' registers.
+* The four coefficient SRAMs (784 x 119 um) stand in two rows, axes 0 and 1 flush with the top core edge (R0, pins facing south) and axes 2 and 3 flush with the bottom edge (mirrored, pins facing north), each row flush with the left edge. The second SRAM of a row starts 844.80 um from the left edge, which leaves a routing gap of 60.32 um between the two. Every coefficient SRAM thus faces the logic between the rows with its whole pin edge.
+* The four capture SRAMs (417 x 336 um) form one column flush with the right core edge, centred between the rows: from the bottom, axis 3 (mirrored) and axis 2 around a 60 um channel, 4 um, then axis 1 (mirrored) and axis 0 around a second 60 um channel. Each channel opens west to the logic and carries a soft placement blockage, so that the placer leaves it to the registers that serve its SRAMs.
+* Between the rows remain 1,588 um, and the capture column takes 1,470 um, which leaves 60.5 um below it and 57.9 um above it under the rows' east ends, and bands of 20.5 and 17.9 um of rows between the halos.
 
-The host link and register file are placed under the north host pads, the decimators near the west pads, the predictor near the coefficient block, the lanes and argmin tree in the middle of the logic, and the gate drives near the south and east pads. These places come from the placer, led by the pads and macros; no region constraint is used.
+After global placement, every cell of a coefficient SRAM wrapper (139 each) is moved to a band just outside the halo in front of its SRAM's pin edge, at its own x, and legalization spreads them. Left to the placer, the read registers went towards their loads and left long nets on the SRAMs' weak outputs.
+
+The pads behind a row reach the logic along the strip between the core edge and the pad ring, through the row's gap or past its east end. The clk, rst_n, mod_data[6] and mod_data[7] pads face the rows' west ends.
+
+The decimators and sample timer are placed near the west pads, the predictor, estimator and coefficient update between the rows, the lanes and argmin tree beside them, the host link and register file under the north host pads, and the gate drives near the south and east pads. These places come from the placer, led by the pads and macros; no region constraint is used.
+
+Floorplan revision
+~~~~~~~~~~~~~~~~~~
+
+The first routed layout kept the coefficient SRAMs as two facing pairs in the northwest corner, each pair around a 150 um channel with the pin registers. Every coefficient SRAM signal (64 read data, 64 write data, 64 bit mask, 8 address and the controls) then left a 784 um channel through its east mouth. Routed, those wires were up to three times their placed length, the worst of 929 slew and 340 capacitance misses lay on them, and the channel registers were the latest clock sinks (3.62 ns insertion, 1.01 ns skew at slow). The rows arrangement above replaced it after both were taken through the same flow (runs/floorplan_trial.rst).
 
 Clocks
 ------

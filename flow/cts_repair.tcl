@@ -13,6 +13,7 @@ foreach corner {slow fast} {
 set_dont_use $kit_dont_use
 source $kit_platform/setRC.tcl
 source flow/layers.tcl
+source flow/repair.tcl
 
 # timing with the tree
 # the constraints are read again with the tree built, so that port delays count from the registers' mean
@@ -21,6 +22,7 @@ set ::clock_tree_built 1
 read_constraints func
 free_test_pins
 skip_forwarded_hold
+source flow/reset_tree.tcl
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
@@ -29,7 +31,7 @@ report_worst_slack -min
 # repair
 # the gate copies add loads to every enable net, so electrical repair comes first.
 repair_design
-repair_timing -setup -repair_tns 100
+repair_setup -placement
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 optimize_mirroring

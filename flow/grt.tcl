@@ -46,7 +46,10 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+# buffer removal in the incremental route stopped it with GRT-0228 (an edge usage of 65535) on the rows
+# floorplan, and buffering strings rebuffer chains (flow/repair.tcl). Without both, the rows floorplan
+# ended at -0.93 ns (TNS -88) against -1.24 ns (TNS -183).
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 0.05
 # no optimize_mirroring here: after it, the incremental route stopped with GRT-0228 (an edge usage of
 # 65535, an underflow) in run grt_8. The incremental route stops on any overflow (GRT-0116, run grt_9)
@@ -66,6 +69,22 @@ if {[file exists $build/6_1_grt_congestion.rpt]} {
     }
   }
   close $report
+}
+
+# antennas
+# diodes go in on the global route's wires, and the whole design is routed again, since the diodes'
+# legalization moves neighbours. Put in after detailed routing, 391 nets took diodes under the finished
+# wires, and the router's second pass began with 25,884 violations and ran 81 minutes (run full_drt_7).
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+detailed_placement
+check_placement -verbose
+global_connect
+tee -variable grt_log [list global_route -congestion_report_file $build/6_1_grt_congestion.rpt -allow_congestion -verbose]
+set overflow -1
+foreach line [split $grt_log \n] {
+  if {[regexp {^Total\s+\d+\s+\d+\s+[-\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+    set overflow $total
+  }
 }
 
 # timing at global route

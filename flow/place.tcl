@@ -10,6 +10,7 @@ foreach lib $kit_libs(slow) {
 set_dont_use $kit_dont_use
 source $kit_platform/setRC.tcl
 source flow/layers.tcl
+source flow/repair.tcl
 
 # nets between a pad and its port carry the board's load, which no buffer in the core can help.
 foreach port [[ord::get_db_block] getBTerms] {
@@ -88,37 +89,7 @@ repair_design
 # legal placement and timing repair
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
-
-# the resizer can string dozens of rebuffer cells on one side path, about 0.11 ns each, and then
-# stop on that path. Such chains are taken out and the path is repaired once more.
-proc rebuffer_chains {} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-      continue
-    }
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {![$pin isInputSignal] || $net eq "NULL"} {
-        continue
-      }
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal] && [string match rebuffer* [[$driver getInst] getName]]} {
-          lappend names [$inst getName] [[$driver getInst] getName]
-        }
-      }
-    }
-  }
-  return [lsort -unique $names]
-}
-set chained [rebuffer_chains]
-puts "rebuffer cells in chains: [llength $chained]"
-if {[llength $chained] > 0} {
-  remove_buffers {*}$chained
-  estimate_parasitics -placement
-  repair_timing -setup
-}
+repair_setup -placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose
