@@ -62,11 +62,19 @@ Insertion from the pad is at most 3.5 ns and skew at most 0.6 ns at every corner
 
 #. Trunk. Buffers (sg13g2_buf_16) at equal spacing of at most 600 um carry clk from the pad east and then north to the centroid of its leaves. Its wires have twice the default width and spacing on Metal2 to Metal5, which halves their resistance and keeps coupling off the longest clock wires.
 #. Gate copies. The placer spreads the registers behind one clock gate over up to 1.1 mm (the lane array's gate clocks 1,014 registers, the predictor's window gate 422), which would give those branches twice the depth of the rest of the tree. Each gate is copied, with the same enable and test enable, until every copy clocks at most 48 registers within 150 um, and each copy is placed at the centre of its group.
-#. Channel taps. A coefficient channel can be reached only through its mouths. Left to the tree builder, upper branches joined points below the SRAMs to points inside the channels, and at global route such a wire went round the SRAMs (0.6 pF and 1.4 ns on one branch, run full_grt_6). The clock pins of the registers in each coefficient channel hang on a buffer at the channel's mouth to the logic (its east end), so that their subtree stays inside the channel and a single clock wire enters it. The SRAMs' own clock pins stay on the main tree.
+#. Channel taps. The clock pins of the registers in each channel between facing SRAMs (the two capture channels) hang on a buffer at the channel's mouth to the logic, so that their subtree stays inside the channel and a single clock wire enters it. In the channel floorplan of the first routed layout, an upper branch had joined points below an SRAM to points inside a channel, and at global route its wire went round the SRAM (0.6 pF and 1.4 ns, run full_grt_6).
 #. Tree. The tree builder clusters leaves by eight, since every kit cell has a fanout limit of 8 that binds clock nets too, and buffers wires every 300 um.
-#. Branch balancing. The builder balances each gated net on its own, so a branch below a gate arrives later than the registers that the clock reaches directly. Each branch (a gate copy, the ungated register tree, a channel tap, each SRAM) is measured at the slow corner, and delay cells go in at the input of every branch whose mean arrival is more than 80 ps early, in two passes.
+#. Late branches. A tap buffer, a clock gate and an SRAM clock pin hang on the tree as leaves, so the registers below a tap or a gate, and the SRAM itself, come a level or more after the registers that the tree reaches directly. Each such branch input that arrives more than 80 ps late against the mean of all clock pins moves up the tree, one buffer at a time, onto the input net of the buffer that drove it (at most four passes).
+#. Branch balancing. Each branch (a gate copy, the ungated register tree, a tap, each SRAM) is measured at the slow corner, and delay cells go in at the input of every branch whose mean arrival is more than 80 ps early, in two passes.
 
-Each SRAM clock pin is a branch of its own, so it arrives with the pin registers around it, within the same 80 ps. After the tree, the constraints are read again with the clock tree built, so that clocks are propagated, and setup and hold are repaired at the slow and fast corners. Port budgets count from each clock's edge at its pad, as the specification states them, so the insertion inside the chip is part of every port path. Until the first sign-off of a routed layout they counted from the registers' mean clock arrival, which the sign-off command's sdc check refused at pads (runs/first_signoff.rst).
+An SRAM's input pins need about 1.0 ns of hold at slow (0.85 ns on the address), against about 0.35 ns of clock-to-output from the register beside them. Each SRAM clock pin is therefore balanced to arrive 0.3 ns before its pin registers, which also gives the read path time, and hold repair adds the rest as delay cells. The lead counts against the skew limit, which the project's check measures over every register and SRAM clock pin.
+
+After the tree, clocks are propagated in every later stage, and setup and hold are repaired at the slow and fast corners. Port budgets count from each clock's edge at its pad, as the specification states them, so the insertion inside the chip is part of every port path.
+
+Reset tree
+----------
+
+Each of the three reset synchronizers drives its domain through a test-mode multiplexer, and the core reset reaches 3,005 asynchronous reset pins through one inverter. flow/reset_tree.tcl, the first step of the clock-tree repair stage, takes out the fanout buffers that placement put on these nets and builds each as a tree: leaf groups of at most 8 pins within 120 um (the Liberty's fanout limit), groups of groups above, a buf_4, buf_8 or buf_16 at each group's centre by its load, and every net under 140 fF on the placement estimate, since one long net in ten was extracted at 1.9 times that estimate on the first routed layout. Buffers stay out of the SRAMs and their halos, and the pins inside a capture channel leave it through its mouth. On the rows floorplan the core tree is 13 levels and 534 buffers deep and reaches its latest pin 5.97 ns after the clock edge at slow, which leaves 6.1 ns of recovery slack (runs/reset_tree.rst). Placement's repair had built chains of sg13g2_buf_1 there, one of which drove 559 fF, and recovery missed by 1.60 ns on the first routed layout.
 
 Timing exceptions
 -----------------
@@ -86,17 +94,21 @@ Power grid
 
 A ring of two 10 um bands, on TopMetal1 on the west and east sides and on TopMetal2 on the north and south sides, joins the twelve core supply pads. Straps of 6 um at a 60 um pitch run north-south on TopMetal1 and east-west on TopMetal2 over the whole core, SRAMs included, and Metal1 follow-pin rails join TopMetal1. Over each SRAM, Metal5 straps of 4 um at a 20 um pitch cross its Metal4 supply pins and join TopMetal1.
 
-pdngen joins the west and east pads to the ring with TopMetal2 straps. On the north and south sides the ring bands and the pads' rails would need a strap that crosses the other net on its own layer, so flow/pad_straps.tcl draws them: the VDD pads, whose rail lies farther from the core, get a TopMetal2 strap from their rail across the VSS rail to the outer (VDD) band, and the VSS pads a TopMetal1 strap that continues their rail across the outer band to the inner (VSS) band, joined there by TopVia2 cuts. Each strap keeps 2 um from every shape of the other net on its layer, so a pad's strap can be split around a core strap.
+pdngen joins the west and east pads to the ring with TopMetal2 straps. On the north and south sides the ring bands and the pads' rails would need a strap that crosses the other net on its own layer, so flow/pad_straps.tcl draws them: the VDD pads, whose rail lies farther from the core, get a TopMetal2 strap from their rail across the VSS rail to the outer (VDD) band, and the VSS pads a TopMetal1 strap that continues their rail across the outer band to the inner (VSS) band, joined there by TopVia2 cuts. Each strap keeps 2 um from every shape of the other net on its layer, so a pad's strap can be split around a core strap, and is drawn as fingers of at most 25 um with 5 um between them, since a top-metal shape wider than 30 um needs slits.
 
 The sizing rests on an estimated 75 mW (1.25 times the top of a 40 to 60 mW estimate). The project's check (scripts/power_grid.py) holds the sign-off command's measured currents and drops, scaled to 1.25 times the workload's power, to the 2% drop and the 70% current-density limits on every ring segment, strap, via and pad connection.
 
 Routing
 -------
 
-Signals and clocks route on Metal2 to Metal5, with Metal1 left to the cells' pins and rails and the top metals to the grid. Global routing derates Metal2 by 0.3, Metal3 by 0.2 and Metal4 and Metal5 by 0.1, which keeps the two lower layers a little sparser for the detailed router's pin access. Wires and timing are then repaired on the global route's parasitics and the changed nets routed again: placement sees a wire into a coefficient channel as a straight line across the SRAM beside it, while the route goes round through the channel's mouth, up to three times as long, and small gates then drove 0.3 pF into the channels (setup -4.36 ns at global route before this repair, run grt_7). Antenna diodes (sg13g2_antennanp) are placed after detailed routing on the nets that break the rule, which are then routed again; a repair after global routing, with a 30% margin, touched 28,137 nets through the diodes' legalization and was stopped. Fill cells go in after routing and antenna repair, plain fill only, because the kit's decap cells break its Metal1 spacing rule next to some cells; placed before routing, they left no room for the diodes (804 refused by the legalizer). An ECO stage then extracts the routed wires, repairs what misses at the slow or fast corner, and routes again only the nets whose cells were added, resized or moved.
+Signals and clocks route on Metal2 to Metal5, with Metal1 left to the cells' pins and rails and the top metals to the grid. Global routing derates Metal2 by 0.3, Metal3 by 0.2 and Metal4 and Metal5 by 0.1, which keeps the two lower layers a little sparser for the detailed router's pin access.
+
+Wire parasitics in every stage come from flow/layers.tcl, whose layer and via values are fitted to the sign-off extraction of the first routed layout (runs/grt_correlation.rst): about 0.44 ohm/um on Metal2 to Metal5, 20 ohm a via, and 0.16 to 0.20 fF/um at the nominal corner, scaled by 1.12 at slow and 0.88 at fast as sign-off scales them. With the platform's values, Metal5 had 2.7 times too little capacitance, and the global route's delay on the worst paths was 23% below the extraction's.
+
+Wires and timing are repaired on the global route's parasitics, and the changed nets are routed again incrementally. That repair sizes, swaps pins and clones, but neither buffers nor removes buffers: buffer removal stopped the incremental route (GRT-0228), and buffering strung chains of up to 42 sg13g2_buf_1 cells onto the worst path. Antenna diodes (sg13g2_antennanp) then go in on the global route's wires, with a 20% margin, and the design is routed globally once more, so that detailed routing runs once. A second, small repair after detailed routing covers what remains. Fill cells go in last, plain fill only, because the kit's decap cells break its Metal1 spacing rule next to some cells. An ECO stage then extracts the routed wires as sign-off does, repairs what misses, and routes again only the nets whose cells were added, resized or moved.
 
 Stream-out
 ----------
 
-flow/gds.tcl writes the final database's DEF, and flow/gds.py reads it in KLayout with the technology, cell and SRAM LEFs, replaces every cell by its layout from the kit (standard cells, I/O cells, SRAMs) and the bond pad's from the platform, and adds the seal ring and fill in the top cell ``foggia`` itself. Labels go on the pin datatype that the kit's LVS deck reads. The seal ring is the kit's own generator at the die size. Fill is drawn in 7 x 7 tiles inside the seal ring: Activ and GatPoly squares away from every cell's outline and the bond-pad openings, metal squares kept 0.45 um (TopMetal 3.1 um) from each layer's own shapes, with the pitch of each tile set for about 45% density. Plain filler cells in the rows keep GatPoly clear of its lower limit (about 18% of the die against 15% without them). The stage stops if any cell is left without a layout.
+flow/gds.tcl writes the final database's DEF, and flow/gds.py reads it in KLayout with the technology, cell and SRAM LEFs, replaces every cell by its layout from the kit (standard cells, I/O cells, SRAMs) and the bond pad's from the platform, and adds the seal ring and fill in the top cell ``foggia`` itself. Labels go on the pin datatype that the kit's LVS deck reads. The seal ring is the kit's own generator at the die size. Fill is drawn inside the seal ring: Activ and GatPoly squares away from every cell's outline and the bond-pad openings, and metal pieces that follow the free space of each layer, down to the rules' least filler width (1 um, 5 um on the top metals) and kept 0.45 um (top metals 3.1 um) from the layer's own shapes. Tiles of about 200 um aim at 47.5% density, and the tiles of any 800 um window that would fall under 35% are raised, up to 65% (runs/metal_fill.rst). The kit's rules ask for 35 to 60% on each of Metal1 to Metal5 over the die and at least 25% in every 800 um window. Plain filler cells in the rows keep GatPoly clear of its lower limit (about 18% of the die against 15% without them). The stage stops if any cell is left without a layout.
 
