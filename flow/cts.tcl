@@ -97,7 +97,7 @@ foreach point $points {
   $buffer setLocation {*}$point
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $driven
-  set driven [odb::dbNet_create $block clk_trunk_$index]
+  set driven [odb::dbNet_create $block clk_trunk_${index}_net]
   [$buffer findITerm X] connect $driven
   lappend trunk_nets $driven
   incr index
@@ -210,7 +210,7 @@ foreach blockage [$block getBlockages] {
   $tap setLocation $tap_x $tap_y
   $tap setPlacementStatus PLACED
   [$tap findITerm A] connect $driven
-  set tap_net [odb::dbNet_create $block clk_tap_$taps]
+  set tap_net [odb::dbNet_create $block clk_tap_${taps}_net]
   $tap_net setSigType CLOCK
   [$tap findITerm X] connect $tap_net
   foreach pin $inside {

@@ -6,8 +6,8 @@ set build $::env(BUILD)
 set source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "6_3_eco"}]
 read_db $build/$source.odb
 
-# a Verilog netlist can't hold a net and a cell of one name, and the clock-tree stage named each trunk
-# and tap net after its buffer. Such nets take a _net suffix.
+# a Verilog netlist can't hold a net and a cell of one name, as the clock-tree stage once made for its
+# trunk and tap nets. Any such net takes a _net suffix.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

@@ -37,8 +37,23 @@ set tns [sta::total_negative_slack_cmd max]
 report_tns
 tee -variable slew_report -quiet {report_check_types -max_slew -violators}
 tee -variable cap_report -quiet {report_check_types -max_capacitance -violators}
-set slew_misses [llength [regexp -all -inline -line {\(VIOLATED\)$} $slew_report]]
-set cap_misses [llength [regexp -all -inline -line {\(VIOLATED\)$} $cap_report]]
+# the pad pins that drive the board are left out, as in sign-off, since the output pads' Liberty limits
+# lie below any board load
+proc core_misses {report} {
+  set count 0
+  foreach {line pin} [regexp -all -inline -line {^(\S+)[ \t].*\(VIOLATED\)$} $report] {
+    set object [get_pins -quiet $pin]
+    if {$object eq ""} {
+      error "violator '$pin' is no pin"
+    }
+    if {![string match sg13g2_IOPad* [get_property [get_cells -of_objects $object] ref_name]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set slew_misses [core_misses $slew_report]
+set cap_misses [core_misses $cap_report]
 report_checks -path_delay max -format full_clock_expanded -digits 3 > $out/${corner}_setup.rpt
 report_checks -path_delay min -format full_clock_expanded -digits 3 > $out/${corner}_hold.rpt
 
