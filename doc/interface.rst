@@ -37,7 +37,7 @@ gate_h[11:0]   out    clk     high-side gate of phase p of axis a at index 3a+p
 gate_l[11:0]   out    clk     low-side gate at the same index
 fault_n        out    clk     low while any axis is tripped or has lost its references
 test_mode      in     static  1 selects scan test, 0 in normal operation
-scan_en        in     static  scan shift enable, used only when test_mode is 1
+scan_en        in     static  scan shift enable; selects every flop's scan input and opens the clock gates whatever test_mode is, so it is held low in functional use
 =============  =====  ======  ==============================================================================
 
 Port timing
@@ -57,7 +57,7 @@ The modulator clocks are high for two and low for three clk cycles. Each modulat
 Clocks and resets
 -----------------
 
-clk and hclk are independent. Both clocks must run while their resets are asserted, and each reset must be held for at least 8 cycles of its clock. ``hrst_n`` is asserted asynchronously in the hclk domain and released synchronously through a reset synchronizer. ``rst_n`` clears the gate outputs and ``fault_n`` at once in the same way, while the rest of the clk domain takes its reset through a second synchronizer that also asserts it synchronously, two edges after the pad. The SRAM enables and pin registers clear at that same edge, so that no register that feeds an SRAM pin changes between clock edges and the SRAM sees only values registered before the reset.
+clk and hclk are independent. Both clocks must run while their resets are asserted, and each reset must be held for at least 8 cycles of its clock. ``hrst_n`` is asserted asynchronously in the hclk domain and released synchronously through a reset synchronizer. ``rst_n`` clears the gate outputs and ``fault_n`` at once in the same way, while the rest of the clk domain takes its reset through a second synchronizer that also asserts it synchronously, two edges after the pad. The SRAM enables take that reset synchronously and clear one edge later, and the SRAMs' address and data registers have no reset, so that no register that feeds an SRAM pin changes between clock edges and the SRAM sees only values registered before the reset.
 
 A reset of the clk domain alone (``rst_n``):
 

@@ -19,7 +19,7 @@ core                                      about 1.54 mm       1,824.00 x 1,825.7
 die                                       2.24 mm             2,526 x 2,526 um (6,380,676 um2)
 ========================================  ==================  =====================================
 
-Twenty pads a side at the 80 um pitch, with 180 um corner cells, the 70 um bond pads and the 70 um seal-ring offset, need a die of 2,243 um. The core that the cells need at 52% is larger, so the core and not the pads sets the die, and the pads of each side are spread evenly along their row. A 1 um filler separates supply pads that would otherwise abut, because the kit's supply pads break its spacing rules when they touch.
+At most twenty pads a side, each 80 um wide, with 180 um corner cells, the 70 um bond pads and the 70 um seal-ring offset, need a die of 2,243 um. The core that the cells need at 52% is larger, so the core and not the pads sets the die, and the pads of each side are spread evenly along their row. A 1 um filler separates supply pads that would otherwise abut, because the kit's supply pads break its spacing rules when they touch.
 
 Macros
 ------
@@ -49,7 +49,7 @@ Clock       Source                               func             shift
 ==========  ===================================  ===============  ===============
 clk         pad at the southwest corner          10 ns            40 ns
 hclk        pad on the north side                40 ns, async     40 ns
-mod_clk0/1  clk/5, generated on the output pads  50 ns            200 ns
+mod_clk0/1  clk/5, generated on the output pads  50 ns            not defined
 htx_clk     hclk forwarded to its pad            40 ns            40 ns
 ==========  ===================================  ===============  ===============
 
@@ -74,7 +74,7 @@ After the tree, clocks are propagated in every later stage, and setup and hold a
 Reset tree
 ----------
 
-Each of the three reset synchronizers drives its domain through a test-mode multiplexer, and the core reset reaches 3,005 asynchronous reset pins through one inverter. flow/reset_tree.tcl, the first step of the clock-tree repair stage, takes out the fanout buffers that placement put on these nets and builds each as a tree: leaf groups of at most 8 pins within 120 um (the Liberty's fanout limit), groups of groups above, a buf_4, buf_8 or buf_16 at each group's centre by its load, and every net under 140 fF on the placement estimate, since one long net in ten was extracted at 1.9 times that estimate on the first routed layout. Buffers stay out of the SRAMs and their halos, and the pins inside a capture channel leave it through its mouth. On the rows floorplan the core tree is 13 levels and 534 buffers deep and reaches its latest pin 5.97 ns after the clock edge at slow, which leaves 6.1 ns of recovery slack (runs/reset_tree.rst). Placement's repair had built chains of sg13g2_buf_1 there, one of which drove 559 fF, and recovery missed by 1.60 ns on the first routed layout.
+Each of the three reset synchronizers drives its domain through a test-mode multiplexer, and the core reset reaches 3,001 asynchronous reset pins and 4 gate inputs through one inverter. flow/reset_tree.tcl, the first step of the clock-tree repair stage, takes out the fanout buffers that placement put on these nets and builds each as a tree: leaf groups of at most 8 pins within 120 um (the Liberty's fanout limit), groups of groups above, a buf_4, buf_8 or buf_16 at each group's centre by its load, and every net under 140 fF on the placement estimate, since one long net in ten was extracted at 1.9 times that estimate on the first routed layout. Buffers stay out of the SRAMs and their halos, and the pins inside a capture channel leave it through its mouth. On the rows floorplan the core tree is 13 levels and 534 buffers deep and reaches its latest pin 5.97 ns after the clock edge at slow, which leaves 6.1 ns of recovery slack (runs/reset_tree.rst). Placement's repair had built chains of sg13g2_buf_1 there, one of which drove 559 fF, and recovery missed by 1.60 ns on the first routed layout.
 
 Timing exceptions
 -----------------

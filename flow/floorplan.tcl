@@ -73,7 +73,7 @@ set core_width [expr {ceil($core_side / $site_width) * $site_width}]
 set core_height [expr {ceil($core_side / $row_height) * $row_height}]
 
 # die size
-# twenty pads a side at their 80 um pitch, with a filler wherever two supply pads would abut, set the die
+# at most twenty pads a side, 80 um wide each, with a filler wherever two supply pads would abut, set the die
 # unless the core needs more.
 set pad_width 80.0
 set pad_height 180.0

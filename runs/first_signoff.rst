@@ -65,7 +65,7 @@ renamed nets and the pin-timed constraints (both modes, three corners, extracted
 
 The project's checks on the same layout:
 
-* scripts/scan_flush.sh: all four chains, 3,180 bits each compared, no mismatch (169 s): pass.
+* scripts/scan_flush.sh: all four chains, 5,738 bits compared on chain 0 and 3,180 on each of chains 1 to 3, no mismatch (169 s): pass.
 * scripts/four_state_reset.sh on the final netlist: pass (58 s).
 * scripts/clock_tree.sh with the run's parasitics: fail at every corner. clk 2.614 to 3.623 ns at
   slow (skew 1.009 ns), 1.668 to 2.451 ns at typical (0.783 ns), 1.134 to 1.759 ns at fast

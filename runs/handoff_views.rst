@@ -51,7 +51,9 @@ TopVia2 2.2 ohm), extracts with the kit's IHP_rcx_patterns.rules, writes the SPE
 writes the model. Recovery, removal and clock-gating checks are enabled in the model sessions and in
 every timing of the read-back, as in sign-off. These are timer settings, not constraints, so they
 are not in the SDC files, and a user of the views must enable them too. The rules file holds a
-single model, so the three SPEF files differ only in their date line.
+single model, so in the run below the three SPEF files differed only in their date line. Since then
+flow/views.tcl sets each file's capacitance unit to sign-off's scale (1.12 PF at slow, 1 PF at typical,
+0.88 PF at fast); the read-back has not yet been repeated with it.
 
 Run
 ---

@@ -45,7 +45,7 @@ name = [
   "gen_gate[*].u_pad_high/pad",
   "gen_gate[*].u_pad_low/pad",
 ]
-reason = "each output pad drives the board's 10 pF, the specification's load, above the 0.7 to 2.6 pF limit in the pad's Liberty; its delay tables reach 10 to 30 pF"
+reason = "each output pad (sg13g2_IOPadOut16mA) drives the board's 10 pF, the load of the board constraints, above the 2.10 / 4.21 / 6.50 pF limit in the pad's Liberty; its delay tables reach 15 pF"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
