@@ -31,7 +31,7 @@ report_worst_slack -min
 # repair
 # the gate copies add loads to every enable net, so electrical repair comes first.
 repair_design
-repair_setup -placement
+repair_setup -placement -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 optimize_mirroring

@@ -1,9 +1,10 @@
-# setup repair without rebuffer chains
-# the resizer's buffering strings dozens of sg13g2_buf_1 rebuffer cells in series, about 0.13 ns each,
-# onto a path and then stops on it: 42 of them on the worst path at global route of the rows floorplan
-# (5.6 ns). After the normal repair, such chains are taken out and the paths are repaired again by sizing,
-# pin swaps and cloning alone, which strings no chains. Taken out at global route, the chains stopped
-# OpenROAD, so that stage repairs without buffering from the start.
+# setup repair and rebuffer chains
+# the resizer's buffering can string dozens of sg13g2_buf_1 rebuffer cells in series, about 0.13 ns each,
+# onto a side path and then stop on it. After each repair, such chains are taken out and the paths
+# repaired once more. Repairing them by sizing, pin swaps and cloning alone left placement at -1.97 ns
+# (TNS -516) against -1.17 ns (TNS -97), so the second repair may buffer again. Global route, where the
+# chains grow longest (42 on one path of the rows trial) and where taking them out stopped OpenROAD,
+# repairs without buffering from the start.
 proc rebuffer_chains {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -21,13 +22,13 @@ proc rebuffer_chains {} {
   return [lsort -unique $names]
 }
 
-proc repair_setup {parasitics} {
-  repair_timing -setup -repair_tns 100
+proc repair_setup {parasitics args} {
+  repair_timing -setup {*}$args
   set chained [rebuffer_chains]
   puts "rebuffer cells in chains: [llength $chained]"
   if {[llength $chained] > 0} {
     remove_buffers {*}$chained
     estimate_parasitics $parasitics
-    repair_timing -setup -repair_tns 100 -skip_buffering
+    repair_timing -setup {*}$args
   }
 }

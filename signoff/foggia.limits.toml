@@ -121,3 +121,9 @@ max = 44
 [[goal]]
 figure = "bench_max_sample_latency_cycles"
 max = 176
+
+# outline fixed at RTL freeze: die 2,526 x 2,526 um around a core of 1,824.00 x 1,825.74 um,
+# which the core's cells at 52% set
+[[goal]]
+figure = "die_area_um2"
+max = 6380676
