@@ -172,6 +172,9 @@ proc lift_branches {leaves trunk_end tolerance} {
       set driver [[$net getFirstOutput] getInst]
       set above [$driver findITerm A]
       if {$above eq "NULL" || ![string match clkbuf* [$driver getName]]} continue
+      # the kit's fanout limit of 8 binds the upper net too
+      set upper_loads [llength [lmap pin [[$above getNet] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
+      if {$upper_loads >= 8} continue
       $input disconnect
       $input connect [$above getNet]
       incr moved
