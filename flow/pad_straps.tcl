@@ -54,10 +54,12 @@ proc pin_boxes {inst pin layer_object} {
 # 25 um with 5 um between them.
 proc fingers {x0 x1} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
   set most [expr {25 * $dbu}]
   set gap [expr {5 * $dbu}]
   set count [expr {int(ceil(double($x1 - $x0 + $gap) / ($most + $gap)))}]
-  set width [expr {($x1 - $x0 - ($count - 1) * $gap) / $count}]
+  # finger edges stay on the manufacturing grid; the last finger takes the remainder up to x1
+  set width [expr {($x1 - $x0 - ($count - 1) * $gap) / $count / $grid * $grid}]
   set edges {}
   for {set i 0} {$i < $count} {incr i} {
     set left [expr {$x0 + $i * ($width + $gap)}]

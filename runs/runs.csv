@@ -34,3 +34,11 @@ grt_9,repair without mirroring,global route (stopped in the incremental route: G
 grt_10,repair on the global route's parasitics; incremental route allowed to end with congestion,global route with repair,-0.72,-50.11,0.00,0,,,76663,522dd9b+
 full_drt_7,150 um channels; repair at global route,detailed route (0 router violations in 59 min; antenna repair then left 27 nets; second route 0 violations),,,,,0,,76663,e4e57e6
 routed_fill_1,detailed route checkpoint with fill; no antenna repair; no ECO,whole sign-off (pin-timed ports; nets renamed apart from cells),-5.13,-1033,-0.23,0,,,76663,e4e57e6+
+trial_rows_grt,rows floorplan; fitted parasitics; propagated clocks,global route with repair (rerun with -skip_buffer_removal after GRT-0228),-1.24,-182.75,0.03,0,,,76663,49479be
+trial_channels_grt,channel floorplan; fitted parasitics; propagated clocks,global route with repair,-2.15,-189.21,0.00,0,,,76663,49479be
+trial_rows_drt,rows floorplan,first detailed route (103 min at 8 threads beside a second run); extracted at slow,-0.894,-126.3,-0.038,,0,,76663,49479be
+trial_channels_drt,channel floorplan,first detailed route (107 min); extracted at slow; antenna repair stopped with GRT-0183,-2.044,-113.0,-0.053,,0,,76663,49479be
+grt_nobuf_1,rows trial placement; repair without buffering or buffer removal,global route with repair,-0.93,-88.03,0.04,0,,,76663,49479be+
+rows_r1,rows trial routed with the routing stage's diodes; no ECO,whole sign-off (SIGNOFF FAIL; drc one off-grid rule),-0.907,-151.1,-0.172,,0,,76663,f676cbd+
+full_place_8,reset tree not yet; chains taken out and repaired by sizing only,place,-1.97,-516.22,-0.62,,,,76663,67901f2
+full_grt_8,reset tree; chains re-buffered at placement; diodes at global route,global route (257+23+6 diodes; full reroute),-1.12,-321.43,0.03,0,,,76663,518f566
