@@ -137,27 +137,27 @@ The first sign-off of a routed layout traced its worst slew, capacitance and clo
      - The facing pairs of coefficient SRAMs force every coefficient SRAM signal through the 150 um mouth of a channel. Routed, the wires into and out of the channels are up to three times their placed length, and the worst of the 929 slew and 340 capacitance misses at slow lie on them. The channels' registers are the latest clock sinks, with an insertion of 3.62 ns and a skew of 1.01 ns at slow against limits of 3.5 ns and 0.6 ns.
      - serious
      - The coefficient SRAMs stand in two rows along the north and south core edges, with their pin edges facing the logic between the rows and a routing gap of 60 um in each row. The capture SRAMs form one column on the east edge. Each SRAM's clock pin is balanced ahead of its pin registers for hold (F4).
-     - Both floorplans taken through detailed routing, extraction and the same repair, and compared in one table of a run record under runs/ (slew and capacitance misses, setup and hold slack, clock insertion and skew). The comparison decides between them (*open*).
+     - Both floorplans taken through the same flow to detailed routing and extracted as sign-off extracts (runs/floorplan_trial.rst): rows against channels at slow, setup -0.894 against -2.044 ns, slew misses 6 against 118, capacitance misses 6 against 59, clock skew 0.590 against 1.156 ns. The rows are kept. The ECO round was not applied to either, since the channel run stopped in its antenna repair.
    * - F2
      - An SRAM row blocks Metal1 to Metal4, and Metal5 carries the grid's straps over it, so no signal can cross a row, and the pads behind a row have no direct way to the logic.
      - serious
      - No route crosses a row. The 60 um gap between the two SRAMs of a row and the strips past the rows' east ends serve as the routes from the pads behind a row.
-     - Detailed routing of the rows floorplan in the comparison of F1, which shows whether the gaps and strips carry their nets within the slew, capacitance and timing limits (*open*).
+     - The rows layout rows_r1 routed with no global-route overflow and no router violation, and no port path misses setup in its sign-off run; the hold misses at ``htx_data[2]`` (fast) and from ``mod_data[6]`` (shift) are open (runs/rows_signoff.rst).
    * - F3
      - The capture column, centred between the rows on the east edge, leaves bands of only about 18 and 20 um between the halos under the rows' east ends, and the pin registers in front of that part of each row must fit in them.
      - minor
      - Every cell of a coefficient SRAM wrapper is placed in a band just outside the halo in front of the SRAM's pin edge, at its own x, and legalization spreads the cells.
-     - Placement and detailed routing of the rows floorplan in the comparison of F1 (*open*).
+     - Legal placement of the rows layout, and the floorplan check's pin-register test (every register within 100 um of its pin edge; legalization spread them up to 82 um deep where the column leaves little room).
    * - F4
      - With the pin registers as ordinary sinks of the clock tree, they are clocked at about the same time as their SRAM, and the SRAM's input hold of about 1 ns at slow exceeds their clock-to-output of about 0.35 ns.
      - serious
      - Each SRAM's clock pin is balanced 0.3 ns ahead of its pin registers, which also gives the read path time.
-     - Hold slack at every SRAM input pin on the extracted layout of the rows floorplan, in the comparison of F1 (*open*).
+     - Hold at the SRAM input pins in the sign-off run of rows_r1: one coefficient SRAM pin misses by 0.013 ns at slow, none at typical or fast (*open*).
    * - F5
      - A floorplan trial judged at global route cannot see the fault of F1. Repair at global route met slew and capacitance on the global route's estimate, and the routed wires were longer again.
      - serious
      - Both floorplans go to detailed route, extraction and repair before they are compared.
-     - The comparison of F1, made on detailed routes with extracted parasitics (*open*).
+     - The comparison of F1, made on detailed routes with extracted parasitics; with the fitted parasitics the global route ranked the two floorplans as the detailed routes did.
 
 Changes to the plan
 -------------------
