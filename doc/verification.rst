@@ -78,7 +78,7 @@ The sign-off command does not trace scan chains, simulate with unknowns, or meas
      - the sign-off command's supply currents and drops scaled to 1.25 times the workload: at most 2% drop per rail, and under 70% of the LEF's DC limit on every ring segment, strap, via and pad connection
      - ``power_grid/`` holds a strap over its limit, a rail over 2%, a missing column and a stray via
    * - ``scripts/check_floorplan.tcl``
-     - utilization, keep-outs, pad sides, macro orientation, scan chains and routing layers of the placed database, in CI
-     - ``check_floorplan_bad_input.tcl``
+     - utilization, keep-outs and channel blockages, pad sides and order, the SRAM rows (flush edges, pin edges facing the logic, the row gap), the capture column (order, channels, bands), the pin registers in front of each coefficient SRAM, scan chains and routing layers of the placed database, in CI
+     - ``check_floorplan_bad_input.tcl`` (a mirrored SRAM, swapped pads, a missing channel blockage), and the channel floorplan
 
 Skew is the spread of the late arrivals of the rising edge over the sinks, with the constraints' derates on every arrival. Taken as OpenSTA does, latest late arrival against earliest early arrival, it is about 0.3 ns larger at the slow corner.
