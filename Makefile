@@ -153,3 +153,4 @@ ci:
 	scripts/ci.sh
 
 include views.mk
+include reports.mk

@@ -1,0 +1,265 @@
+Supply and timing reports
+=========================
+
+Foggia's supply grid and timing are reported from the final database and one sign-off run by
+``make reports`` (reports.mk). The target reads the run's parasitics, its static IR solution and its
+report.json, and writes plain text reports, two drop maps and a summary into ``$(REPORTS)``, by
+default ``$(BUILD)/reports``. The run is named by ``SIGNOFF_RUN`` (default ``build/signoff/foggia``).
+The layout is not rebuilt, and every report is made anew on each call.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made by
+   * - inputs.txt
+     - database, sign-off run, commit and sha256 of every input
+     - scripts/reports.py inputs
+   * - ir_drop.txt, ir_drop_VDD.png, ir_drop_VSS.png
+     - static drop of each rail at 1.25 times the workload's power against 2% of 1.20 V, worst
+       instances, drop maps
+     - scripts/reports.py grid
+   * - current_density.txt
+     - current density by element class against 70% of the LEF's DC limit, worst elements of each
+       class, current of each core supply pad
+     - scripts/reports.py grid
+   * - timing_MODE_CORNER.txt
+     - setup, hold, recovery and removal, worst path of each clock group, clock pairs, port paths,
+       slew, capacitance and fanout, full worst paths
+     - scripts/timing_reports.tcl, one session for each of func and shift at slow, typ and fast
+   * - SUMMARY.txt
+     - one line per figure of every report
+     - scripts/reports.py summary
+
+The target fails when an input is missing, when the run was not made from ``$(BUILD)/6_final.odb``
+(its report.json must list the database's sha256), when a session stops, or when a figure is missing
+or is not a number. A family of checks that a mode does not have (removal in shift) is given as
+``none``. Limits that are missed are reported, and they do not fail the target.
+
+Supply drop and current density are computed with the parsers and the current assignment of
+scripts/power_grid.py, which is imported. The drops and currents of the solver are scaled by 1.25,
+because the grid is linear. The current of a supply pad is the sum of the solver's currents across
+the edge of its bond pad. The timing sessions read the run's SPEF of their corner, the libraries of
+flow/kit.tcl and the constraints through ``read_constraints`` with the clocks propagated, and they
+enable recovery and removal checks. The output pads' pad pins named by ``[[timing.macro_pin]]`` in
+signoff/foggia.toml (33 pins) are left out of the slew, capacitance and fanout counts.
+
+Each report ends with a block of figures, one name and value per line, and SUMMARY.txt collects
+them. Setup and recovery are kept apart by the check of each endpoint. A reset that reaches an
+asynchronous pin through a ``set_max_delay`` falls in OpenSTA's path delay group, and is counted as
+recovery here.
+
+First routed layout
+-------------------
+
+The reports below were made from build/foggia_r2/6_final.odb (sha256 af273a78db24cca0) with its
+sign-off run build/signoff/foggia (verdict FAIL), at commit accac9e with the report scripts not yet
+committed::
+
+   make -j3 reports BUILD=build/foggia_r2 SIGNOFF_RUN=build/signoff/foggia \
+     REPORTS=/var/cache/foggia/reports/out
+
+It took 96 to 130 s with three sessions at a time, on a machine busy with flow runs. The supply
+reports take 19 s, and each timing session 30 to 40 s with two threads.
+
+ir_drop.txt::
+
+   The workload's power is 54.49 mW (power_mw of the sign-off run). The solver's drops are scaled by 1.25, which
+   gives the drop at 68.11 mW, and judged against 2% of 1.20 V (24.0 mV).
+
+   rail   drop_mv  drop_pct verdict     pins  worst pin
+   VDD       4.15     0.346 PASS      184536  FILLER_279_1724/VDD Metal1 (1178.64, 1402.38)
+   VSS       3.58     0.299 PASS      184528  FILLER_376_2872/VSS Metal1 (1729.68, 1769.04)
+
+current_density.txt::
+
+   class           rail elements  over share_pct   density   limit unit   layer      worst element
+   ring segment    VDD         8     0       4.0    0.4429  11.200 mA/um  TopMetal2  ring at (1058.88, 325.76), 4.429 mA, 10.00 um wide
+   strap           VDD      1280     0       3.6    0.0501   1.400 mA/um  Metal5     stripe at (513.90, 2167.72), 0.200 mA, 4.00 um wide
+   via array       VSS     31391     0      10.2    0.0287   0.280 mA/cut Via1       via1_2_6000_440_1_2_410_410 at (1690.88, 1769.04), 0.057 mA, 2 cuts
+   pad connection  VSS      1467     0      14.1    0.9879   7.000 mA/cut TopVia2    TopVia2EWNS at (1021.05, 337.17), 0.988 mA, 1 cut
+   cell pin        VDD     82847     0      64.3    0.4501   0.700 mA/um  Metal1     minimum width at (877.43, 1304.22), 0.072 mA, 0.16 um wide
+
+     rail current_ma share_pct  bond pad (um)                pad
+     VDD       9.249      19.3  (1072, 70) to (1142, 140)    u_pad_vdd_south_0
+     VSS      10.827      22.6  (70, 1461) to (140, 1531)    u_pad_vss_west
+     VDD      47.889     100.0  6 pads
+     VSS      47.888     100.0  6 pads
+
+timing_func_slow.txt::
+
+   check       worst_ns     tns_ns   failing  worst endpoint
+   setup         -5.130  -1032.742      1591  u_core.u_sequencer.u_predictor.gen_rotator[1].vector_x[14]$_DFF_P_/D
+   hold          -0.116     -0.116         1  u_core.u_coef_ram1.u_sram/A_DIN[14]
+   recovery      -1.601   -136.161       436  u_core.u_sequencer.u_argmin.best_cost[13]$_DFF_PN0_/RESET_B
+   removal        1.462      0.000         0  u_core.u_cmd_fifo.write_ack$_DFF_PN0_/RESET_B
+
+   check             failing      limit      value      slack  worst pin
+   max_slew              929     2.5074     5.9136    -3.4062  u_core.u_coef_ram3.address[4]$_DFFE_PP_/D
+   max_capacitance       340     0.3000     0.7283    -0.4283  u_core.u_coef_ram1.rdata[23]$_DFF_P_/Q
+
+timing_shift_slow.txt::
+
+   setup          0.332      0.000         0  u_core.u_coef_ram3.write_enable$_SDFF_PN0_/D
+   recovery      -1.175    -40.506       130  u_core.u_sequencer.u_argmin.best_cost[13]$_DFF_PN0_/RESET_B
+   rst_n        in  max   none      recovery           0.000    10.801     9.626    -1.175  u_core.u_sequencer.u_argmin.best_cost[13]$_DFF_PN0_/RESET_B
+   hrx_data[3]  in  min   clk       hold               2.000     2.590     2.818    -0.228  u_core.u_sequencer.u_predictor.gen_table[4].g2_entry[3]$_DFF_P_/SCD
+
+timing_func_fast.txt::
+
+   htx_data[2]  out min   htx_clk   output hold        0.000     2.306     2.340    -0.034  u_core.u_link_tx.htx_data[2]$_DFF_PN0_/Q
+
+The worst setup and hold slack of every mode and corner agrees with the slack figures of the sign-off
+run to the picosecond, except for setup in shift. There the run's setup figures (-1.175, 3.509 and
+6.160 ns at slow, typ and fast) are the recovery slack of rst_n above, and the reports give setup as
+0.332, 4.457 and 6.759 ns. The slew and
+capacitance counts agree with the run's own reports once the board pins are taken out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+     - Recovery (ns)
+     - Removal (ns)
+     - Slew, capacitance failing
+   * - func, slow
+     - -5.130
+     - -0.116
+     - -1.601
+     - 1.462
+     - 929, 340
+   * - func, typ
+     - 1.321
+     - -0.090
+     - 3.138
+     - 0.843
+     - 36, 280
+   * - func, fast
+     - 4.675
+     - -0.090
+     - 5.799
+     - 0.503
+     - 0, 200
+   * - shift, slow
+     - 0.332
+     - -0.228
+     - -1.175
+     - none
+     - 929, 340
+   * - shift, typ
+     - 4.457
+     - -0.090
+     - 3.509
+     - none
+     - 36, 280
+   * - shift, fast
+     - 6.759
+     - -0.090
+     - 6.160
+     - none
+     - 0, 200
+
+Rows layout
+-----------
+
+The rows floorplan was reported from build/rows_r1/6_final.odb (sha256 25c342b768fbf529) with its
+sign-off run build/signoff/rows_r1 (verdict FAIL), at the same commit, in 131 s. The workload's power
+is 48.84 mW, so the drops are those at 61.05 mW.
+
+ir_drop.txt and current_density.txt::
+
+   VDD       3.26     0.272 PASS      188450  FILLER_333_2297/VDD Metal1 (1453.68, 1606.50)
+   VSS       3.55     0.296 PASS      188442  FILLER_330_2872/VSS Metal1 (1729.68, 1595.16)
+   pad connection  VSS      1467     0       9.9    0.6904   7.000 mA/cut TopVia2    TopVia2EWNS at (1021.05, 337.17), 0.690 mA, 1 cut
+   cell pin        VDD     78783     0      70.2    0.4913   0.700 mA/um  Metal1     minimum width at (888.06, 1629.21), 0.079 mA, 0.16 um wide
+     VDD       9.887      23.5  (526, 2386) to (596, 2456)   u_pad_vdd_north_0
+     VDD      42.014     100.0  6 pads
+
+timing_func_slow.txt::
+
+   setup         -0.907   -151.103       476  u_core.u_estimator.bit_count[4]$_DFFE_PN0P_/D
+   hold          -0.079     -0.139         5  u_core.u_sequencer.u_predictor.gen_table[4].g1_entry[30]$_DFF_P_/SCD
+   max_fanout             51          8         78        -70  clkbuf_4_6_0_clk_trunk_3/X
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+     - Recovery (ns)
+     - Removal (ns)
+     - Slew, capacitance, fanout failing
+   * - func, slow
+     - -0.907
+     - -0.079
+     - 1.212
+     - 2.283
+     - 7, 8, 51
+   * - func, typ
+     - 3.178
+     - -0.133
+     - 4.658
+     - 1.270
+     - 0, 1, 51
+   * - func, fast
+     - 5.446
+     - -0.153
+     - 6.518
+     - 0.706
+     - 0, 0, 51
+   * - shift, slow
+     - 1.940
+     - -0.172
+     - 1.246
+     - none
+     - 7, 8, 51
+   * - shift, typ
+     - 5.135
+     - -0.133
+     - 4.797
+     - none
+     - 0, 1, 51
+   * - shift, fast
+     - 6.914
+     - -0.153
+     - 6.734
+     - none
+     - 0, 0, 51
+
+Setup and hold agree with the sign-off run's figures, and in shift its setup figure is again the
+recovery slack of rst_n. The slew, capacitance and fanout counts agree with the run's reports less
+the board pins. Of the 51 fanout failures, 26 are clock tree buffers (up to a fanout of 78), and the
+rest are data buffers and registers.
+
+The first try on this layout stopped in the func sessions with ``unparsed line of report_check_types
+-max_fanout: _163216_/Y 8 9 (VIOLATED)``. OpenSTA leaves the slack of a pin one over its fanout limit
+blank, and the script now takes that slack from the limit and the fanout. The reports of foggia_r2
+above were made again with the changed script.
+
+Bad input
+---------
+
+tests/cases/reports_missing_current.sh links the files of a sign-off run into a scratch folder
+without ir/VDD.current.csv and runs ``make reports`` on it. On build/foggia_r2 with
+build/signoff/foggia it printed::
+
+   REPORTS FAIL: missing input: build/reports_cases/missing_current/signoff/ir/VDD.current.csv
+   make: *** [reports.mk:29: build/reports_cases/missing_current/reports/inputs.txt] Error 1
+   bad input caught
+
+No timing session was started and no summary was left. The summary step was also given, by hand,
+a copy of the reports with one figure removed and one made unreadable. It stopped with
+``ir_drop.txt: no figure drop_VSS_mv`` and ``timing_func_typ.txt: hold_slack_ns is '-0.09x'``.
+
+Not checked
+-----------
+
+The reports were made with reports.mk read beside the Makefile (``make -f Makefile -f reports.mk``),
+because the Makefile does not include it yet. The sign-off command was not run for these reports,
+and the drop is scaled from its one solution at the workload's power. The pad currents were checked
+only by their sum on each rail, which equals 1.25 times the solver's total power over 1.20 V (46.0 mW
+for foggia_r2 and 40.3 mW for rows_r1 in its logs). No limit is applied to a pad's current.
