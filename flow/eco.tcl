@@ -1,9 +1,93 @@
 source flow/kit.tcl
 source flow/constraints.tcl
-set_thread_count 12
 set build $::env(BUILD)
+set script [file normalize [info script]]
 
+# sign-off's cut resistances in ohms, set on the technology before every extraction
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# the timing checks of a round, each mode and corner in a session of its own as in sign-off
+set checks {{func slow} {func fast} {shift slow} {shift fast}}
+set hold_margin 0.05
+
+# pins over their slew or capacitance limit, less the pad cells' board side, whose load is 10 pF
+proc limit_misses {kind} {
+  tee -quiet -variable text [list report_check_types -$kind -violators -no_line_splits -max_count 1000000]
+  set misses {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "eco: no pin $name in the $kind report"
+    }
+    if {[get_property $pin lib_pin_name] eq "pad"} continue
+    lappend misses $name
+  }
+  return $misses
+}
+
+# extraction session
+# extraction rewrites the wires of the nets it reads into one ordered path, and the detailed router
+# then refuses some of them (DRT-1010, a non-orthogonal wire at an off-grid SRAM or pad pin). Each round
+# is therefore extracted in a session of its own, as sign-off does, from the round's database.
+if {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK) eq "extract"} {
+  set_thread_count 6
+  read_db $build/6_3_eco_work.odb
+  foreach {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+  write_spef $build/6_3_eco.spef
+  exit
+}
+
+# check session
+if {[info exists ::env(ECO_CHECK)]} {
+  set_thread_count 1
+  lassign $::env(ECO_CHECK) mode corner
+  foreach lib $kit_libs($corner) {
+    read_liberty $lib
+  }
+  read_db $build/6_3_eco_work.odb
+  set ::clock_tree_built 1
+  read_constraints $mode
+  set_propagated_clock [all_clocks]
+  read_spef $build/6_3_eco.spef
+
+  set result [dict create]
+  dict set result setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  dict set result setup_ends [sta::endpoint_violation_count max]
+  dict set result hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  set holds {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $hold_margin] {
+    lappend holds [list [get_full_name [$end pin]] [expr {[$end slack] * 1e9}]]
+  }
+  dict set result holds $holds
+  dict set result slew [limit_misses max_slew]
+  dict set result cap [limit_misses max_capacitance]
+  report_checks -path_delay max -format full_clock_expanded -digits 3
+  report_checks -path_delay min -format full_clock_expanded -digits 3
+
+  set file [open $build/6_3_eco_[join $::env(ECO_CHECK) _].result w]
+  puts $file $result
+  close $file
+  exit
+}
+
+set_thread_count 6
 read_db $build/6_2_route.odb
+
+# a net named like a cell can't take its parasitics from a SPEF, whose node names read as that cell's
+# pins. The clock-tree stage names its trunk and tap nets after their buffers, so they are renamed here
+# as in the final stage.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib $kit_libs($corner) {
@@ -17,76 +101,380 @@ set ::clock_tree_built 1
 read_constraints func
 free_test_pins
 skip_forwarded_hold
+set_propagated_clock [all_clocks]
 
-# timing on the routed wires
-proc routed_timing {} {
-  global kit_platform
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  puts [format "routed worst slack: setup %.3f ns, hold %.3f ns" [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
-  return [list $setup $hold]
+# parasitics and checks of a round
+# the checks run side by side on the round's database and parasitics.
+proc start_session {name check} {
+  global build script
+  set ::env(ECO_CHECK) $check
+  set session [open "|openroad -no_init -exit $script >& $build/6_3_eco_$name.log" w]
+  unset ::env(ECO_CHECK)
+  return $session
 }
-lassign [routed_timing] setup hold
 
-# repair round
-# only cells that the repair adds, resizes or moves lose their wires, and the router draws those again.
-if {$setup < 0 || $hold < 0} {
-  set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc finish_session {name session} {
+  global build
+  if {[catch {close $session}]} {
+    error "eco: the $name session failed, see $build/6_3_eco_$name.log"
   }
+}
 
-  remove_fillers
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 0.03
-  detailed_placement
-  # the incremental route stops on any overflow unless it is allowed (GRT-0116 at global route)
-  global_route -end_incremental -allow_congestion
+proc measure {} {
+  global build checks
+  write_db $build/6_3_eco_work.odb
+  file delete -force $build/6_3_eco.spef
+  finish_session extract [start_session extract extract]
 
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
+  set sessions {}
+  foreach check $checks {
+    set name [join $check _]
+    file delete -force $build/6_3_eco_$name.result
+    lappend sessions $name [start_session $name $check]
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/6_3_eco.spef
+  }
+  set results {}
+  foreach {name session} $sessions {
+    finish_session $name $session
+    set file [open $build/6_3_eco_$name.result]
+    dict set results $name [read $file]
+    close $file
+  }
+  return $results
+}
+
+proc summary {results} {
+  set setup 1e30
+  set hold 1e30
+  set slew {}
+  set cap {}
+  dict for {name result} $results {
+    set setup [expr {min($setup, [dict get $result setup])}]
+    set hold [expr {min($hold, [dict get $result hold])}]
+    lappend slew {*}[dict get $result slew]
+    lappend cap {*}[dict get $result cap]
+  }
+  return [list $setup $hold [llength [lsort -unique $slew]] [llength [lsort -unique $cap]]]
+}
+
+# hold by delay cells
+# delay cells go in front of the endpoint until its earliest arrival, the least over both corners, has
+# grown by the amount needed. An output port's cells go in front of its pad, since a port has no arrival
+# of its own to read.
+set delay_count 0
+
+proc hold_target {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    return $pin
+  }
+  set port [get_ports -quiet $name]
+  if {$port eq ""} {
+    error "eco: no endpoint $name"
+  }
+  foreach object [get_fanin -to $port -flat -levels 1] {
+    if {[get_property $object direction] eq "input"} {
+      return $object
+    }
+  }
+  error "eco: no pad input in front of $name"
+}
+
+proc earliest_arrival {pin} {
+  expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall]) * 1e-9}
+}
+
+proc delay_endpoint {name needed} {
+  global delay_count
+  set pin [hold_target $name]
+  set start [earliest_arrival $pin]
+  set setup_floor [expr {min(0.0, [get_property $pin slack_max])}]
+  set added 0.0
+  for {set cells 0} {$added < $needed && $cells < 8} {incr cells} {
+    incr delay_count
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+      -buffer_name eco_hold_$delay_count -net_name eco_hold_net_$delay_count
+    set added [expr {[earliest_arrival $pin] - $start}]
+    if {[get_property $pin slack_max] < $setup_floor} {
+      puts [format "eco: %s short of hold by %.3f ns, since more delay would break setup" $name [expr {($needed - $added) * 1e9}]]
+      break
+    }
+  }
+  return $added
+}
+
+# long wires
+# a wire that the router led round a channel can carry several times the load that its pins' spread
+# suggests, so the repair's estimate passes it. Its driver then gets a strong buffer, which meets the
+# slew limit on such a wire. The capacitance limit needs repeaters along the route, which this does
+# not place.
+set wire_count 0
+
+proc buffer_long_wires {} {
+  global wire_count
+  set drivers {}
+  foreach kind {max_slew max_capacitance} {
+    foreach name [limit_misses $kind] {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      if {$net eq "" || [sta::is_clock [get_pins $name]]} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name $driver] $net
       }
     }
   }
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  set count 0
+  dict for {driver net} $drivers {
+    set cell [get_property [get_cells -of_objects [get_pins $driver]] ref_name]
+    if {[regexp {^sg13g2_(IOPad|buf_8|buf_16|tie)} $cell]} continue
+    incr wire_count
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_wire_$wire_count -net_name eco_wire_net_$wire_count
+    incr count
+  }
+  return $count
+}
+
+# the instances and the pins of every net, to find what a repair changed
+proc snapshot {} {
+  set cells [dict create]
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] [lsort [lmap pin [$net getITerms] { $pin getName }]]
+  }
+  return [list $cells $nets]
+}
+
+proc touched_nets {before} {
+  lassign $before cells nets
+  set touched [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set pins [lsort [lmap pin [$net getITerms] { $pin getName }]]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
+      dict set touched $name $net
+      continue
+    }
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      if {![dict exists $cells [$inst getName]] || [dict get $cells [$inst getName]] ne $state} {
+        dict set touched $name $net
+        break
+      }
     }
   }
-  puts "eco: [dict size $touched] nets rerouted"
+  return [dict values $touched]
+}
 
-  detailed_route \
-    -output_drc $build/6_3_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-  # rerouted nets can break the antenna rule again; the diodes go in before the fill, as in routing.
-  if {[check_antennas -report_file $build/6_3_eco_antenna.rpt] > 0} {
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+# routing of the changed nets
+# a pin that the router finds no access point for stops it (DRT-1231), also on an untouched net. That
+# net loses its wires and the route runs again.
+proc route {} {
+  global build
+  for {set attempt 1} {1} {incr attempt} {
+    file delete -force $build/6_3_eco_drc.rpt
+    if {![catch {detailed_route -output_drc $build/6_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      return
+    }
+    set nets {}
+    foreach {- inst_name} [regexp -all -inline {No access point for (\S+)/[^/\s]+} $message] {
+      set inst [[ord::get_db_block] findInst $inst_name]
+      if {$inst eq "NULL"} continue
+      foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+          lappend nets [$pin getNet]
+        }
+      }
+    }
+    if {$attempt > 2 || ![llength $nets]} {
+      error "eco: detailed route failed: $message"
+    }
+    puts "eco: [destroy_wires $nets] nets routed again after: $message"
+  }
+}
+
+proc drc_count {} {
+  global build
+  if {![file exists $build/6_3_eco_drc.rpt]} {
+    error "eco: the router wrote no violation report"
+  }
+  set file [open $build/6_3_eco_drc.rpt]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# the cells that were not changed keep their sites while the new and resized ones are legalized
+proc place_changed {before} {
+  lassign $before cells
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+}
+
+proc lock_placed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc report_round {round results antenna drc minutes} {
+  lassign [summary $results] setup hold slew cap
+  puts [format "eco: round %d setup %.3f ns hold %.3f ns slew misses %d cap misses %d antenna nets %s drc %s (%.0f min)" \
+    $round $setup $hold $slew $cap $antenna $drc $minutes]
+  return [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0}]
+}
+
+# rounds
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+set start [clock seconds]
+set results [measure]
+set antenna [check_antennas -report_file $build/6_3_eco_antenna.rpt]
+set clean [report_round 0 $results $antenna "-" [expr {([clock seconds] - $start) / 60.0}]]
+
+for {set round 1} {!$clean && $round <= $rounds} {incr round} {
+  set start [clock seconds]
+  remove_fillers
+  set before [snapshot]
+
+  # nets that the repair changes take the placement estimate until the next extraction, and the
+  # extracted parasitics are read over it. The global route's estimate must be in place when the
+  # incremental route starts, and the placement estimate follows it: in any other order repair_design
+  # stops on EST-0104 or repair_timing on GRT-0703. The global route's estimate itself would stop
+  # repair_design (RSZ-0074) wherever the stored guides do not reach a pin, as they do not at the SRAMs.
+  suppress_message EST 26
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/6_3_eco.spef
+  }
+
+  # hold misses of the checks, with the endpoint's earliest arrival before the repair
+  set misses [dict create]
+  dict for {name result} $results {
+    foreach miss [dict get $result holds] {
+      lassign $miss endpoint slack
+      if {![dict exists $misses $endpoint] || [lindex [dict get $misses $endpoint] 0] > $slack} {
+        dict set misses $endpoint [list $slack [earliest_arrival [hold_target $endpoint]]]
+      }
+    }
+  }
+
+  # repair on the extracted wires
+  # every new cell and net has to be fitted into the routed layout, so the setup repair only sizes
+  # cells and swaps pins.
+  repair_design
+  puts "eco: [buffer_long_wires] long wires given a driver buffer"
+  repair_timing -setup -repair_tns 100 -max_iterations 60 -sequence sizeup,swap
+  repair_timing -hold -hold_margin $hold_margin
+
+  # hold that this session does not time (shift mode, the forwarded clock's outputs), or that
+  # repair_timing left (RSZ-0064). A check's slack counts the delay that the repair has added since.
+  set needs [dict create]
+  dict for {endpoint miss} $misses {
+    lassign $miss slack arrival
+    set gained [expr {([earliest_arrival [hold_target $endpoint]] - $arrival) * 1e9}]
+    dict set needs $endpoint [expr {$hold_margin - $slack - $gained}]
+  }
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -slack_max 0] {
+    set endpoint [get_full_name [$end pin]]
+    set need [expr {$hold_margin - [$end slack] * 1e9}]
+    if {![dict exists $needs $endpoint] || [dict get $needs $endpoint] < $need} {
+      dict set needs $endpoint $need
+    }
+  }
+  set padded 0
+  dict for {endpoint need} $needs {
+    if {$need <= 0} continue
+    delay_endpoint $endpoint [expr {$need * 1e-9}]
+    incr padded
+  }
+  puts "eco: $padded hold endpoints given delay cells"
+
+  place_changed $before
+  global_route -end_incremental -allow_congestion
+  set touched [touched_nets $before]
+  puts "eco: round $round, [llength $touched] nets changed, [destroy_wires $touched] of them still had wires"
+  route
+
+  # antennas
+  # rerouted nets can break the rule again. Every cell is held while the diodes are placed, so that
+  # only the diodes' nets are routed again.
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set antenna [check_antennas -report_file $build/6_3_eco_antenna.rpt]
+    if {$antenna == 0} break
+    set diodes_before [snapshot]
+    set locked [lock_placed]
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
     global_connect
-    detailed_route \
-      -output_drc $build/6_3_eco_drc.rpt \
-      -droute_end_iter 64 \
-      -verbose 1
+    destroy_wires [touched_nets $diodes_before]
+    route
   }
+  set antenna [check_antennas -report_file $build/6_3_eco_antenna.rpt]
+
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
-  routed_timing
-}
-check_antennas -report_file $build/6_3_eco_antenna.rpt
 
+  set drc [drc_count]
+  if {$drc > 0} {
+    write_db $build/6_3_eco_failed.odb
+    error "eco: round $round left $drc router violations ($build/6_3_eco_drc.rpt)"
+  }
+
+  set results [measure]
+  set clean [report_round $round $results $antenna $drc [expr {([clock seconds] - $start) / 60.0}]]
+}
+if {!$clean} {
+  puts "eco: stopped after [expr {$round - 1}] rounds with misses left"
+}
+
+# reports
+lassign [summary $results] setup hold
+puts [format "routed worst slack: setup %.3f ns, hold %.3f ns" $setup $hold]
+dict for {name result} $results {
+  puts [format "eco: %s setup %.3f ns (%d endpoints) hold %.3f ns" $name [dict get $result setup] \
+    [dict get $result setup_ends] [dict get $result hold]]
+}
 report_worst_slack -max
 report_tns
 report_worst_slack -min
@@ -94,3 +482,4 @@ report_checks -path_delay max -format full_clock_expanded -digits 3 > $build/6_3
 report_checks -path_delay min -format full_clock_expanded -digits 3 > $build/6_3_eco_hold.rpt
 
 write_db $build/6_3_eco.odb
+file delete -force $build/6_3_eco_work.odb
