@@ -39,6 +39,17 @@ if {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
   write_spef $build/6_3_eco.spef
+
+  # the extraction is nominal, and sign-off scales its capacitance by 1.12 at the slow corner and by
+  # 0.88 at the fast one through the SPEF's capacitance unit, as flow/views.tcl does too
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    file copy -force $build/6_3_eco.spef $build/6_3_eco_$corner.spef
+    exec sed -i "0,/^\\*C_UNIT .*/s//*C_UNIT $scale PF/" $build/6_3_eco_$corner.spef
+    if {[exec grep -m1 {^\*C_UNIT} $build/6_3_eco_$corner.spef] ne "*C_UNIT $scale PF"} {
+      error "6_3_eco_$corner.spef: capacitance unit not set to $scale PF"
+    }
+  }
+  file delete $build/6_3_eco.spef
   exit
 }
 
@@ -53,7 +64,9 @@ if {[info exists ::env(ECO_CHECK)]} {
   set ::clock_tree_built 1
   read_constraints $mode
   set_propagated_clock [all_clocks]
-  read_spef $build/6_3_eco.spef
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+  read_spef $build/6_3_eco_$corner.spef
 
   set result [dict create]
   dict set result setup [expr {[sta::worst_slack_cmd max] * 1e9}]
@@ -102,6 +115,8 @@ read_constraints func
 free_test_pins
 skip_forwarded_hold
 set_propagated_clock [all_clocks]
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 # parasitics and checks of a round
 # the checks run side by side on the round's database and parasitics.
@@ -123,7 +138,7 @@ proc finish_session {name session} {
 proc measure {} {
   global build checks
   write_db $build/6_3_eco_work.odb
-  file delete -force $build/6_3_eco.spef
+  file delete -force $build/6_3_eco_slow.spef $build/6_3_eco_fast.spef
   finish_session extract [start_session extract extract]
 
   set sessions {}
@@ -133,7 +148,7 @@ proc measure {} {
     lappend sessions $name [start_session $name $check]
   }
   foreach corner {slow fast} {
-    read_spef -corner $corner $build/6_3_eco.spef
+    read_spef -corner $corner $build/6_3_eco_$corner.spef
   }
   set results {}
   foreach {name session} $sessions {
@@ -381,7 +396,7 @@ for {set round 1} {!$clean && $round <= $rounds} {incr round} {
   global_route -start_incremental
   estimate_parasitics -placement
   foreach corner {slow fast} {
-    read_spef -corner $corner $build/6_3_eco.spef
+    read_spef -corner $corner $build/6_3_eco_$corner.spef
   }
 
   # hold misses of the checks, with the endpoint's earliest arrival before the repair

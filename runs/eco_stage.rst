@@ -10,8 +10,10 @@ measured the way sign-off measures a layout, and the stage stops as soon as a me
 
 Measurement. The round's database is written to 6_3_eco_work.odb, and a session of its own extracts it
 with OpenRCX exactly as sign-off does (the same cut resistances, ``define_process_corner
--ext_model_index 0``, the kit's rcx_patterns.rules) into 6_3_eco.spef. Four sessions then time it side by
-side, each with one corner's libraries and one mode's constraints, propagated clocks and the SPEF:
+-ext_model_index 0``, the kit's rcx_patterns.rules). Its SPEF is written once per corner with sign-off's
+capacitance unit, 1.12 pF at slow and 0.88 pF at fast (6_3_eco_slow.spef, 6_3_eco_fast.spef). Four
+sessions then time it side by side, each with one corner's libraries and one mode's constraints,
+propagated clocks and that corner's SPEF:
 
 ========== ======================================================================
 Session    Finds
@@ -23,8 +25,9 @@ shift fast hold in shift mode
 ========== ======================================================================
 
 Each writes its worst setup and hold slack, the endpoints within 0.05 ns of a hold miss and the pins
-over their slew or capacitance limit (6_3_eco_MODE_CORNER.result and .log). Pins of the pad cells are
-not counted, since their load is the board's 10 pF. The round's line reports the worst of the four:
+over their slew or capacitance limit (6_3_eco_MODE_CORNER.result and .log). The pad cells' board-side
+pins (``pad``) are not counted, since their load is the board's 10 pF. The round's line reports the
+worst of the four:
 
    eco: round N setup S ns hold H ns slew misses N cap misses N antenna nets N drc N (M min)
 
@@ -35,7 +38,7 @@ htx_clk takes the slow pad delay in the fast hold check, so the flow's repair se
 checks out (``skip_forwarded_hold``).
 
 Repair. The repair session holds both corners in func mode, with the test pins free as in the earlier
-stages and with propagated clocks, and reads the round's SPEF. Fill cells are removed first. Changed
+stages and with propagated clocks, and reads the round's SPEFs. Fill cells are removed first. Changed
 nets take the placement estimate until the next extraction. In one round:
 
 1. ``repair_design`` on the extracted slews and loads.
@@ -55,8 +58,8 @@ nets take the placement estimate until the next extraction. In one round:
 
 Routing. Unchanged cells are LOCKED while ``detailed_placement`` legalizes the new and resized ones,
 then PLACED again. The incremental global route (started before the repair, ended with
-``-allow_congestion``) routes the changed nets, every net whose pins or cells changed loses its wires,
-and ``detailed_route`` routes them. A DRT-1231 stop (a pin without an access point) costs the named
+``-allow_congestion``) routes the changed nets, every net whose pins or cells changed loses its wires
+(on the test database none still had any by then), and ``detailed_route`` routes them. A DRT-1231 stop (a pin without an access point) costs the named
 instance's nets their wires and the route runs again, twice at most. Then antennas: with every cell
 held, ``repair_antennas`` places diodes, the diodes' nets are routed again, at most twice. Fill goes in
 last. The stage fails, and writes 6_3_eco_failed.odb, if the router leaves a violation.
@@ -68,56 +71,58 @@ does, because a SPEF node such as ``clk_trunk_1:66`` otherwise reads as a pin of
 Agreement with sign-off
 -----------------------
 
-The measurement sessions were run on sign-off's own layout and SPEF (routed_fill_1). They give sign-off's
-figures to the last digit:
+The stage's extraction and measurement sessions were run on sign-off's own layout (routed_fill_1,
+``ECO_CHECK`` set by hand, flow/eco.tcl as committed here). Both SPEFs equal sign-off's byte for byte
+but for the date line, and the four sessions give sign-off's figures to the last digit:
 
-============ ================== ==================== ===================
-Check        Sign-off           Measurement session  Slew / cap misses
-============ ================== ==================== ===================
-func slow    setup -5.130323    -5.130323            926 / 338 (929 / 340)
-func slow    hold -0.116170     -0.116170
-func fast    hold -0.089559     -0.089559
-shift slow   setup -1.174971    -1.174971
-shift slow   hold -0.228300     -0.228300
-============ ================== ==================== ===================
+=========== ================= ================= ================= ========================
+Check       Setup (ns)        Hold (ns)         Sign-off          Slew / cap pins
+=========== ================= ================= ================= ========================
+func slow   -5.130323         -0.116170         same              929 / 340 (sign-off's)
+func fast   4.674872          -0.089559         same              0 / 200
+shift slow  -1.174971         -0.228300         same              929 / 340
+shift fast  6.159578          -0.089604         same              0 / 200
+=========== ================= ================= ================= ========================
 
-Sign-off's three further slew pins and two capacitance pins are pad pins or ports, which the stage does
-not count.
+The setup figures include recovery (2,027 endpoints at func slow, sign-off's 1,591 setup and 436
+recovery endpoints).
 
 Runs on the test database
 -------------------------
 
 The test database is /var/cache/foggia/eco/6_2_route.odb, a copy of the routed, antenna-repaired and
 filled database of the older channel floorplan (build/foggia/6_2_route.odb of 20 December), run from
-/work/main with ``BUILD=/var/cache/foggia/eco``, 6 threads, on a machine shared with two flow runs.
+/work/main with 6 threads on a machine shared with two flow runs.
 
-Round 0, the input as sign-off would find it (1.2 minutes: extraction 34 s, the four checks 30 s side
-by side)::
+Round 0, the input as sign-off would find it (``ECO_ROUNDS=0``, 1.4 minutes in all, extraction 34 s and
+the four checks 30 s side by side)::
 
-   eco: round 0 setup -4.065 ns hold -0.179 ns slew misses 511 cap misses 242 antenna nets 27 drc - (1 min)
+   eco: round 0 setup -5.331 ns hold -0.205 ns slew misses 812 cap misses 304 antenna nets 27 drc - (1 min)
 
 ========== ============ ========= ========== =====================================================
-Check      Setup (ns)   Failing   Hold (ns)  Worst hold endpoints
+Check      Setup (ns)   Failing   Hold (ns)  Hold misses
 ========== ============ ========= ========== =====================================================
-func slow  -4.065       681       -0.064     u_coef_ram1 SRAM A_DIN[14]
-func fast  4.098        0         -0.035     u_coef_ram1.write_data[10]/D, A_DIN[14], htx_data[2]
-                                             (-0.017)
-shift slow -0.437       16        -0.179     the hrx_data[3] scan head (g2_entry[3]/SCD)
-shift fast 5.829        0         -0.035     as func fast
+func slow  -5.331       2,050     0.006      none
+func fast  4.606        0         -0.049     SRAM A_DIN[14] of u_coef_ram1, htx_data[2] (-0.031),
+                                             a predictor scan input, htx_data[1] (-0.003)
+shift slow -1.242       196       -0.205     the hrx_data[3] scan head (g2_entry[3]/SCD), two
+                                             decimator sample registers
+shift fast 6.140        0         -0.049     as func fast, without the htx outputs
 ========== ============ ========= ========== =====================================================
 
-Setup counts recovery endpoints too, as sign-off's worst slack does. The worst setup path ends in the
-predictor's rotator (vector_x[14]) after two weak gates that take 2.8 ns and 4.9 ns on 233 fF and
-255 fF of extracted wire.
+The worst setup path ends in the predictor's rotator (vector_x[14]) after two weak gates that drive
+233 fF and 255 fF of extracted wire (2.8 ns and 4.9 ns at nominal capacitance).
 
-Round 1 was run twice, and neither run reached its measurement.
+Round 1 was run twice, before the per-corner capacitance scale was added, so their repairs saw the
+nominal capacitance (round 0 then read setup -4.065 ns, 512 slew and 242 capacitance misses). Neither
+reached its measurement.
 
 ========================= ================================ ================================
-Step                      First run (eco_run1)             Second run (eco_run2, as committed)
+Step                      First run (eco_run1)             Second run (eco_run2)
 ========================= ================================ ================================
-repair_design             limits 20% tighter: 351 slew,    as is: 170 slew, 157 capacitance
-                          172 capacitance misses found,    misses found, 102 resized, 99
-                          228 resized, 215 buffers         buffers
+repair_design             limits 20% tighter: 351 slew,    without margins: 170 slew, 157
+                          172 capacitance misses found,    capacitance misses found, 102
+                          228 resized, 215 buffers         resized, 99 buffers
 long-wire driver buffers  42                               158
 repair_timing -setup      buffering allowed: 75 resized,   sizing and pin swaps: 105 resized,
                           20 buffers in, 8 out, 24 swaps   28 swaps
@@ -128,28 +133,41 @@ nets changed              1,685                            1,313
 router, iteration 0       35,872 violations, 10.6 min      31,088 violations, 9.7 min
 iteration 1               16,680, 12.2 min                 13,207, 10.7 min
 iteration 2               14,609, 8.0 min                  12,194, 10.6 min
-iteration 3               12,399, 32.4 min                 still running at the stop
+iteration 3               12,399, 32.4 min                 10,468, 34.7 min
+stopped in iteration 4    12,259, 100 min after the start  10,448, 96 min after the start
 ========================= ================================ ================================
 
 The estimates are the repair session's own, with the changed nets on the placement estimate. The
-repair itself took about 5 minutes, pin access 5.8 minutes. The first run was stopped in the router's
-fifth iteration (12,259 violations); the second was still in its third iteration when the session's
-runs were stopped.
+repair took about 5 minutes and the router's pin access 5.8 minutes.
 
 The router does not route only the changed nets. Its iteration 0 takes as long as on the whole design
 and ends with some 30,000 violations, which then fall slowly, so one round of this stage costs more
-than the stage's whole route did (59 minutes with 12 threads, run full_drt_7). Halving the changes
-(1,313 nets for 1,685) made little difference. Where the violations lie was not seen, since the
-router writes its report only at the end.
+than the stage's whole route did (59 minutes with 12 threads, run full_drt_7). Changing 1,313 nets
+instead of 1,685 made little difference. Where the violations lie was not seen, since the router
+writes its report only at the end.
+
+The committed script was then run through a whole round with the router left out (a copy whose route
+step only writes an empty violation report, ``ECO_ROUNDS=1``, 5.2 minutes in all). It passed every step
+and wrote its database and reports. On the scaled capacitance its repair found 256 slew and 150
+capacitance misses (159 cells resized, 129 buffers), gave 134 long wires a driver buffer, resized 296
+cells and swapped pins on 87 for setup (estimate -0.887 ns), added 11 hold buffers for 90 endpoints
+and delay cells at 7, and changed 1,997 nets. ``repair_antennas`` found 122 violations, most of them on
+the unrouted nets, and placed 259 diodes with every cell held; 82,797 fill cells went in. The round's
+measurement means nothing, since the changed nets had no wires.
+
+The second run's script differs from the committed one in three ways: the capacitance scale per
+corner, the pad cells' core-side pins (``c2p``, ``p2c``) counted as slew and capacitance misses, and
+the router's report deleted before each route. The recovery and gated-clock checks are also switched
+on explicitly now, as they already were by default.
 
 Not checked
 -----------
 
-* The stage's own extraction writes the nominal capacitance (``*C_UNIT 1 PF``), while sign-off scales it
-  by 1.12 at slow and 0.88 at fast through that unit; the agreement above was measured on sign-off's own
-  SPEF. The stage's SPEF needs the same scale per corner, as flow/views.tcl already gives it.
+* No round was completed with the router, so the stage has produced no repaired layout, and the
+  router's handling of a DRT-1231 stop was never exercised.
 * The typical corner, which sign-off also times, is not measured by the stage.
-* Recovery (the reset tree, -0.85 ns at slow on the test database) is left to the reset-tree stage.
+* Recovery (the reset tree, -0.85 ns at slow on the test database at nominal capacitance) is left to
+  the reset-tree stage.
 * Capacitance misses on wires led round the channels need repeaters along the route. The driver buffer
   of step 2 meets the slew limit on such a wire, not the 300 fF limit.
 * The sign-off DRC decks, LVS and the ``signoff`` command were not run on the stage's output.
