@@ -34,6 +34,15 @@ repair_design
 repair_setup -placement -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
+
+# sizing after legalization
+# the repairs place their buffers on top of other cells, and legalization then spreads them over the
+# rows. On the rows floorplan that took setup from -0.22 ns at the end of the repair to -1.43 ns (TNS
+# -214). A sizing-only repair on the legalized placement brings it back to -0.09 ns (TNS -1.8) without
+# new cells (runs/cts_legalization.rst).
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_buffering
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect

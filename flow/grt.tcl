@@ -19,15 +19,15 @@ free_test_pins
 skip_forwarded_hold
 
 # global route
-# the lower layers are derated a little more than the upper ones, for the detailed router's pin access.
-# At 0.65 and 0.5 on Metal2 and Metal3, and at 0.5 and 0.4, the route had not converged after thirty
-# extra iterations; at 0.3, 0.2, 0.1 and 0.1 it ends with its overflow at the coefficient channels' east
-# mouths. With the channels at 150 um it ends with no overflow and no extra iteration (run grt_7). The run
-# goes on through congestion so that its report and database can be read.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+# the lower layers are derated most, for the detailed router's pin access and to move long wires up. At
+# 0.3, 0.2, 0.1 and 0.1 the rows floorplan's route left Metal4 and Metal5 at 16% and 6% use, and the
+# detailed router began with 52,009 violations and took 103 minutes. At 0.65, 0.5, 0.15 and 0.15 the
+# same database routes globally with no overflow, Metal2 to Metal5 at 47%, 41%, 30% and 16%, and 4%
+# more wire (runs/route_layers.rst).
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 tee -variable grt_log [list global_route -congestion_report_file $build/6_1_grt_congestion.rpt -allow_congestion -verbose]
 set overflow -1
 foreach line [split $grt_log \n] {
