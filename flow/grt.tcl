@@ -19,15 +19,14 @@ free_test_pins
 skip_forwarded_hold
 
 # global route
-# the lower layers are derated most, for the detailed router's pin access and to move long wires up. At
-# 0.3, 0.2, 0.1 and 0.1 the rows floorplan's route left Metal4 and Metal5 at 16% and 6% use, and the
-# detailed router began with 52,009 violations and took 103 minutes. At 0.65, 0.5, 0.15 and 0.15 the
-# same database routes globally with no overflow, Metal2 to Metal5 at 47%, 41%, 30% and 16%, and 4%
-# more wire (runs/route_layers.rst).
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# the lower layers are derated a little more than the upper ones, for the detailed router's pin access.
+# Stronger derating (0.65, 0.5, 0.15 and 0.15) took most wire off Metal2 and Metal3, but on the rows
+# floorplan the route then needed 17 extra iterations against overflow, and its detours took setup
+# from -0.26 ns at placement to -5.59 ns against -1.24 ns with these values (runs/route_layers.rst).
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 tee -variable grt_log [list global_route -congestion_report_file $build/6_1_grt_congestion.rpt -allow_congestion -verbose]
 set overflow -1
 foreach line [split $grt_log \n] {

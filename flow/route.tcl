@@ -1,5 +1,5 @@
 source flow/kit.tcl
-set_thread_count 8
+set_thread_count 12
 set build $::env(BUILD)
 
 read_db $build/6_1_grt.odb
