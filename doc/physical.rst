@@ -69,7 +69,7 @@ Insertion from the pad is at most 3.5 ns and skew at most 0.6 ns at every corner
 
 An SRAM's input pins need about 1.0 ns of hold at slow (0.85 ns on the address), against about 0.35 ns of clock-to-output from the register beside them. Each SRAM clock pin is therefore balanced to arrive 0.3 ns before its pin registers, which also gives the read path time, and hold repair adds the rest as delay cells. The lead counts against the skew limit, which the project's check measures over every register and SRAM clock pin.
 
-After the tree, clocks are propagated in every later stage, and setup and hold are repaired at the slow and fast corners. Port budgets count from each clock's edge at its pad, as the specification states them, so the insertion inside the chip is part of every port path.
+After the tree, clocks are propagated in every later stage, and setup and hold are repaired at the slow and fast corners. The clock-tree stage legalizes after its hold repair and then sizes cells once more for setup, because legalization spreads the repairs' new cells over full rows (runs/cts_legalization.rst). Port budgets count from each clock's edge at its pad, as the specification states them, so the insertion inside the chip is part of every port path.
 
 Reset tree
 ----------
@@ -101,11 +101,11 @@ The sizing rests on an estimated 75 mW (1.25 times the top of a 40 to 60 mW esti
 Routing
 -------
 
-Signals and clocks route on Metal2 to Metal5, with Metal1 left to the cells' pins and rails and the top metals to the grid. Global routing derates Metal2 by 0.3, Metal3 by 0.2 and Metal4 and Metal5 by 0.1, which keeps the two lower layers a little sparser for the detailed router's pin access.
+Signals and clocks route on Metal2 to Metal5, with Metal1 left to the cells' pins and rails and the top metals to the grid. Global routing derates Metal2 by 0.3, Metal3 by 0.2 and Metal4 and Metal5 by 0.1, which keeps the two lower layers a little sparser for the detailed router's pin access. It leaves Metal4 and Metal5 at 16% and 6% of their capacity, and the detailed route takes about 100 minutes at 8 threads. A stronger derating (0.65, 0.5, 0.15 and 0.15) moved the long wires up, but its detours around the cleared overflow took setup at global route from -1.24 to -5.59 ns (runs/route_layers.rst).
 
 Wire parasitics in every stage come from flow/layers.tcl, whose layer and via values are fitted to the sign-off extraction of the first routed layout (runs/grt_correlation.rst): about 0.44 ohm/um on Metal2 to Metal5, 20 ohm a via, and 0.16 to 0.20 fF/um at the nominal corner, scaled by 1.12 at slow and 0.88 at fast as sign-off scales them. With the platform's values, Metal5 had 2.7 times too little capacitance, and the global route's delay on the worst paths was 23% below the extraction's.
 
-Wires and timing are repaired on the global route's parasitics, and the changed nets are routed again incrementally. That repair sizes, swaps pins and clones, but neither buffers nor removes buffers: buffer removal stopped the incremental route (GRT-0228), and buffering strung chains of up to 42 sg13g2_buf_1 cells onto the worst path. Antenna diodes (sg13g2_antennanp) then go in on the global route's wires, with a 20% margin, and the design is routed globally once more, so that detailed routing runs once. A second, small repair after detailed routing covers what remains. Fill cells go in last, plain fill only, because the kit's decap cells break its Metal1 spacing rule next to some cells. An ECO stage then extracts the routed wires as sign-off does, repairs what misses, and routes again only the nets whose cells were added, resized or moved.
+Wires and timing are repaired on the global route's parasitics, and the changed nets are routed again incrementally. That repair sizes, swaps pins and clones, but neither buffers nor removes buffers: buffer removal stopped the incremental route (GRT-0228), and buffering strung chains of up to 42 sg13g2_buf_1 cells onto the worst path. Antenna diodes (sg13g2_antennanp) then go in on the global route's wires, with a 20% margin, and the design is routed globally once more, so that detailed routing runs once. A second, small repair after detailed routing covers what remains. Fill cells go in last, plain fill only, because the kit's decap cells break its Metal1 spacing rule next to some cells. An ECO stage (flow/eco.tcl, runs/eco_stage.rst) then extracts the routed wires as sign-off does and times them in each mode and corner. It moves clock branches that routing has put off the median arrival by more than 0.1 ns, by changing the size of their delay cells, repairs slew, capacitance and fanout, sizes cells for setup, and puts delay cells in front of every endpoint within 0.02 ns of a hold miss. Only the nets whose cells were added, resized or moved are routed again, since the detailed router keeps every other wire.
 
 Stream-out
 ----------

@@ -8,7 +8,11 @@ set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.
 
 # the timing checks of a round, each mode and corner in a session of its own as in sign-off
 set checks {{func slow} {func fast} {shift slow} {shift fast}}
-set hold_margin 0.05
+
+# the measurement is sign-off's own, so the hold margin only covers the reroute of the changed nets.
+# Endpoints within the window are recorded, so that a change's cost can be set against their slack.
+set hold_margin 0.02
+set hold_window 0.3
 
 # pins over their slew or capacitance limit, less the pad cells' board side, whose load is 10 pF
 proc limit_misses {kind} {
@@ -73,7 +77,7 @@ if {[info exists ::env(ECO_CHECK)]} {
   dict set result setup_ends [sta::endpoint_violation_count max]
   dict set result hold [expr {[sta::worst_slack_cmd min] * 1e9}]
   set holds {}
-  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $hold_margin] {
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $hold_window] {
     lappend holds [list [get_full_name [$end pin]] [expr {[$end slack] * 1e9}]]
   }
   dict set result holds $holds
@@ -88,7 +92,7 @@ if {[info exists ::env(ECO_CHECK)]} {
   exit
 }
 
-set_thread_count 6
+set_thread_count 12
 read_db $build/6_2_route.odb
 
 # a net named like a cell can't take its parasitics from a SPEF, whose node names read as that cell's
@@ -174,6 +178,16 @@ proc summary {results} {
   return [list $setup $hold [llength [lsort -unique $slew]] [llength [lsort -unique $cap]]]
 }
 
+# hold slack in ns of every endpoint within the window, in this session's view
+proc session_holds {} {
+  global hold_window
+  set holds [dict create]
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $hold_window] {
+    dict set holds [get_full_name [$end pin]] [expr {[$end slack] * 1e9}]
+  }
+  return $holds
+}
+
 # hold by delay cells
 # delay cells go in front of the endpoint until its earliest arrival, the least over both corners, has
 # grown by the amount needed. An output port's cells go in front of its pad, since a port has no arrival
@@ -213,7 +227,9 @@ proc delay_endpoint {name needed} {
       -buffer_name eco_hold_$delay_count -net_name eco_hold_net_$delay_count
     set added [expr {[earliest_arrival $pin] - $start}]
     if {[get_property $pin slack_max] < $setup_floor} {
-      puts [format "eco: %s short of hold by %.3f ns, since more delay would break setup" $name [expr {($needed - $added) * 1e9}]]
+      if {$added < $needed} {
+        puts [format "eco: %s short of hold by %.3f ns, since more delay would break setup" $name [expr {($needed - $added) * 1e9}]]
+      }
       break
     }
   }
@@ -248,6 +264,136 @@ proc buffer_long_wires {} {
     incr count
   }
   return $count
+}
+
+# clock branches on extracted wires
+# the clock-tree stage balances its branches on placement parasitics, and the routed wires then move
+# each branch by its own amount. Every branch below a clock gate, and every SRAM clock pin, is measured
+# here at the slow corner against the median of all register clock pins. A branch that is off by more
+# than the tolerance has the delay cells in front of it changed by one size at a time, or gets a new
+# one, and the next round measures again. An SRAM's clock pin is aimed at sram_lead before the median,
+# as in the clock-tree stage.
+set sram_lead 0.3
+set branch_tolerance 0.1
+set delay_sizes {sg13g2_buf_2 0.10 sg13g2_dlygate4sd1_1 0.20 sg13g2_dlygate4sd2_1 0.28 sg13g2_dlygate4sd3_1 0.56}
+set clock_delay_count 0
+
+proc late_arrival {pin} {
+  get_property $pin arrival_max_rise
+}
+
+# the clock gate above a register clock pin, or NULL for the ungated tree
+proc clock_gate_above {pin} {
+  set net [$pin getNet]
+  for {set level 0} {$level < 16 && $net ne "NULL"} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+# the delay cells that feed a branch input, nearest first
+proc delay_chain {input} {
+  set chain {}
+  set net [$input getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_delay_* [[$driver getInst] getName]]} break
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+# one branch moved by about shift ns (positive is later)
+proc shift_branch {input shift} {
+  global delay_sizes clock_delay_count
+  set steps [dict create {*}$delay_sizes]
+  set names [dict keys $steps]
+  set changed 0
+  foreach inst [delay_chain $input] {
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $names $master]
+    if {$index < 0} continue
+    set next [expr {$shift > 0 ? $index + 1 : $index - 1}]
+    if {$next < 0 || $next >= [llength $names]} continue
+    set step [expr {[dict get $steps [lindex $names $next]] - [dict get $steps $master]}]
+    if {abs($step) > abs($shift) + 0.05} continue
+    replace_cell [$inst getName] [lindex $names $next]
+    set shift [expr {$shift - $step}]
+    incr changed
+    if {abs($shift) < 0.05} break
+  }
+  # a branch that is still late, with no delay cell left to shrink, moves up the tree by one buffer
+  # where the net above has room under the fanout limit of 8
+  if {$shift <= -0.1} {
+    set net [$input getNet]
+    set driver [[$net getFirstOutput] getInst]
+    set above [$driver findITerm A]
+    if {$above ne "NULL" && [string match clkbuf* [$driver getName]]} {
+      set upper_loads [llength [lmap pin [[$above getNet] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
+      if {$upper_loads < 8} {
+        $input disconnect
+        $input connect [$above getNet]
+        incr changed
+        if {![llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]} {
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+  }
+  if {$shift >= 0.1} {
+    incr clock_delay_count
+    set name eco_clock_delay_$clock_delay_count
+    set pin [get_pins "[[$input getInst] getName]/[[$input getMTerm] getName]"]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name $name -net_name ${name}_net
+    incr changed
+  }
+  return $changed
+}
+
+proc balance_clock_branches {} {
+  global sram_lead branch_tolerance
+  set register_arrivals {}
+  set branches [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [late_arrival $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict set branches $iterm [list $arrival]
+      continue
+    }
+    lappend register_arrivals $arrival
+    set gate [clock_gate_above $iterm]
+    if {$gate ne "NULL"} {
+      dict lappend branches [$gate findITerm CLK] $arrival
+    }
+  }
+  set sorted [lsort -real $register_arrivals]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  set moved 0
+  set changed 0
+  dict for {input arrivals} $branches {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set target [expr {[[[$input getInst] getMaster] isBlock] ? $median - $sram_lead : $median}]
+    set offset [expr {$target - $mean}]
+    if {abs($offset) <= $branch_tolerance} continue
+    set count [shift_branch $input $offset]
+    if {$count} {
+      incr moved
+      incr changed $count
+    }
+  }
+  puts [format "eco: clock median %.3f ns, range %.3f to %.3f ns, %d branches moved with %d delay cell changes" \
+    $median [lindex $sorted 0] [lindex $sorted end] $moved $changed]
 }
 
 # the instances and the pins of every net, to find what a repair changed
@@ -375,7 +521,9 @@ proc report_round {round results antenna drc minutes} {
 }
 
 # rounds
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+# a round costs about 45 minutes at this size, most of it in three detailed routes, so one round is the
+# default and ECO_ROUNDS allows more.
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 set start [clock seconds]
 set results [measure]
 set antenna [check_antennas -report_file $build/6_3_eco_antenna.rpt]
@@ -399,37 +547,41 @@ for {set round 1} {!$clean && $round <= $rounds} {incr round} {
     read_spef -corner $corner $build/6_3_eco_$corner.spef
   }
 
-  # hold misses of the checks, with the endpoint's earliest arrival before the repair
-  set misses [dict create]
+  # hold as sign-off measured it, and as this session sees it before any change
+  set measured [dict create]
   dict for {name result} $results {
     foreach miss [dict get $result holds] {
       lassign $miss endpoint slack
-      if {![dict exists $misses $endpoint] || [lindex [dict get $misses $endpoint] 0] > $slack} {
-        dict set misses $endpoint [list $slack [earliest_arrival [hold_target $endpoint]]]
+      if {![dict exists $measured $endpoint] || [dict get $measured $endpoint] > $slack} {
+        dict set measured $endpoint $slack
       }
     }
   }
+  set hold_before [session_holds]
+
+  balance_clock_branches
 
   # repair on the extracted wires
   # every new cell and net has to be fitted into the routed layout, so the setup repair only sizes
   # cells and swaps pins.
   repair_design
   puts "eco: [buffer_long_wires] long wires given a driver buffer"
-  repair_timing -setup -repair_tns 100 -max_iterations 60 -sequence sizeup,swap
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -repair_tns 100 -sequence sizeup,swap
 
-  # hold that this session does not time (shift mode, the forwarded clock's outputs), or that
-  # repair_timing left (RSZ-0064). A check's slack counts the delay that the repair has added since.
+  # hold from the measurement sessions
+  # this session's own hold view is not sign-off's. With both corners loaded, the divided clocks take
+  # the slow corner's latency at the fast one, and on the rows trial repair_timing -hold found 154
+  # endpoints where sign-off found 12 (runs/eco_stage.rst). So an endpoint's slack is the one that a
+  # measurement session found, less what the changes above have cost it in this session's view. An
+  # endpoint outside the measured window counts at the window's edge.
+  set hold_after [session_holds]
   set needs [dict create]
-  dict for {endpoint miss} $misses {
-    lassign $miss slack arrival
-    set gained [expr {([earliest_arrival [hold_target $endpoint]] - $arrival) * 1e9}]
-    dict set needs $endpoint [expr {$hold_margin - $slack - $gained}]
-  }
-  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -slack_max 0] {
-    set endpoint [get_full_name [$end pin]]
-    set need [expr {$hold_margin - [$end slack] * 1e9}]
-    if {![dict exists $needs $endpoint] || [dict get $needs $endpoint] < $need} {
+  foreach endpoint [lsort -unique [concat [dict keys $measured] [dict keys $hold_after]]] {
+    set slack [expr {[dict exists $measured $endpoint] ? [dict get $measured $endpoint] : $hold_window}]
+    set earlier [expr {[dict exists $hold_before $endpoint] ? [dict get $hold_before $endpoint] : $hold_window}]
+    set later [expr {[dict exists $hold_after $endpoint] ? [dict get $hold_after $endpoint] : $hold_window}]
+    set need [expr {$hold_margin - $slack + max(0.0, $earlier - $later)}]
+    if {$need > 0} {
       dict set needs $endpoint $need
     }
   }
@@ -444,6 +596,10 @@ for {set round 1} {!$clean && $round <= $rounds} {incr round} {
   place_changed $before
   global_route -end_incremental -allow_congestion
   set touched [touched_nets $before]
+  # a round changes hundreds of nets, and a count near the whole design means a fault in the stage
+  if {[llength $touched] > 10000} {
+    error "eco: round $round would route [llength $touched] nets again"
+  }
   puts "eco: round $round, [llength $touched] nets changed, [destroy_wires $touched] of them still had wires"
   route
 

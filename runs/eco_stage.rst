@@ -5,7 +5,7 @@ Design
 ------
 
 flow/eco.tcl repairs the routed database (6_2_route.odb) on extracted parasitics and writes
-6_3_eco.odb. It works in rounds, at most three (``ECO_ROUNDS`` sets another limit). Every round is
+6_3_eco.odb. It works in rounds, one by default (``ECO_ROUNDS`` sets more), since a round costs about 45 minutes. Every round is
 measured the way sign-off measures a layout, and the stage stops as soon as a measurement is clean.
 
 Measurement. The round's database is written to 6_3_eco_work.odb, and a session of its own extracts it
@@ -41,20 +41,28 @@ Repair. The repair session holds both corners in func mode, with the test pins f
 stages and with propagated clocks, and reads the round's SPEFs. Fill cells are removed first. Changed
 nets take the placement estimate until the next extraction. In one round:
 
-1. ``repair_design`` on the extracted slews and loads.
-2. Long wires: a pin still over its slew or capacitance limit on extracted wires lies on a net that the
+1. Clock branches: every branch below a clock gate and every SRAM clock pin is measured at the slow
+   corner against the median of all register clock pins (an SRAM's pin against the median less the
+   clock-tree stage's 0.3 ns lead). A branch more than 0.1 ns off has the delay cells in front of it
+   changed by one size (sg13g2_buf_2, dlygate4sd1, sd2, sd3), gets one more sg13g2_dlygate4sd1_1 if
+   early, or moves one buffer up the tree if late with no delay cell left, where the net above has
+   fewer than eight loads.
+2. ``repair_design`` on the extracted slews and loads.
+3. Long wires: a pin still over its slew or capacitance limit on extracted wires lies on a net that the
    router led round a channel, which the placement estimate cannot see. Its driver gets a
    sg13g2_buf_8. On the test database the capacitance misses carry 0.7 to 1.6 fF per micrometre of
    their pins' spread, against 0.24 fF on average. The net of ``u_coef_ram1.rdata[23]`` spans 690 um
    between its pins, and its global route runs through 3,571 um of guides, out to x = 1,505 um and
    back.
-3. ``repair_timing -setup`` by cell sizing and pin swaps only, at most 60 iterations.
-4. ``repair_timing -hold -hold_margin 0.05``.
-5. Hold that the session does not time, or that step 4 left (RSZ-0064): every endpoint that a
-   measurement session found within 0.05 ns of a miss gets sg13g2_dlygate4sd1_1 cells in front of it
-   (``insert_buffer -load_pins``), until its earliest arrival has grown by the shortfall less what
-   step 4 added there. An output port's cells go in front of its pad. A cell that would make the pin
-   miss setup is the last.
+4. ``repair_timing -setup`` by cell sizing and pin swaps only.
+5. Hold: every endpoint that a measurement session found within 0.02 ns of a miss gets
+   sg13g2_dlygate4sd1_1 cells in front of it (``insert_buffer -load_pins``), until its earliest
+   arrival has grown by the shortfall less what the steps before have added there. Registers whose
+   clock branch moved in step 1 are also checked in the repair session itself. An output port's cells
+   go in front of its pad. A cell that would make the pin miss setup is the last. The repair
+   session's own hold view is not used otherwise: with both corners loaded, the divided clocks take
+   the slow corner's latency at the fast one, and on the rows trial ``repair_timing -hold`` found 154
+   endpoints where the measurement sessions found 12 below 0.05 ns, and put in 97 hold buffers.
 
 Routing. Unchanged cells are LOCKED while ``detailed_placement`` legalizes the new and resized ones,
 then PLACED again. The incremental global route (started before the repair, ended with
@@ -160,14 +168,60 @@ corner, the pad cells' core-side pins (``c2p``, ``p2c``) counted as slew and cap
 the router's report deleted before each route. The recovery and gated-clock checks are also switched
 on explicitly now, as they already were by default.
 
+One round on the rows trial
+---------------------------
+
+The stage was run from a copy of flow/eco.tcl on the routed database of the rows trial (rows_r1, the
+layout of the last whole sign-off, routed without ECO), ``ECO_ROUNDS=1``, 6 threads beside a flow run of
+8. That copy still repaired hold with ``repair_timing -hold`` in the repair session and had no clock
+branch step. Round 0 gave sign-off's own figures for that layout (setup -0.907 ns, hold -0.172 ns,
+7 slew and 8 capacitance pins, 19 antenna nets).
+
+================================== =====================================================
+Step                               Result
+================================== =====================================================
+repair_design                      3 slew, 30 fanout, 10 capacitance misses; 4 resized,
+                                   49 buffers in 42 nets
+long-wire driver buffers           6
+repair_timing -setup               90 resized, 106 pin swaps (695 endpoints in the
+                                   session's view)
+repair_timing -hold                154 endpoints, 97 hold buffers
+delay cells                        11 endpoints
+nets changed                       789
+detailed route                     pin access 5.1 min; 4,508 violations after the first
+                                   pass (3.2 min), 1,274, 1,166, 107, 16, 3, 3, 0 after
+                                   the eighth; 11.5 min of routing
+antennas, first pass               30 nets, 46 diodes; rerouted in 6.7 min, 0 violations
+antennas, second pass              3 nets, 3 diodes; rerouted
+whole round                        44 min
+================================== =====================================================
+
+::
+
+   eco: round 0 setup -0.907 ns hold -0.172 ns slew misses 7 cap misses 8 antenna nets 19 drc - (1 min)
+   eco: round 1 setup -1.244 ns hold 0.045 ns slew misses 10 cap misses 0 antenna nets 0 drc 0 (44 min)
+
+On the rows floorplan the router converged where the channel floorplan's had not: the changed nets were
+about as many (789 against 1,313), but its first pass left 4,508 violations instead of some 31,000. A
+plain detailed route of 20 delay cells on the same database (4 threads) took 15 minutes and began with
+21 violations, so the router keeps the wires of the nets it does not have to route.
+
+The round closed hold, capacitance and antennas and left the router clean, but setup got worse (-1.244
+against -0.907 ns, on fewer endpoints, 319 against 476) and 10 slew pins appeared. The new worst path
+runs from the estimator's state register to its state register, and an sg13g2_o21ai_1 on it now takes
+0.754 ns. The 97 hold buffers of the repair session's own hold view were not needed by sign-off's
+measurement (12 endpoints below 0.05 ns), and the stage now takes hold from the measurement sessions
+only, as described above. Whether that recovers the setup was not run.
+
 Not checked
 -----------
 
-* No round was completed with the router, so the stage has produced no repaired layout, and the
-  router's handling of a DRT-1231 stop was never exercised.
+* The router's handling of a DRT-1231 stop has never been exercised (no run met one).
+* The rows-trial round ran with an earlier copy of the stage (hold from the repair session, no clock
+  branch step). The committed stage was run on that database only with the router left out.
 * The typical corner, which sign-off also times, is not measured by the stage.
 * Recovery (the reset tree, -0.85 ns at slow on the test database at nominal capacitance) is left to
   the reset-tree stage.
 * Capacitance misses on wires led round the channels need repeaters along the route. The driver buffer
-  of step 2 meets the slew limit on such a wire, not the 300 fF limit.
+  of step 3 meets the slew limit on such a wire, not the 300 fF limit.
 * The sign-off DRC decks, LVS and the ``signoff`` command were not run on the stage's output.
