@@ -126,7 +126,7 @@ clean-flow:
 # target fails if any of them failed.
 .PHONY: signoff signoff-checks
 signoff: $(BUILD)/6_final.gds views
-	signoff run signoff/foggia.toml -j 8 --record --out build/signoff/foggia > build/signoff_foggia.log 2>&1; \
+	signoff run signoff/foggia.toml -j 12 --record --out build/signoff/foggia > build/signoff_foggia.log 2>&1; \
 	  status=$$?; tail -60 build/signoff_foggia.log; \
 	  grep -q '^SIGNOFF PASS' build/signoff_foggia.log || status=1; \
 	  $(MAKE) signoff-checks || status=1; \

@@ -266,6 +266,31 @@ proc buffer_long_wires {} {
   return $count
 }
 
+# weak drivers on failing paths
+# a gate of the weakest size that drives a routed wire on a path that misses setup often has no larger
+# size in the kit (sg13g2_a22oi_1, sg13g2_nand3b_1, sg13g2_o21ai_1), so sizing cannot help it. On the
+# rows trial 42 such outputs had a slew over 0.6 ns at slow, among them the worst path's nand3b_1
+# (0.97 ns). Each gets a buffer on its output net.
+set slow_slew 0.6
+
+proc buffer_weak_drivers {} {
+  global wire_count slow_slew
+  set count 0
+  foreach pin [get_pins -hierarchical -filter "direction == output" */Y] {
+    if {[get_property $pin slack_max] >= 0 || [get_property $pin slew_max] < $slow_slew} continue
+    if {![regexp {_1$} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [sta::is_clock $pin]} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    incr wire_count
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_wire_$wire_count -net_name eco_wire_net_$wire_count
+    incr count
+  }
+  return $count
+}
+
 # clock branches on extracted wires
 # the clock-tree stage balances its branches on placement parasitics, and the routed wires then move
 # each branch by its own amount. Every branch below a clock gate, and every SRAM clock pin, is measured
@@ -566,6 +591,7 @@ for {set round 1} {!$clean && $round <= $rounds} {incr round} {
   # cells and swaps pins.
   repair_design
   puts "eco: [buffer_long_wires] long wires given a driver buffer"
+  puts "eco: [buffer_weak_drivers] weak drivers on failing paths given a buffer"
   repair_timing -setup -repair_tns 100 -sequence sizeup,swap
 
   # hold from the measurement sessions

@@ -42,3 +42,10 @@ grt_nobuf_1,rows trial placement; repair without buffering or buffer removal,glo
 rows_r1,rows trial routed with the routing stage's diodes; no ECO,whole sign-off (SIGNOFF FAIL; drc one off-grid rule),-0.907,-151.1,-0.172,,0,,76663,f676cbd+
 full_place_8,reset tree not yet; chains taken out and repaired by sizing only,place,-1.97,-516.22,-0.62,,,,76663,67901f2
 full_grt_8,reset tree; chains re-buffered at placement; diodes at global route,global route (257+23+6 diodes; full reroute),-1.12,-321.43,0.03,0,,,76663,518f566
+full_cts_9,reset tree; fanout guard in the clock lift,clock-tree repair (legalization after hold repair spread 980 new buffers),-1.43,-213.86,0.04,,,,76663,e4216ff
+cts_sized_trial,full_cts_9 database; one sizing-only repair after legalization,clock-tree repair,-0.089,-1.8,,,,,76663,scratch
+full_cts_10,sizing-only repair after legalization,clock-tree repair,-0.26,-4.55,0.04,,,,76663,55fdadc
+full_grt_10a,layer derating 0.65/0.5/0.15/0.15 (17 extra iterations),global route before repair,-5.59,,-0.29,0,,,76663,55fdadc
+grt_derating_old,full_cts_10 database; derating 0.3/0.2/0.1/0.1,global route before repair (scratch),-1.24,-785.78,,0,,,76663,scratch
+full_grt_10,derating 0.3/0.2/0.1/0.1; repair by sizing; diodes,global route,-1.69,-420.51,0.05,0,,,76663,0b71c85
+eco_rows_1,rows_r1 routed database; one ECO round (hold from the repair session; no clock step),ECO round with detailed route (44 min),-1.244,,0.045,,0,,76663,scratch
