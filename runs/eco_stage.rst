@@ -54,8 +54,11 @@ nets take the placement estimate until the next extraction. In one round:
    their pins' spread, against 0.24 fF on average. The net of ``u_coef_ram1.rdata[23]`` spans 690 um
    between its pins, and its global route runs through 3,571 um of guides, out to x = 1,505 um and
    back.
-4. ``repair_timing -setup`` by cell sizing and pin swaps only.
-5. Hold: every endpoint that a measurement session found within 0.02 ns of a miss gets
+4. Weak drivers: an output of the weakest size (``_1``) with a slew over 0.6 ns at slow on a path that
+   misses setup gets an sg13g2_buf_4 at the driver. Many such gates (sg13g2_a22oi_1, nand3b_1,
+   o21ai_1) have no larger size in the kit, so sizing cannot help them.
+5. ``repair_timing -setup`` by cell sizing and pin swaps only.
+6. Hold: every endpoint that a measurement session found within 0.02 ns of a miss gets
    sg13g2_dlygate4sd1_1 cells in front of it (``insert_buffer -load_pins``), until its earliest
    arrival has grown by the shortfall less what the steps before have added there. Registers whose
    clock branch moved in step 1 are also checked in the repair session itself. An output port's cells
@@ -212,6 +215,32 @@ runs from the estimator's state register to its state register, and an sg13g2_o2
 0.754 ns. The 97 hold buffers of the repair session's own hold view were not needed by sign-off's
 measurement (12 endpoints below 0.05 ns), and the stage now takes hold from the measurement sessions
 only, as described above. Whether that recovers the setup was not run.
+
+Steps weighed with the router left out
+--------------------------------------
+
+Copies of the stage whose route step only wrote an empty violation report were run on the rows trial's
+database (3 or 4 threads, one round each). The changed nets then carry no detailed wires, so the
+figures only compare the steps with one another; they are no layout's timing.
+
+============================================== ============= ==========
+Copy                                           Setup (ns)    Endpoints
+============================================== ============= ==========
+input (round 0, sign-off's figure)             -0.907        476
+all steps, sizing capped at 60 iterations      -1.226        209
+no setup sizing                                -1.748
+no clock branch step                           -1.219
+sizing without the cap                         -1.206        162
+no repair_design and no long-wire buffers      -1.122        224
+all steps and weak-driver buffers (committed)  -0.417        74
+============================================== ============= ==========
+
+Without the weak-driver buffers every copy ended worse than its input. The worst path of the copy
+without repair_design ran through an sg13g2_o21ai_1 that drove 58 fF at 0.84 ns, on a net whose
+extracted capacitance had grown from 24 fF; why that net's wire changed in a round that routed
+nothing was not found. A first try of the committed hold step overwrote the round's snapshot with a
+number, so that every net counted as changed (100,395) and lost its wires; the stage now stops a round
+that would route more than 10,000 nets.
 
 Not checked
 -----------

@@ -14,7 +14,9 @@ The coefficient SRAMs now stand in two rows along the north and south core edges
 
 The last whole `signoff run signoff/foggia.toml` judged `rows_r1`, the rows trial routed to the end by the routing stage, with no ECO round (`runs/rows_signoff.rst`, 5,081 s): `SIGNOFF FAIL`, 23 checks passed. Closed there: placement, macros, grid, routing, corners, parasitics, sdc, constrained, exceptions, equiv, rtl, structure, crossings, size, gatesim, power and IR, LVS, bench, coverage, mutants, goals and the clock-pin slew. Open: setup (-0.907 ns, the estimator's state decode), hold (-0.153 ns at fast on predictor scan inputs, -0.044 ns at `htx_data[2]`, -0.172 ns in shift), 7 slew and 8 capacitance pins, 25 clock buffers over the fanout limit, 19 antenna nets, and one DRC rule (the TopMetal2 pad-strap fingers off the 5 nm grid). The lock, clocks and record failures of that run were stale files, fixed since. The project's clock check fails on it (skew 0.786 ns at slow).
 
-Fixed in the flow since that layout, and not yet in a routed layout: the pad-strap grid, the fanout guard of the clock lift, per-corner wire capacitance, a designed reset tree (recovery slack 6.1 ns at slow on placement parasitics, `runs/reset_tree.rst`), repair at global route without rebuffer chains, antenna diodes at global route, trunk and tap nets named apart from their buffers, metal fill from the density rules (`runs/metal_fill.rst`), and hand-off views with a read-back (`runs/handoff_views.rst`). The ECO stage on the routed database is being rewritten and has not run on a layout of the flow, so `make signoff` has not run end to end. Figures below name their run; the repository's scripts are those of this commit.
+Fixed in the flow since that layout: the pad-strap grid, the fanout guard of the clock lift, per-corner wire capacitance, a designed reset tree (`runs/reset_tree.rst`), repair at global route without rebuffer chains, antenna diodes at global route, metal fill from the density rules (`runs/metal_fill.rst`), hand-off views with a read-back (`runs/handoff_views.rst`), and a sizing pass after the clock-tree stage's legalization, which had spread the repairs' stacked buffers and cost 1.2 ns of setup (`runs/cts_legalization.rst`).
+
+The ECO stage (`flow/eco.tcl`, `runs/eco_stage.rst`) now completes its rounds. On the rows trial one round routed 789 changed nets clean in 44 minutes and closed hold, capacitance and antennas there, but left setup worse than it found it (-1.244 against -0.907 ns). The stage has since been changed where that round showed faults: hold is taken from sign-off's own measurement instead of the repair session's two-corner view, weak gates on failing paths get a buffer (sizing cannot help the kit's a22oi, nand3b and o21ai, which have one size), clock branches are balanced on the extracted wires, and setup sizing has no iteration cap. A stronger global-route layer derating was tried for the detailed router's sake and dropped, because its detours cost 4.3 ns of setup (`runs/route_layers.rst`). Figures below name their run; the repository's scripts are those of this commit.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
