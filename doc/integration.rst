@@ -372,28 +372,28 @@ The open items of sign-off are listed in signoff/pending with their figures. Tho
      - State
      - Source
    * - sign-off
-     - ``SIGNOFF FAIL`` on routed_fill_1. ``make signoff`` has not run end to end, the ECO round has not run on a routed database, and the rows layout has not been through sign-off.
-     - README, First sign-off of a routed layout
-   * - setup and recovery
-     - setup -5.13 ns at slow (1,591 of 20,996 endpoints), recovery -1.60 ns in func and -1.18 ns in shift
+     - ``SIGNOFF FAIL`` on rows_r1, the rows floorplan's trial routed without an ECO round (23 checks passed). ``make signoff`` has not run end to end.
+     - README, runs/rows_signoff.rst
+   * - setup
+     - -0.907 ns at slow (476 of 20,876 endpoints) on the estimator's state decode; recovery met
      - signoff/pending (foggia:slack)
    * - hold
-     - -0.116 ns at slow and -0.090 ns at fast at a coefficient SRAM data pin, -0.034 ns at the ``htx_data[2]`` output at fast, -0.228 ns from ``hrx_data[3]`` in shift
+     - -0.153 ns at fast on predictor scan inputs, -0.044 ns at the ``htx_data[2]`` output at fast, -0.172 ns in shift from ``mod_data[6]``
      - signoff/pending (foggia:slack)
-   * - slew and capacitance
-     - 929 pins over the slew limit and 340 over the capacitance limit at slow, the worst on the wires of the coefficient channels
+   * - slew, capacitance and fanout
+     - 7 slew and 8 capacitance pins at the capture SRAMs, 25 clock buffers over the fanout limit of 8
      - signoff/pending (foggia:electrical)
    * - clock tree
-     - clk insertion 3.62 ns and skew 1.01 ns at slow, clock-pin slew 413.7 ps at two hclk registers
-     - signoff/pending (clock-insertion, foggia:clocks)
+     - clk insertion 3.050 ns and skew 0.786 ns at slow; the SRAM clock pins are the earliest sinks by design
+     - signoff/pending (clock-insertion)
    * - antennas
-     - 391 nets over the antenna ratio
+     - 19 nets over the antenna ratio
      - signoff/pending (foggia:antenna)
    * - DRC
-     - Metal2 global density 31.0% (at least 35%), 18 windows under 25% fill on Metal2 to Metal5, and 4 TopMetal2 shapes without slits, three of them beside the south and north supply pads. 916 markers of the pads' recommended exit length lie inside the kit's black boxes and are not counted.
+     - one rule, the TopMetal2 pad-strap fingers off the 5 nm grid (fixed in the flow since). 916 markers of the pads' recommended exit length lie inside the kit's black boxes and are not counted.
      - signoff/pending (foggia:drc)
    * - supply pads
-     - IOVDD and IOVSS currents not measured. Core pad currents summed from routed_fill_1 only. The 1 um filler between supply pads was checked only with the pads unrotated (Supply pads that abut).
+     - IOVDD and IOVSS currents not measured. Core pad currents summed from routed_fill_1 and rows_r1 only. The 1 um filler between supply pads was checked only with the pads unrotated (Supply pads that abut).
      - this chapter, Supplies
    * - output load
      - the 10 pF board load is above the output pad's Liberty limit at every corner, and is excepted in sign-off

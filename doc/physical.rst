@@ -101,7 +101,7 @@ The sizing rests on an estimated 75 mW (1.25 times the top of a 40 to 60 mW esti
 Routing
 -------
 
-Signals and clocks route on Metal2 to Metal5, with Metal1 left to the cells' pins and rails and the top metals to the grid. Global routing derates Metal2 by 0.3, Metal3 by 0.2 and Metal4 and Metal5 by 0.1, which keeps the two lower layers a little sparser for the detailed router's pin access. It leaves Metal4 and Metal5 at 16% and 6% of their capacity, and the detailed route takes about 100 minutes at 8 threads. A stronger derating (0.65, 0.5, 0.15 and 0.15) moved the long wires up, but its detours around the cleared overflow took setup at global route from -1.24 to -5.59 ns (runs/route_layers.rst).
+Signals and clocks route on Metal2 to Metal5, with Metal1 left to the cells' pins and rails and the top metals to the grid. Global routing derates Metal2 by 0.3, Metal3 by 0.2 and Metal4 and Metal5 by 0.1, which keeps the two lower layers a little sparser for the detailed router's pin access. It leaves Metal4 and Metal5 at 16% and 6% of their capacity, and the detailed route takes 100 to 120 minutes, most of it in the first three passes and in the last few violations. A stronger derating (0.65, 0.5, 0.15 and 0.15) moved the long wires up, but its detours around the cleared overflow took setup at global route from -1.24 to -5.59 ns (runs/route_layers.rst).
 
 Wire parasitics in every stage come from flow/layers.tcl, whose layer and via values are fitted to the sign-off extraction of the first routed layout (runs/grt_correlation.rst): about 0.44 ohm/um on Metal2 to Metal5, 20 ohm a via, and 0.16 to 0.20 fF/um at the nominal corner, scaled by 1.12 at slow and 0.88 at fast as sign-off scales them. With the platform's values, Metal5 had 2.7 times too little capacitance, and the global route's delay on the worst paths was 23% below the extraction's.
 

@@ -47,3 +47,10 @@ iterations to clear its overflow, ended with none (Metal2 to Metal5 at 47.4%, 41
 The flow keeps 0.3, 0.2, 0.1 and 0.1 (flow/grt.tcl). Detailed routing time is met instead with 12
 threads in the routing stage. Whether a derating between the two keeps the timing and shortens the
 route was not tried.
+
+The detailed route of that flow run (build/foggia, old derating, 12 threads, nothing else heavy on the
+machine) took 120 minutes, 5 of them in pin access. Its passes left 54,731, 30,897, 28,486, 1,477,
+268, 211, 192, 184, 181, 144, 135, 50, 31, 31, 12, 12, 12, 12, 12, 4, 4 and 0 violations: the first
+three passes took about 17 minutes each, and the last 20 violations (11 on Metal2, spacing and shorts)
+took nine passes and about 40 minutes. Twelve threads were no faster than the eight of the trial.
+
