@@ -356,25 +356,6 @@ proc shift_branch {input shift} {
     incr changed
     if {abs($shift) < 0.05} break
   }
-  # a branch that is still late, with no delay cell left to shrink, moves up the tree by one buffer
-  # where the net above has room under the fanout limit of 8
-  if {$shift <= -0.1} {
-    set net [$input getNet]
-    set driver [[$net getFirstOutput] getInst]
-    set above [$driver findITerm A]
-    if {$above ne "NULL" && [string match clkbuf* [$driver getName]]} {
-      set upper_loads [llength [lmap pin [[$above getNet] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
-      if {$upper_loads < 8} {
-        $input disconnect
-        $input connect [$above getNet]
-        incr changed
-        if {![llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]} {
-          odb::dbInst_destroy $driver
-          odb::dbNet_destroy $net
-        }
-      }
-    }
-  }
   if {$shift >= 0.1} {
     incr clock_delay_count
     set name eco_clock_delay_$clock_delay_count

@@ -44,9 +44,10 @@ nets take the placement estimate until the next extraction. In one round:
 1. Clock branches: every branch below a clock gate and every SRAM clock pin is measured at the slow
    corner against the median of all register clock pins (an SRAM's pin against the median less the
    clock-tree stage's 0.3 ns lead). A branch more than 0.1 ns off has the delay cells in front of it
-   changed by one size (sg13g2_buf_2, dlygate4sd1, sd2, sd3), gets one more sg13g2_dlygate4sd1_1 if
-   early, or moves one buffer up the tree if late with no delay cell left, where the net above has
-   fewer than eight loads.
+   changed by one size (sg13g2_buf_2, dlygate4sd1, sd2, sd3), or gets one more sg13g2_dlygate4sd1_1
+   if early. A first version also moved a late branch without delay cells one buffer up the tree and
+   removed the buffer it left; on the flow's layout the repair then stopped on EST-0104 (inconsistent
+   parasitics state), and that move was taken out.
 2. ``repair_design`` on the extracted slews and loads.
 3. Long wires: a pin still over its slew or capacitance limit on extracted wires lies on a net that the
    router led round a channel, which the placement estimate cannot see. Its driver gets a
