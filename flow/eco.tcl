@@ -565,7 +565,8 @@ for {set round 1} {!$clean && $round <= $rounds} {incr round} {
   }
   set hold_before [session_holds]
 
-  balance_clock_branches
+  # the clock branch step (balance_clock_branches) stopped the repair below on EST-0104 on the flow's
+  # layout, after it had resized or added 13 delay cells, so it is left out until that is understood
 
   # repair on the extracted wires
   # every new cell and net has to be fitted into the routed layout, so the setup repair only sizes
