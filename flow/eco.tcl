@@ -545,15 +545,22 @@ for {set round 1} {!$clean && $round <= $rounds} {incr round} {
   # incremental route starts, and the placement estimate follows it: in any other order repair_design
   # stops on EST-0104 or repair_timing on GRT-0703. The global route's estimate itself would stop
   # repair_design (RSZ-0074) wherever the stored guides do not reach a pin, as they do not at the SRAMs.
+  # The clock branch step comes before the placement estimate: resized and added clock cells after it
+  # stopped repair_design on EST-0104 (inconsistent parasitics state).
   suppress_message EST 26
   estimate_parasitics -global_routing
   global_route -start_incremental
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/6_3_eco_$corner.spef
+  }
+  set hold_before [session_holds]
+  balance_clock_branches
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $build/6_3_eco_$corner.spef
   }
 
-  # hold as sign-off measured it, and as this session sees it before any change
+  # hold as sign-off measured it; this session's view before any change is hold_before
   set measured [dict create]
   dict for {name result} $results {
     foreach miss [dict get $result holds] {
@@ -563,10 +570,6 @@ for {set round 1} {!$clean && $round <= $rounds} {incr round} {
       }
     }
   }
-  set hold_before [session_holds]
-
-  # the clock branch step (balance_clock_branches) stopped the repair below on EST-0104 on the flow's
-  # layout, after it had resized or added 13 delay cells, so it is left out until that is understood
 
   # repair on the extracted wires
   # every new cell and net has to be fitted into the routed layout, so the setup repair only sizes

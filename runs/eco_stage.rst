@@ -45,9 +45,11 @@ nets take the placement estimate until the next extraction. In one round:
    corner against the median of all register clock pins (an SRAM's pin against the median less the
    clock-tree stage's 0.3 ns lead). A branch more than 0.1 ns off has the delay cells in front of it
    changed by one size (sg13g2_buf_2, dlygate4sd1, sd2, sd3), or gets one more sg13g2_dlygate4sd1_1
-   if early. A first version also moved a late branch without delay cells one buffer up the tree and
-   removed the buffer it left; on the flow's layout the repair then stopped on EST-0104 (inconsistent
-   parasitics state), and that move was taken out.
+   if early. On the flow's layout, with the step after the placement estimate, the next
+   ``repair_design`` stopped on EST-0104 (inconsistent parasitics state), also when a first version's
+   move of late branches up the tree, which removed a buffer, was taken out. The step now runs after
+   the incremental route has started and before the placement estimate, and ``repair_design`` then
+   passed on that layout (a copy stopped after it). The flow's round of record ran without the step.
 2. ``repair_design`` on the extracted slews and loads.
 3. Long wires: a pin still over its slew or capacitance limit on extracted wires lies on a net that the
    router led round a channel, which the placement estimate cannot see. Its driver gets a
