@@ -18,19 +18,21 @@ Fixed in the flow since that layout: the pad-strap grid, the fanout guard of the
 
 The ECO stage (`flow/eco.tcl`, `runs/eco_stage.rst`) now completes its rounds. On the rows trial one round routed 789 changed nets clean in 44 minutes and closed hold, capacitance and antennas there, but left setup worse than it found it (-1.244 against -0.907 ns). The stage has since been changed where that round showed faults: hold is taken from sign-off's own measurement instead of the repair session's two-corner view, weak gates on failing paths get a buffer (sizing cannot help the kit's a22oi, nand3b and o21ai, which have one size), clock branches are balanced on the extracted wires, and setup sizing has no iteration cap. A stronger global-route layer derating was tried for the detailed router's sake and dropped, because its detours cost 4.3 ns of setup (`runs/route_layers.rst`). Figures below name their run; the repository's scripts are those of this commit.
 
+The flow's own layout of these stages, `full_10` (placement to detailed routing with the scripts of commit `0b71c85`; the detailed route and its antenna reroute took 170 minutes at 12 threads), was measured as sign-off measures it, by the ECO stage's extraction and four check sessions, which gave sign-off's own figures on rows_r1. Before any ECO round it reads setup -1.153 ns at slow (702 endpoints, the estimator's state decode again), hold -0.501 ns in shift at slow (9 endpoints, decimator sample registers behind `mod_data` and a receive-buffer scan input) and -0.010 ns at `htx_data[2]` at fast, 25 slew and 7 capacitance pins, and 13 antenna nets. Its clock tree meets insertion at every corner and skew at typical and fast, and misses skew at slow by 34 ps (table below). The ECO round on it (the stage as committed in `e1e05d2`, without the clock-branch step) had routed its 530 changed nets to 291 violations when this commit was made, and the sign-off command has not judged `full_10`.
+
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| clk setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | WNS >= 0 | -0.907 ns, 476 of 20,876 endpoints, TNS -151 ns (func), the estimator's state decode; recovery met | signoff, rows_r1 (commit `f676cbd` working tree) |
-| hold at every corner, 0.05 ns uncertainty | >= 0 | -0.079 / -0.133 / -0.153 ns at slow / typical / fast (predictor scan inputs); -0.044 ns at the htx_data[2] output at fast; -0.172 ns in shift at slow (mod_data[6]) | signoff, rows_r1 |
+| clk setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | WNS >= 0 | -0.907 ns, 476 of 20,876 endpoints, TNS -151 ns (func), the estimator's state decode; recovery met. full_10 before ECO: -1.153 ns, 702 endpoints | signoff, rows_r1 (commit `f676cbd` working tree); full_10 by the ECO stage's checks (commit `e1e05d2`) |
+| hold at every corner, 0.05 ns uncertainty | >= 0 | rows_r1: -0.079 / -0.133 / -0.153 ns at slow / typical / fast (predictor scan inputs); -0.044 ns at the htx_data[2] output at fast; -0.172 ns in shift at slow (mod_data[6]). full_10 before ECO: -0.501 ns in shift at slow (decimator sample registers), -0.010 ns at htx_data[2] at fast, func met | signoff, rows_r1; full_10 by the ECO stage's checks |
 | scan shift mode at 25 MHz | met | setup and recovery met; hold as above | signoff, rows_r1 |
-| clock insertion from the pad / skew | <= 3.5 ns / <= 0.6 ns | clk 3.050 / 0.786 ns at slow, 2.013 / 0.572 ns at typical, 1.410 / 0.428 ns at fast; hclk 1.307 / 0.162 ns at slow. At the same layout's first detailed route: 2.831 / 0.590 ns at slow | scripts/clock_tree.sh, rows_r1 with its sign-off parasitics; runs/floorplan_trial.rst |
+| clock insertion from the pad / skew | <= 3.5 ns / <= 0.6 ns | full_10: clk 3.228 / 0.634 ns at slow, 2.126 / 0.437 ns at typical, 1.492 / 0.319 ns at fast; hclk 1.357 / 0.171 ns at slow. rows_r1: clk 3.050 / 0.786 ns at slow | scripts/clock_tree.sh on full_10 with the ECO stage's extraction (typical at unit capacitance); rows_r1 with its sign-off parasitics |
 | per-axis latency, predictor entry to gate register | <= 44 cycles | 37 cycles | bench, worst over every run (commit `6b32752`) |
 | four-axis latency, strobe to fourth gate register | <= 176 cycles | 110 cycles | bench, worst over every run |
 | utilization at the floorplan | 52% | 51.9% (core 1,824.00 x 1,825.74 um, die 2,526 um) | floorplan of the frozen RTL |
 | signals on Metal1 to Metal5, grid on TopMetal1/2 | met | flow settings; Metal2 to Metal5 for signals and clocks | scripts/check_floorplan.tcl |
 | global route overflow | 0 | 0 (rows, 7.13 m of wire) | trial_rows_grt |
-| detailed route | no violation | 0 router violations; the routing check passes | rows_r1, signoff routing |
-| antennas | none | 19 nets over the ratio (worst 237.75 against 200) | signoff antenna, rows_r1 |
+| detailed route | no violation | 0 router violations on rows_r1 and full_10 (full_10: 22 passes, 120 min at 12 threads) | rows_r1, signoff routing; full_10 route log |
+| antennas | none | rows_r1: 19 nets over the ratio (worst 237.75 against 200); full_10 before ECO: 13 nets (the flow's check_antennas) | signoff antenna, rows_r1; ECO stage round 0 |
 | DRC | clean | one rule, topmetal2_drw_Offgrid (32 markers), fixed in the flow since | signoff drc, rows_r1 |
 | static IR drop at 1.25 x peak power | <= 2% per rail | 0.272% (VDD) and 0.296% (VSS) at 1.25 times the workload's 48.8 mW (signoff ir at the workload itself: 0.24%) | scripts/power_grid.py and signoff ir, rows_r1 |
 | current density | < 70% of the LEF DC limit | pass on every ring segment, strap, via and pad connection | scripts/power_grid.py, rows_r1 |
@@ -80,7 +82,7 @@ The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator 5, Icarus
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of continuous integration (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then `signoff run --early` on the placed database, the floorplan check and the four-state reset simulation; it ends with a `N passed, N failed` line |
-| `make signoff` | every stage from synthesis to the GDS and the hand-off views, then `signoff run signoff/foggia.toml` and the project's checks (scan flush, four-state reset, clock insertion and skew, supply drop and current density); several hours. Not yet run end to end: the ECO stage has not run on a routed database of the flow |
+| `make signoff` | every stage from synthesis to the GDS and the hand-off views, then `signoff run signoff/foggia.toml --record` and the project's checks (scan flush, four-state reset, clock insertion and skew, supply drop and current density); about seven hours from placement. Not yet run end to end: the run of full_10 reached the ECO stage |
 | `make synth` ... `make route`, `make eco`, `make final`, `make gds` | one flow stage each, rebuilt when the content of its inputs changes; `FLOORPLAN=channels` builds the old arrangement of the coefficient SRAMs |
 | `make views`, `make views-check` | the hand-off folder (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, manifest) and its read-back |
 | `make bench`, `make four-state` | the testbench's runs under the sign-off command; the four-state reset simulation of the synthesized netlist |
