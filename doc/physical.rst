@@ -67,6 +67,8 @@ Insertion from the pad is at most 3.5 ns and skew at most 0.6 ns at every corner
 #. Late branches. A tap buffer, a clock gate and an SRAM clock pin hang on the tree as leaves, so the registers below a tap or a gate, and the SRAM itself, come a level or more after the registers that the tree reaches directly. Each such branch input that arrives more than 80 ps late against the mean of all clock pins moves up the tree, one buffer at a time, onto the input net of the buffer that drove it (at most four passes).
 #. Branch balancing. Each branch (a gate copy, the ungated register tree, a tap, each SRAM) is measured at the slow corner, and delay cells go in at the input of every branch whose mean arrival is more than 80 ps early, in two passes.
 
+On the flow's routed layout full_10, before its ECO round, the latest clk register clock pin (a coefficient SRAM write-data register on the ungated tree) is reached 3.23 ns after the pad pin at slow. Of that, 0.15 ns lies in the pad cell, 0.78 ns in the four trunk buffers, 0.69 ns in the delay cell (sg13g2_dlygate4sd3_1) that holds the ungated tree back to the gated branches, and 1.62 ns in nine tree levels. Insertion and skew were 3.228 and 0.634 ns at slow, 2.126 and 0.437 ns at typical, and 1.492 and 0.319 ns at fast (scripts/clock_tree.sh with the ECO stage's extraction), so skew misses its limit at slow by 34 ps.
+
 An SRAM's input pins need about 1.0 ns of hold at slow (0.85 ns on the address), against about 0.35 ns of clock-to-output from the register beside them. Each SRAM clock pin is therefore balanced to arrive 0.3 ns before its pin registers, which also gives the read path time, and hold repair adds the rest as delay cells. The lead counts against the skew limit, which the project's check measures over every register and SRAM clock pin.
 
 After the tree, clocks are propagated in every later stage, and setup and hold are repaired at the slow and fast corners. The clock-tree stage legalizes after its hold repair and then sizes cells once more for setup, because legalization spreads the repairs' new cells over full rows (runs/cts_legalization.rst). Port budgets count from each clock's edge at its pad, as the specification states them, so the insertion inside the chip is part of every port path.
