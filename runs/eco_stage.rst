@@ -219,6 +219,23 @@ runs from the estimator's state register to its state register, and an sg13g2_o2
 measurement (12 endpoints below 0.05 ns), and the stage now takes hold from the measurement sessions
 only, as described above. Whether that recovers the setup was not run.
 
+The round on the flow's layout
+-----------------------------
+
+The stage (as committed in ``e1e05d2``, without the clock-branch step) then ran in make signoff on
+full_10, the flow's own routed layout, with 12 threads. Round 0 measured::
+
+   eco: round 0 setup -1.153 ns hold -0.501 ns slew misses 25 cap misses 7 antenna nets 13 drc - (2 min)
+
+Its repair found 12 slew, 33 fanout and 8 capacitance misses (57 buffers in 53 nets, 5 resized), gave
+8 long wires and 76 weak drivers a buffer, resized 60 cells and swapped pins on 54 for setup (701
+endpoints in the session's view), and put delay cells in front of 12 hold endpoints: 530 nets changed.
+The detailed route of those nets did not converge. Its passes left 4,486, 1,337, 1,123, 344, 293,
+291, 285, 256, 256 and about 250 violations, the later passes taking 7 minutes each, and the run was
+stopped after 50 minutes of routing. The router writes its violation report only at its end, so where
+the 250 lie was not seen; the rows trial's round, with as many changed nets but no weak-driver
+buffers, had converged in eight passes. A next try needs ``-drc_report_iter_step`` to see them.
+
 Steps weighed with the router left out
 --------------------------------------
 

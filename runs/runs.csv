@@ -50,3 +50,4 @@ grt_derating_old,full_cts_10 database; derating 0.3/0.2/0.1/0.1,global route bef
 full_grt_10,derating 0.3/0.2/0.1/0.1; repair by sizing; diodes,global route,-1.69,-420.51,0.05,0,,,76663,0b71c85
 eco_rows_1,rows_r1 routed database; one ECO round (hold from the repair session; no clock step),ECO round with detailed route (44 min),-1.244,,0.045,,0,,76663,scratch
 full_drt_10,derating 0.3/0.2/0.1/0.1; 12 threads,first detailed route (120 min; 22 passes; plateau at 12 violations for 5 passes),,,,,0,,76663,0b71c85
+full_10_eco_1,full_10 routed database; ECO round (no clock step; 76 weak-driver buffers; 530 nets changed),ECO round 1 detailed route stopped after 10 passes at about 250 violations,-1.153,,-0.501,,250,,76663,e1e05d2

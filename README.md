@@ -18,7 +18,7 @@ Fixed in the flow since that layout: the pad-strap grid, the fanout guard of the
 
 The ECO stage (`flow/eco.tcl`, `runs/eco_stage.rst`) now completes its rounds. On the rows trial one round routed 789 changed nets clean in 44 minutes and closed hold, capacitance and antennas there, but left setup worse than it found it (-1.244 against -0.907 ns). The stage has since been changed where that round showed faults: hold is taken from sign-off's own measurement instead of the repair session's two-corner view, weak gates on failing paths get a buffer (sizing cannot help the kit's a22oi, nand3b and o21ai, which have one size), clock branches are balanced on the extracted wires, and setup sizing has no iteration cap. A stronger global-route layer derating was tried for the detailed router's sake and dropped, because its detours cost 4.3 ns of setup (`runs/route_layers.rst`). Figures below name their run; the repository's scripts are those of this commit.
 
-The flow's own layout of these stages, `full_10` (placement to detailed routing with the scripts of commit `0b71c85`; the detailed route and its antenna reroute took 170 minutes at 12 threads), was measured as sign-off measures it, by the ECO stage's extraction and four check sessions, which gave sign-off's own figures on rows_r1. Before any ECO round it reads setup -1.153 ns at slow (702 endpoints, the estimator's state decode again), hold -0.501 ns in shift at slow (9 endpoints, decimator sample registers behind `mod_data` and a receive-buffer scan input) and -0.010 ns at `htx_data[2]` at fast, 25 slew and 7 capacitance pins, and 13 antenna nets. Its clock tree meets insertion at every corner and skew at typical and fast, and misses skew at slow by 34 ps (table below). The ECO round on it (the stage as committed in `e1e05d2`, without the clock-branch step) had routed its 530 changed nets to 291 violations when this commit was made, and the sign-off command has not judged `full_10`.
+The flow's own layout of these stages, `full_10` (placement to detailed routing with the scripts of commit `0b71c85`; the detailed route and its antenna reroute took 170 minutes at 12 threads), was measured as sign-off measures it, by the ECO stage's extraction and four check sessions, which gave sign-off's own figures on rows_r1. Before any ECO round it reads setup -1.153 ns at slow (702 endpoints, the estimator's state decode again), hold -0.501 ns in shift at slow (9 endpoints, decimator sample registers behind `mod_data` and a receive-buffer scan input) and -0.010 ns at `htx_data[2]` at fast, 25 slew and 7 capacitance pins, and 13 antenna nets. Its clock tree meets insertion at every corner and skew at typical and fast, and misses skew at slow by 34 ps (table below). The ECO round on it (the stage as committed in `e1e05d2`, without the clock-branch step) changed 530 nets, among them 76 new buffers on weak drivers, and its detailed route stayed at about 250 violations through ten passes, so it was stopped (`runs/eco_stage.rst`). The sign-off command has not judged `full_10`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -82,7 +82,7 @@ The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator 5, Icarus
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of continuous integration (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then `signoff run --early` on the placed database, the floorplan check and the four-state reset simulation; it ends with a `N passed, N failed` line |
-| `make signoff` | every stage from synthesis to the GDS and the hand-off views, then `signoff run signoff/foggia.toml --record` and the project's checks (scan flush, four-state reset, clock insertion and skew, supply drop and current density); about seven hours from placement. Not yet run end to end: the run of full_10 reached the ECO stage |
+| `make signoff` | every stage from synthesis to the GDS and the hand-off views, then `signoff run signoff/foggia.toml --record` and the project's checks (scan flush, four-state reset, clock insertion and skew, supply drop and current density); about seven hours from placement. Not yet run end to end: the run of full_10 stopped in the ECO stage's detailed route |
 | `make synth` ... `make route`, `make eco`, `make final`, `make gds` | one flow stage each, rebuilt when the content of its inputs changes; `FLOORPLAN=channels` builds the old arrangement of the coefficient SRAMs |
 | `make views`, `make views-check` | the hand-off folder (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, manifest) and its read-back |
 | `make bench`, `make four-state` | the testbench's runs under the sign-off command; the four-state reset simulation of the synthesized netlist |
