@@ -92,7 +92,8 @@ if {[info exists ::env(ECO_CHECK)]} {
   exit
 }
 
-set_thread_count 12
+# the detailed router's result depends on the thread count, which is fixed so that a round repeats
+set_thread_count 6
 read_db $build/6_2_route.odb
 
 # a net named like a cell can't take its parasitics from a SPEF, whose node names read as that cell's
@@ -266,31 +267,6 @@ proc buffer_long_wires {} {
   return $count
 }
 
-# weak drivers on failing paths
-# a gate of the weakest size that drives a routed wire on a path that misses setup often has no larger
-# size in the kit (sg13g2_a22oi_1, sg13g2_nand3b_1, sg13g2_o21ai_1), so sizing cannot help it. On the
-# rows trial 42 such outputs had a slew over 0.6 ns at slow, among them the worst path's nand3b_1
-# (0.97 ns). Each gets a buffer on its output net.
-set slow_slew 0.6
-
-proc buffer_weak_drivers {} {
-  global wire_count slow_slew
-  set count 0
-  foreach pin [get_pins -hierarchical -filter "direction == output" */Y] {
-    if {[get_property $pin slack_max] >= 0 || [get_property $pin slew_max] < $slow_slew} continue
-    if {![regexp {_1$} [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [sta::is_clock $pin]} continue
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    incr wire_count
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_wire_$wire_count -net_name eco_wire_net_$wire_count
-    incr count
-  }
-  return $count
-}
-
 # clock branches on extracted wires
 # the clock-tree stage balances its branches on placement parasitics, and the routed wires then move
 # each branch by its own amount. Every branch below a clock gate, and every SRAM clock pin, is measured
@@ -452,12 +428,13 @@ proc destroy_wires {nets} {
 
 # routing of the changed nets
 # a pin that the router finds no access point for stops it (DRT-1231), also on an untouched net. That
-# net loses its wires and the route runs again.
+# net loses its wires and the route runs again. The router reports its violations after every pass, so
+# that a route that stalls shows where.
 proc route {} {
   global build
   for {set attempt 1} {1} {incr attempt} {
     file delete -force $build/6_3_eco_drc.rpt
-    if {![catch {detailed_route -output_drc $build/6_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $build/6_3_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1} message]} {
       return
     }
     set nets {}
@@ -527,8 +504,8 @@ proc report_round {round results antenna drc minutes} {
 }
 
 # rounds
-# a round costs about 45 minutes at this size, most of it in three detailed routes, so one round is the
-# default and ECO_ROUNDS allows more.
+# a round took 104 minutes on the flow's layout at six threads, most of it in three detailed routes, so
+# one round is the default and ECO_ROUNDS allows more.
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 set start [clock seconds]
 set results [measure]
@@ -576,7 +553,6 @@ for {set round 1} {!$clean && $round <= $rounds} {incr round} {
   # cells and swaps pins.
   repair_design
   puts "eco: [buffer_long_wires] long wires given a driver buffer"
-  puts "eco: [buffer_weak_drivers] weak drivers on failing paths given a buffer"
   repair_timing -setup -repair_tns 100 -sequence sizeup,swap
 
   # hold from the measurement sessions
@@ -612,6 +588,7 @@ for {set round 1} {!$clean && $round <= $rounds} {incr round} {
     error "eco: round $round would route [llength $touched] nets again"
   }
   puts "eco: round $round, [llength $touched] nets changed, [destroy_wires $touched] of them still had wires"
+  write_db $build/6_3_eco_placed.odb
   route
 
   # antennas
