@@ -5,8 +5,8 @@ Design
 ------
 
 flow/eco.tcl repairs the routed database (6_2_route.odb) on extracted parasitics and writes
-6_3_eco.odb. It works in rounds, one by default (``ECO_ROUNDS`` sets more), since a round costs about 45 minutes. Every round is
-measured the way sign-off measures a layout, and the stage stops as soon as a measurement is clean.
+6_3_eco.odb. It works in rounds, one by default (``ECO_ROUNDS`` sets more), since a round took 104 minutes on the
+flow's layout at six threads. Every round is measured the way sign-off measures a layout, and the stage stops as soon as a measurement is clean.
 
 Measurement. The round's database is written to 6_3_eco_work.odb, and a session of its own extracts it
 with OpenRCX exactly as sign-off does (the same cut resistances, ``define_process_corner
@@ -48,8 +48,8 @@ nets take the placement estimate until the next extraction. In one round:
    if early. On the flow's layout, with the step after the placement estimate, the next
    ``repair_design`` stopped on EST-0104 (inconsistent parasitics state), also when a first version's
    move of late branches up the tree, which removed a buffer, was taken out. The step now runs after
-   the incremental route has started and before the placement estimate, and ``repair_design`` then
-   passed on that layout (a copy stopped after it). The flow's round of record ran without the step.
+   the incremental route has started and before the placement estimate, and the round of record
+   (full_10, below) ran with it.
 2. ``repair_design`` on the extracted slews and loads.
 3. Long wires: a pin still over its slew or capacitance limit on extracted wires lies on a net that the
    router led round a channel, which the placement estimate cannot see. Its driver gets a
@@ -57,11 +57,8 @@ nets take the placement estimate until the next extraction. In one round:
    their pins' spread, against 0.24 fF on average. The net of ``u_coef_ram1.rdata[23]`` spans 690 um
    between its pins, and its global route runs through 3,571 um of guides, out to x = 1,505 um and
    back.
-4. Weak drivers: an output of the weakest size (``_1``) with a slew over 0.6 ns at slow on a path that
-   misses setup gets an sg13g2_buf_4 at the driver. Many such gates (sg13g2_a22oi_1, nand3b_1,
-   o21ai_1) have no larger size in the kit, so sizing cannot help them.
-5. ``repair_timing -setup`` by cell sizing and pin swaps only.
-6. Hold: every endpoint that a measurement session found within 0.02 ns of a miss gets
+4. ``repair_timing -setup`` by cell sizing and pin swaps only.
+5. Hold: every endpoint that a measurement session found within 0.02 ns of a miss gets
    sg13g2_dlygate4sd1_1 cells in front of it (``insert_buffer -load_pins``), until its earliest
    arrival has grown by the shortfall less what the steps before have added there. Registers whose
    clock branch moved in step 1 are also checked in the repair session itself. An output port's cells
@@ -74,7 +71,8 @@ Routing. Unchanged cells are LOCKED while ``detailed_placement`` legalizes the n
 then PLACED again. The incremental global route (started before the repair, ended with
 ``-allow_congestion``) routes the changed nets, every net whose pins or cells changed loses its wires
 (on the test database none still had any by then), and ``detailed_route`` routes them. A DRT-1231 stop (a pin without an access point) costs the named
-instance's nets their wires and the route runs again, twice at most. Then antennas: with every cell
+instance's nets their wires and the route runs again, twice at most. The router writes its violations
+after every pass (6_3_eco_drc.rpt-N.rpt), so that a route that stalls shows where. Then antennas: with every cell
 held, ``repair_antennas`` places diodes, the diodes' nets are routed again, at most twice. Fill goes in
 last. The stage fails, and writes 6_3_eco_failed.odb, if the router leaves a violation.
 
@@ -220,9 +218,9 @@ measurement (12 endpoints below 0.05 ns), and the stage now takes hold from the 
 only, as described above. Whether that recovers the setup was not run.
 
 The round on the flow's layout
------------------------------
+------------------------------
 
-The stage (as committed in ``e1e05d2``, without the clock-branch step) then ran in make signoff on
+The stage (as committed in ``e1e05d2``, without the clock-branch step) first ran in make signoff on
 full_10, the flow's own routed layout, with 12 threads. Round 0 measured::
 
    eco: round 0 setup -1.153 ns hold -0.501 ns slew misses 25 cap misses 7 antenna nets 13 drc - (2 min)
@@ -230,11 +228,48 @@ full_10, the flow's own routed layout, with 12 threads. Round 0 measured::
 Its repair found 12 slew, 33 fanout and 8 capacitance misses (57 buffers in 53 nets, 5 resized), gave
 8 long wires and 76 weak drivers a buffer, resized 60 cells and swapped pins on 54 for setup (701
 endpoints in the session's view), and put delay cells in front of 12 hold endpoints: 530 nets changed.
-The detailed route of those nets did not converge. Its passes left 4,486, 1,337, 1,123, 344, 293,
-291, 285, 256, 256 and about 250 violations, the later passes taking 7 minutes each, and the run was
-stopped after 50 minutes of routing. The router writes its violation report only at its end, so where
-the 250 lie was not seen; the rows trial's round, with as many changed nets but no weak-driver
-buffers, had converged in eight passes. A next try needs ``-drc_report_iter_step`` to see them.
+Its detailed route left 4,486, 1,337, 1,123, 344, 293, 291, 285, 256, 256 and about 250 violations,
+the later passes taking 7 minutes each, and it was stopped after 50 minutes of routing.
+
+Two copies of the stage then ran side by side on the same database, both with the clock-branch step
+and a violation report after every pass: one with the weak-driver buffers (8 threads), one without
+them (6 threads). Their passes:
+
+=============== ======== ======================================================================= =======
+Copy            Changed  Violations after each pass of the first route                           Minutes
+=============== ======== ======================================================================= =======
+weak buffers    554 nets 4,628 1,260 1,116 265 226 223 217 214 182 140 51 41 39 39 11 11 1 1 1 0 128
+no weak buffers 521 nets 4,745 1,197 1,033 219 129 127 108 108 70 62 16 16 0                     104
+=============== ======== ======================================================================= =======
+
+The reports put the violations in one place. After the fifth pass, 207 of the 226 (with the buffers)
+and 116 of the 129 (without) lay in the 100 um square at x 1,000 to 1,100 um and y 500 to 600 um,
+inside the estimator, whose registers spread over x 660 to 1,285 um and y 529 to 1,236 um. The last 16
+of the copy without the buffers lay within x 1,070 to 1,110 um and y 580 to 595 um, shorts and
+spacing on Metal2 and Metal3 between rerouted and untouched nets. The changed cells there had been
+moved far by the legalization that places the resized cells among locked neighbours: ``_166079_``
+(nand2_1 to nand2_2) by 26 um, ``fanout9090`` (buf_1 to buf_2) by 38 um, and the clock step's
+``clk_delay_clk_1_201_018336`` (dlygate4sd2 to dlygate4sd1) by 71 um, into the estimator's densest
+wiring. Across the round, resized cells moved up to 96 um and a new cell up to 263 um.
+
+Both copies then routed clean, through two antenna passes each (29 and 1 nets without the buffers, 36
+and 2 with them), and were measured:
+
+=============================== ============ ============ ============ ======= ===== =========
+Copy                            Setup (ns)   Endpoints    Hold (ns)    Slew    Cap   Antenna
+=============================== ============ ============ ============ ======= ===== =========
+round 0 (input)                 -1.153       702          -0.501       25      7     13
+weak buffers                    -1.385       673          0.035        2       0     0
+no weak buffers (committed)     -1.118       667          0.035        0       0     0
+=============================== ============ ============ ============ ======= ===== =========
+
+So the weak-driver buffers cost 24 minutes of routing and 0.27 ns of setup, and left two slew pins,
+and the stage no longer places them. The worst path without them is the one of round 0, through the
+estimator's state decode and an sg13g2_a22oi_1 that drives its routed wire in 1.250 ns (1.273 ns
+before). Setup sizing reached -0.560 ns in the repair session's view, where changed nets carry the
+placement estimate, and the extracted round -1.118 ns. The copy without the buffers is the stage as
+committed in ``2139f43`` (six threads), and its database is the one that make signoff took on to the
+final stages.
 
 Steps weighed with the router left out
 --------------------------------------

@@ -51,3 +51,5 @@ full_grt_10,derating 0.3/0.2/0.1/0.1; repair by sizing; diodes,global route,-1.6
 eco_rows_1,rows_r1 routed database; one ECO round (hold from the repair session; no clock step),ECO round with detailed route (44 min),-1.244,,0.045,,0,,76663,scratch
 full_drt_10,derating 0.3/0.2/0.1/0.1; 12 threads,first detailed route (120 min; 22 passes; plateau at 12 violations for 5 passes),,,,,0,,76663,0b71c85
 full_10_eco_1,full_10 routed database; ECO round (no clock step; 76 weak-driver buffers; 530 nets changed),ECO round 1 detailed route stopped after 10 passes at about 250 violations,-1.153,,-0.501,,250,,76663,e1e05d2
+full_10_eco_weak,full_10 routed database; ECO round with the clock step and weak-driver buffers (554 nets changed; 8 threads),ECO round (first route 20 passes; 128 min),-1.385,,0.035,,0,,76663,scratch
+full_10_eco,full_10 routed database; ECO round with the clock step; no weak-driver buffers (521 nets changed; 6 threads),ECO round (first route 13 passes; 104 min),-1.118,,0.035,,0,,76663,2139f43
