@@ -18,6 +18,20 @@ read_constraints func
 free_test_pins
 skip_forwarded_hold
 
+# clock pad net
+# the trunk's double-width rule on the net from the clock pad puts a 0.4 um wire on the pad's 0.29 um
+# p2c pin, which lies inside the pad's Metal2 obstruction. The router accepts it, and sign-off found two
+# Metal2 shorts there on full_10. That net keeps the default width.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match sg13g2_IOPad* [[[$pin getInst] getMaster] getName]]} {
+      $net setNonDefaultRule NULL
+      puts "clock pad net [$net getName] without the trunk rule"
+    }
+  }
+}
+
 # global route
 # the lower layers are derated a little more than the upper ones, for the detailed router's pin access.
 # Stronger derating (0.65, 0.5, 0.15 and 0.15) took most wire off Metal2 and Metal3, but on the rows
@@ -35,6 +49,26 @@ foreach line [split $grt_log \n] {
   }
 }
 
+# the incremental route prints no congestion table, so its overflow is summed from its report. Without
+# a report the overflow stays as the last route found it.
+proc finish_incremental_route {overflow} {
+  global build
+  file delete -force $build/6_1_grt_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/6_1_grt_congestion.rpt
+  if {![file exists $build/6_1_grt_congestion.rpt]} {
+    return $overflow
+  }
+  set report [open $build/6_1_grt_congestion.rpt]
+  set overflow 0
+  foreach line [split [read $report] \n] {
+    if {[regexp {overflow:(\d+)} $line -> count]} {
+      incr overflow $count
+    }
+  }
+  close $report
+  return $overflow
+}
+
 # repair on the routed wires
 # placement sees a wire into a coefficient channel as a straight line across the SRAM beside it, but the
 # route goes round through the channel's mouth, up to three times as long. Small gates then drove 0.3 pF
@@ -50,41 +84,46 @@ repair_design
 # ended at -0.93 ns (TNS -88) against -1.24 ns (TNS -183).
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 0.05
+
+# weak drivers on failing paths
+# a gate of the weakest size that drives a long routed wire on a failing path often has no larger size
+# in the kit (sg13g2_a22oi_1, nand3b_1, o21ai_1), so sizing cannot help it. On full_10 such an a22oi_1
+# drove its wire in 1.25 ns on the worst path. Each gets a buffer at its output here, where new cells
+# cost no detailed routing, and sizing runs once more behind them (-0.99 to -0.75 ns, TNS -186 to -32,
+# on full_10's clock-tree database).
+set weak_drivers 0
+foreach pin [get_pins -hierarchical -filter "direction == output" */Y] {
+  if {[get_property $pin slack_max] >= 0 || [get_property $pin slew_max] < 0.6} continue
+  if {![regexp {_1$} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [sta::is_clock $pin]} continue
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  incr weak_drivers
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name grt_weak_$weak_drivers -net_name grt_weak_net_$weak_drivers
+}
+puts "weak drivers buffered: $weak_drivers"
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering
+
 # no optimize_mirroring here: after it, the incremental route stopped with GRT-0228 (an edge usage of
 # 65535, an underflow) in run grt_8. The incremental route stops on any overflow (GRT-0116, run grt_9)
 # unless it is allowed, like the first route, so that the database can be read.
 detailed_placement
 check_placement -verbose
 global_connect
-file delete -force $build/6_1_grt_congestion.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $build/6_1_grt_congestion.rpt
-# the incremental route prints no congestion table, so its overflow is summed from its report.
-if {[file exists $build/6_1_grt_congestion.rpt]} {
-  set report [open $build/6_1_grt_congestion.rpt]
-  set overflow 0
-  foreach line [split [read $report] \n] {
-    if {[regexp {overflow:(\d+)} $line -> count]} {
-      incr overflow $count
-    }
-  }
-  close $report
-}
+set overflow [finish_incremental_route $overflow]
 
 # antennas
-# diodes go in on the global route's wires, and the whole design is routed again, since the diodes'
-# legalization moves neighbours. Put in after detailed routing, 391 nets took diodes under the finished
-# wires, and the router's second pass began with 25,884 violations and ran 81 minutes (run full_drt_7).
+# diodes go in on the global route's wires, and only the nets that their legalization touched are
+# routed again. A full second route undid the repair's routes: setup went from -0.99 ns after the
+# repair to -1.69 ns (TNS -186 to -420) on full_10, against -0.78 ns (TNS -92) this way.
 repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_connect
-tee -variable grt_log [list global_route -congestion_report_file $build/6_1_grt_congestion.rpt -allow_congestion -verbose]
-set overflow -1
-foreach line [split $grt_log \n] {
-  if {[regexp {^Total\s+\d+\s+\d+\s+[-\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
-    set overflow $total
-  }
-}
+set overflow [finish_incremental_route $overflow]
 
 # timing at global route
 estimate_parasitics -global_routing
