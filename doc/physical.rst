@@ -107,7 +107,9 @@ Signals and clocks route on Metal2 to Metal5, with Metal1 left to the cells' pin
 
 Wire parasitics in every stage come from flow/layers.tcl, whose layer and via values are fitted to the sign-off extraction of the first routed layout (runs/grt_correlation.rst): about 0.44 ohm/um on Metal2 to Metal5, 20 ohm a via, and 0.16 to 0.20 fF/um at the nominal corner, scaled by 1.12 at slow and 0.88 at fast as sign-off scales them. With the platform's values, Metal5 had 2.7 times too little capacitance, and the global route's delay on the worst paths was 23% below the extraction's.
 
-Wires and timing are repaired on the global route's parasitics, and the changed nets are routed again incrementally. That repair sizes, swaps pins and clones, but neither buffers nor removes buffers: buffer removal stopped the incremental route (GRT-0228), and buffering strung chains of up to 42 sg13g2_buf_1 cells onto the worst path. Antenna diodes (sg13g2_antennanp) then go in on the global route's wires, with a 20% margin, and the design is routed globally once more, so that detailed routing runs once. A second, small repair after detailed routing covers what remains. Fill cells go in last, plain fill only, because the kit's decap cells break its Metal1 spacing rule next to some cells. An ECO stage (flow/eco.tcl, runs/eco_stage.rst) then extracts the routed wires as sign-off does and times them in each mode and corner. It moves clock branches that routing has put off the median arrival by more than 0.1 ns, by changing the size of their delay cells, repairs slew, capacitance and fanout, sizes cells for setup, and puts delay cells in front of every endpoint within 0.02 ns of a hold miss. Only the nets whose cells were added, resized or moved are routed again, since the detailed router keeps every other wire.
+Wires and timing are repaired on the global route's parasitics, and the changed nets are routed again incrementally. That repair sizes, swaps pins and clones, but neither buffers nor removes buffers: buffer removal stopped the incremental route (GRT-0228), and buffering strung chains of up to 42 sg13g2_buf_1 cells onto the worst path. Gates of the weakest size (``_1``) on failing paths whose output slew exceeds 0.6 ns at slow then get an sg13g2_buf_4 at their output, because many of them (a22oi, nand3b, o21ai) have no larger size, and sizing runs once more. Antenna diodes (sg13g2_antennanp) go in on the global route's wires with a 20% margin, and only the nets that their legalization touched are routed again. On full_10's clock-tree database these steps took setup at global route to -0.80 ns (TNS -219 ns) against -1.69 ns (TNS -420 ns) with a full second route after the diodes and no weak-driver buffers (runs/grt_repair.rst). The net from the clock pad to the trunk keeps the default width, since the trunk's double-width rule put a 0.4 um wire on the pad's 0.29 um p2c pin, inside the pad's Metal2 obstruction. Detailed routing checks antennas once more, and the nets still over the ratio get diodes and are routed again. Fill cells go in last, plain fill only, because the kit's decap cells break its Metal1 spacing rule next to some cells.
+
+An ECO stage (flow/eco.tcl, runs/eco_stage.rst) then extracts the routed wires as sign-off does and times them in each mode and corner. It moves clock branches that routing has put off the median arrival by more than 0.1 ns, by changing the size of their delay cells, repairs slew, capacitance and fanout, sizes cells for setup, and puts delay cells in front of every endpoint within 0.02 ns of a hold miss. Only the nets whose cells were added, resized or moved are routed again, since the detailed router keeps every other wire. A net that the extraction finds in pieces afterwards loses its wires and is routed again, and the stage fails if one remains.
 
 Stream-out
 ----------

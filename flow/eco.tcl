@@ -30,6 +30,27 @@ proc limit_misses {kind} {
   return $misses
 }
 
+# nets that the extraction finds in pieces. A driver with some loads unannotated sits on a net in
+# pieces, and so does a driver with none, unless it is a port or a pad cell's board side.
+proc open_nets {} {
+  tee -quiet -variable text {report_parasitic_annotation -report_unannotated}
+  set nets {}
+  set section ""
+  foreach line [split $text \n] {
+    if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set section partial
+    } elseif {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set section none
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      if {$section eq "none" && [get_property $pin lib_pin_name] eq "pad"} continue
+      lappend nets [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  return $nets
+}
+
 # extraction session
 # extraction rewrites the wires of the nets it reads into one ordered path, and the detailed router
 # then refuses some of them (DRT-1010, a non-orthogonal wire at an off-grid SRAM or pad pin). Each round
@@ -83,6 +104,7 @@ if {[info exists ::env(ECO_CHECK)]} {
   dict set result holds $holds
   dict set result slew [limit_misses max_slew]
   dict set result cap [limit_misses max_capacitance]
+  dict set result open [open_nets]
   report_checks -path_delay max -format full_clock_expanded -digits 3
   report_checks -path_delay min -format full_clock_expanded -digits 3
 
@@ -176,7 +198,15 @@ proc summary {results} {
     lappend slew {*}[dict get $result slew]
     lappend cap {*}[dict get $result cap]
   }
-  return [list $setup $hold [llength [lsort -unique $slew]] [llength [lsort -unique $cap]]]
+  return [list $setup $hold [llength [lsort -unique $slew]] [llength [lsort -unique $cap]] [measured_opens $results]]
+}
+
+proc measured_opens {results} {
+  set opens {}
+  dict for {name result} $results {
+    lappend opens {*}[dict get $result open]
+  }
+  return [lsort -unique $opens]
 }
 
 # hold slack in ns of every endpoint within the window, in this session's view
@@ -497,10 +527,10 @@ proc lock_placed {} {
 }
 
 proc report_round {round results antenna drc minutes} {
-  lassign [summary $results] setup hold slew cap
-  puts [format "eco: round %d setup %.3f ns hold %.3f ns slew misses %d cap misses %d antenna nets %s drc %s (%.0f min)" \
-    $round $setup $hold $slew $cap $antenna $drc $minutes]
-  return [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0}]
+  lassign [summary $results] setup hold slew cap opens
+  puts [format "eco: round %d setup %.3f ns hold %.3f ns slew misses %d cap misses %d antenna nets %s drc %s open nets %d (%.0f min)" \
+    $round $setup $hold $slew $cap $antenna $drc [llength $opens] $minutes]
+  return [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 && [llength $opens] == 0}]
 }
 
 # rounds
@@ -621,6 +651,27 @@ for {set round 1} {!$clean && $round <= $rounds} {incr round} {
   }
 
   set results [measure]
+
+  # nets in pieces
+  # the router reported no violation after full_10's round, yet had left both clock trunk nets that it
+  # rerouted in two pieces, at the next trunk buffer's input, which sign-off's LVS found. Such a net
+  # loses its wires and is routed again.
+  for {set pass 1} {$pass <= 2 && [llength [measured_opens $results]]} {incr pass} {
+    set opens [measured_opens $results]
+    puts "eco: [llength $opens] nets in pieces routed again: [join $opens]"
+    destroy_wires [lmap name $opens {[ord::get_db_block] findNet $name}]
+    route
+    set drc [drc_count]
+    if {$drc > 0} {
+      write_db $build/6_3_eco_failed.odb
+      error "eco: round $round left $drc router violations ($build/6_3_eco_drc.rpt)"
+    }
+    set results [measure]
+  }
+  if {[llength [measured_opens $results]]} {
+    write_db $build/6_3_eco_failed.odb
+    error "eco: round $round left nets in pieces: [join [measured_opens $results]]"
+  }
   set clean [report_round $round $results $antenna $drc [expr {([clock seconds] - $start) / 60.0}]]
 }
 if {!$clean} {

@@ -74,7 +74,11 @@ then PLACED again. The incremental global route (started before the repair, ende
 instance's nets their wires and the route runs again, twice at most. The router writes its violations
 after every pass (6_3_eco_drc.rpt-N.rpt), so that a route that stalls shows where. Then antennas: with every cell
 held, ``repair_antennas`` places diodes, the diodes' nets are routed again, at most twice. Fill goes in
-last. The stage fails, and writes 6_3_eco_failed.odb, if the router leaves a violation.
+last. The stage fails, and writes 6_3_eco_failed.odb, if the router leaves a violation. Each timing
+session also lists the nets that the extraction finds in pieces (drivers that OpenSTA's
+``report_parasitic_annotation`` finds partly unannotated, or wholly unannotated other than ports and
+the pads' board side); such nets lose their wires and are routed again, at most twice, and the stage
+fails if one remains.
 
 The stage names the clock-tree stage's trunk and tap nets with a ``_net`` suffix, as flow/final.tcl
 does, because a SPEF node such as ``clk_trunk_1:66`` otherwise reads as a pin of the buffer
@@ -271,6 +275,12 @@ placement estimate, and the extracted round -1.118 ns. The copy without the buff
 committed in ``2139f43`` (six threads), and its database is the one that make signoff took on to the
 final stages.
 
+Sign-off then found both clock trunk nets of that database open at the next trunk buffer's input
+(runs/full10_signoff.rst), although the router had reported no violation. The round's extraction had
+them in two and five RC pieces, against one each before the round. The step for nets in pieces was
+added for this. Run as a timing session on full_10's database after the round, it listed
+``clk_trunk_1_net clk_trunk_2_net``; on the database before the round, none.
+
 Steps weighed with the router left out
 --------------------------------------
 
@@ -308,4 +318,4 @@ Not checked
   the reset-tree stage.
 * Capacitance misses on wires led round the channels need repeaters along the route. The driver buffer
   of step 3 meets the slew limit on such a wire, not the 300 fF limit.
-* The sign-off DRC decks, LVS and the ``signoff`` command were not run on the stage's output.
+* The step for nets in pieces has not run inside a round.

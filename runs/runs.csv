@@ -53,3 +53,7 @@ full_drt_10,derating 0.3/0.2/0.1/0.1; 12 threads,first detailed route (120 min; 
 full_10_eco_1,full_10 routed database; ECO round (no clock step; 76 weak-driver buffers; 530 nets changed),ECO round 1 detailed route stopped after 10 passes at about 250 violations,-1.153,,-0.501,,250,,76663,e1e05d2
 full_10_eco_weak,full_10 routed database; ECO round with the clock step and weak-driver buffers (554 nets changed; 8 threads),ECO round (first route 20 passes; 128 min),-1.385,,0.035,,0,,76663,scratch
 full_10_eco,full_10 routed database; ECO round with the clock step; no weak-driver buffers (521 nets changed; 6 threads),ECO round (first route 13 passes; 104 min),-1.118,,0.035,,0,,76663,2139f43
+grt_steps_base,full_10 clock-tree database; global-route stage of 0b71c85 with slack after every step (3 threads),global route (full second route after the diodes),-1.69,-420.51,,0,,,76663,scratch
+grt_steps_weak,full_10 clock-tree database; 61 weak-driver buffers; second sizing; diodes routed incrementally (3 threads),global route,-0.78,-91.86,0.04,0,,,76663,scratch
+full_grt_11,full_10 clock-tree database; global-route stage of 43eb180 (39 weak-driver buffers; diodes routed incrementally; clock pad net at default width),global route,-0.80,-218.72,0.04,0,,,76663,43eb180
+full_10_signoff,full_10 after its ECO round; make signoff from the final stage,whole sign-off (SIGNOFF FAIL; 22 passed; trunk opens; pad short),-1.118,-245.9,0.035,0,3,,76663,2139f43

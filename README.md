@@ -4,61 +4,61 @@ Foggia-MPC is a four-axis predictive current controller for robot-joint servo dr
 
 <img src="runs/foggia_routed.png" width="360" alt="routed foggia">
 
-The picture is the routed and filled layout `rows_r1`, the rows floorplan's trial that the last whole sign-off run judged (see below). The placed design of the frozen RTL is in `runs/foggia_placed.png`.
+The picture is the routed and filled layout `full_10`, the first that the flow built on its own from synthesis to GDS and that the sign-off command judged (see below). The placed design of the frozen RTL is in `runs/foggia_placed.png`.
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit `c952505` with the outline: a die of 2,526 x 2,526 um (6,380,676 um2, now a locked goal) around a core of 1,824.00 x 1,825.74 um, which the core at 52% sets, not the pads.
+The design is **not signed off**. The RTL was frozen at commit `c952505` with the outline: a die of 2,526 x 2,526 um (6,380,676 um2, now a locked goal) around a core of 1,824.00 x 1,825.74 um, which the core at 52% sets, not the pads. The coefficient SRAMs stand in two rows along the north and south core edges with their pin edges facing the logic, and the capture SRAMs in one column on the east edge (`runs/floorplan_trial.rst`).
 
-The coefficient SRAMs now stand in two rows along the north and south core edges with their pin edges facing the logic, and the capture SRAMs in one column on the east edge. Both this arrangement and the facing-pair channels of the first routed layout were taken through the same flow to detailed routing and extracted as sign-off extracts; the rows won on every figure that decides (`runs/floorplan_trial.rst`): setup -0.89 against -2.04 ns at slow, 6 against 118 slew misses, clock skew 0.59 against 1.16 ns. Two flow faults found on the way caused most of the first layout's -5.13 ns: the platform's wire parasitics (Metal5 capacitance 2.7 times low; `runs/grt_correlation.rst`) and clocks left ideal in every stage after the tree since the pin-timed constraints. Both are fixed.
+The figures below come from `full_10`: placement to detailed routing with the scripts of commit `0b71c85`, the ECO round of commit `2139f43`, then `make signoff` from the final stage on (`runs/full10_signoff.rst`). The sign-off command ran 4,934 s and ended `SIGNOFF FAIL`, 22 checks passed. Closed on this layout: hold in every mode and corner, slew, capacitance and fanout, antennas, Metal2 density and the fill windows, the TopMetal2 grid of the pad straps, the grid, IR drop, the bench, coverage, mutants, gate-level simulation, equivalence and crossings. Open:
 
-The last whole `signoff run signoff/foggia.toml` judged `rows_r1`, the rows trial routed to the end by the routing stage, with no ECO round (`runs/rows_signoff.rst`, 5,081 s): `SIGNOFF FAIL`, 23 checks passed. Closed there: placement, macros, grid, routing, corners, parasitics, sdc, constrained, exceptions, equiv, rtl, structure, crossings, size, gatesim, power and IR, LVS, bench, coverage, mutants, goals and the clock-pin slew. Open: setup (-0.907 ns, the estimator's state decode), hold (-0.153 ns at fast on predictor scan inputs, -0.044 ns at `htx_data[2]`, -0.172 ns in shift), 7 slew and 8 capacitance pins, 25 clock buffers over the fanout limit, 19 antenna nets, and one DRC rule (the TopMetal2 pad-strap fingers off the 5 nm grid). The lock, clocks and record failures of that run were stale files, fixed since. The project's clock check fails on it (skew 0.786 ns at slow).
+* Setup at slow in func: -1.118 ns at 667 endpoints, all in the estimator's one-cycle loops (state decode, register-file write, normalization compare). The worst path holds an sg13g2_a22oi_1, a gate with no larger size in the kit, that drives its routed wire in 1.25 ns.
+* Two opens on the clock trunk (clk_trunk_1_net, clk_trunk_2_net), which the ECO round's detailed route left while it cleared violations in the estimator. They also fail LVS and parasitics, leave three minimum-area markers in DRC, and stop the project's clock check.
+* Two Metal2 shorts at the clock pad, where the trunk's double-width rule put a wide wire on the pad's narrow p2c pin.
 
-Fixed in the flow since that layout: the pad-strap grid, the fanout guard of the clock lift, per-corner wire capacitance, a designed reset tree (`runs/reset_tree.rst`), repair at global route without rebuffer chains, antenna diodes at global route, metal fill from the density rules (`runs/metal_fill.rst`), hand-off views with a read-back (`runs/handoff_views.rst`), and a sizing pass after the clock-tree stage's legalization, which had spread the repairs' stacked buffers and cost 1.2 ns of setup (`runs/cts_legalization.rst`).
-
-The ECO stage (`flow/eco.tcl`, `runs/eco_stage.rst`) now completes its rounds. On the rows trial one round routed 789 changed nets clean in 44 minutes and closed hold, capacitance and antennas there, but left setup worse than it found it (-1.244 against -0.907 ns). The stage has since been changed where that round showed faults: hold is taken from sign-off's own measurement instead of the repair session's two-corner view, weak gates on failing paths get a buffer (sizing cannot help the kit's a22oi, nand3b and o21ai, which have one size), clock branches are balanced on the extracted wires, and setup sizing has no iteration cap. A stronger global-route layer derating was tried for the detailed router's sake and dropped, because its detours cost 4.3 ns of setup (`runs/route_layers.rst`). Figures below name their run; the repository's scripts are those of this commit.
-
-The flow's own layout of these stages, `full_10` (placement to detailed routing with the scripts of commit `0b71c85`; the detailed route and its antenna reroute took 170 minutes at 12 threads), was measured as sign-off measures it, by the ECO stage's extraction and four check sessions, which gave sign-off's own figures on rows_r1. Before any ECO round it reads setup -1.153 ns at slow (702 endpoints, the estimator's state decode again), hold -0.501 ns in shift at slow (9 endpoints, decimator sample registers behind `mod_data` and a receive-buffer scan input) and -0.010 ns at `htx_data[2]` at fast, 25 slew and 7 capacitance pins, and 13 antenna nets. Its clock tree meets insertion at every corner and skew at typical and fast, and misses skew at slow by 34 ps (table below). The ECO round on it (the stage as committed in `e1e05d2`, without the clock-branch step) changed 530 nets, among them 76 new buffers on weak drivers, and its detailed route stayed at about 250 violations through ten passes, so it was stopped (`runs/eco_stage.rst`). The sign-off command has not judged `full_10`.
+All three have fixes in the flow that no routed layout has yet. The global-route stage (commit `43eb180`) buffers weak gates on failing paths and sizes again, routes the antenna diodes' nets incrementally instead of a full second route, and leaves the clock pad's net at the default width: on full_10's clock-tree database it ends at -0.80 ns (TNS -219 ns) against -1.69 ns (TNS -420 ns), and a copy that estimated the parasitics afresh before it chose the weak gates reached -0.78 ns (TNS -92 ns) (`runs/grt_repair.rst`). The ECO stage now finds nets that extraction sees in pieces and routes them again, and fails if one remains (`runs/eco_stage.rst`). `make signoff` from the global-route stage takes about seven hours: global route 30 minutes, detailed routing two to three hours, the ECO round about 1.75 hours at six threads, final stages 15 minutes and the sign-off command about 80 minutes.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| clk setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | WNS >= 0 | -0.907 ns, 476 of 20,876 endpoints, TNS -151 ns (func), the estimator's state decode; recovery met. full_10 before ECO: -1.153 ns, 702 endpoints | signoff, rows_r1 (commit `f676cbd` working tree); full_10 by the ECO stage's checks (commit `e1e05d2`) |
-| hold at every corner, 0.05 ns uncertainty | >= 0 | rows_r1: -0.079 / -0.133 / -0.153 ns at slow / typical / fast (predictor scan inputs); -0.044 ns at the htx_data[2] output at fast; -0.172 ns in shift at slow (mod_data[6]). full_10 before ECO: -0.501 ns in shift at slow (decimator sample registers), -0.010 ns at htx_data[2] at fast, func met | signoff, rows_r1; full_10 by the ECO stage's checks |
-| scan shift mode at 25 MHz | met | setup and recovery met; hold as above | signoff, rows_r1 |
-| clock insertion from the pad / skew | <= 3.5 ns / <= 0.6 ns | full_10: clk 3.228 / 0.634 ns at slow, 2.126 / 0.437 ns at typical, 1.492 / 0.319 ns at fast; hclk 1.357 / 0.171 ns at slow. rows_r1: clk 3.050 / 0.786 ns at slow | scripts/clock_tree.sh on full_10 with the ECO stage's extraction (typical at unit capacitance); rows_r1 with its sign-off parasitics |
-| per-axis latency, predictor entry to gate register | <= 44 cycles | 37 cycles | bench, worst over every run (commit `6b32752`) |
-| four-axis latency, strobe to fourth gate register | <= 176 cycles | 110 cycles | bench, worst over every run |
+| clk setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | WNS >= 0 | -1.118 ns, 667 of 20,876 endpoints, 245.9 ns in all (func); every other mode and corner met; recovery met | signoff, full_10 (stages of `0b71c85`, ECO of `2139f43`) |
+| hold at every corner, 0.05 ns uncertainty | >= 0 | met in func and shift at slow, typical and fast; least 0.035 ns (shift, fast) | signoff, full_10 |
+| scan shift mode at 25 MHz | met | setup, recovery and hold met | signoff, full_10 |
+| clock insertion from the pad / skew | <= 3.5 ns / <= 0.6 ns | not measured on full_10 after its ECO round (trunk opens). Before it: clk 3.228 / 0.634 ns at slow, 2.126 / 0.437 ns at typical, 1.492 / 0.319 ns at fast; hclk 1.357 / 0.171 ns at slow | scripts/clock_tree.sh; before the round with the ECO stage's extraction (typical at unit capacitance) |
+| per-axis latency, predictor entry to gate register | <= 44 cycles | 37 cycles | bench, worst over every run (also in signoff, full_10) |
+| four-axis latency, strobe to fourth gate register | <= 176 cycles | 110 cycles | bench, worst over every run (also in signoff, full_10) |
 | utilization at the floorplan | 52% | 51.9% (core 1,824.00 x 1,825.74 um, die 2,526 um) | floorplan of the frozen RTL |
 | signals on Metal1 to Metal5, grid on TopMetal1/2 | met | flow settings; Metal2 to Metal5 for signals and clocks | scripts/check_floorplan.tcl |
-| global route overflow | 0 | 0 (rows, 7.13 m of wire) | trial_rows_grt |
-| detailed route | no violation | 0 router violations on rows_r1 and full_10 (full_10: 22 passes, 120 min at 12 threads) | rows_r1, signoff routing; full_10 route log |
-| antennas | none | rows_r1: 19 nets over the ratio (worst 237.75 against 200); full_10 before ECO: 13 nets (the flow's check_antennas) | signoff antenna, rows_r1; ECO stage round 0 |
-| DRC | clean | one rule, topmetal2_drw_Offgrid (32 markers), fixed in the flow since | signoff drc, rows_r1 |
-| static IR drop at 1.25 x peak power | <= 2% per rail | 0.272% (VDD) and 0.296% (VSS) at 1.25 times the workload's 48.8 mW (signoff ir at the workload itself: 0.24%) | scripts/power_grid.py and signoff ir, rows_r1 |
-| current density | < 70% of the LEF DC limit | pass on every ring segment, strap, via and pad connection | scripts/power_grid.py, rows_r1 |
+| global route overflow | 0 | 0 | full_10; also the stage of `43eb180` on full_10's clock-tree database |
+| detailed route | no violation | router: 0 on full_10 (route stage 120 min, ECO round 104 min); sign-off's routing check: 2 opens, 3 minimum-area pieces, 2 shorts | signoff routing, full_10 |
+| antennas | none | met | signoff antenna, full_10 |
+| DRC | clean | M3.d (2) and M4.d (1) on the open trunk net; every other rule passes | signoff drc, full_10 |
+| LVS | clean | 2 opens on the clock trunk | signoff lvs, full_10 |
+| static IR drop at 1.25 x peak power | <= 2% per rail | 0.279% (VDD) and 0.296% (VSS) at 1.25 times the workload's 52.9 mW (signoff ir at the workload itself: 0.237%) | scripts/power_grid.py and signoff ir, full_10 |
+| current density | < 70% of the LEF DC limit | met on every ring segment, strap, via and pad connection | scripts/power_grid.py, full_10 |
 | cell count (plan) | about 31,000 | 76,663 logic cells, LANES = 5; the specification gives the count by unit | synthesis of the frozen RTL; scripts/cell_count.tcl |
 
 ## Verification status
 
-| Check (sign-off command) | Result |
+| Check (sign-off command) | Result on full_10 |
 |---|---|
-| lock, design | design passes; lock failed on rows_r1 on a stale copy of the limits, copied again since |
+| lock, design, size | pass |
 | bench (12 runs on the RTL) | pass |
 | coverage of lines and branches | pass |
 | mutants | pass; the survivors show at no pad, as `signoff/pending` explains |
 | gatesim | pass: all twelve runs on the synthesized and the final netlist |
-| equiv, structure, crossings, size | pass on the final netlist of rows_r1 |
+| equiv, structure, crossings | pass on the final netlist (compared with scan_en and test_mode at 0) |
 | rtl | pass on the final netlist; 25 of 31,715 compare points rest on 20,000 random cycles rather than a proof |
-| placement, macros, grid, routing, corners, parasitics, goals | pass on rows_r1 |
-| sdc, constrained, exceptions | pass |
-| clocks | pass on rows_r1 (failed only on a stale `signoff/pending` row, removed since) |
-| slack, electrical | open (see the targets above and `signoff/pending`) |
-| antenna | open: 19 nets on rows_r1 |
+| placement, macros, grid, corners, goals | pass |
+| sdc, constrained, exceptions, clocks | pass |
+| slack | open: setup at slow in func; every other mode and corner and every hold check met |
+| electrical, antenna | pass (failed only on their stale rows in `signoff/pending`, removed since) |
 | power, ir | pass |
-| drc | open: one rule on rows_r1 (pad-strap fingers off grid), fixed in the flow since |
-| lvs | pass (SRAMs, pads and pad fillers as black boxes) |
+| routing | fail: 2 trunk opens, 3 minimum-area pieces, 2 shorts at the clock pad |
+| lvs | fail: the 2 trunk opens (SRAMs, pads and pad fillers as black boxes) |
+| parasitics | fail: the 2 trunk nets partial |
+| drc | open: M3.d and M4.d minimum area on the open trunk net |
 
-The project's own checks: on rows_r1, the supply drop and current-density check passes and the clock insertion and skew check fails at slow (figures above); the scan flush and the four-state reset simulation last ran on the first routed layout's netlist, where they passed. The floorplan check passes on the rows layout and fails on the channel one (`runs/check_floorplan_bad_input.rst`).
+The project's own checks on full_10: the scan flush (four chains, 6,296 shift cycles), the four-state reset simulation, and the supply drop and current-density check pass; the clock insertion and skew check fails, because it refuses the trunk nets' partial parasitics. The floorplan check passes on the rows layout and fails on the channel one (`runs/check_floorplan_bad_input.rst`).
 
 ## Layout of the repository
 
@@ -82,7 +82,7 @@ The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator 5, Icarus
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of continuous integration (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then `signoff run --early` on the placed database, the floorplan check and the four-state reset simulation; it ends with a `N passed, N failed` line |
-| `make signoff` | every stage from synthesis to the GDS and the hand-off views, then `signoff run signoff/foggia.toml --record` and the project's checks (scan flush, four-state reset, clock insertion and skew, supply drop and current density); about seven hours from placement. Not yet run end to end: the run of full_10 stopped in the ECO stage's detailed route |
+| `make signoff` | every stage from synthesis to the GDS and the hand-off views, then `signoff run signoff/foggia.toml --record` and the project's checks (scan flush, four-state reset, clock insertion and skew, supply drop and current density); about seven hours from the global-route stage. Not yet run end to end from a clean checkout: full_10 was built stage by stage and judged from the final stage on |
 | `make synth` ... `make route`, `make eco`, `make final`, `make gds` | one flow stage each, rebuilt when the content of its inputs changes; `FLOORPLAN=channels` builds the old arrangement of the coefficient SRAMs |
 | `make views`, `make views-check` | the hand-off folder (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, manifest) and its read-back |
 | `make bench`, `make four-state` | the testbench's runs under the sign-off command; the four-state reset simulation of the synthesized netlist |
