@@ -54,7 +54,7 @@ First review
      - Scan shift cleared the chains through the reset synchronizers.
      - serious
      - In test mode each synchronized reset is taken from its pad.
-     - ``scripts/scan_flush.sh`` flushes every scan chain of the final netlist. It passed on the routed layout ``routed_fill_1`` in 169 s (First sign-off of a routed layout, The whole run).
+     - ``scripts/scan_flush.sh`` flushes every scan chain of the final netlist. It passed on the routed layout ``routed_fill_1`` in 169 s (First sign-off of a routed layout, The whole run), and on full_10, the flow's own layout, through four chains of 558 and 3 x 3,116 registers in 6,296 shift cycles (Whole sign-off of the flow's layout full_10).
    * - R9
      - A trip or a fault clear could change a gate output in consecutive cycles, breaking the two-cycle output paths.
      - serious
@@ -142,7 +142,7 @@ The first sign-off of a routed layout traced its worst slew, capacitance and clo
      - An SRAM row blocks Metal1 to Metal4, and Metal5 carries the grid's straps over it, so no signal can cross a row, and the pads behind a row have no direct way to the logic.
      - serious
      - No route crosses a row. The 60 um gap between the two SRAMs of a row and the strips past the rows' east ends serve as the routes from the pads behind a row.
-     - The rows layout rows_r1 routed with no global-route overflow and no router violation, and no port path misses setup in its sign-off run; the hold misses at ``htx_data[2]`` (fast) and from ``mod_data[6]`` (shift) are open (runs/rows_signoff.rst).
+     - The rows layout rows_r1 routed with no global-route overflow and no router violation, and no port path missed setup in its sign-off run (runs/rows_signoff.rst). On full_10, the flow's own layout after its ECO round, every port path meets setup and hold in both modes, at ``htx_data[2]`` (fast) and from ``mod_data`` (shift) too (runs/full10_signoff.rst).
    * - F3
      - The capture column, centred between the rows on the east edge, leaves bands of only about 18 and 20 um between the halos under the rows' east ends, and the pin registers in front of that part of each row must fit in them.
      - minor
@@ -152,7 +152,7 @@ The first sign-off of a routed layout traced its worst slew, capacitance and clo
      - With the pin registers as ordinary sinks of the clock tree, they are clocked at about the same time as their SRAM, and the SRAM's input hold of about 1 ns at slow exceeds their clock-to-output of about 0.35 ns.
      - serious
      - Each SRAM's clock pin is balanced 0.3 ns ahead of its pin registers, which also gives the read path time.
-     - Hold at the SRAM input pins in the sign-off run of rows_r1: one coefficient SRAM pin misses by 0.013 ns at slow, none at typical or fast (*open*).
+     - Hold at the SRAM input pins in sign-off: on rows_r1 one coefficient SRAM pin missed by 0.013 ns at slow; on full_10 after its ECO round every SRAM pin meets hold at every corner (runs/full10_signoff.rst).
    * - F5
      - A floorplan trial judged at global route cannot see the fault of F1. Repair at global route met slew and capacitance on the global route's estimate, and the routed wires were longer again.
      - serious

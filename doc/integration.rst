@@ -372,26 +372,23 @@ The open items of sign-off are listed in signoff/pending with their figures. Tho
      - State
      - Source
    * - sign-off
-     - ``SIGNOFF FAIL`` on rows_r1, the rows floorplan's trial routed without an ECO round (23 checks passed). ``make signoff`` has not run end to end.
-     - README, runs/rows_signoff.rst
+     - ``SIGNOFF FAIL`` on full_10, the flow's own layout after its ECO round (22 checks passed). ``make signoff`` has not run end to end from a clean checkout.
+     - README, runs/full10_signoff.rst
    * - setup
-     - -0.907 ns at slow (476 of 20,876 endpoints) on the estimator's state decode; recovery met
+     - -1.118 ns at slow in func (667 of 20,876 endpoints) in the estimator's one-cycle loops; every other mode and corner met, recovery met
      - signoff/pending (foggia:slack)
    * - hold
-     - -0.153 ns at fast on predictor scan inputs, -0.044 ns at the ``htx_data[2]`` output at fast, -0.172 ns in shift from ``mod_data[6]``
-     - signoff/pending (foggia:slack)
-   * - slew, capacitance and fanout
-     - 7 slew and 8 capacitance pins at the capture SRAMs, 25 clock buffers over the fanout limit of 8
-     - signoff/pending (foggia:electrical)
+     - met in both modes at every corner, port paths included
+     - runs/full10_signoff.rst
+   * - clock trunk
+     - clk_trunk_1_net and clk_trunk_2_net open after the ECO round's reroute (routing, LVS, parasitics, three minimum-area markers in DRC); the ECO stage now routes such nets again
+     - signoff/pending (foggia:lvs, foggia:routing)
+   * - clock pad
+     - two Metal2 shorts between the trunk's double-width wire and the clock pad at its p2c pin; the global-route stage now leaves that net at the default width
+     - signoff/pending (foggia:routing)
    * - clock tree
-     - clk insertion 3.050 ns and skew 0.786 ns at slow; the SRAM clock pins are the earliest sinks by design
+     - not measured after the ECO round because of the trunk opens; before it, clk insertion 3.228 ns and skew 0.634 ns at slow
      - signoff/pending (clock-insertion)
-   * - antennas
-     - 19 nets over the antenna ratio
-     - signoff/pending (foggia:antenna)
-   * - DRC
-     - one rule, the TopMetal2 pad-strap fingers off the 5 nm grid (fixed in the flow since). 916 markers of the pads' recommended exit length lie inside the kit's black boxes and are not counted.
-     - signoff/pending (foggia:drc)
    * - supply pads
      - IOVDD and IOVSS currents not measured. Core pad currents summed from routed_fill_1 and rows_r1 only. The 1 um filler between supply pads was checked only with the pads unrotated (Supply pads that abut).
      - this chapter, Supplies
