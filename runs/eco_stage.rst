@@ -281,6 +281,12 @@ them in two and five RC pieces, against one each before the round. The step for 
 added for this. Run as a timing session on full_10's database after the round, it listed
 ``clk_trunk_1_net clk_trunk_2_net``; on the database before the round, none.
 
+A copy then took the wires off the two trunk nets and off ``clk_core``, the clock pad's net, whose
+double-width rule had been taken off (runs/full10_signoff.rst), and ran the detailed router on the
+round's database (3 threads, from their stored global routes). Its passes left 238, 121, 87, 37, 21,
+19, 19 and 0 violations. The extraction of the result has all three nets in one piece and no net in
+pieces, and the func timing at slow is unchanged (setup -1.118 ns, hold 0.095 ns).
+
 Steps weighed with the router left out
 --------------------------------------
 
@@ -318,4 +324,4 @@ Not checked
   the reset-tree stage.
 * Capacitance misses on wires led round the channels need repeaters along the route. The driver buffer
   of step 3 meets the slew limit on such a wire, not the 300 fF limit.
-* The step for nets in pieces has not run inside a round.
+* The step for nets in pieces has not run inside a round; the copy above did by hand what it does.
