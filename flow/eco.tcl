@@ -661,6 +661,7 @@ for {set round 1} {!$clean && $round <= $rounds} {incr round} {
     puts "eco: [llength $opens] nets in pieces routed again: [join $opens]"
     destroy_wires [lmap name $opens {[ord::get_db_block] findNet $name}]
     route
+    set antenna [check_antennas -report_file $build/6_3_eco_antenna.rpt]
     set drc [drc_count]
     if {$drc > 0} {
       write_db $build/6_3_eco_failed.odb
