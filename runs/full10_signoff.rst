@@ -96,6 +96,22 @@ Metal2 wire on a 0.29 um pin strip that lies inside the pad's Metal2 obstruction
 accepted it in the route stage (the ECO round did not change that net's wire). The global-route stage
 now takes the rule off any net driven by a pad cell (``43eb180``). rows_r1 had no such short.
 
+The layout with the two trunk nets and the pad's net routed again
+-----------------------------------------------------------------
+
+The copy of runs/eco_stage.rst that routed clk_trunk_1_net, clk_trunk_2_net and clk_core (without the
+double-width rule) again by hand was taken through the final and GDS stages in a folder of its own and
+through the sign-off command beside the next route, at three threads, without ``--record``::
+
+   signoff run signoff/foggia.toml -D layout=FOLDER -j 3 --out build/signoff/full10p
+
+Routing, LVS and parasitics passed their checks there and failed only on their rows in
+``signoff/pending``, which describe full_10 itself (``nothing fails under the pending row``). So
+the two fixes remove every routing fault of full_10, and the setup miss is left (-1.118 ns, as
+before). The rest of that run had not finished when this record was written. The layout was patched
+by hand and not built by make; the next layout of the flow is to show the same from the committed
+stages.
+
 Not checked
 -----------
 
