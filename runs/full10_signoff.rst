@@ -105,10 +105,11 @@ through the sign-off command beside the next route, at three threads, without ``
 
    signoff run signoff/foggia.toml -D layout=FOLDER -j 3 --out build/signoff/full10p
 
-Routing, LVS and parasitics passed their checks there and failed only on their rows in
-``signoff/pending``, which describe full_10 itself (``nothing fails under the pending row``). So
-the two fixes remove every routing fault of full_10, and the setup miss is left (-1.118 ns, as
-before). The rest of that run had not finished when this record was written. The layout was patched
+Routing, LVS, parasitics and DRC passed their checks there and failed only on their rows in
+``signoff/pending``, which describe full_10 itself (``nothing fails under the pending row``). DRC
+took 5,126 s. So the two fixes remove every routing and DRC fault of full_10, and the setup miss is
+left (-1.118 ns, as before). The power, IR, mutant, gate-level and RTL checks and the project's clock
+check of that run had not finished when this record was written. The layout was patched
 by hand and not built by make; the next layout of the flow is to show the same from the committed
 stages.
 
