@@ -109,14 +109,22 @@ Routing, LVS, parasitics and DRC passed their checks there and failed only on th
 ``signoff/pending``, which describe full_10 itself (``nothing fails under the pending row``). DRC
 took 5,126 s. So the two fixes remove every routing and DRC fault of full_10, and the setup miss is
 left (-1.118 ns, as before). The power, IR, mutant, gate-level and RTL checks and the project's clock
-check of that run had not finished when this record was written. The layout was patched
+check of that run had not finished when this record was written. The project's clock check, run on
+that copy with the sign-off's parasitics, measured::
+
+   clk    u_pad_clk/pad    9356    2.610    3.245    0.635  u_core.u_coef_ram2.u_sram/A_CLK / u_core.u_coef_ram2.write_data[59]$_DFFE_PP_/CLK
+   CLOCK-TREE FAIL: slow: clk skew 0.635 ns over 0.6
+
+and passed at typical (0.437 ns) and fast (0.319 ns). The earliest sink is an SRAM clock pin, which
+the clock-tree and ECO stages aim 0.3 ns before the registers' median, and which arrives 0.34 ns
+before that aim. The layout was patched
 by hand and not built by make; the next layout of the flow is to show the same from the committed
 stages.
 
 Not checked
 -----------
 
-* Clock insertion and skew were not measured on this layout, since the project's check refuses nets
-  with partial parasitics. Before the ECO round they were 3.228 and 0.634 ns at slow.
+* Clock insertion and skew were not measured on full_10 itself, since the project's check refuses
+  nets with partial parasitics; the figures above are the patched copy's.
 * No layout yet has the global-route changes of ``43eb180`` or the ECO stage's step for nets in
   pieces in a whole round.

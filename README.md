@@ -23,7 +23,7 @@ A copy of full_10 whose two trunk nets and clock pad net were routed again by ha
 | clk setup at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | WNS >= 0 | -1.118 ns, 667 of 20,876 endpoints, 245.9 ns in all (func); every other mode and corner met; recovery met | signoff, full_10 (stages of `0b71c85`, ECO of `2139f43`) |
 | hold at every corner, 0.05 ns uncertainty | >= 0 | met in func and shift at slow, typical and fast; least 0.035 ns (shift, fast) | signoff, full_10 |
 | scan shift mode at 25 MHz | met | setup, recovery and hold met | signoff, full_10 |
-| clock insertion from the pad / skew | <= 3.5 ns / <= 0.6 ns | not measured on full_10 after its ECO round (trunk opens). Before it: clk 3.228 / 0.634 ns at slow, 2.126 / 0.437 ns at typical, 1.492 / 0.319 ns at fast; hclk 1.357 / 0.171 ns at slow | scripts/clock_tree.sh; before the round with the ECO stage's extraction (typical at unit capacitance) |
+| clock insertion from the pad / skew | <= 3.5 ns / <= 0.6 ns | full_10 after its ECO round, with the trunk nets routed again: clk 3.245 / 0.635 ns at slow, 2.142 / 0.437 ns at typical, 1.507 / 0.319 ns at fast; hclk 1.357 / 0.171 ns at slow. Skew at slow misses by 35 ps, between an SRAM clock pin (early by design, but 0.34 ns beyond its aimed lead) and a register of the same SRAM | scripts/clock_tree.sh with that copy's sign-off parasitics (on full_10 itself the check refuses the open trunk nets) |
 | per-axis latency, predictor entry to gate register | <= 44 cycles | 37 cycles | bench, worst over every run (also in signoff, full_10) |
 | four-axis latency, strobe to fourth gate register | <= 176 cycles | 110 cycles | bench, worst over every run (also in signoff, full_10) |
 | utilization at the floorplan | 52% | 51.9% (core 1,824.00 x 1,825.74 um, die 2,526 um) | floorplan of the frozen RTL |
