@@ -107,9 +107,12 @@ through the sign-off command beside the next route, at three threads, without ``
 
 Routing, LVS, parasitics and DRC passed their checks there and failed only on their rows in
 ``signoff/pending``, which describe full_10 itself (``nothing fails under the pending row``). DRC
-took 5,126 s. So the two fixes remove every routing and DRC fault of full_10, and the setup miss is
-left (-1.118 ns, as before). The power, IR, mutant, gate-level and RTL checks and the project's clock
-check of that run had not finished when this record was written. The project's clock check, run on
+took 5,126 s. The run ended after 6,934 s::
+
+   SIGNOFF FAIL foggia (not signed off): 25 passed; failed: routing, drc, lvs, parasitics; open: slack; not applicable: frozen, rebuilt, levels, faults
+
+where the four failures are the stale rows alone. So the two fixes remove every routing and DRC
+fault of full_10, and the setup miss is left (-1.118 ns, as before; least hold 0.013 ns). The project's clock check, run on
 that copy with the sign-off's parasitics, measured::
 
    clk    u_pad_clk/pad    9356    2.610    3.245    0.635  u_core.u_coef_ram2.u_sram/A_CLK / u_core.u_coef_ram2.write_data[59]$_DFFE_PP_/CLK
