@@ -16,7 +16,7 @@ The figures below come from `full_10`: placement to detailed routing with the sc
 * Two opens on the clock trunk (clk_trunk_1_net, clk_trunk_2_net), which the ECO round's detailed route left while it cleared violations in the estimator. They also fail LVS and parasitics, leave three minimum-area markers in DRC, and stop the project's clock check.
 * Two Metal2 shorts at the clock pad, where the trunk's double-width rule put a wide wire on the pad's narrow p2c pin.
 
-A copy of full_10 whose two trunk nets and clock pad net were routed again by hand, as the two fixes below do, passes every check of the sign-off command but setup (25 passed; routing, LVS, parasitics and DRC failed only on the rows that describe full_10 itself) (`runs/full10_signoff.rst`). The fixes are in the flow, and no layout of the committed stages has them yet. The global-route stage (commit `43eb180`) buffers weak gates on failing paths and sizes again, routes the antenna diodes' nets incrementally instead of a full second route, and leaves the clock pad's net at the default width: on full_10's clock-tree database it ends at -0.80 ns (TNS -219 ns) against -1.69 ns (TNS -420 ns), and a copy that estimated the parasitics afresh before it chose the weak gates reached -0.78 ns (TNS -92 ns) (`runs/grt_repair.rst`). The ECO stage now finds nets that extraction sees in pieces and routes them again, and fails if one remains (`runs/eco_stage.rst`). The next layout, full_11, has the global-route stage of `43eb180` (-0.80 ns, TNS -219 ns at global route); its detailed route was running at this commit and is not in the figures. `make signoff` from the global-route stage takes about seven hours: global route 30 minutes, detailed routing two to three hours, the ECO round about 1.75 hours at six threads, final stages 15 minutes and the sign-off command about 80 minutes.
+A copy of full_10 whose two trunk nets and clock pad net were routed again by hand, as the two fixes below do, passes every check of the sign-off command but setup (25 passed; routing, LVS, parasitics and DRC failed only on the rows that describe full_10 itself) (`runs/full10_signoff.rst`). The fixes are in the flow, and no layout of the committed stages has them yet. The global-route stage (commit `43eb180`) buffers weak gates on failing paths and sizes again, routes the antenna diodes' nets incrementally instead of a full second route, and leaves the clock pad's net at the default width: on full_10's clock-tree database it ends at -0.80 ns (TNS -219 ns) against -1.69 ns (TNS -420 ns), and a copy that estimated the parasitics afresh before it chose the weak gates reached -0.78 ns (TNS -92 ns) (`runs/grt_repair.rst`). The ECO stage now finds nets that extraction sees in pieces and routes them again, and fails if one remains (`runs/eco_stage.rst`). The next layout, full_11, has the global-route stage of `43eb180` (-0.80 ns, TNS -219 ns at global route); its detailed route (5 antenna nets left for the ECO stage) is not in these figures. `make signoff` from the global-route stage takes about seven hours: global route 30 minutes, detailed routing two to three hours, the ECO round about 1.75 hours at six threads, final stages 15 minutes and the sign-off command about 80 minutes.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
