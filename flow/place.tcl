@@ -24,7 +24,12 @@ foreach port [[ord::get_db_block] getBTerms] {
 # openROAD's timing-driven mode stops inside its resizer on this design (an assertion in
 # requiredCmp::requiredsSave), so placement is driven by wire length, and timing is repaired after
 # legalization at the slow corner.
-global_placement -density 0.65
+# The cell area grows by about 27% after this point (tie cells, repair buffers, the clock tree's
+# buffers and delay cells, the reset tree), from 52% to 66% of the core less the macros on full_11.
+# At a target density of 0.65 the estimator's register file above the south SRAM row went from 55-65%
+# here to 95-111% after the clock tree, where the ECO round's resized cells moved up to 108 um and its
+# router stalled at 255 violations. The target is therefore held close to the average.
+global_placement -density 0.55
 
 # coefficient SRAM pin registers
 # left to the placer, the read registers went towards their loads, and their wires crossed other SRAMs or
