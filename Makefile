@@ -81,7 +81,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/5_cts.sum
 
 $(BUILD)/6_1_grt.odb: $(BUILD)/6_1_grt.sum
 	$(OPENROAD) flow/grt.tcl > $(BUILD)/6_1_grt.log 2>&1 || { tail -20 $(BUILD)/6_1_grt.log; exit 1; }
-	@grep -E '^(worst slack|tns|weak drivers|clock pad net|global route overflow)' $(BUILD)/6_1_grt.log
+	@grep -E '^(worst slack|tns|weak drivers|clock pad net|global route overflow|weak buffers)' $(BUILD)/6_1_grt.log
 
 $(BUILD)/6_2_route.odb: $(BUILD)/6_2_route.sum
 	$(OPENROAD) flow/route.tcl > $(BUILD)/6_2_route.log 2>&1 || { tail -20 $(BUILD)/6_2_route.log; exit 1; }

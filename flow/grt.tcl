@@ -85,12 +85,29 @@ repair_design
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 0.05
 
+# weak fanout buffers
+# fanout buffers of the two smallest sizes on failing paths go to sg13g2_buf_4: on full_11 four
+# of them in series took 2.1 ns of its worst path, and sizing had passed them by. This comes before the
+# fresh estimate below: sized after it, the next repair_timing stopped on EST-0104.
+set weak_buffers 0
+foreach pin [get_pins -hierarchical -filter "direction == output" */X] {
+  if {[get_property $pin slack_max] >= 0 || [get_property $pin slew_max] < 0.3} continue
+  set cell [get_cells -of_objects $pin]
+  if {![regexp {^sg13g2_buf_[12]$} [get_property $cell ref_name]]} continue
+  if {[sta::is_clock $pin]} continue
+  replace_cell [get_full_name $cell] sg13g2_buf_4
+  incr weak_buffers
+}
+puts "weak buffers sized up: $weak_buffers"
+
 # weak drivers on failing paths
 # a gate of the weakest size that drives a long routed wire on a failing path often has no larger size
 # in the kit (sg13g2_a22oi_1, nand3b_1, o21ai_1), so sizing cannot help it. On full_10 such an a22oi_1
 # drove its wire in 1.25 ns on the worst path. Each gets a buffer at its output here, where new cells
 # cost no detailed routing, and sizing runs once more behind them (-0.99 to -0.75 ns, TNS -186 to -32,
-# on full_10's clock-tree database).
+# on full_10's clock-tree database). The gates are chosen by their slew on the repaired wires, so the
+# parasitics are estimated afresh first.
+estimate_parasitics -global_routing
 set weak_drivers 0
 foreach pin [get_pins -hierarchical -filter "direction == output" */Y] {
   if {[get_property $pin slack_max] >= 0 || [get_property $pin slew_max] < 0.6} continue
@@ -113,6 +130,23 @@ detailed_placement
 check_placement -verbose
 global_connect
 set overflow [finish_incremental_route $overflow]
+
+# second repair on the legalized and rerouted wires
+# the repair's own view (-0.68 ns, TNS -25 on full_11) was far from a fresh estimate after legalization
+# and the incremental route (-0.80 ns, TNS -219), so sizing runs once more on the rerouted wires. Both
+# steps together took full_11's clock-tree database to -0.71 ns, TNS -35 (runs/grt_repair.rst).
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering
+detailed_placement
+check_placement -verbose
+global_connect
+set overflow [finish_incremental_route $overflow]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
 
 # antennas
 # diodes go in on the global route's wires, and only the nets that their legalization touched are

@@ -66,3 +66,31 @@ twice the copy's. The copy had estimated the global route's parasitics afresh ri
 selected the drivers, to report the slack; the stage selects them on the timing left by the hold
 repair. Whether a fresh estimate there gives the copy's 61 drivers and its TNS was not run, because
 the detailed route of this stage's database had started. That route is the flow's next layout.
+
+Fanout buffers and a second repair
+----------------------------------
+
+On full_11's global-route database (the stage of ``43eb180``), the worst path ran through four
+fanout buffers in series, two sg13g2_buf_2 and two sg13g2_buf_1, which took 2.1 ns between them and
+which sizing had passed by. The repair's own view had also ended at -0.68 ns (TNS -25), against
+-0.80 ns (TNS -219) on a fresh estimate after legalization and the incremental route, so part of
+the loss came after the repair had finished.
+
+A copy of the stage on the same clock-tree database (8 threads, 45 minutes beside two other runs)
+sized every sg13g2_buf_1 and buf_2 on a failing path with a slew over 0.3 ns to sg13g2_buf_4,
+estimated the parasitics afresh before it chose the weak gates, and sized once more after the
+incremental route:
+
+=============================================== ============ ============
+After                                           WNS (ns)     TNS (ns)
+=============================================== ============ ============
+first route, before repair                      -1.24        -786
+48 fanout buffers sized, 60 weak-gate buffers   -0.86        -169
+second sizing, legalization, incremental route  -0.83        -96
+third sizing, legalization, incremental route   -0.71        -35
+diodes, incremental route                       -0.71        -35
+=============================================== ============ ============
+
+Hold stayed at 0.04 ns and the overflow at 0. Sizing the buffers after the fresh estimate instead
+stopped the next repair_timing on EST-0104, so they are sized first. The stage does this since the
+commit that adds this section; no layout of it is routed yet.

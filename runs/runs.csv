@@ -58,3 +58,4 @@ grt_steps_weak,full_10 clock-tree database; 61 weak-driver buffers; second sizin
 full_grt_11,full_10 clock-tree database; global-route stage of 43eb180 (39 weak-driver buffers; diodes routed incrementally; clock pad net at default width),global route,-0.80,-218.72,0.04,0,,,76663,43eb180
 full_10_signoff,full_10 after its ECO round; make signoff from the final stage,whole sign-off (SIGNOFF FAIL; 22 passed; trunk opens; pad short),-1.118,-245.9,0.035,0,3,,76663,2139f43
 full_10_patched,full_10 after its ECO round with clk_trunk_1_net; clk_trunk_2_net and clk_core routed again by hand,whole sign-off at 3 threads (SIGNOFF FAIL on stale pending rows only; 25 passed; setup open),-1.118,,0.013,0,,,76663,scratch
+grt_steps_second,clock-tree database of full_10 and full_11; 48 fanout buffers sized; fresh estimate; 60 weak-driver buffers; sizing again after the incremental route (8 threads; 45 min),global route,-0.71,-35.30,0.04,0,,,76663,scratch
