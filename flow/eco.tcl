@@ -306,6 +306,11 @@ proc buffer_long_wires {} {
 # as in the clock-tree stage.
 set sram_lead 0.3
 set branch_tolerance 0.1
+
+# the lead also counts against the skew limit of 0.6 ns. On full_10 an SRAM clock pin ended 0.34 ns
+# before its aimed lead and set the skew at 0.635 ns, so no SRAM is aimed earlier than skew_room before
+# the latest register clock pin.
+set skew_room 0.5
 set delay_sizes {sg13g2_buf_2 0.10 sg13g2_dlygate4sd1_1 0.20 sg13g2_dlygate4sd2_1 0.28 sg13g2_dlygate4sd3_1 0.56}
 set clock_delay_count 0
 
@@ -373,7 +378,7 @@ proc shift_branch {input shift} {
 }
 
 proc balance_clock_branches {} {
-  global sram_lead branch_tolerance
+  global sram_lead branch_tolerance skew_room
   set register_arrivals {}
   set branches [dict create]
   foreach pin [all_registers -clock clk -clock_pins] {
@@ -395,7 +400,8 @@ proc balance_clock_branches {} {
   set changed 0
   dict for {input arrivals} $branches {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set target [expr {[[[$input getInst] getMaster] isBlock] ? $median - $sram_lead : $median}]
+    set sram_target [expr {max($median - $sram_lead, [lindex $sorted end] - $skew_room)}]
+    set target [expr {[[[$input getInst] getMaster] isBlock] ? $sram_target : $median}]
     set offset [expr {$target - $mean}]
     if {abs($offset) <= $branch_tolerance} continue
     set count [shift_branch $input $offset]
@@ -495,18 +501,53 @@ proc drc_count {} {
   return $count
 }
 
-# the cells that were not changed keep their sites while the new and resized ones are legalized
+# legalization of the new and resized cells
+# with every other cell held, a resized cell in a full region went to the nearest free site, a median of
+# 12 um and up to 108 um away on full_11, and took its sizing's gain with it. Cells within 20 um and two
+# rows of a changed one may move aside as well. Legalizing full_11's round this way kept every resized
+# cell within 17 um of its site (median 0) and moved 377 neighbours by 6 um on average, whose nets are
+# then routed again too. All other cells keep their sites.
+set neighbour_window 20
+
 proc place_changed {before} {
+  global neighbour_window
   lassign $before cells
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set reach [expr {$neighbour_window * $dbu}]
+  set windows [dict create]
+  foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} continue
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $row_height}]
+    for {set r [expr {$row - 2}]} {$r <= $row + 2} {incr r} {
+      dict lappend windows $r [expr {$x - $reach}] [expr {$x + $reach}]
     }
   }
+  set locked {}
+  set free 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach {left right} [expr {[dict exists $windows [expr {$y / $row_height}]] ? [dict get $windows [expr {$y / $row_height}]] : {}}] {
+      if {$x >= $left && $x <= $right} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      incr free
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  puts "eco: $free neighbours of changed cells free to move"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
