@@ -287,6 +287,54 @@ round's database (3 threads, from their stored global routes). Its passes left 2
 19, 19 and 0 violations. The extraction of the result has all three nets in one piece and no net in
 pieces, and the func timing at slow is unchanged (setup -1.118 ns, hold 0.095 ns).
 
+The round on full_11
+--------------------
+
+full_11 has the global-route stage of ``43eb180`` and the ECO stage of ``b1de5e8``, built by
+``make signoff`` (6 threads). Its routed database read setup -0.746 ns before the round, against
+-1.153 ns on full_10, so the global-route changes of runs/grt_repair.rst carried through detailed
+routing. The round changed 417 nets. Its first route took 14 passes and 88 minutes (3933, 985, 1006,
+402, 270, 255, 255, 255, 170, 148, 13, 12, 12 and 0 violations); the passes that held at 255 had every
+violation in the square x 1,050 to 1,150 um, y 500 to 600 um of the estimator, as on full_10. Sixteen
+antenna nets took 27 diodes. The step for nets in pieces then ran inside a round for the first time::
+
+   eco: 3 nets in pieces routed again: clk_trunk_0_net clk_trunk_1_net clk_trunk_2_net
+   eco: round 1 setup -0.698 ns hold 0.005 ns slew misses 9 cap misses 0 antenna nets 0 drc 0 open nets 0 (140 min)
+   eco: func_slow setup -0.698 ns (634 endpoints) hold 0.073 ns
+
+The trunk nets, which carry the double-width rule, were again left in pieces by a route that reported
+no violation, and came back whole from the step's own route (4 violations, then 0).
+
+The round gained 48 ps of setup, while its sizing had reached -0.52 ns in its own view. Of the 66
+cells that it sized up, legalization among held neighbours moved 38 by more than 10 um (median 12 um,
+up to 108 um), and one clock delay cell by 80 um. The region is full: the estimator's bins of 50 um
+held 95 to 111% of their area in cells after the clock tree (counted by cell origin), against 55 to
+65% after global placement, because the cells added after placement (tie cells, repair buffers, the
+clock tree's 3,090 sg13g2_buf_16 and 1,316 delay cells, the reset tree) grow the cell area by 27%.
+
+Legalization was then tried on this round's placement with the resized cells put back on their sites:
+
+====================================== ================== ================= ==================
+Cells free to move                     Resized, median    Resized, largest  Other cells moved
+====================================== ================== ================= ==================
+none (the stage of ``b1de5e8``)        12 um              108 um            0
+within 8 um and two rows               0                  71 um             332
+within 12 um and two rows              0                  76 um             263
+within 20 um and two rows              0                  17 um             377
+every cell                             0                  17 um             800
+====================================== ================== ================= ==================
+
+The stage now frees the cells within 20 um and two rows of each changed cell, and their nets are
+routed again with the round's. On the round above that is 1,465 nets instead of 417; a copy that ran
+it on full_11 was stopped during its first route to free the machine, so its setup was not measured.
+Placement now also aims at a density of 0.55 instead of 0.65, which leaves room in that region before
+the clock tree (flow/place.tcl).
+
+The process of the round above ended with an error after it had written its database, because the
+stage's script was changed on disk while it ran, and OpenROAD reads the script as it goes. The
+database and the figures are those of the script of ``b1de5e8``; ``make signoff`` was resumed from
+the final stage in a checkout of that commit.
+
 Steps weighed with the router left out
 --------------------------------------
 
@@ -324,4 +372,5 @@ Not checked
   the reset-tree stage.
 * Capacitance misses on wires led round the channels need repeaters along the route. The driver buffer
   of step 3 meets the slew limit on such a wire, not the 300 fF limit.
-* The step for nets in pieces has not run inside a round; the copy above did by hand what it does.
+* Legalization with free neighbours and the cap on an SRAM clock pin's lead (0.5 ns before the latest
+  register) have not run in a round that was routed and measured.

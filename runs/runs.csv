@@ -59,3 +59,6 @@ full_grt_11,full_10 clock-tree database; global-route stage of 43eb180 (39 weak-
 full_10_signoff,full_10 after its ECO round; make signoff from the final stage,whole sign-off (SIGNOFF FAIL; 22 passed; trunk opens; pad short),-1.118,-245.9,0.035,0,3,,76663,2139f43
 full_10_patched,full_10 after its ECO round with clk_trunk_1_net; clk_trunk_2_net and clk_core routed again by hand,whole sign-off at 3 threads (SIGNOFF FAIL on stale pending rows only; 25 passed; setup open),-1.118,,0.013,0,,,76663,scratch
 grt_steps_second,clock-tree database of full_10 and full_11; 48 fanout buffers sized; fresh estimate; 60 weak-driver buffers; sizing again after the incremental route (8 threads; 45 min),global route,-0.71,-35.30,0.04,0,,,76663,scratch
+full_11_route,full_11 detailed route (global-route stage of 43eb180; 12 threads); extracted before the ECO round,detailed route (antennas: 5 nets left),-0.746,,-0.378,0,0,,76663,43eb180
+full_11_eco,full_11 ECO round (417 nets changed; 3 trunk nets in pieces routed again; 6 threads; 140 min),ECO round,-0.698,,0.005,,0,,76663,b1de5e8
+legalize_window,full_11 ECO round's placement; resized cells put back; neighbours within 20 um and two rows free,ECO legalization only (resized median 0 um; largest 17 um; 377 neighbours moved),,,,,,,76663,scratch
