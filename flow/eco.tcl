@@ -622,7 +622,9 @@ for {set round 1} {!$clean && $round <= $rounds} {incr round} {
   # repair on the extracted wires
   # every new cell and net has to be fitted into the routed layout, so the setup repair only sizes
   # cells and swaps pins.
-  repair_design
+  # slew is repaired with a margin. After full_11's round, four wires of about 600 um missed the slew
+  # limit by 0.01 to 0.10 ns in the measurement, though this view had passed them.
+  repair_design -slew_margin 10
   puts "eco: [buffer_long_wires] long wires given a driver buffer"
   repair_timing -setup -repair_tns 100 -sequence sizeup,swap
 
