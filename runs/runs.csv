@@ -62,3 +62,6 @@ grt_steps_second,clock-tree database of full_10 and full_11; 48 fanout buffers s
 full_11_route,full_11 detailed route (global-route stage of 43eb180; 12 threads); extracted before the ECO round,detailed route (antennas: 5 nets left),-0.746,,-0.378,0,0,,76663,43eb180
 full_11_eco,full_11 ECO round (417 nets changed; 3 trunk nets in pieces routed again; 6 threads; 140 min),ECO round,-0.698,,0.005,,0,,76663,b1de5e8
 legalize_window,full_11 ECO round's placement; resized cells put back; neighbours within 20 um and two rows free,ECO legalization only (resized median 0 um; largest 17 um; 377 neighbours moved),,,,,,,76663,scratch
+full_12_place,frozen RTL; global placement at target density 0.55 (0.65 before: -1.22 ns; TNS -108.57 on full_10 and full_11),place with repair_timing,-0.85,-9.68,-0.62,,,,76663,bd363dd
+full_12_cts,full_12 clock tree with repair (full_10 and full_11: -0.26; TNS -4.55),clock tree with repair,-0.44,-20.45,0.04,,,,76663,bd363dd
+full_12_grt,full_12 global-route stage of 963b987 (50 fanout buffers sized; 46 weak-driver buffers),global route,-0.76,-86.05,0.04,0,,,76663,963b987
