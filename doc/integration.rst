@@ -372,22 +372,19 @@ The open items of sign-off are listed in signoff/pending with their figures. Tho
      - State
      - Source
    * - sign-off
-     - ``SIGNOFF FAIL`` on full_10, the flow's own layout after its ECO round (22 checks passed). ``make signoff`` has not run end to end from a clean checkout.
-     - README, runs/full10_signoff.rst
+     - ``SIGNOFF FAIL`` on full_11, the flow's own layout after its ECO round (22 checks passed; routing, DRC, LVS and parasitics met). ``make signoff`` has not run end to end from a clean checkout.
+     - README, runs/full11_signoff.rst
    * - setup
-     - -1.118 ns at slow in func (667 of 20,876 endpoints) in the estimator's one-cycle loops; every other mode and corner met, recovery met
+     - -0.698 ns at slow in func (634 of 20,876 endpoints) in the estimator's one-cycle loops; every other mode and corner met, recovery met
      - signoff/pending (foggia:slack)
+   * - slew
+     - 9 pins on four 600 um wires in the estimator, up to 0.10 ns over the limit at slow
+     - signoff/pending (foggia:electrical)
    * - hold
      - met in both modes at every corner, port paths included
-     - runs/full10_signoff.rst
-   * - clock trunk
-     - clk_trunk_1_net and clk_trunk_2_net open after the ECO round's reroute (routing, LVS, parasitics, three minimum-area markers in DRC); the ECO stage now routes such nets again
-     - signoff/pending (foggia:lvs, foggia:routing)
-   * - clock pad
-     - two Metal2 shorts between the trunk's double-width wire and the clock pad at its p2c pin; the global-route stage now leaves that net at the default width
-     - signoff/pending (foggia:routing)
+     - runs/full11_signoff.rst
    * - clock tree
-     - not measured after the ECO round because of the trunk opens; before it, clk insertion 3.228 ns and skew 0.634 ns at slow
+     - clk insertion 3.085 ns and skew 0.642 ns at slow (limit 0.6 ns), met at typical and fast
      - signoff/pending (clock-insertion)
    * - supply pads
      - IOVDD and IOVSS currents not measured. Core pad currents summed from routed_fill_1 and rows_r1 only. The 1 um filler between supply pads was checked only with the pads unrotated (Supply pads that abut).

@@ -34,7 +34,7 @@ After global placement, every cell of a coefficient SRAM wrapper (139 each) is m
 
 The pads behind a row reach the logic along the strip between the core edge and the pad ring, through the row's gap or past its east end. The clk, rst_n, mod_data[6] and mod_data[7] pads face the rows' west ends.
 
-The decimators and sample timer are placed near the west pads, the predictor, estimator and coefficient update between the rows, the lanes and argmin tree beside them, the host link and register file under the north host pads, and the gate drives near the south and east pads. These places come from the placer, led by the pads and macros; no region constraint is used.
+The decimators and sample timer are placed near the west pads, the predictor, estimator and coefficient update between the rows, the lanes and argmin tree beside them, the host link and register file under the north host pads, and the gate drives near the south and east pads. These places come from the placer, led by the pads and macros; no region constraint is used. Global placement aims at a density of 0.55, close to the 52% average, because the cell area grows by about 27% after it (tie cells, repair buffers, the clock tree's buffers and delay cells, the reset tree). At 0.65 the estimator's region reached 95 to 111% of its area after the clock tree on full_11, and the ECO stage's resized cells found no room there.
 
 Floorplan revision
 ~~~~~~~~~~~~~~~~~~
@@ -67,9 +67,9 @@ Insertion from the pad is at most 3.5 ns and skew at most 0.6 ns at every corner
 #. Late branches. A tap buffer, a clock gate and an SRAM clock pin hang on the tree as leaves, so the registers below a tap or a gate, and the SRAM itself, come a level or more after the registers that the tree reaches directly. Each such branch input that arrives more than 80 ps late against the mean of all clock pins moves up the tree, one buffer at a time, onto the input net of the buffer that drove it (at most four passes).
 #. Branch balancing. Each branch (a gate copy, the ungated register tree, a tap, each SRAM) is measured at the slow corner, and delay cells go in at the input of every branch whose mean arrival is more than 80 ps early, in two passes.
 
-On the flow's routed layout full_10, before its ECO round, the latest clk register clock pin (a coefficient SRAM write-data register on the ungated tree) is reached 3.23 ns after the pad pin at slow. Of that, 0.15 ns lies in the pad cell, 0.78 ns in the four trunk buffers, 0.69 ns in the delay cell (sg13g2_dlygate4sd3_1) that holds the ungated tree back to the gated branches, and 1.62 ns in nine tree levels. Insertion and skew were 3.228 and 0.634 ns at slow, 2.126 and 0.437 ns at typical, and 1.492 and 0.319 ns at fast (scripts/clock_tree.sh with the ECO stage's extraction), so skew misses its limit at slow by 34 ps.
+On the flow's routed layout full_10, before its ECO round, the latest clk register clock pin (a coefficient SRAM write-data register on the ungated tree) is reached 3.23 ns after the pad pin at slow. Of that, 0.15 ns lies in the pad cell, 0.78 ns in the four trunk buffers, 0.69 ns in the delay cell (sg13g2_dlygate4sd3_1) that holds the ungated tree back to the gated branches, and 1.62 ns in nine tree levels. Insertion and skew were 3.228 and 0.634 ns at slow, 2.126 and 0.437 ns at typical, and 1.492 and 0.319 ns at fast (scripts/clock_tree.sh with the ECO stage's extraction), so skew misses its limit at slow by 34 ps. On full_11 after its ECO round the figures are 3.085 and 0.642 ns at slow, 2.006 and 0.453 ns at typical, and 1.397 and 0.340 ns at fast, with the earliest sink u_coef_ram2's SRAM clock pin and the latest a register of the same SRAM (runs/full11_signoff.rst).
 
-An SRAM's input pins need about 1.0 ns of hold at slow (0.85 ns on the address), against about 0.35 ns of clock-to-output from the register beside them. Each SRAM clock pin is therefore balanced to arrive 0.3 ns before its pin registers, which also gives the read path time, and hold repair adds the rest as delay cells. The lead counts against the skew limit, which the project's check measures over every register and SRAM clock pin.
+An SRAM's input pins need about 1.0 ns of hold at slow (0.85 ns on the address), against about 0.35 ns of clock-to-output from the register beside them. Each SRAM clock pin is therefore balanced to arrive 0.3 ns before its pin registers, which also gives the read path time, and hold repair adds the rest as delay cells. The lead counts against the skew limit, which the project's check measures over every register and SRAM clock pin. The ECO stage therefore aims no SRAM clock pin more than 0.5 ns before the latest register clock pin.
 
 After the tree, clocks are propagated in every later stage, and setup and hold are repaired at the slow and fast corners. The clock-tree stage legalizes after its hold repair and then sizes cells once more for setup, because legalization spreads the repairs' new cells over full rows (runs/cts_legalization.rst). Port budgets count from each clock's edge at its pad, as the specification states them, so the insertion inside the chip is part of every port path.
 
@@ -107,9 +107,9 @@ Signals and clocks route on Metal2 to Metal5, with Metal1 left to the cells' pin
 
 Wire parasitics in every stage come from flow/layers.tcl, whose layer and via values are fitted to the sign-off extraction of the first routed layout (runs/grt_correlation.rst): about 0.44 ohm/um on Metal2 to Metal5, 20 ohm a via, and 0.16 to 0.20 fF/um at the nominal corner, scaled by 1.12 at slow and 0.88 at fast as sign-off scales them. With the platform's values, Metal5 had 2.7 times too little capacitance, and the global route's delay on the worst paths was 23% below the extraction's.
 
-Wires and timing are repaired on the global route's parasitics, and the changed nets are routed again incrementally. That repair sizes, swaps pins and clones, but neither buffers nor removes buffers: buffer removal stopped the incremental route (GRT-0228), and buffering strung chains of up to 42 sg13g2_buf_1 cells onto the worst path. Gates of the weakest size (``_1``) on failing paths whose output slew exceeds 0.6 ns at slow then get an sg13g2_buf_4 at their output, because many of them (a22oi, nand3b, o21ai) have no larger size, and sizing runs once more. Antenna diodes (sg13g2_antennanp) go in on the global route's wires with a 20% margin, and only the nets that their legalization touched are routed again. On full_10's clock-tree database these steps took setup at global route to -0.80 ns (TNS -219 ns) against -1.69 ns (TNS -420 ns) with a full second route after the diodes and no weak-driver buffers (runs/grt_repair.rst). The net from the clock pad to the trunk keeps the default width, since the trunk's double-width rule put a 0.4 um wire on the pad's 0.29 um p2c pin, inside the pad's Metal2 obstruction. Detailed routing checks antennas once more, and the nets still over the ratio get diodes and are routed again. Fill cells go in last, plain fill only, because the kit's decap cells break its Metal1 spacing rule next to some cells.
+Wires and timing are repaired on the global route's parasitics, and the changed nets are routed again incrementally. That repair sizes, swaps pins and clones, but neither buffers nor removes buffers: buffer removal stopped the incremental route (GRT-0228), and buffering strung chains of up to 42 sg13g2_buf_1 cells onto the worst path. Fanout buffers of the two smallest sizes on failing paths with an output slew over 0.3 ns go to sg13g2_buf_4. Gates of the weakest size (``_1``) on failing paths whose output slew exceeds 0.6 ns at slow then get an sg13g2_buf_4 at their output, because many of them (a22oi, nand3b, o21ai) have no larger size, and sizing runs once more, and again after the legalization and incremental route. Antenna diodes (sg13g2_antennanp) go in on the global route's wires with a 20% margin, and only the nets that their legalization touched are routed again. On the clock-tree database of full_10 and full_11 these steps took setup at global route to -0.71 ns (TNS -35 ns), against -1.69 ns (TNS -420 ns) with a full second route after the diodes and no buffering of weak gates (runs/grt_repair.rst). The net from the clock pad to the trunk keeps the default width, since the trunk's double-width rule put a 0.4 um wire on the pad's 0.29 um p2c pin, inside the pad's Metal2 obstruction. Detailed routing checks antennas once more, and the nets still over the ratio get diodes and are routed again. Fill cells go in last, plain fill only, because the kit's decap cells break its Metal1 spacing rule next to some cells.
 
-An ECO stage (flow/eco.tcl, runs/eco_stage.rst) then extracts the routed wires as sign-off does and times them in each mode and corner. It moves clock branches that routing has put off the median arrival by more than 0.1 ns, by changing the size of their delay cells, repairs slew, capacitance and fanout, sizes cells for setup, and puts delay cells in front of every endpoint within 0.02 ns of a hold miss. Only the nets whose cells were added, resized or moved are routed again, since the detailed router keeps every other wire. A net that the extraction finds in pieces afterwards loses its wires and is routed again, and the stage fails if one remains.
+An ECO stage (flow/eco.tcl, runs/eco_stage.rst) then extracts the routed wires as sign-off does and times them in each mode and corner. It moves clock branches that routing has put off the median arrival by more than 0.1 ns, by changing the size of their delay cells, repairs slew, capacitance and fanout, sizes cells for setup, and puts delay cells in front of every endpoint within 0.02 ns of a hold miss. Slew is repaired with a 10% margin, since four long wires that the stage's view had passed missed the limit after full_11's round. In legalization the cells within 20 um and two rows of a resized or new cell may move aside, and every other cell keeps its site; with all of them held, resized cells moved a median of 12 um and up to 108 um, and the round's sizing gained 48 ps where its view had gained 0.88 ns. Only the nets whose cells were added, resized or moved are routed again, since the detailed router keeps every other wire. A net that the extraction finds in pieces afterwards loses its wires and is routed again, and the stage fails if one remains.
 
 Stream-out
 ----------
