@@ -65,3 +65,4 @@ legalize_window,full_11 ECO round's placement; resized cells put back; neighbour
 full_12_place,frozen RTL; global placement at target density 0.55 (0.65 before: -1.22 ns; TNS -108.57 on full_10 and full_11),place with repair_timing,-0.85,-9.68,-0.62,,,,76663,bd363dd
 full_12_cts,full_12 clock tree with repair (full_10 and full_11: -0.26; TNS -4.55),clock tree with repair,-0.44,-20.45,0.04,,,,76663,bd363dd
 full_12_grt,full_12 global-route stage of 963b987 (50 fanout buffers sized; 46 weak-driver buffers),global route,-0.76,-86.05,0.04,0,,,76663,963b987
+full_11_signoff,full_11 after its ECO round; make signoff from the final stage (checkout of b1de5e8),whole sign-off (SIGNOFF FAIL; 22 passed; routing; drc; lvs and parasitics failed only on stale rows; 9 slew pins),-0.698,-185.3,0.005,0,0,,76663,b1de5e8
