@@ -152,7 +152,7 @@ The first sign-off of a routed layout traced its worst slew, capacitance and clo
      - With the pin registers as ordinary sinks of the clock tree, they are clocked at about the same time as their SRAM, and the SRAM's input hold of about 1 ns at slow exceeds their clock-to-output of about 0.35 ns.
      - serious
      - Each SRAM's clock pin is balanced 0.3 ns ahead of its pin registers, which also gives the read path time.
-     - Hold at the SRAM input pins in sign-off: on rows_r1 one coefficient SRAM pin missed by 0.013 ns at slow; on full_10 after its ECO round every SRAM pin meets hold at every corner (runs/full10_signoff.rst).
+     - Hold at the SRAM input pins in sign-off: on rows_r1 one coefficient SRAM pin missed by 0.013 ns at slow; on full_10 and full_11 after their ECO rounds every SRAM pin meets hold at every corner (runs/full10_signoff.rst, runs/full11_signoff.rst). The lead also sets the clock skew at slow, 0.642 ns on full_11 against 0.6 ns, so the ECO stage now aims no SRAM clock pin more than 0.5 ns before the latest register clock pin.
    * - F5
      - A floorplan trial judged at global route cannot see the fault of F1. Repair at global route met slew and capacitance on the global route's estimate, and the routed wires were longer again.
      - serious

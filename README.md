@@ -12,7 +12,7 @@ The design is **not signed off**. The RTL was frozen at commit `c952505` with th
 
 The figures below come from `full_11`: placement and clock tree with the scripts of commit `0b71c85`, the global-route stage of `43eb180`, detailed routing, the ECO round of `b1de5e8`, then `make signoff` from the final stage on in a checkout of `b1de5e8` (`runs/full11_signoff.rst`). The sign-off command ran about 5,700 s and ended `SIGNOFF FAIL`, 22 checks passed; routing, DRC, LVS and parasitics failed only on `signoff/pending` rows that described the previous layout, and those rows are gone. Closed on this layout: hold in every mode and corner, capacitance and fanout, antennas, routing, DRC (Metal2 density, the fill windows and the TopMetal2 grid of the pad straps included), LVS, parasitics, the grid, IR drop, the bench, coverage, mutants, gate-level simulation, equivalence and crossings, and among the project's checks the scan flush, the four-state reset simulation and the supply drop and current density. Open:
 
-* Setup at slow in func: -0.698 ns at 634 endpoints, all in the estimator's one-cycle loops of about 45 gate levels (state decode, register-file write, normalization compare). Three attempts (calibrated parasitics at global route, sizing on extracted wires in the ECO stage, buffering of weak gates at global route) took the routed layout from -5.13 ns on the first routed layout to -1.118 ns on full_10 and -0.698 ns here. What limits it now is room: the clock tree fills the estimator's region to 95-111% of its area, and legalization moved the ECO round's resized cells up to 108 um away, so the round gained 48 ps.
+* Setup at slow in func: -0.698 ns at 634 endpoints, 630 of them in the estimator's one-cycle loops of about 45 gate levels (state decode, register-file write, normalization compare) and 4 in the predictor's rotator inputs (worst -0.359 ns). Three attempts (calibrated parasitics at global route, sizing on extracted wires in the ECO stage, buffering of weak gates at global route) took the routed layout from -5.13 ns on the first routed layout to -1.118 ns on full_10 and -0.698 ns here. What limits it now is room: the clock tree fills the estimator's region to 95-111% of its area, and legalization moved the ECO round's resized cells up to 108 um away, so the round gained 48 ps.
 * Slew at slow: 9 pins on four 600 um two-pin wires in the estimator, worst 2.606 ns against 2.507 ns.
 * Clock skew at slow: 0.642 ns against 0.6 ns, between u_coef_ram2's SRAM clock pin, aimed 0.3 ns early for the hold of its inputs, and a register of the same SRAM. Insertion is 3.085 ns against 3.5 ns.
 
