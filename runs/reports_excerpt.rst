@@ -50,6 +50,90 @@ them. Setup and recovery are kept apart by the check of each endpoint. A reset t
 asynchronous pin through a ``set_max_delay`` falls in OpenSTA's path delay group, and is counted as
 recovery here.
 
+full_11
+-------
+
+The flow's layout full_11 was reported from build/foggia/6_final.odb (sha256 b0d12455c374f202) with
+its sign-off run build/signoff/foggia (verdict FAIL, runs/full11_signoff.rst), in a checkout of
+``b1de5e8``, with ``make reports``. It took 6 minutes, one session at a time, beside a detailed route
+of 12 threads. The workload's power is 52.90 mW, so the drops are those at 66.13 mW.
+
+ir_drop.txt::
+
+   rail   drop_mv  drop_pct verdict     pins  worst pin
+   VDD       3.34     0.278 PASS      186328  clkbuf_5_9_0_clk_trunk_3_net_regs/VDD Metal1 (1290.00, 1522.83)
+   VSS       3.55     0.296 PASS      186320  clkbuf_5_26__f_clk_trunk_3_net/VSS Metal1 (1367.28, 1519.95)
+
+current_density.txt (VDD ring and strap, VSS pad connection, the largest and the total pad currents)::
+
+   ring segment    VDD         4     0       3.7    0.4103  11.200 mA/um  TopMetal2  ring at (2018.50, 2195.50), 4.103 mA, 10.00 um wide
+   strap           VDD      1258     0       4.3    0.0596   1.400 mA/um  Metal5     stripe at (513.90, 2167.72), 0.238 mA, 4.00 um wide
+   pad connection  VSS      1467     0      11.1    0.7739   7.000 mA/cut TopVia2    TopVia2EWNS at (1021.05, 337.17), 0.774 mA, 1 cut
+   cell pin        VSS     74826     0      60.7    0.4251   0.700 mA/um  Metal1     minimum width at (1749.99, 1625.38), 0.068 mA, 0.16 um wide
+     VDD      10.762      23.3  (526, 2386) to (596, 2456)   u_pad_vdd_north_0
+     VDD      46.245     100.0  6 pads
+     VSS      46.243     100.0  6 pads
+
+timing_func_slow.txt::
+
+   setup         -0.698   -185.312       634  u_core.u_estimator.scaled[41]$_DFFE_PP_/D
+   hold           0.073      0.000         0  u_core.u_coef_ram3.u_sram/A_DIN[40]
+   recovery       6.234      0.000         0  u_core.g_axis[1].u_gate_drive.elapsed[12]$_DFFE_PN0P_/RESET_B
+   removal        1.278      0.000         0  u_core.g_axis[1].u_gate_drive.u_trip_sync.stage1$_DFF_PN1_/RESET_B
+   max_slew                9     2.5074     2.6058    -0.0984  _199210_/B1
+   max_fanout              6          8         10         -2  clkbuf_5_29__f_clk_trunk_3_net/X
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+     - Recovery (ns)
+     - Removal (ns)
+     - Slew, capacitance, fanout failing
+   * - func, slow
+     - -0.698
+     - 0.073
+     - 6.234
+     - 1.278
+     - 9, 0, 6
+   * - func, typ
+     - 3.337
+     - 0.054
+     - 7.547
+     - 0.748
+     - 0, 0, 6
+   * - func, fast
+     - 5.565
+     - 0.005
+     - 8.266
+     - 0.465
+     - 0, 0, 6
+   * - shift, slow
+     - 5.407
+     - 0.073
+     - 6.094
+     - none
+     - 9, 0, 6
+   * - shift, typ
+     - 7.175
+     - 0.054
+     - 7.586
+     - none
+     - 0, 0, 6
+   * - shift, fast
+     - 8.141
+     - 0.020
+     - 8.413
+     - none
+     - 0, 0, 6
+
+Setup, hold and slew agree with the sign-off run. The six fanout misses are not sign-off's: each
+of those six drivers has at most eight loads besides antenna diodes (2, 3, 1, 1, 5 and 2 diodes),
+and sign-off counts diodes as capacitance and not as fanout, while the reports count them. The
+reports have not been changed for this.
+
 First routed layout
 -------------------
 
