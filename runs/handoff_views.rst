@@ -103,28 +103,6 @@ Read-back
    PASS gds: top cell foggia, 2526.000 x 2526.000 um, 57 layers, 281 cells, every port labelled
    views-check: 9 passed, 0 failed
 
-full_11
--------
-
-The views of full_11 were made by ``make signoff`` in a checkout of ``b1de5e8`` (database sha256
-b0d12455c374f202) and read back afterwards with ``make views-check`` in 206 s, beside a detailed
-route of 12 threads. The SPEF files carry sign-off's capacitance unit at each corner, and the
-read-back now gives sign-off's worst slacks::
-
-   PASS manifest: 12 files, checksums match
-   PASS lef: size 2526.000 2526.000 um, 60 pins, as the database (60 ports, die 2526.000 2526.000 um)
-   PASS supply netlist: 186388 instances, 60 ports, supply pins 373288 on 4 nets as in the database
-   PASS liberty: slow 60 pins, clock-to-output 6.6981 ns; typ 60 pins, clock-to-output 3.7022 ns; fast 60 pins, clock-to-output 2.2021 ns; arcs dropped at htx_clk mod_clk0 mod_clk1
-   PASS timing func slow: setup -0.6982 ns (reference -0.6982), hold 0.0728 ns (reference 0.0728), 56 port nets unannotated
-   PASS timing func typ: setup 3.3368 ns (reference 3.3368), hold 0.0540 ns (reference 0.0540), 56 port nets unannotated
-   PASS timing func fast: setup 5.5647 ns (reference 5.5647), hold 0.0048 ns (reference 0.0048), 56 port nets unannotated
-   PASS timing shift slow: setup 5.4073 ns (reference 5.4073), hold 0.0728 ns (reference 0.0728), 56 port nets unannotated
-   PASS gds: top cell foggia, 2526.000 x 2526.000 um, 57 layers, 281 cells, every port labelled
-   views-check: 9 passed, 0 failed
-
-Sign-off gave -0.69817 ns setup at slow and 0.004827 ns hold at fast on the same database
-(runs/full11_signoff.rst). The bad-input case below was not run again on these views.
-
 The checks are these:
 
 * Manifest. Every view is listed once, every listed file exists and matches its checksum, and the
@@ -186,6 +164,28 @@ to those factors by hand, the same read-back gave sign-off's figures to 0.1 ps: 
 for func slow, 4.6749 / -0.0896 ns for func fast and -1.1750 / -0.2283 ns for shift slow. The
 hand-off keeps the extraction's own unit, since the factors are not part of the project's
 documents. A user who times the views as sign-off does must apply them.
+
+full_11
+-------
+
+The views of full_11 were made by ``make signoff`` in a checkout of ``b1de5e8`` (database sha256
+b0d12455c374f202) and read back afterwards with ``make views-check`` in 206 s, beside a detailed
+route of 12 threads. The SPEF files carry sign-off's capacitance unit at each corner, and the
+read-back now gives sign-off's worst slacks::
+
+   PASS manifest: 12 files, checksums match
+   PASS lef: size 2526.000 2526.000 um, 60 pins, as the database (60 ports, die 2526.000 2526.000 um)
+   PASS supply netlist: 186388 instances, 60 ports, supply pins 373288 on 4 nets as in the database
+   PASS liberty: slow 60 pins, clock-to-output 6.6981 ns; typ 60 pins, clock-to-output 3.7022 ns; fast 60 pins, clock-to-output 2.2021 ns; arcs dropped at htx_clk mod_clk0 mod_clk1
+   PASS timing func slow: setup -0.6982 ns (reference -0.6982), hold 0.0728 ns (reference 0.0728), 56 port nets unannotated
+   PASS timing func typ: setup 3.3368 ns (reference 3.3368), hold 0.0540 ns (reference 0.0540), 56 port nets unannotated
+   PASS timing func fast: setup 5.5647 ns (reference 5.5647), hold 0.0048 ns (reference 0.0048), 56 port nets unannotated
+   PASS timing shift slow: setup 5.4073 ns (reference 5.4073), hold 0.0728 ns (reference 0.0728), 56 port nets unannotated
+   PASS gds: top cell foggia, 2526.000 x 2526.000 um, 57 layers, 281 cells, every port labelled
+   views-check: 9 passed, 0 failed
+
+Sign-off gave -0.69817 ns setup at slow and 0.004827 ns hold at fast on the same database
+(runs/full11_signoff.rst). The bad-input case below was not run again on these views.
 
 Bad input
 ---------
