@@ -53,7 +53,7 @@ every timing of the read-back, as in sign-off. These are timer settings, not con
 are not in the SDC files, and a user of the views must enable them too. The rules file holds a
 single model, so in the run below the three SPEF files differed only in their date line. Since then
 flow/views.tcl sets each file's capacitance unit to sign-off's scale (1.12 PF at slow, 1 PF at typical,
-0.88 PF at fast); the read-back has not yet been repeated with it.
+0.88 PF at fast); the read-back on full_11 below was made with it.
 
 Run
 ---
@@ -229,8 +229,7 @@ check accepts that warning for exactly those timing groups.
 Not checked
 -----------
 
-* The views of a layout from the present flow. The layout here is the older routed checkpoint, so
-  the slacks are figures of the read-back and not of the chip.
+* The views of a signed-off layout. full_11 misses setup, slew and clock skew (runs/full11_signoff.rst).
 * Timing models of the shift mode. The models are written in functional mode only.
 * The timing models as a timing of the chip's ports. The check loads them and compares their pins,
   corners and mean clock-to-output, but does not time a board with them against the full netlist.
