@@ -131,8 +131,13 @@ timing_func_slow.txt::
 
 Setup, hold and slew agree with the sign-off run. The six fanout misses are not sign-off's: each
 of those six drivers has at most eight loads besides antenna diodes (2, 3, 1, 1, 5 and 2 diodes),
-and sign-off counts diodes as capacitance and not as fanout, while the reports count them. The
-reports have not been changed for this.
+and sign-off counts diodes as capacitance and not as fanout, while OpenSTA's count includes them.
+scripts/timing_reports.tcl now counts a driver's loads again without the diodes. Its func session at
+slow, run again on full_11 with that change (40 s), gives::
+
+   max_fanout              0          8          8          0  clkbuf_5_29__f_clk_trunk_3_net/X
+
+The other five sessions were not run again.
 
 First routed layout
 -------------------

@@ -326,6 +326,34 @@ proc off_board {rows} {
   }
 }
 
+# antenna diodes load a net but do not count as fanout in sign-off, so a driver's fanout is
+# counted again without them
+proc without_diodes {rows} {
+  set kept {}
+  foreach row $rows {
+    lassign $row pin limit value slack
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net eq ""} {
+      fail "no net at fanout pin $pin"
+    }
+    set loads 0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {![string match *antenna* [get_property [get_cells -of_objects $load] ref_name]]} {
+        incr loads
+      }
+    }
+    lappend kept [list $pin $limit $loads [expr {$limit - $loads}]]
+  }
+  return $kept
+}
+
+proc over_limit {rows} {
+  lmap row $rows {
+    if {[lindex $row 3] >= 0} continue
+    set row
+  }
+}
+
 puts $report "\nSlew, capacitance and fanout limits (ns, pF, loads)\n"
 puts $report "board pins left out: [dict size $board_pins] pins of [llength $patterns] patterns\n"
 puts $report [format "%-16s %8s %10s %10s %10s  %s" check failing limit value slack "worst pin"]
@@ -333,6 +361,10 @@ set listings {}
 foreach check {max_slew max_capacitance max_fanout} {
   set failing [off_board [limit_rows $check 1]]
   set ranked [off_board [limit_rows $check 0]]
+  if {$check eq "max_fanout"} {
+    set failing [over_limit [without_diodes $failing]]
+    set ranked [lsort -integer -index 3 [without_diodes $ranked]]
+  }
   if {![llength $ranked]} {
     fail "report_check_types -$check lists no pin outside the board pins"
   }
