@@ -16,6 +16,8 @@ The figures below come from `full_11`: placement and clock tree with the scripts
 * Slew at slow: 9 pins on four 600 um two-pin wires in the estimator, worst 2.606 ns against 2.507 ns.
 * Clock skew at slow: 0.642 ns against 0.6 ns, between u_coef_ram2's SRAM clock pin, aimed 0.3 ns early for the hold of its inputs, and a register of the same SRAM. Insertion is 3.085 ns against 3.5 ns.
 
+The reports at peak load and the hand-off views were made from full_11, and the views were read back to sign-off's slacks (`runs/reports_excerpt.rst`, `runs/handoff_views.rst`). No release has been made, because setup, slew and skew are open.
+
 The next layout, `full_12`, carries the fixes of these three misses. Placement aims at a density of 0.55 instead of 0.65 (commit `bd363dd`); the global-route stage sizes small fanout buffers on failing paths and sizes once more after its incremental route (commit `963b987`; -0.71 ns, TNS -35 ns on full_11's clock-tree database against -0.80 ns, TNS -219 ns); the ECO stage lets neighbours within 20 um of a resized cell move aside, repairs slew with a 10% margin and aims no SRAM clock pin more than 0.5 ns before the latest register (commits `21caa5f`, `b03b74d`). full_12 reached -0.76 ns (TNS -86 ns) at global route; its detailed route, ECO round and sign-off are not in these figures. `make signoff` from placement takes about nine hours of stage time, as measured on full_11 and full_12: placement 20 minutes, the clock tree 85 minutes, global route 25 to 45 minutes, detailed routing 2.6 hours, the ECO round 2.3 hours at six threads, the final stages 15 minutes and the sign-off command about 95 minutes. Every stage leaves a checkpoint, and `make` resumes from the first stage whose inputs changed.
 
 | Target | Required | Measured | Run |
@@ -82,6 +84,7 @@ The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator 5, Icarus
 | `make ci` | the test command of continuous integration (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then `signoff run --early` on the placed database, the floorplan check and the four-state reset simulation; it ends with a `N passed, N failed` line |
 | `make signoff` | every stage from synthesis to the GDS and the hand-off views, then `signoff run signoff/foggia.toml --record` and the project's checks (scan flush, four-state reset, clock insertion and skew, supply drop and current density); about nine hours from placement. Not yet run end to end from a clean checkout: full_11 was built by it from the global-route stage on, and judged from the final stage on |
 | `make synth` ... `make route`, `make eco`, `make final`, `make gds` | one flow stage each, rebuilt when the content of its inputs changes; `FLOORPLAN=channels` builds the old arrangement of the coefficient SRAMs |
+| `make reports` | supply drop per rail at 1.25 times the workload's power with drop maps, current density by element class and the current of each core supply pad, and timing of func and shift at slow, typical and fast, from the final database and the sign-off run (reports.mk); excerpts in `runs/reports_excerpt.rst` |
 | `make views`, `make views-check` | the hand-off folder (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, manifest) and its read-back |
 | `make bench`, `make four-state` | the testbench's runs under the sign-off command; the four-state reset simulation of the synthesized netlist |
 
