@@ -602,6 +602,15 @@ for {set round 1} {!$clean && $round <= $rounds} {incr round} {
     read_spef -corner $corner $build/6_3_eco_$corner.spef
   }
   set hold_before [session_holds]
+
+  # the legalizer has to be set up before the first cell is added: a delay cell inserted before any
+  # legalization stopped OpenROAD on full_12 (a floating-point exception in dpl pointOffMacro). Every
+  # cell is held, so nothing moves.
+  set held [lock_placed]
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   balance_clock_branches
   estimate_parasitics -placement
   foreach corner {slow fast} {
