@@ -335,6 +335,29 @@ stage's script was changed on disk while it ran, and OpenROAD reads the script a
 database and the figures are those of the script of ``b1de5e8``; ``make signoff`` was resumed from
 the final stage in a checkout of that commit.
 
+The round on full_12
+--------------------
+
+full_12 (placement at density 0.55, the global-route stage of ``963b987``) read setup -0.158 ns, hold
+-0.415 ns, 8 slew and 8 capacitance misses and 3 antenna nets before its round. The stage of
+``b03b74d`` then stopped in its clock step::
+
+   eco: round 0 setup -0.158 ns hold -0.415 ns slew misses 8 cap misses 8 antenna nets 3 drc - open nets 0 (1 min)
+   2# dpl::Opendp::pointOffMacro(dpl::Node const&) in /usr/local/bin/openroad.bin
+   3# dpl::Opendp::legalCellPos(odb::dbInst*) in /usr/local/bin/openroad.bin
+   4# rsz::Resizer::insertBufferPostProcess(odb::dbInst*) in /usr/local/bin/openroad.bin
+   Floating point exception
+
+A copy with a line printed before each change showed the first delay cell of the clock step, at
+the clock pin of u_core.g_decimator[5].u_sinc3.u_integrate_gate.u_cell, as the stop. On full_10
+and full_11 that step only changed the size of existing delay cells, and the first cells that the
+stage inserted came after repair_design, which sets up the legalizer. The stage now runs the
+legalizer once with every cell held before the clock step. A copy with that change passed the step
+(8 branches moved), and its legalization with free neighbours kept the 19 resized cells within
+4 um of their sites (median 0) and moved 273 neighbours by a median of 4 um and up to 87 um; the
+round changed 760 nets. That copy was stopped there, and the round was started again by ``make eco``
+with the committed stage.
+
 Steps weighed with the router left out
 --------------------------------------
 
