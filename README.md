@@ -18,7 +18,7 @@ The figures below come from `full_11`: placement and clock tree with the scripts
 
 The reports at peak load and the hand-off views were made from full_11, and the views were read back to sign-off's slacks (`runs/reports_excerpt.rst`, `runs/handoff_views.rst`). No release has been made, because setup, slew and skew are open.
 
-The next layout, `full_12`, carries the fixes of these three misses. Placement aims at a density of 0.55 instead of 0.65 (commit `bd363dd`); the global-route stage sizes small fanout buffers on failing paths and sizes once more after its incremental route (commit `963b987`; -0.71 ns, TNS -35 ns on full_11's clock-tree database against -0.80 ns, TNS -219 ns); the ECO stage lets neighbours within 20 um of a resized cell move aside, repairs slew with a 10% margin and aims no SRAM clock pin more than 0.5 ns before the latest register (commits `21caa5f`, `b03b74d`). full_12 reached -0.76 ns (TNS -86 ns) at global route, and its detailed route, extracted as sign-off extracts it before any ECO round, reads setup -0.158 ns against -0.746 ns on full_11 at the same point, with hold -0.415 ns, 8 slew and 8 capacitance misses and 3 antenna nets for the ECO round. Its ECO round (stage of commit `fe7d9da`) and sign-off are not in these figures. `make signoff` from placement takes about nine hours of stage time, as measured on full_11 and full_12: placement 20 minutes, the clock tree 85 minutes, global route 25 to 45 minutes, detailed routing 2.6 hours, the ECO round 2.3 hours at six threads, the final stages 15 minutes and the sign-off command about 95 minutes. Every stage leaves a checkpoint, and `make` resumes from the first stage whose inputs changed.
+The next layout, `full_12`, carries the fixes of these three misses. Placement aims at a density of 0.55 instead of 0.65 (commit `bd363dd`); the global-route stage sizes small fanout buffers on failing paths and sizes once more after its incremental route (commit `963b987`; -0.71 ns, TNS -35 ns on full_11's clock-tree database against -0.80 ns, TNS -219 ns); the ECO stage lets neighbours within 20 um of a resized cell move aside, repairs slew with a 10% margin and aims no SRAM clock pin more than 0.5 ns before the latest register (commits `21caa5f`, `b03b74d`, `fe7d9da`). full_12 reached -0.76 ns (TNS -86 ns) at global route, and its detailed route, extracted as sign-off extracts it before any ECO round, reads setup -0.158 ns against -0.746 ns on full_11 at the same point, with hold -0.415 ns, 8 slew and 8 capacitance misses and 3 antenna nets for the ECO round. Its ECO round (stage of commit `fe7d9da`) and sign-off are not in these figures. `make signoff` from placement takes about nine hours of stage time, as measured on full_11 and full_12: placement 20 minutes, the clock tree 85 minutes, global route 25 to 45 minutes, detailed routing two to 2.6 hours, the ECO round 2.3 hours at six threads, the final stages 15 minutes and the sign-off command about 95 minutes. Every stage leaves a checkpoint, and `make` resumes from the first stage whose inputs changed.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
