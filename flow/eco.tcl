@@ -575,9 +575,10 @@ proc report_round {round results antenna drc minutes} {
 }
 
 # rounds
-# a round took 104 minutes on the flow's layout at six threads, most of it in three detailed routes, so
-# one round is the default and ECO_ROUNDS allows more.
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+# a round took 104 minutes on full_10 and 140 on full_11 at six threads, most of it in detailed routes.
+# Two rounds are the default, so that what the first leaves (a few hold or slew pins) is repaired in
+# the same make signoff. A round that is clean ends the loop, and ECO_ROUNDS sets another count.
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 set start [clock seconds]
 set results [measure]
 set antenna [check_antennas -report_file $build/6_3_eco_antenna.rpt]
@@ -726,6 +727,9 @@ for {set round 1} {!$clean && $round <= $rounds} {incr round} {
     error "eco: round $round left nets in pieces: [join [measured_opens $results]]"
   }
   set clean [report_round $round $results $antenna $drc [expr {([clock seconds] - $start) / 60.0}]]
+
+  # a later round that stops leaves this one to resume from
+  write_db $build/6_3_eco_round$round.odb
 }
 if {!$clean} {
   puts "eco: stopped after [expr {$round - 1}] rounds with misses left"
