@@ -2317,6 +2317,8 @@ module foggia_tb;
       if (s % 64 == 0)
         for (int a = 0; a < 4; a++)
           read_check(ADDR_CAPTURE + a);
+      if (s == 8)
+        disarmed_capture_writes();
 
       // The rest of the sine tables is written while the axes run, CAPTURE_LEAD samples ahead of the angles,
       // so that no write goes to a word that an axis reads in the same sample.
@@ -2337,6 +2339,23 @@ module foggia_tb;
       read_check(capture_addr(a, 1023));
     end
     drain();
+
+    // with DONE set, and the records kept
+    disarmed_capture_writes();
+    wait_strobes(2);
+    for (int a = 0; a < 4; a++) begin
+      read_check(capture_addr(a, 0));
+      read_check(capture_addr(a, 1023));
+    end
+    drain();
+  endtask
+
+  // CAPTURE_a written with ARM = 0, another SELECT and the read-only bits set, then read back
+  task automatic disarmed_capture_writes();
+    for (int a = 0; a < 4; a++) begin
+      write_register(ADDR_CAPTURE + a, (((capture_select[a] + 3) & 7) << 1) | 'h30);
+      read_check(ADDR_CAPTURE + a);
+    end
   endtask
 
   // LAMBDA and DEADTIME written while the lanes evaluate take effect at the next strobe
