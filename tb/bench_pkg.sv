@@ -34,6 +34,7 @@ package bench_pkg;
     longint start_cycle;
     longint end_cycle;
     bit cut;
+    bit trailing_nibble;
   } packet_t;
 
   // CRC-8, polynomial 0x07, initial 0, no reflection

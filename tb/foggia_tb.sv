@@ -873,7 +873,7 @@ module foggia_tb;
   // host link traffic
 
   function automatic longint packet_cycles(input packet_t packet);
-    return longint'($ceil(40.0 * real'(2 * packet.length + 2) / period_ns));
+    return longint'($ceil(40.0 * real'(2 * packet.length + int'(packet.trailing_nibble) + 2) / period_ns));
   endfunction
 
   function automatic bit may_start(input host_op op);
@@ -1451,7 +1451,7 @@ module foggia_tb;
 
   // a packet sent so that its last nibble is sampled near clk edge target
   function automatic longint start_for(input packet_t packet, input longint target);
-    return target - longint'($ceil(40.0 * real'(2 * packet.length + 1) / period_ns));
+    return target - longint'($ceil(40.0 * real'(2 * packet.length + int'(packet.trailing_nibble) + 1) / period_ns));
   endfunction
 
   task automatic drain();
@@ -1823,6 +1823,15 @@ module foggia_tb;
     packet.data[0] = HEADER_STATUS;
     packet.length = 5;
     seal(packet);
+    send_raw(packet, EXPECT_FORMAT);
+
+    // A whole write and a whole read, each with a good CRC and a nibble of zeros after it. The CRC still checks
+    // when the lone nibble is taken into it, so only the odd count can discard them.
+    packet = write_packet(ADDR_LAMBDA, 'h99);
+    packet.trailing_nibble = 1;
+    send_raw(packet, EXPECT_FORMAT);
+    packet = read_packet(ADDR_ID);
+    packet.trailing_nibble = 1;
     send_raw(packet, EXPECT_FORMAT);
     read_check(ADDR_LAMBDA);
     read_check(ADDR_LINK_ERRORS);

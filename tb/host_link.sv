@@ -41,9 +41,10 @@ module host_link (
     while ($realtime - rise < 2.0);
   endtask
 
-  // one packet, whole bytes, most significant nibble first; returns the cycle of the edge that samples the last nibble
+  // one packet, most significant nibble first, with the high nibble of the byte after it when a trailing nibble is
+  // asked for; returns the cycle of the edge that samples the last nibble
   task automatic send(input packet_t packet, output longint end_cycle);
-    for (int i = 0; i < 2 * packet.length; i++) begin
+    for (int i = 0; i < 2 * packet.length + int'(packet.trailing_nibble); i++) begin
       @(posedge hclk);
       drive_wait();
       hrx_frame = 1;
