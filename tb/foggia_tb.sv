@@ -1729,11 +1729,52 @@ module foggia_tb;
   // Reads faster than the responses drain, from the coefficient words of two axes. A read may be dropped only
   // when four earlier reads are still waiting for their responses to start, and some read must be dropped.
   task automatic read_burst(input int count, input int first_axis);
+    int addresses[$];
+    int dropped;
+    for (int i = 0; i < count; i++)
+      addresses.push_back(coef_addr(first_axis + i / 8, 'hA0 + (i % 4), i / 4 % 2));
+    burst_reads(addresses, dropped);
+    if (dropped == 0)
+      fail("no read of the burst was dropped");
+  endtask
+
+  // Bursts of reads from unmapped addresses, each read once, until more than 255 of them have been dropped. The
+  // axes and their references stop first, so that the reads have the whole link and the drops come faster.
+  task automatic saturate_overruns();
+    int addresses[$];
+    int dropped;
+    int total;
+    int next;
+    write_register(ADDR_CTRL, 0);
+    drain();
+    wait_strobes(1);
+    for (int a = 0; a < 4; a++)
+      feed[a] = 0;
+    total = 0;
+    next = 'h0100;
+    while (total < 260) begin
+      addresses.delete();
+      for (int i = 0; i < 160; i++)
+        addresses.push_back(next++);
+      burst_reads(addresses, dropped);
+      if (dropped == 0)
+        fail("no read of the burst was dropped");
+      total += dropped;
+    end
+    $display("link_errors: %0d reads dropped in %0d reads from unmapped addresses", total, next - 'h0100);
+    if (overruns != 255)
+      fail($sformatf("%0d reads dropped, and the bench counts %0d overruns", total, overruns));
+    read_check(ADDR_LINK_ERRORS);
+    drain();
+    wait_strobes(2);
+  endtask
+
+  // reads posted back to back, each either answered or dropped by the overrun rule, and LINK_ERRORS after them
+  task automatic burst_reads(input int addresses[$], output int dropped);
     host_op burst[$];
     host_op op;
-    int dropped;
-    for (int i = 0; i < count; i++) begin
-      op = new(OP_READ, coef_addr(first_axis + i / 8, 'hA0 + (i % 4), i / 4 % 2), 0);
+    foreach (addresses[i]) begin
+      op = new(OP_READ, addresses[i], 0);
       op.beyond_limit = 1;
       op.may_drop = 1;
       burst.push_back(op);
@@ -1769,8 +1810,6 @@ module foggia_tb;
       else if (later > 3)
         fail($sformatf("read %0d of the burst was accepted with %0d reads outstanding", i, later));
     end
-    if (dropped == 0)
-      fail("no read of the burst was dropped");
   endtask
 
   // packets of the wrong shape or CRC, more than four reads outstanding, and the saturating counts
@@ -1861,6 +1900,9 @@ module foggia_tb;
     wait_strobes(2);
     if (errors_seen != 255)
       fail($sformatf("status packets report %0d link errors, 255 expected", errors_seen));
+
+    // the overrun count past 255
+    saturate_overruns();
   endtask
 
   // a reference sent so that it completes at clk edge target, with the content of strobe k
