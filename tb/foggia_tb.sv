@@ -31,6 +31,9 @@ module foggia_tb;
   localparam real ESTIMATE_L_TOLERANCE = 0.05;
   localparam real ESTIMATE_PSI_TOLERANCE = 0.05;
 
+  // estimator run: samples that the stopped axes hold below the excitation floor
+  localparam int STANDSTILL_SAMPLES = 12;
+
   // capture run: samples of sine table loaded ahead of the angles
   localparam int CAPTURE_LEAD = 24;
 
@@ -2618,7 +2621,7 @@ module foggia_tb;
     write_register(ADDR_R_MIN + 3, round_int(384.0 * truth[1]));
     write_register(ADDR_R_MIN + 4, round_int(153.6 * truth[2]));
     write_register(ADDR_R_MIN + 5, round_int(384.0 * truth[2]));
-    bring_up(4'hF, 32'h0FF0, 2, ESTIMATOR_SAMPLES + 6);
+    bring_up(4'hF, 32'h0FF0, 2, ESTIMATOR_SAMPLES + STANDSTILL_SAMPLES + 44);
     for (int a = 0; a < 4; a++)
       arm_capture(a, 4 + a % 2);
     drain();
@@ -2645,6 +2648,109 @@ module foggia_tb;
           fail($sformatf("axis %0d: %s estimate %0.3f, plant %0.3f, tolerance %0.0f%%", a, names[i], estimate[i], truth[i],
                          100.0 * tolerance[i]));
     end
+    estimator_standstill();
+  endtask
+
+  // Axes 1 and 2 stop with zero current references while 0 and 3 keep turning. Once their excitation is below
+  // the floor, their estimator state must stay as it is for STANDSTILL_SAMPLES, and a current step must then be
+  // followed by an update at the first sample above the floor, since low excitation sets no hold count.
+  task automatic estimator_standstill();
+    int axes[2];
+    longint unsigned held[2][12];
+    host_op reads[$];
+    host_op op;
+    int address;
+    int guard;
+    int largest;
+    bit settled;
+    bit above[2];
+    axes = '{1, 2};
+    profile = 0;
+    foreach (axes[i]) begin
+      plant[axes[i]].angle_start = plant[axes[i]].angle_at($realtime * 1.0e-9);
+      plant[axes[i]].speed = 0.0;
+      speed_code[axes[i]] = 0;
+      ref_iq[axes[i]] = 0;
+    end
+
+    // settling
+    guard = 0;
+    do begin
+      wait_strobes(1);
+      follow_captures(1);
+      settled = 1;
+      foreach (axes[i])
+        if (model.excitation[axes[i]] >= model.exc_floor)
+          settled = 0;
+      guard++;
+    end while (!settled && guard < 24);
+    if (!settled)
+      fail("axes 1 and 2 did not settle below the excitation floor at standstill");
+    foreach (axes[i])
+      for (int w = 0; w < 12; w++)
+        held[i][w] = model.coef_mem[axes[i]][int'(EST_BASE) + w];
+
+    // the hold, with the estimator state read back in its last samples
+    largest = 0;
+    for (int s = 0; s < STANDSTILL_SAMPLES; s++) begin
+      wait_strobes(1);
+      follow_captures(1);
+      foreach (axes[i]) begin
+        if (model.excitation[axes[i]] >= model.exc_floor)
+          fail($sformatf("axis %0d: excitation %0d at strobe %0d, at or above the floor at standstill", axes[i],
+                         model.excitation[axes[i]], strobe_count));
+        if (model.excitation[axes[i]] > largest)
+          largest = model.excitation[axes[i]];
+      end
+      if (s == STANDSTILL_SAMPLES - 4)
+        foreach (axes[i])
+          for (int r = 0; r < 24; r++) begin
+            // the address goes through a variable, since Verilator passed 0 to new() for the call written in place
+            address = coef_addr(axes[i], int'(EST_BASE) + r / 2, r % 2);
+            op = new(OP_READ, address, 0);
+            reads.push_back(op);
+            post(op);
+          end
+    end
+    drain();
+    foreach (reads[n]) begin
+      int i;
+      int r;
+      i = n / 24;
+      r = n % 24;
+      if (reads[n].rdata != 32'(held[i][r / 2] >> (32 * (r % 2))))
+        fail($sformatf("axis %0d: estimator word %h half %0d is %h after %0d samples below the floor, %h before", axes[i],
+                       int'(EST_BASE) + r / 2, r % 2, reads[n].rdata, STANDSTILL_SAMPLES,
+                       32'(held[i][r / 2] >> (32 * (r % 2)))));
+    end
+    $display("estimator: axes 1 and 2 held for %0d samples at standstill to strobe %0d, excitation at most %0d, floor %0d",
+             STANDSTILL_SAMPLES, strobe_count, largest, model.exc_floor);
+
+    // a current step, and the update at the first sample above the floor
+    ref_iq[1] = 3000;
+    ref_iq[2] = -3000;
+    above = '{0, 0};
+    guard = 0;
+    while (!(above[0] && above[1]) && guard < 6) begin
+      wait_strobes(1);
+      follow_captures(1);
+      foreach (axes[i])
+        if (!above[i] && model.excitation[axes[i]] >= model.exc_floor) begin
+          above[i] = 1;
+          if (!model.est_updated[axes[i]])
+            fail($sformatf("axis %0d: no update in the model at strobe %0d, the first above the floor", axes[i],
+                           strobe_count));
+        end
+      guard++;
+    end
+    if (!(above[0] && above[1]))
+      fail("the current step did not take axes 1 and 2 above the excitation floor");
+    foreach (axes[i])
+      for (int w = 0; w < 12; w++)
+        read_check(coef_addr(axes[i], int'(EST_BASE) + w, 0));
+    wait_strobes(1);
+    follow_captures(4);
+    drain();
   endtask
 
 
