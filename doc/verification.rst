@@ -37,7 +37,7 @@ workload      all four axes evaluating every sample, all four captures writing, 
 config        table load and read-back, order of writes and reads
 capture       arm, 1,024 words, read-out compared with the model, a capture write against a host read; writes with ARM = 0 and another SELECT while busy and after DONE, which change neither the flags nor the record
 trip          a trip on each axis at the end of a dead time, trip against FAULT_CLEAR, ``fault_n``
-rst_core      ``rst_n`` alone in mid-traffic, an access in the first cycle after it ends, tables kept, estimator reinitialized
+rst_core      ``rst_n`` alone in mid-traffic, an access in the first cycle after it ends, tables kept, estimator reinitialized; ``rst_n`` at cycle 370 of a sample in which every axis publishes, after which each word of the inactive banks holds its old or its published value, the active banks are unchanged and axis 0's bank is part written
 rst_link      ``hrst_n`` alone in mid-traffic, axes disabled by the watchdog, no stale response, a read in the first cycle after it; resets with reads outstanding or waiting for the SRAM, then four reads in a row and a burst
 link_errors   CRC errors, unknown headers, short and long packets, a write and a read with a good CRC and one nibble more, more than four outstanding reads; each count driven past 255, the overruns by bursts of reads from unmapped addresses with the axes stopped
 references    references across the strobe, a lost packet, extrapolation from the strobe number, the watchdog; hclk stopped for ten strobes, after which the queued status packets come out in order
@@ -47,12 +47,14 @@ step          a current step; the predicted current from a capture against the p
 datapath      full-range tables, banks and references with any speed on axes 1 to 3, sent in a new order every sample and to one axis alone; every capture select, each on two or more axes and 0 to 5 on axis 0; RLS_CFG written during a sample; decisions of axis 0 won or lost by less than LAMBDA against the first issue cycle
 ============  ==============================================================================================
 
+The interface chapter leaves two outcomes open, and the bench accepts either. It defines no CRC for a packet with an odd number of nibbles, so the odd packets of the link_errors run carry a good CRC over their whole bytes followed by a nibble of zeros, which a CRC taken over that nibble too also finds good. Neither does it say whether a publication cut by ``rst_n`` may leave the inactive bank part written. The bench accepts a part-written bank word by word, and on the RTL the reset at cycle 370 leaves words 0, 1 and 5 of axis 0's bank new and words 2 to 4 old.
+
 What the testbench does not cover yet is listed in ``signoff/pending``.
 
 Checks of the checks
 --------------------
 
-The testbench's checks were each seen to fail on a deliberately corrupted copy of the pads: a gate edge one cycle late, a swapped state, both gates of a phase high, a glitch on ``fault_n``, a lost modulator clock, corrupted modulator bits, lost transmit packets, an axis two cycles late, stretched high-side pulses and a corrupted receive nibble. The order check of status packets after a pause of hclk failed on an RTL mutant that inverts the low bit of the response FIFO's synchronized read pointer, and the plan of axis 0 in the datapath run failed on copies of the model whose first issue cycle costs one LAMBDA more or less, or takes the LAMBDA of the previous sample. The sine word assertion failed, in ten of the twelve runs, on a testbench whose estimate of the table-load time counted all 128 sine words of each axis (``axis 0 reads sine word 13 at strobe 14, which the bench has not loaded`` in the workload run). That change is kept as ``tests/cases/bench_sine_load_bad.patch``. The check of writes with ARM = 0 failed on a register model that stores SELECT from such a write (``tests/cases/bench_capture_select_bad.patch``). The check of packets with an odd number of nibbles failed when the host link left out the extra nibble, so that the chip answered the read (``tests/cases/bench_odd_nibbles_bad.patch``). The saturation of the overrun count failed on a bench that counts dropped reads modulo 256 (``tests/cases/bench_overrun_saturation_bad.patch``). The standstill phase failed on a model that updates the estimator below the excitation floor, which the estimator run without that phase had passed (``tests/cases/bench_standstill_bad.patch``). Mutants of the RTL are drawn and run by the sign-off command.
+The testbench's checks were each seen to fail on a deliberately corrupted copy of the pads: a gate edge one cycle late, a swapped state, both gates of a phase high, a glitch on ``fault_n``, a lost modulator clock, corrupted modulator bits, lost transmit packets, an axis two cycles late, stretched high-side pulses and a corrupted receive nibble. The order check of status packets after a pause of hclk failed on an RTL mutant that inverts the low bit of the response FIFO's synchronized read pointer, and the plan of axis 0 in the datapath run failed on copies of the model whose first issue cycle costs one LAMBDA more or less, or takes the LAMBDA of the previous sample. The sine word assertion failed, in ten of the twelve runs, on a testbench whose estimate of the table-load time counted all 128 sine words of each axis (``axis 0 reads sine word 13 at strobe 14, which the bench has not loaded`` in the workload run). That change is kept as ``tests/cases/bench_sine_load_bad.patch``. The check of writes with ARM = 0 failed on a register model that stores SELECT from such a write (``tests/cases/bench_capture_select_bad.patch``). The check of packets with an odd number of nibbles failed when the host link left out the extra nibble, so that the chip answered the read (``tests/cases/bench_odd_nibbles_bad.patch``). The saturation of the overrun count failed on a bench that counts dropped reads modulo 256 (``tests/cases/bench_overrun_saturation_bad.patch``). The standstill phase failed on a model that updates the estimator below the excitation floor, which the estimator run without that phase had passed (``tests/cases/bench_standstill_bad.patch``). The check of the inactive banks after a reset in a publication failed on a bench that expects every publication to complete (``tests/cases/bench_publish_reset_bad.patch``). Mutants of the RTL are drawn and run by the sign-off command.
 
 The project's own checks
 ------------------------

@@ -34,6 +34,10 @@ module foggia_tb;
   // estimator run: samples that the stopped axes hold below the excitation floor
   localparam int STANDSTILL_SAMPLES = 12;
 
+  // rst_core run: cycle of a sample at which rst_n falls while axis 0 writes its inactive bank. Stepped through
+  // the sample by 20 cycles, the reset left that bank part written from cycle 300 to 440.
+  localparam longint PUBLISH_RESET_CYCLE = 370;
+
   // capture run: samples of sine table loaded ahead of the angles
   localparam int CAPTURE_LEAD = 24;
 
@@ -2098,7 +2102,7 @@ module foggia_tb;
     host_op first_read;
     int unsigned value;
     longint assert_edge;
-    bring_up(4'hF, 32'h00F0, 25, 48);
+    bring_up(4'hF, 32'h00F0, 25, 56);
     for (int a = 0; a < 4; a++)
       arm_capture(a, a);
     drain();
@@ -2157,6 +2161,104 @@ module foggia_tb;
     wait_strobes(8);
     follow_captures(8);
     drain();
+
+    // rst_n while the axes publish, with the estimator state of every axis still its own
+    reset_in_publication();
+  endtask
+
+  // Publication on every axis, and rst_n at PUBLISH_RESET_CYCLE of a sample in which all four publish. Each word of
+  // an inactive bank must then hold what it held before or what the publication wrote, the active banks must be
+  // as they were, and the reset must have left some bank part written.
+  task automatic reset_in_publication();
+    longint unsigned old_word[4][6];
+    longint unsigned new_word[4][6];
+    int base[4];
+    int guard;
+    int torn;
+    bit all;
+    host_op reads[$];
+    host_op op;
+    int address;
+
+    start_axes(4'hF, 32'h0FF0);
+    guard = 0;
+    do begin
+      wait_strobes(1);
+      all = 1;
+      for (int a = 0; a < 4; a++)
+        if (!model.published[a])
+          all = 0;
+      guard++;
+    end while (!all && guard < 8);
+    if (!all)
+      fail("the axes did not all publish in one sample");
+    for (int a = 0; a < 4; a++) begin
+      base[a] = model.bank_base(!model.active_bank[a]);
+      for (int w = 0; w < 6; w++) begin
+        old_word[a][w] = coef_previous[a][base[a] + w];
+        new_word[a][w] = model.coef_mem[a][base[a] + w];
+      end
+    end
+    while (cycle < strobe_edge + PUBLISH_RESET_CYCLE)
+      @(posedge clk);
+    #(period_ns * 0.41);
+    rst_n = 0;
+    wait_cycles(20);
+    #(period_ns * 0.2);
+    rst_n = 1;
+    wait_timing();
+    drain();
+
+    // both halves of each inactive bank word, and the active banks
+    for (int a = 0; a < 4; a++)
+      for (int r = 0; r < 12; r++) begin
+        address = coef_addr(a, base[a] + r / 2, r % 2);
+        op = new(OP_READ, address, 0);
+        op.check = 0;
+        reads.push_back(op);
+        post(op);
+      end
+    for (int a = 0; a < 4; a++)
+      for (int w = 0; w < 6; w++)
+        read_check(coef_addr(a, model.bank_base(base[a] == int'(BANK0_BASE)) + w, w % 2));
+    drain();
+
+    // each word old or new, and the bench's copy of the SRAM as read
+    torn = 0;
+    for (int a = 0; a < 4; a++) begin
+      string shown;
+      int old_count;
+      int new_count;
+      shown = "";
+      old_count = 0;
+      new_count = 0;
+      for (int w = 0; w < 6; w++) begin
+        longint unsigned value;
+        value = {reads[12 * a + 2 * w + 1].rdata, reads[12 * a + 2 * w].rdata};
+        if (value != old_word[a][w] && value != new_word[a][w])
+          fail($sformatf("axis %0d: bank word %h is %h after rst_n in its publication, %h before and %h published", a,
+                         base[a] + w, value, old_word[a][w], new_word[a][w]));
+        if (old_word[a][w] == new_word[a][w])
+          shown = {shown, "="};
+        else if (value == new_word[a][w]) begin
+          shown = {shown, "n"};
+          new_count++;
+        end
+        else begin
+          shown = {shown, "o"};
+          old_count++;
+        end
+        model.coef_mem[a][base[a] + w] = value;
+        coef_previous[a][base[a] + w] = value;
+      end
+      if (old_count > 0 && new_count > 0)
+        torn++;
+      $display("rst_core: axis %0d bank %h after rst_n at cycle %0d of its publication: %s", a, base[a],
+               PUBLISH_RESET_CYCLE, shown);
+    end
+    if (torn == 0)
+      fail($sformatf("rst_n at cycle %0d left no inactive bank part written, so it missed the publications",
+                     PUBLISH_RESET_CYCLE));
   endtask
 
   // hrst_n alone in mid-traffic: no stale response, the watchdog stops the axes, a read right after the reset
