@@ -1761,7 +1761,7 @@ module foggia_tb;
     next = 'h0100;
     while (total < 260) begin
       addresses.delete();
-      for (int i = 0; i < 160; i++)
+      for (int i = 0; i < 330; i++)
         addresses.push_back(next++);
       burst_reads(addresses, dropped);
       if (dropped == 0)
@@ -2723,7 +2723,7 @@ module foggia_tb;
     write_register(ADDR_R_MIN + 3, round_int(384.0 * truth[1]));
     write_register(ADDR_R_MIN + 4, round_int(153.6 * truth[2]));
     write_register(ADDR_R_MIN + 5, round_int(384.0 * truth[2]));
-    bring_up(4'hF, 32'h0FF0, 2, ESTIMATOR_SAMPLES + STANDSTILL_SAMPLES + 44);
+    bring_up(4'hF, 32'h0FF0, 2, ESTIMATOR_SAMPLES + 6);
     for (int a = 0; a < 4; a++)
       arm_capture(a, 4 + a % 2);
     drain();
@@ -2753,9 +2753,10 @@ module foggia_tb;
     estimator_standstill();
   endtask
 
-  // Axes 1 and 2 stop with zero current references while 0 and 3 keep turning. Once their excitation is below
-  // the floor, their estimator state must stay as it is for STANDSTILL_SAMPLES, and a current step must then be
-  // followed by an update at the first sample above the floor, since low excitation sets no hold count.
+  // Axes 1 and 2 stop with zero current references while 0 and 3 keep turning on sine words loaded ahead of
+  // their angles. Once their excitation is below the floor, their estimator state must stay as it is for
+  // STANDSTILL_SAMPLES, and a current step must then be followed by an update at the first sample above the
+  // floor, since low excitation sets no hold count.
   task automatic estimator_standstill();
     int axes[2];
     longint unsigned held[2][12];
@@ -2768,6 +2769,8 @@ module foggia_tb;
     bit above[2];
     axes = '{1, 2};
     profile = 0;
+    for (int a = 0; a < 4; a += 3)
+      load_sine(a, $realtime * 1.0e-9, $realtime * 1.0e-9 + real'(STANDSTILL_SAMPLES + 40) * sample_seconds, 0);
     foreach (axes[i]) begin
       plant[axes[i]].angle_start = plant[axes[i]].angle_at($realtime * 1.0e-9);
       plant[axes[i]].speed = 0.0;
