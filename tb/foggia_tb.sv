@@ -2162,7 +2162,7 @@ module foggia_tb;
     follow_captures(8);
     drain();
 
-    // rst_n while the axes publish, with the estimator state of every axis still its own
+    // rst_n during a publication
     reset_in_publication();
   endtask
 
