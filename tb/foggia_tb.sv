@@ -31,6 +31,13 @@ module foggia_tb;
   localparam real ESTIMATE_L_TOLERANCE = 0.05;
   localparam real ESTIMATE_PSI_TOLERANCE = 0.05;
 
+  // estimator run: samples that the stopped axes hold below the excitation floor
+  localparam int STANDSTILL_SAMPLES = 12;
+
+  // rst_core run: cycle of a sample at which rst_n falls while axis 0 writes its inactive bank. Stepped through
+  // the sample by 20 cycles, the reset left that bank part written from cycle 300 to 440.
+  localparam longint PUBLISH_RESET_CYCLE = 370;
+
   // capture run: samples of sine table loaded ahead of the angles
   localparam int CAPTURE_LEAD = 24;
 
@@ -873,7 +880,7 @@ module foggia_tb;
   // host link traffic
 
   function automatic longint packet_cycles(input packet_t packet);
-    return longint'($ceil(40.0 * real'(2 * packet.length + 2) / period_ns));
+    return longint'($ceil(40.0 * real'(2 * packet.length + int'(packet.trailing_nibble) + 2) / period_ns));
   endfunction
 
   function automatic bit may_start(input host_op op);
@@ -1451,7 +1458,7 @@ module foggia_tb;
 
   // a packet sent so that its last nibble is sampled near clk edge target
   function automatic longint start_for(input packet_t packet, input longint target);
-    return target - longint'($ceil(40.0 * real'(2 * packet.length + 1) / period_ns));
+    return target - longint'($ceil(40.0 * real'(2 * packet.length + int'(packet.trailing_nibble) + 1) / period_ns));
   endfunction
 
   task automatic drain();
@@ -1729,11 +1736,52 @@ module foggia_tb;
   // Reads faster than the responses drain, from the coefficient words of two axes. A read may be dropped only
   // when four earlier reads are still waiting for their responses to start, and some read must be dropped.
   task automatic read_burst(input int count, input int first_axis);
+    int addresses[$];
+    int dropped;
+    for (int i = 0; i < count; i++)
+      addresses.push_back(coef_addr(first_axis + i / 8, 'hA0 + (i % 4), i / 4 % 2));
+    burst_reads(addresses, dropped);
+    if (dropped == 0)
+      fail("no read of the burst was dropped");
+  endtask
+
+  // Bursts of reads from unmapped addresses, each read once, until more than 255 of them have been dropped. The
+  // axes and their references stop first, so that the reads have the whole link and the drops come faster.
+  task automatic saturate_overruns();
+    int addresses[$];
+    int dropped;
+    int total;
+    int next;
+    write_register(ADDR_CTRL, 0);
+    drain();
+    wait_strobes(1);
+    for (int a = 0; a < 4; a++)
+      feed[a] = 0;
+    total = 0;
+    next = 'h0100;
+    while (total < 260) begin
+      addresses.delete();
+      for (int i = 0; i < 330; i++)
+        addresses.push_back(next++);
+      burst_reads(addresses, dropped);
+      if (dropped == 0)
+        fail("no read of the burst was dropped");
+      total += dropped;
+    end
+    $display("link_errors: %0d reads dropped in %0d reads from unmapped addresses", total, next - 'h0100);
+    if (overruns != 255)
+      fail($sformatf("%0d reads dropped, and the bench counts %0d overruns", total, overruns));
+    read_check(ADDR_LINK_ERRORS);
+    drain();
+    wait_strobes(2);
+  endtask
+
+  // reads posted back to back, each either answered or dropped by the overrun rule, and LINK_ERRORS after them
+  task automatic burst_reads(input int addresses[$], output int dropped);
     host_op burst[$];
     host_op op;
-    int dropped;
-    for (int i = 0; i < count; i++) begin
-      op = new(OP_READ, coef_addr(first_axis + i / 8, 'hA0 + (i % 4), i / 4 % 2), 0);
+    foreach (addresses[i]) begin
+      op = new(OP_READ, addresses[i], 0);
       op.beyond_limit = 1;
       op.may_drop = 1;
       burst.push_back(op);
@@ -1769,8 +1817,6 @@ module foggia_tb;
       else if (later > 3)
         fail($sformatf("read %0d of the burst was accepted with %0d reads outstanding", i, later));
     end
-    if (dropped == 0)
-      fail("no read of the burst was dropped");
   endtask
 
   // packets of the wrong shape or CRC, more than four reads outstanding, and the saturating counts
@@ -1824,6 +1870,15 @@ module foggia_tb;
     packet.length = 5;
     seal(packet);
     send_raw(packet, EXPECT_FORMAT);
+
+    // A whole write and a whole read, each with a good CRC and a nibble of zeros after it. The CRC still checks
+    // when the lone nibble is taken into it, so only the odd count can discard them.
+    packet = write_packet(ADDR_LAMBDA, 'h99);
+    packet.trailing_nibble = 1;
+    send_raw(packet, EXPECT_FORMAT);
+    packet = read_packet(ADDR_ID);
+    packet.trailing_nibble = 1;
+    send_raw(packet, EXPECT_FORMAT);
     read_check(ADDR_LAMBDA);
     read_check(ADDR_LINK_ERRORS);
     drain();
@@ -1852,6 +1907,9 @@ module foggia_tb;
     wait_strobes(2);
     if (errors_seen != 255)
       fail($sformatf("status packets report %0d link errors, 255 expected", errors_seen));
+
+    // the overrun count past 255
+    saturate_overruns();
   endtask
 
   // a reference sent so that it completes at clk edge target, with the content of strobe k
@@ -2044,7 +2102,7 @@ module foggia_tb;
     host_op first_read;
     int unsigned value;
     longint assert_edge;
-    bring_up(4'hF, 32'h00F0, 25, 48);
+    bring_up(4'hF, 32'h00F0, 25, 56);
     for (int a = 0; a < 4; a++)
       arm_capture(a, a);
     drain();
@@ -2103,6 +2161,104 @@ module foggia_tb;
     wait_strobes(8);
     follow_captures(8);
     drain();
+
+    // rst_n during a publication
+    reset_in_publication();
+  endtask
+
+  // Publication on every axis, and rst_n at PUBLISH_RESET_CYCLE of a sample in which all four publish. Each word of
+  // an inactive bank must then hold what it held before or what the publication wrote, the active banks must be
+  // as they were, and the reset must have left some bank part written.
+  task automatic reset_in_publication();
+    longint unsigned old_word[4][6];
+    longint unsigned new_word[4][6];
+    int base[4];
+    int guard;
+    int torn;
+    bit all;
+    host_op reads[$];
+    host_op op;
+    int address;
+
+    start_axes(4'hF, 32'h0FF0);
+    guard = 0;
+    do begin
+      wait_strobes(1);
+      all = 1;
+      for (int a = 0; a < 4; a++)
+        if (!model.published[a])
+          all = 0;
+      guard++;
+    end while (!all && guard < 8);
+    if (!all)
+      fail("the axes did not all publish in one sample");
+    for (int a = 0; a < 4; a++) begin
+      base[a] = model.bank_base(!model.active_bank[a]);
+      for (int w = 0; w < 6; w++) begin
+        old_word[a][w] = coef_previous[a][base[a] + w];
+        new_word[a][w] = model.coef_mem[a][base[a] + w];
+      end
+    end
+    while (cycle < strobe_edge + PUBLISH_RESET_CYCLE)
+      @(posedge clk);
+    #(period_ns * 0.41);
+    rst_n = 0;
+    wait_cycles(20);
+    #(period_ns * 0.2);
+    rst_n = 1;
+    wait_timing();
+    drain();
+
+    // both halves of each inactive bank word, and the active banks
+    for (int a = 0; a < 4; a++)
+      for (int r = 0; r < 12; r++) begin
+        address = coef_addr(a, base[a] + r / 2, r % 2);
+        op = new(OP_READ, address, 0);
+        op.check = 0;
+        reads.push_back(op);
+        post(op);
+      end
+    for (int a = 0; a < 4; a++)
+      for (int w = 0; w < 6; w++)
+        read_check(coef_addr(a, model.bank_base(base[a] == int'(BANK0_BASE)) + w, w % 2));
+    drain();
+
+    // each word old or new, and the bench's copy of the SRAM as read
+    torn = 0;
+    for (int a = 0; a < 4; a++) begin
+      string shown;
+      int old_count;
+      int new_count;
+      shown = "";
+      old_count = 0;
+      new_count = 0;
+      for (int w = 0; w < 6; w++) begin
+        longint unsigned value;
+        value = {reads[12 * a + 2 * w + 1].rdata, reads[12 * a + 2 * w].rdata};
+        if (value != old_word[a][w] && value != new_word[a][w])
+          fail($sformatf("axis %0d: bank word %h is %h after rst_n in its publication, %h before and %h published", a,
+                         base[a] + w, value, old_word[a][w], new_word[a][w]));
+        if (old_word[a][w] == new_word[a][w])
+          shown = {shown, "="};
+        else if (value == new_word[a][w]) begin
+          shown = {shown, "n"};
+          new_count++;
+        end
+        else begin
+          shown = {shown, "o"};
+          old_count++;
+        end
+        model.coef_mem[a][base[a] + w] = value;
+        coef_previous[a][base[a] + w] = value;
+      end
+      if (old_count > 0 && new_count > 0)
+        torn++;
+      $display("rst_core: axis %0d bank %h after rst_n at cycle %0d of its publication: %s", a, base[a],
+               PUBLISH_RESET_CYCLE, shown);
+    end
+    if (torn == 0)
+      fail($sformatf("rst_n at cycle %0d left no inactive bank part written, so it missed the publications",
+                     PUBLISH_RESET_CYCLE));
   endtask
 
   // hrst_n alone in mid-traffic: no stale response, the watchdog stops the axes, a read right after the reset
@@ -2317,6 +2473,8 @@ module foggia_tb;
       if (s % 64 == 0)
         for (int a = 0; a < 4; a++)
           read_check(ADDR_CAPTURE + a);
+      if (s == 8)
+        disarmed_capture_writes();
 
       // The rest of the sine tables is written while the axes run, CAPTURE_LEAD samples ahead of the angles,
       // so that no write goes to a word that an axis reads in the same sample.
@@ -2337,6 +2495,23 @@ module foggia_tb;
       read_check(capture_addr(a, 1023));
     end
     drain();
+
+    // with DONE set, and the records kept
+    disarmed_capture_writes();
+    wait_strobes(2);
+    for (int a = 0; a < 4; a++) begin
+      read_check(capture_addr(a, 0));
+      read_check(capture_addr(a, 1023));
+    end
+    drain();
+  endtask
+
+  // CAPTURE_a written with ARM = 0, another SELECT and the read-only bits set, then read back
+  task automatic disarmed_capture_writes();
+    for (int a = 0; a < 4; a++) begin
+      write_register(ADDR_CAPTURE + a, (((capture_select[a] + 3) & 7) << 1) | 'h30);
+      read_check(ADDR_CAPTURE + a);
+    end
   endtask
 
   // LAMBDA and DEADTIME written while the lanes evaluate take effect at the next strobe
@@ -2575,6 +2750,112 @@ module foggia_tb;
           fail($sformatf("axis %0d: %s estimate %0.3f, plant %0.3f, tolerance %0.0f%%", a, names[i], estimate[i], truth[i],
                          100.0 * tolerance[i]));
     end
+    estimator_standstill();
+  endtask
+
+  // Axes 1 and 2 stop with zero current references while 0 and 3 keep turning on sine words loaded ahead of
+  // their angles. Once their excitation is below the floor, their estimator state must stay as it is for
+  // STANDSTILL_SAMPLES, and a current step must then be followed by an update at the first sample above the
+  // floor, since low excitation sets no hold count.
+  task automatic estimator_standstill();
+    int axes[2];
+    longint unsigned held[2][12];
+    host_op reads[$];
+    host_op op;
+    int address;
+    int guard;
+    int largest;
+    bit settled;
+    bit above[2];
+    axes = '{1, 2};
+    profile = 0;
+    for (int a = 0; a < 4; a += 3)
+      load_sine(a, $realtime * 1.0e-9, $realtime * 1.0e-9 + real'(STANDSTILL_SAMPLES + 40) * sample_seconds, 0);
+    foreach (axes[i]) begin
+      plant[axes[i]].angle_start = plant[axes[i]].angle_at($realtime * 1.0e-9);
+      plant[axes[i]].speed = 0.0;
+      speed_code[axes[i]] = 0;
+      ref_iq[axes[i]] = 0;
+    end
+
+    // settling
+    guard = 0;
+    do begin
+      wait_strobes(1);
+      follow_captures(1);
+      settled = 1;
+      foreach (axes[i])
+        if (model.excitation[axes[i]] >= model.exc_floor)
+          settled = 0;
+      guard++;
+    end while (!settled && guard < 24);
+    if (!settled)
+      fail("axes 1 and 2 did not settle below the excitation floor at standstill");
+    foreach (axes[i])
+      for (int w = 0; w < 12; w++)
+        held[i][w] = model.coef_mem[axes[i]][int'(EST_BASE) + w];
+
+    // the hold, with the estimator state read back in its last samples
+    largest = 0;
+    for (int s = 0; s < STANDSTILL_SAMPLES; s++) begin
+      wait_strobes(1);
+      follow_captures(1);
+      foreach (axes[i]) begin
+        if (model.excitation[axes[i]] >= model.exc_floor)
+          fail($sformatf("axis %0d: excitation %0d at strobe %0d, at or above the floor at standstill", axes[i],
+                         model.excitation[axes[i]], strobe_count));
+        if (model.excitation[axes[i]] > largest)
+          largest = model.excitation[axes[i]];
+      end
+      if (s == STANDSTILL_SAMPLES - 4)
+        foreach (axes[i])
+          for (int r = 0; r < 24; r++) begin
+            // the address goes through a variable, since Verilator passed 0 to new() for the call written in place
+            address = coef_addr(axes[i], int'(EST_BASE) + r / 2, r % 2);
+            op = new(OP_READ, address, 0);
+            reads.push_back(op);
+            post(op);
+          end
+    end
+    drain();
+    foreach (reads[n]) begin
+      int i;
+      int r;
+      i = n / 24;
+      r = n % 24;
+      if (reads[n].rdata != 32'(held[i][r / 2] >> (32 * (r % 2))))
+        fail($sformatf("axis %0d: estimator word %h half %0d is %h after %0d samples below the floor, %h before", axes[i],
+                       int'(EST_BASE) + r / 2, r % 2, reads[n].rdata, STANDSTILL_SAMPLES,
+                       32'(held[i][r / 2] >> (32 * (r % 2)))));
+    end
+    $display("estimator: axes 1 and 2 held for %0d samples at standstill to strobe %0d, excitation at most %0d, floor %0d",
+             STANDSTILL_SAMPLES, strobe_count, largest, model.exc_floor);
+
+    // a current step, and the update at the first sample above the floor
+    ref_iq[1] = 3000;
+    ref_iq[2] = -3000;
+    above = '{0, 0};
+    guard = 0;
+    while (!(above[0] && above[1]) && guard < 6) begin
+      wait_strobes(1);
+      follow_captures(1);
+      foreach (axes[i])
+        if (!above[i] && model.excitation[axes[i]] >= model.exc_floor) begin
+          above[i] = 1;
+          if (!model.est_updated[axes[i]])
+            fail($sformatf("axis %0d: no update in the model at strobe %0d, the first above the floor", axes[i],
+                           strobe_count));
+        end
+      guard++;
+    end
+    if (!(above[0] && above[1]))
+      fail("the current step did not take axes 1 and 2 above the excitation floor");
+    foreach (axes[i])
+      for (int w = 0; w < 12; w++)
+        read_check(coef_addr(axes[i], int'(EST_BASE) + w, 0));
+    wait_strobes(1);
+    follow_captures(4);
+    drain();
   endtask
 
 
