@@ -93,7 +93,7 @@ read       0x30    addr (16)                                                 4
 
 In the reference header, ``a`` is the axis (0 to 3). ``seq`` is the strobe number at which ``theta`` is valid, as the status packet reports it. ``id_ref`` and ``iq_ref`` are current references in counts, ``theta`` is the rotor angle (2^16 per electrical turn) and ``omega`` the electrical speed in 1/16 angle LSB per sample, all two's complement except ``theta``.
 
-A packet is discarded and counted when its CRC is wrong (CRC error), when it has an odd number of nibbles, its header is unknown or its length differs from the table (format error), or when it is a read and four reads are already outstanding, or the command FIFO is full (overrun). The CRC is checked first. A read is outstanding from its acceptance until the first nibble of its response is sent. Discarded packets have no other effect. Packets received while the core is in reset are discarded without a count.
+A packet is discarded and counted when its CRC is wrong (CRC error), when it has an odd number of nibbles, its header is unknown or its length differs from the table (format error), or when it is a read and four reads are already outstanding, or the command FIFO is full (overrun). A packet with an odd number of nibbles is a format error whatever its CRC. For a packet of whole bytes the CRC is checked first. A read is outstanding from its acceptance until the first nibble of its response is sent. Discarded packets have no other effect. Packets received while the core is in reset are discarded without a count.
 
 A reference packet is written to the axis's receive buffer. At each strobe the last complete reference received for each axis since the previous strobe is copied to the active buffer that the core uses for that sample. A reference that completes in the same clk cycle as the strobe copy belongs to the next sample. A second reference for the same axis before a strobe replaces the first.
 
@@ -201,7 +201,7 @@ Words        Contents
 0xB0..0xBB   estimator state: correlation matrix entries 00, 01, 02, 11, 12, 22 (40 bits each, sign-extended), residual 0..2 (40 bits), parameters R, L, psi (Q16.16, 32 bits)
 ===========  =============================================================================================
 
-Other words are not used by the chip and keep what the host writes. The sine table, candidate table and both banks survive both resets.
+Other words are not used by the chip and keep what the host writes. The sine table, candidate table and both banks survive both resets. A publication that ``rst_n`` cuts short leaves the inactive bank with some words new and the rest old, so after ``rst_n`` the host loads a bank and selects it before it enables an axis again.
 
 Shared resources
 ----------------

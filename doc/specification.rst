@@ -188,7 +188,7 @@ After an update, if ``PUBLISH_EN[a]`` is set, no bank swap is pending, and L lie
     e = sat16((psi b) >>> 22)
     u(s) = (sat16((v_alpha(s) b) >>> 20), sat16((v_beta(s) b) >>> 20))
 
-and word 5 of the bank with R, L and psi in Q8.8 (bits 23:8). The swap is then pending and takes place at the next strobe.
+and word 5 of the bank with R, L and psi in Q8.8 (bits 23:8). Word 5 is written first, then word 0 and words 1 to 4. The swap is then pending and takes place at the next strobe. A publication is not atomic: ``rst_n`` in its middle leaves the words written so far, and the bank is not swapped.
 
 Latency
 -------

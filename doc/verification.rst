@@ -47,7 +47,7 @@ step          a current step; the predicted current from a capture against the p
 datapath      full-range tables, banks and references with any speed on axes 1 to 3, sent in a new order every sample and to one axis alone; every capture select, each on two or more axes and 0 to 5 on axis 0; RLS_CFG written during a sample; decisions of axis 0 won or lost by less than LAMBDA against the first issue cycle
 ============  ==============================================================================================
 
-The interface chapter leaves two outcomes open, and the bench accepts either. It defines no CRC for a packet with an odd number of nibbles, so the odd packets of the link_errors run carry a good CRC over their whole bytes followed by a nibble of zeros, which a CRC taken over that nibble too also finds good. Neither does it say whether a publication cut by ``rst_n`` may leave the inactive bank part written. The bench accepts a part-written bank word by word, and on the RTL the reset at cycle 370 leaves words 0, 1 and 5 of axis 0's bank new and words 2 to 4 old. Stepped through the sample by 20 cycles, the reset left axis 0's bank part written from cycle 300 to 440 and the banks of axes 1 to 3 in later windows up to about cycle 980. The rst_core run fails if no bank is left part written, since the reset would then have missed the publications.
+A packet with an odd number of nibbles is a format error whatever its CRC, and the odd packets of the link_errors run carry a good CRC over their whole bytes followed by a nibble of zeros, which a CRC taken over that nibble too also finds good, so that only the format check can discard them. A publication cut by ``rst_n`` leaves the words written so far. The bench accepts a part-written bank word by word, and on the RTL the reset at cycle 370 leaves words 0, 1 and 5 of axis 0's bank new and words 2 to 4 old. Stepped through the sample by 20 cycles, the reset left axis 0's bank part written from cycle 300 to 440 and the banks of axes 1 to 3 in later windows up to about cycle 980. The rst_core run fails if no bank is left part written, since the reset would then have missed the publications.
 
 What the testbench does not cover yet is listed in ``signoff/pending``.
 
