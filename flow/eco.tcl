@@ -56,7 +56,7 @@ proc open_nets {} {
 # then refuses some of them (DRT-1010, a non-orthogonal wire at an off-grid SRAM or pad pin). Each round
 # is therefore extracted in a session of its own, as sign-off does, from the round's database.
 if {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK) eq "extract"} {
-  set_thread_count 6
+  set_thread_count 12
   read_db $build/6_3_eco_work.odb
   foreach {layer ohms} $cut_resistance {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
@@ -115,7 +115,7 @@ if {[info exists ::env(ECO_CHECK)]} {
 }
 
 # the detailed router's result depends on the thread count, which is fixed so that a round repeats
-set_thread_count 6
+set_thread_count 12
 read_db $build/6_2_route.odb
 
 # a net named like a cell can't take its parasitics from a SPEF, whose node names read as that cell's

@@ -7,7 +7,9 @@ Design
 flow/eco.tcl repairs the routed database (6_2_route.odb) on extracted parasitics and writes
 6_3_eco.odb. It works in rounds, two by default (``ECO_ROUNDS`` sets another count). A round took 104 minutes on
 full_10 and 140 on full_11 at six threads, and full_11's single round left nine slew pins, so the default
-became two rounds before the first run from a clean checkout. Each round writes 6_3_eco_round<N>.odb. Every round is measured the way sign-off measures a layout, and the stage stops as soon as a measurement is clean.
+became two rounds before the first run from a clean checkout. Each round writes 6_3_eco_round<N>.odb. The
+stage runs at twelve threads from that run on (six before), as detailed routing does, since nothing else
+runs beside it in make signoff. Every round is measured the way sign-off measures a layout, and the stage stops as soon as a measurement is clean.
 
 Measurement. The round's database is written to 6_3_eco_work.odb, and a session of its own extracts it
 with OpenRCX exactly as sign-off does (the same cut resistances, ``define_process_corner
