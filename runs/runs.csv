@@ -67,3 +67,7 @@ full_12_cts,full_12 clock tree with repair (full_10 and full_11: -0.26; TNS -4.5
 full_12_grt,full_12 global-route stage of 963b987 (50 fanout buffers sized; 46 weak-driver buffers),global route,-0.76,-86.05,0.04,0,,,76663,963b987
 full_11_signoff,full_11 after its ECO round; make signoff from the final stage (checkout of b1de5e8),whole sign-off (SIGNOFF FAIL; 22 passed; routing; drc; lvs and parasitics failed only on stale rows; 9 slew pins),-0.698,-185.3,0.005,0,0,,76663,b1de5e8
 full_12_route,full_12 detailed route (12 threads beside the sign-off of full_11; 116 min); extracted before the ECO round,detailed route (12 passes to 0; 91 antenna nets took 175 diodes; 3 left for the ECO),-0.158,,-0.415,0,0,,76663,963b987
+full_13_place,make signoff from a clean checkout with an empty build folder (synthesis 1.3 min; 76663 logic cells as frozen); placement 6 min,place with repair_timing (equal to full_12),-0.85,-9.68,-0.62,,,,76663,6d34c9a
+full_13_cts,full_13 clock tree with repair (56 min),clock tree with repair (equal to full_12),-0.44,-20.45,0.04,,,,76663,6d34c9a
+full_13_grt,full_13 global route (7 min),global route (equal to full_12),-0.76,-86.05,0.04,0,,,76663,6d34c9a
+full_13_route,full_13 detailed route (12 threads; 93 min); extracted before the ECO round,detailed route (equal to full_12: 8 slew; 8 capacitance and 3 antenna nets for the ECO),-0.158,,-0.415,0,0,,76663,6d34c9a
