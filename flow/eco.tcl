@@ -466,12 +466,45 @@ proc destroy_wires {nets} {
 # a pin that the router finds no access point for stops it (DRT-1231), also on an untouched net. That
 # net loses its wires and the route runs again. The router reports its violations after every pass, so
 # that a route that stalls shows where.
-proc route {} {
+# On full_13 the route after the first round's diodes fell from 1,464 violations to 89 in seven passes,
+# all in one 60 x 30 um spot of the estimator, and from then on each pass took 12 minutes in that one
+# tile. So a route stops after route_passes passes, the nets named in its violations lose their wires,
+# and it runs again, as the first route of a round does for the nets it changed.
+set route_passes 8
+
+proc violation_nets {} {
   global build
-  for {set attempt 1} {1} {incr attempt} {
+  set file [open $build/6_3_eco_drc.rpt]
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc route {} {
+  global build route_passes
+  set access_retries 0
+  set stall_retries 0
+  while {1} {
     file delete -force $build/6_3_eco_drc.rpt
-    if {![catch {detailed_route -output_drc $build/6_3_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1} message]} {
-      return
+    if {![catch {detailed_route -output_drc $build/6_3_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter $route_passes -verbose 1} message]} {
+      set count [drc_count]
+      if {$count == 0 || $stall_retries >= 3} {
+        return
+      }
+      incr stall_retries
+      set nets [violation_nets]
+      puts "eco: $count violations left after $route_passes passes, [destroy_wires $nets] of their [llength $nets] nets routed again"
+      continue
     }
     set nets {}
     foreach {- inst_name} [regexp -all -inline {No access point for (\S+)/[^/\s]+} $message] {
@@ -483,7 +516,8 @@ proc route {} {
         }
       }
     }
-    if {$attempt > 2 || ![llength $nets]} {
+    incr access_retries
+    if {$access_retries > 2 || ![llength $nets]} {
       error "eco: detailed route failed: $message"
     }
     puts "eco: [destroy_wires $nets] nets routed again after: $message"
