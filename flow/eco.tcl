@@ -267,6 +267,32 @@ proc delay_endpoint {name needed} {
   return $added
 }
 
+# fanout of antenna diodes
+# a diode loads a net but is no fanout in sign-off. repair_design counts it, and on full_13 it buffered
+# 30 nets that were over the limit of 8 only by their diodes, which set the worst setup path of the round
+# (-0.632 ns against -0.158 ns before it). Such nets are held from repair_design unless they also miss
+# the slew or capacitance limit.
+proc hold_diode_fanout {max_fanout repaired} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+    set loads 0
+    set diodes 0
+    foreach pin [$net getITerms] {
+      if {[$pin getIoType] eq "OUTPUT"} continue
+      incr loads
+      if {[[[$pin getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
+      }
+    }
+    if {$diodes == 0 || $loads <= $max_fanout || $loads - $diodes > $max_fanout} continue
+    if {[dict exists $repaired [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  return $held
+}
+
 # long wires
 # a wire that the router led round a channel can carry several times the load that its pins' spread
 # suggests, so the repair's estimate passes it. Its driver then gets a strong buffer, which meets the
@@ -289,12 +315,29 @@ proc buffer_long_wires {} {
   set count 0
   dict for {driver net} $drivers {
     set cell [get_property [get_cells -of_objects [get_pins $driver]] ref_name]
-    if {[regexp {^sg13g2_(IOPad|buf_8|buf_16|tie)} $cell]} continue
+    if {[regexp {^sg13g2_(buf_8|buf_16|tie)} $cell]} continue
     incr wire_count
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_wire_$wire_count -net_name eco_wire_net_$wire_count
+    set location {}
+    if {[string match sg13g2_IOPad* $cell]} {
+      set location [list -location [core_point [sta::sta_to_db_pin [get_pins $driver]]]]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net {*}$location -buffer_name eco_wire_$wire_count -net_name eco_wire_net_$wire_count
     incr count
   }
   return $count
+}
+
+# a pad's core-side pin lies outside the rows, so its buffer goes to the nearest point 5 um inside the
+# core, where the legalizer finds it a site. On full_13 test_mode's pad missed the slew limit at its p2c pin.
+proc core_point {iterm} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set margin [expr {5 * $dbu}]
+  lassign [$iterm getAvgXY] - x y
+  set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
 # clock branches on extracted wires
@@ -668,7 +711,18 @@ for {set round 1} {!$clean && $round <= $rounds} {incr round} {
   # cells and swaps pins.
   # slew is repaired with a margin. After full_11's round, four wires of about 600 um missed the slew
   # limit by 0.01 to 0.10 ns in the measurement, though this view had passed them.
+  set repaired [dict create]
+  dict for {name result} $results {
+    foreach miss [concat [dict get $result slew] [dict get $result cap]] {
+      dict set repaired [get_full_name [get_nets -of_objects [get_pins $miss]]] 1
+    }
+  }
+  set held [hold_diode_fanout 8 $repaired]
+  puts "eco: [llength $held] nets over the fanout limit only by their diodes held from repair_design"
   repair_design -slew_margin 10
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
   puts "eco: [buffer_long_wires] long wires given a driver buffer"
   repair_timing -setup -repair_tns 100 -sequence sizeup,swap
 
