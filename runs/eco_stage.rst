@@ -361,6 +361,40 @@ legalizer once with every cell held before the clock step. A copy with that chan
 round changed 760 nets. That copy was stopped there, and the round was started again by ``make eco``
 with the committed stage.
 
+The round on full_13
+--------------------
+
+full_13 is ``make signoff`` from a clean checkout with an empty build folder. It repeated full_12
+exactly through detailed routing, and its stage of ``6d34c9a`` (two rounds, twelve threads) ran::
+
+   eco: round 0 setup -0.158 ns hold -0.415 ns slew misses 8 cap misses 8 antenna nets 3 drc - open nets 0 (1 min)
+   [INFO RSZ-0035] Found 30 fanout violations.
+   [INFO RSZ-0038] Inserted 66 buffers in 59 nets.
+   eco: round 1, 760 nets changed, 0 of them still had wires
+   eco: 1 nets in pieces routed again: clk_trunk_1_net
+   eco: round 1 setup -0.632 ns hold 0.007 ns slew misses 1 cap misses 0 antenna nets 0 drc 0 open nets 0 (76 min)
+
+Hold, capacitance and antennas were repaired and the clock step passed, but setup fell from -0.158 ns
+to -0.632 ns at 311 endpoints. The worst path, in the estimator from ``sum_valid`` to
+``g_theta[0].theta_value[9]``, ends in ``rebuffer17174`` (sg13g2_buf_4, 0.344 ns) and the round's
+new ``fanout23219`` (sg13g2_buf_4, 0.437 ns). The 30 fanout misses that repair_design found are the
+diodes of the detailed-routing stage: the route put 175 sg13g2_antennanp on 91 nets, and a session on
+the routed database finds exactly 30 nets whose loads exceed the limit of 8 only with their diodes.
+Sign-off counts no diode as fanout, and measured no fanout miss there. The stage now holds such nets
+from repair_design (dont-touch for that command only) unless they also miss the slew or capacitance
+limit. With them held, repair_design on the same database found no fanout miss. The one slew miss
+left is the core pin of the ``test_mode`` pad, a driver that the long-wire step passed over; a pad
+now gets its driver buffer 5 um inside the core at the nearest point, which the legalizer moved
+150 um south, below the north SRAM row, in a trial on the routed database.
+
+The route after the round's diodes (14 nets) fell from 1,464 violations to 89 in seven passes, every
+one of them in the 60 x 30 um square at x 1,050 to 1,115 um, y 500 to 530 um of the estimator, and
+then took 12 minutes a pass on the single tile there (load average 1.0 on 15 cores): 89, 89, 46, 21
+and 0 after 49 minutes. A route now stops after eight passes, the nets named in its violations lose
+their wires, and it runs again, at most three times, before the stage fails on the violations left.
+The stage of ``f8897c0`` with both changes was started on the same routed database; its figures are
+in runs/runs.csv once it has ended.
+
 Steps weighed with the router left out
 --------------------------------------
 

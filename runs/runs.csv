@@ -71,3 +71,4 @@ full_13_place,make signoff from a clean checkout with an empty build folder (syn
 full_13_cts,full_13 clock tree with repair (56 min),clock tree with repair (equal to full_12),-0.44,-20.45,0.04,,,,76663,6d34c9a
 full_13_grt,full_13 global route (7 min),global route (equal to full_12),-0.76,-86.05,0.04,0,,,76663,6d34c9a
 full_13_route,full_13 detailed route (12 threads; 93 min); extracted before the ECO round,detailed route (equal to full_12: 8 slew; 8 capacitance and 3 antenna nets for the ECO),-0.158,,-0.415,0,0,,76663,6d34c9a
+full_13_eco_6d34c9a,full_13 ECO round 1 of the stage of 6d34c9a (12 threads; 76 min); 30 diode-only fanout nets buffered; stopped in round 2,ECO round 1 (hold; capacitance; antennas met; 1 slew pin),-0.632,,0.007,,0,,76663,6d34c9a
