@@ -389,8 +389,8 @@ now gets its driver buffer 5 um inside the core at the nearest point, which the 
 
 The route after the round's diodes (14 nets) fell from 1,464 violations to 89 in seven passes, every
 one of them in the 60 x 30 um square at x 1,050 to 1,115 um, y 500 to 530 um of the estimator, and
-then took 12 minutes a pass on the single tile there (load average 1.0 on 15 cores): 89, 89, 46, 21
-and 0 after 49 minutes. A route now stops after eight passes, the nets named in its violations lose
+then took up to 12 minutes a pass on the single tile there (load average 1.0 on 15 cores): 89, 89, 46, 21
+and 0 about 34 minutes after the seventh pass. A route now stops after eight passes, the nets named in its violations lose
 their wires, and it runs again, at most three times, before the stage fails on the violations left.
 The stage of ``f8897c0`` with both changes was started on the same routed database; its figures are
 in runs/runs.csv once it has ended.
