@@ -18,7 +18,9 @@ The figures below come from `full_11`: placement and clock tree with the scripts
 
 The reports at peak load and the hand-off views were made from full_11, and the views were read back to sign-off's slacks (`runs/reports_excerpt.rst`, `runs/handoff_views.rst`). No release has been made, because setup, slew and skew are open.
 
-The next layout, `full_12`, carries the fixes of these three misses. Placement aims at a density of 0.55 instead of 0.65 (commit `bd363dd`); the global-route stage sizes small fanout buffers on failing paths and sizes once more after its incremental route (commit `963b987`; -0.71 ns, TNS -35 ns on full_11's clock-tree database against -0.80 ns, TNS -219 ns); the ECO stage lets neighbours within 20 um of a resized cell move aside, repairs slew with a 10% margin and aims no SRAM clock pin more than 0.5 ns before the latest register (commits `21caa5f`, `b03b74d`, `fe7d9da`). full_12 reached -0.76 ns (TNS -86 ns) at global route, and its detailed route, extracted as sign-off extracts it before any ECO round, reads setup -0.158 ns against -0.746 ns on full_11 at the same point, with hold -0.415 ns, 8 slew and 8 capacitance misses and 3 antenna nets for the ECO round. Its ECO round (stage of commit `fe7d9da`) and sign-off are not in these figures. `make signoff` from placement takes about nine hours of stage time, as measured on full_11 and full_12: placement 20 minutes, the clock tree 85 minutes, global route 25 to 45 minutes, detailed routing two to 2.6 hours, the ECO round 2.3 hours at six threads, the final stages 15 minutes and the sign-off command about 95 minutes. Every stage leaves a checkpoint, and `make` resumes from the first stage whose inputs changed.
+The next layout, `full_12`, carries the fixes of these three misses. Placement aims at a density of 0.55 instead of 0.65 (commit `bd363dd`); the global-route stage sizes small fanout buffers on failing paths and sizes once more after its incremental route (commit `963b987`; -0.71 ns, TNS -35 ns on full_11's clock-tree database against -0.80 ns, TNS -219 ns); the ECO stage lets neighbours within 20 um of a resized cell move aside, repairs slew with a 10% margin and aims no SRAM clock pin more than 0.5 ns before the latest register (commits `21caa5f`, `b03b74d`, `fe7d9da`). full_12 reached -0.76 ns (TNS -86 ns) at global route, and its detailed route, extracted as sign-off extracts it before any ECO round, reads setup -0.158 ns against -0.746 ns on full_11 at the same point, with hold -0.415 ns, 8 slew and 8 capacitance misses and 3 antenna nets for the ECO round.
+
+`full_13` is `make signoff` from a clean checkout with an empty build folder, started at commit `955f255`; the checkout was moved to later commits before the ECO stage, whose script alone changed among the flow's inputs. It repeated full_12 exactly through detailed routing (the same figures at placement, clock tree, global route and after routing). Its first ECO round (stage of `6d34c9a`) repaired hold (least 0.007 ns), capacitance and antennas, left one slew pin at the `test_mode` pad, and took setup from -0.158 ns to -0.632 ns, because repair_design buffered 30 nets that are over the fanout limit only by their antenna diodes, which sign-off does not count (`runs/eco_stage.rst`). The stage now holds those nets from repair_design and buffers a pad's slew miss inside the core (commit `f8897c0`), and stops a detailed route that stalls, as the route after that round's diodes did for 34 minutes in one estimator tile, to route the nets of its violations again (commit `7517444`). The ECO stage of `f8897c0` is running on full_13's routed database; no sign-off verdict exists for full_13 yet. Measured on full_13, `make signoff` took 1.3 minutes for synthesis, 6 minutes for placement, 56 for the clock tree, 7 for global route and 93 for detailed routing; an ECO round takes 60 to 80 minutes at twelve threads, and the sign-off command took about 95 minutes on full_11. Every stage leaves a checkpoint, and `make` resumes from the first stage whose inputs changed.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -58,6 +60,8 @@ The next layout, `full_12`, carries the fixes of these three misses. Placement a
 | antenna, power, ir | pass |
 | routing, drc, lvs, parasitics | pass (failed only on their stale rows in `signoff/pending`, removed since) |
 
+Since full_11, five phases were added to existing runs of the testbench: an axis held below the excitation floor for 12 samples, packets with an odd number of nibbles, CAPTURE_a written with ARM = 0, the overrun count driven to 255, and rst_n in the middle of a coefficient publication. Each was seen to fail on a bad input in `tests/cases/`. With them, `signoff run --only lock,design,bench,coverage,mutants` passes (commit `7337516`), and gatesim passes all twelve runs on the synthesized netlist; the final netlist's runs come with full_13's sign-off. The rest of CI was run on full_13's placed database: the early sign-off, the floorplan check and the four-state reset simulation pass.
+
 The project's own checks on full_11: the scan flush (four chains, 6,296 shift cycles), the four-state reset simulation, and the supply drop and current-density check pass; the clock insertion and skew check fails on skew at slow. The floorplan check passes on the rows layout and fails on the channel one (`runs/check_floorplan_bad_input.rst`).
 
 ## Layout of the repository
@@ -82,7 +86,7 @@ The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator 5, Icarus
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of continuous integration (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then `signoff run --early` on the placed database, the floorplan check and the four-state reset simulation; it ends with a `N passed, N failed` line |
-| `make signoff` | every stage from synthesis to the GDS and the hand-off views, then `signoff run signoff/foggia.toml --record` and the project's checks (scan flush, four-state reset, clock insertion and skew, supply drop and current density); about nine hours from placement. Not yet run end to end from a clean checkout: full_11 was built by it from the global-route stage on, and judged from the final stage on |
+| `make signoff` | every stage from synthesis to the GDS and the hand-off views, then `signoff run signoff/foggia.toml --record` and the project's checks (scan flush, four-state reset, clock insertion and skew, supply drop and current density); about seven hours with two ECO rounds, as measured on full_13 and full_11. full_13 runs it from a clean checkout (see Status); full_11 was built by it from the global-route stage on, and judged from the final stage on |
 | `make synth` ... `make route`, `make eco`, `make final`, `make gds` | one flow stage each, rebuilt when the content of its inputs changes; `FLOORPLAN=channels` builds the old arrangement of the coefficient SRAMs |
 | `make reports` | supply drop per rail at 1.25 times the workload's power with drop maps, current density by element class and the current of each core supply pad, and timing of func and shift at slow, typical and fast, from the final database and the sign-off run (reports.mk); excerpts in `runs/reports_excerpt.rst` |
 | `make views`, `make views-check` | the hand-off folder (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, manifest) and its read-back |
