@@ -432,6 +432,8 @@ proc balance_clock_branches {} {
       continue
     }
     lappend register_arrivals $arrival
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match eco_skew_* [[$driver getInst] getName]]} continue
     set gate [clock_gate_above $iterm]
     if {$gate ne "NULL"} {
       dict lappend branches [$gate findITerm CLK] $arrival
@@ -455,6 +457,85 @@ proc balance_clock_branches {} {
   }
   puts [format "eco: clock median %.3f ns, range %.3f to %.3f ns, %d branches moved with %d delay cell changes" \
     $median [lindex $sorted 0] [lindex $sorted end] $moved $changed]
+}
+
+# useful skew
+# on full_13 after its first round, 37 of the 41 setup misses were the estimator's scaled registers
+# (up to -0.264 ns), whose own paths onward had 5.3 ns or more to spare. A register that misses setup
+# and has at least skew_spare ns more onward than it needs gets delay cells in front of its clock pin.
+# Its clock pin stays within skew_reach of the median register and 0.55 ns of the earliest clock pin,
+# SRAMs included, so that the skew stays within the limit of 0.6 ns and the SRAM clock pins keep their
+# aim. Hold at its inputs is paid by the hold step below.
+set skew_spare 0.3
+set skew_reach 0.4
+set skew_span 0.55
+set skew_count 0
+
+proc skew_limit {} {
+  global skew_reach skew_span
+  set arrivals {}
+  set earliest 1e30
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [late_arrival $pin]
+    set earliest [expr {min($earliest, $arrival)}]
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    lappend arrivals $arrival
+  }
+  set sorted [lsort -real $arrivals]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  return [expr {min($median + $skew_reach, $earliest + $skew_span)}]
+}
+
+proc skew_registers {} {
+  global skew_spare skew_count delay_sizes
+  set misses {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    lappend misses [list [get_full_name [$path pin]] [expr {[$path slack] * 1e9}]]
+  }
+  set limit [skew_limit]
+  set skewed 0
+  foreach miss $misses {
+    lassign $miss name slack
+    if {![regexp {^(.*)/D$} $name -> inst]} continue
+    set clock_pin [get_pins -quiet $inst/CLK]
+    if {$clock_pin eq ""} continue
+    set need [expr {0.05 - $slack}]
+    set onward [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1]
+    if {![llength $onward] || [[lindex $onward 0] slack] * 1e9 < $need + $skew_spare} continue
+    set start [late_arrival $clock_pin]
+    # each cell is the largest of the clock step's sizes whose delay still fits under the limit
+    set cells 0
+    while {[late_arrival $clock_pin] - $start < $need && $cells < 3} {
+      set room [expr {$limit - [late_arrival $clock_pin]}]
+      set cell ""
+      foreach {master step} $delay_sizes {
+        if {1.5 * $step <= $room} {
+          set cell $master
+        }
+      }
+      if {$cell eq ""} break
+      incr skew_count
+      incr cells
+      insert_buffer -buffer_cell $cell -load_pins $clock_pin -buffer_name eco_skew_$skew_count \
+        -net_name eco_skew_net_$skew_count
+
+      # a cell that still passes the limit becomes the fastest clock buffer
+      if {[late_arrival $clock_pin] > $limit} {
+        set driver [[[sta::sta_to_db_pin $clock_pin] getNet] getFirstOutput]
+        replace_cell [[$driver getInst] getName] sg13g2_buf_16
+        break
+      }
+    }
+    if {$cells} {
+      incr skewed
+    }
+  }
+  set latest 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set latest [expr {max($latest, [late_arrival $pin])}]
+  }
+  puts [format "eco: %d of %d setup misses given a later clock, limit %.3f ns, latest clock pin %.3f ns" \
+    $skewed [llength $misses] $limit $latest]
 }
 
 # the instances and the pins of every net, to find what a repair changed
@@ -694,6 +775,7 @@ for {set round 1} {!$clean && $round <= $rounds} {incr round} {
   foreach corner {slow fast} {
     read_spef -corner $corner $build/6_3_eco_$corner.spef
   }
+  skew_registers
 
   # hold as sign-off measured it; this session's view before any change is hold_before
   set measured [dict create]

@@ -395,6 +395,32 @@ their wires, and it runs again, at most three times, before the stage fails on t
 The stage of ``f8897c0`` with both changes was started on the same routed database; its figures are
 in runs/runs.csv once it has ended.
 
+Useful skew
+-----------
+
+The stage of ``f8897c0`` ran its first round on full_13 in 34 minutes (514 nets changed, 17 buffers
+from repair_design with the 30 diode nets held, 10 long wires including the ``test_mode`` pad)::
+
+   eco: round 1 setup -0.264 ns hold 0.019 ns slew misses 0 cap misses 0 antenna nets 0 drc 0 open nets 0 (34 min)
+
+Slew, capacitance, hold, antennas and routing were then met. Its own view had reached -0.036 ns after
+sizing; the extracted round read -0.264 ns at 41 endpoints. A timing session on the round's database
+and parasitics (slow corner, func) listed the 41: 37 are ``u_core.u_estimator.scaled[*]``, and every
+one of the 41 has 5.2 ns or more of setup slack on its worst path onward. The stage therefore gives
+such a register a later clock: delay cells of the clock step's sizes in front of its clock pin, until
+the miss is covered or its clock pin would pass the lesser of the median register plus 0.4 ns and the
+earliest clock pin (an SRAM's) plus 0.55 ns. The clock step leaves registers behind these cells out of
+its branch means, so that it does not undo them, and the hold step pays for their inputs' hold as for
+any other change.
+
+On the first round's database in a timing session of its own (slow corner, not routed), the step put
+41 cells in front of 41 registers and took setup from -0.264 ns (41 endpoints) to -0.173 ns (29); the
+limit was 3.231 ns, from the SRAM clock pin of ``u_core.u_coef_ram3`` at 2.681 ns. The same session
+read the latest register clock pin, ``g_entry[5].entry_value[33]`` of the estimator, at 3.314 ns
+before the step, so the skew of that database in this view is 0.632 ns, above the limit, while the
+clock step of round 2 had measured its registers from 2.927 to 3.249 ns. The difference was not
+traced. The step has not yet run inside the stage.
+
 Steps weighed with the router left out
 --------------------------------------
 
