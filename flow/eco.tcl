@@ -592,26 +592,58 @@ proc destroy_wires {nets} {
 # that a route that stalls shows where.
 # On full_13 the route after the first round's diodes fell from 1,464 violations to 89 in seven passes,
 # all in one 60 x 30 um spot of the estimator, and from then on each pass took 12 minutes in that one
-# tile. So a route stops after route_passes passes, the nets named in its violations lose their wires,
+# tile. So a route stops after route_passes passes, the nets in and around its violations lose their wires,
 # and it runs again, as the first route of a round does for the nets it changed.
 set route_passes 8
 
+# the nets named in the violations, and the nets of every cell within violation_reach of one. On
+# full_13 four violations on three nets in the estimator came back after each of three routes of those
+# nets alone, since their neighbours' wires held the same place.
+set violation_reach 5
+
 proc violation_nets {} {
-  global build
+  global build violation_reach
   set file [open $build/6_3_eco_drc.rpt]
   set text [read $file]
   close $file
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$violation_reach * $dbu}]
   set nets {}
   foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [[ord::get_db_block] findNet $name]
+    set net [$block findNet $name]
     if {$net eq "NULL"} {
-      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+      set net [$block findNet [string map {\\ {}} $name]]
     }
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    if {$net ne "NULL"} {
       lappend nets $net
     }
   }
-  return [lsort -unique $nets]
+  set boxes {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list [expr {$x0 * $dbu - $reach}] [expr {$y0 * $dbu - $reach}] [expr {$x1 * $dbu + $reach}] [expr {$y1 * $dbu + $reach}]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} continue
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+      foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL"} {
+          lappend nets [$pin getNet]
+        }
+      }
+      break
+    }
+  }
+  set signal {}
+  foreach net [lsort -unique $nets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend signal $net
+    }
+  }
+  return $signal
 }
 
 proc route {} {
