@@ -421,6 +421,14 @@ before the step, so the skew of that database in this view is 0.632 ns, above th
 clock step of round 2 had measured its registers from 2.927 to 3.249 ns. The difference was not
 traced. The step has not yet run inside the stage.
 
+Its second round changed 95 nets. The first route fell from 1,745 violations to 4 in eight passes,
+and three routes of the three nets named in those four (``_092783_`` on Metal2 against itself, two
+nets on Metal4, all at x 1,116 to 1,121 um, y 545 to 570 um in the estimator) each ended on the same
+four. The stage was stopped there, before it would have failed on them; its first round is kept as
+a checkpoint. A stalled route now also frees the nets of every cell within 5 um of a violation (91
+nets for those four, counted on the first round's database). The stage of ``861fdb7``, with that
+change and the useful-skew step below, was started on full_13's routed database.
+
 Steps weighed with the router left out
 --------------------------------------
 

@@ -20,7 +20,15 @@ The reports at peak load and the hand-off views were made from full_11, and the 
 
 The next layout, `full_12`, carries the fixes of these three misses. Placement aims at a density of 0.55 instead of 0.65 (commit `bd363dd`); the global-route stage sizes small fanout buffers on failing paths and sizes once more after its incremental route (commit `963b987`; -0.71 ns, TNS -35 ns on full_11's clock-tree database against -0.80 ns, TNS -219 ns); the ECO stage lets neighbours within 20 um of a resized cell move aside, repairs slew with a 10% margin and aims no SRAM clock pin more than 0.5 ns before the latest register (commits `21caa5f`, `b03b74d`, `fe7d9da`). full_12 reached -0.76 ns (TNS -86 ns) at global route, and its detailed route, extracted as sign-off extracts it before any ECO round, reads setup -0.158 ns against -0.746 ns on full_11 at the same point, with hold -0.415 ns, 8 slew and 8 capacitance misses and 3 antenna nets for the ECO round.
 
-`full_13` is `make signoff` from a clean checkout with an empty build folder, started at commit `955f255`; the checkout was moved to later commits before the ECO stage, whose script alone changed among the flow's inputs. It repeated full_12 exactly through detailed routing (the same figures at placement, clock tree, global route and after routing). Its first ECO round (stage of `6d34c9a`) repaired hold (least 0.007 ns), capacitance and antennas, left one slew pin at the `test_mode` pad, and took setup from -0.158 ns to -0.632 ns, because repair_design buffered 30 nets that are over the fanout limit only by their antenna diodes, which sign-off does not count (`runs/eco_stage.rst`). The stage now holds those nets from repair_design and buffers a pad's slew miss inside the core (commit `f8897c0`), and stops a detailed route that stalls, as the route after that round's diodes did for 34 minutes in one estimator tile, to route the nets of its violations again (commit `7517444`). The ECO stage of `f8897c0` is running on full_13's routed database; no sign-off verdict exists for full_13 yet. Measured on full_13, `make signoff` took 1.3 minutes for synthesis, 6 minutes for placement, 56 for the clock tree, 7 for global route and 93 for detailed routing; an ECO round takes 60 to 80 minutes at twelve threads, and the sign-off command took about 95 minutes on full_11. Every stage leaves a checkpoint, and `make` resumes from the first stage whose inputs changed.
+`full_13` is `make signoff` from a clean checkout with an empty build folder, started at commit `955f255`; the checkout was moved to later commits before the ECO stage, whose script alone changed among the flow's inputs. It repeated full_12 exactly through detailed routing (the same figures at placement, clock tree, global route and after routing). The ECO stage then ran three times on that routed database (`runs/eco_stage.rst`):
+
+| ECO stage | Round 1 measured as sign-off measures | What stopped it |
+|---|---|---|
+| `6d34c9a` | setup -0.632 ns (311 endpoints), hold 0.007 ns, 1 slew pin, capacitance, antennas and routing met | repair_design buffered 30 nets that are over the fanout limit only by their antenna diodes, which sign-off does not count; stopped in round 2 |
+| `f8897c0` (diode nets held, pad slew buffered) | setup -0.264 ns (41 endpoints), hold 0.019 ns, slew, capacitance, antennas and routing met | round 2's route stalled on 4 violations in the estimator that routes of their own 3 nets did not clear; stopped |
+| `861fdb7` (a stalled route frees the nets around its violations; registers with slack onward get a later clock within the skew limit) | running | |
+
+37 of the 41 setup misses after the second stage's first round are the estimator's `scaled` registers, each with 5.2 ns or more of slack onward, so the third stage delays their clock pins within the skew limit; a timing session on that round's database took setup from -0.264 ns to -0.173 ns with that step alone. No sign-off verdict exists for full_13 yet. Measured on full_13, `make signoff` took 1.3 minutes for synthesis, 6 minutes for placement, 56 for the clock tree, 7 for global route and 93 for detailed routing; an ECO round takes 35 to 80 minutes at twelve threads, and the sign-off command took about 95 minutes on full_11. Every stage leaves a checkpoint, and `make` resumes from the first stage whose inputs changed.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
