@@ -429,6 +429,22 @@ a checkpoint. A stalled route now also frees the nets of every cell within 5 um 
 nets for those four, counted on the first round's database). The stage of ``861fdb7``, with that
 change and the useful-skew step below, was started on full_13's routed database.
 
+The stage of ``861fdb7`` on full_13::
+
+   eco: 42 of 49 setup misses given a later clock, limit 3.247 ns, latest clock pin 3.265 ns
+   eco: round 1 setup -0.098 ns hold 0.030 ns slew misses 0 cap misses 0 antenna nets 0 drc 0 open nets 0 (35 min)
+   eco: 7 of 12 setup misses given a later clock, limit 3.227 ns, latest clock pin 3.247 ns
+   eco: round 2 setup 0.001 ns hold 0.030 ns slew misses 0 cap misses 0 antenna nets 0 drc 0 open nets 0 (17 min)
+   eco: func_slow setup 0.001 ns (0 endpoints) hold 0.102 ns
+   eco: func_fast setup 5.778 ns (0 endpoints) hold 0.030 ns
+   eco: shift_slow setup 5.537 ns (0 endpoints) hold 0.043 ns
+   eco: shift_fast setup 8.179 ns (0 endpoints) hold 0.032 ns
+
+Every route of both rounds converged within eight passes, so the stalled-route step did not act. The
+clock trunk net ``clk_trunk_1_net`` was again left in pieces by the first round's route, and the step
+for nets in pieces routed it whole. The margin of 1 ps on setup is the stage's own measurement; the
+typical corner, which sign-off also times, is not part of it.
+
 Steps weighed with the router left out
 --------------------------------------
 

@@ -74,3 +74,4 @@ full_13_route,full_13 detailed route (12 threads; 93 min); extracted before the 
 full_13_eco_6d34c9a,full_13 ECO round 1 of the stage of 6d34c9a (12 threads; 76 min); 30 diode-only fanout nets buffered; stopped in round 2,ECO round 1 (hold; capacitance; antennas met; 1 slew pin),-0.632,,0.007,,0,,76663,6d34c9a
 full_13_eco_f8897c0,full_13 ECO round 1 of the stage of f8897c0 (diode nets held; 514 nets changed; 12 threads; 34 min); round 2 stopped on 4 violations that three reroutes of their nets did not clear,ECO round 1 (hold; slew; capacitance; antennas; routing met),-0.264,,0.019,,0,,76663,f8897c0
 full_13_eco_861fdb7_r1,full_13 ECO round 1 of the stage of 861fdb7 (42 of 49 setup misses given a later clock; 695 nets changed; 12 threads; 35 min); round 2 running,ECO round 1 (hold; slew; capacitance; antennas; routing met),-0.098,,0.030,,0,,76663,861fdb7
+full_13_eco_861fdb7,full_13 ECO stage of 861fdb7: round 2 (7 of 12 setup misses given a later clock; 103 nets changed; 17 min); clean in its own measurement (func and shift; slow and fast),ECO stage (two rounds; setup; hold; slew; capacitance; antennas; routing met),0.001,0,0.030,,0,,76663,861fdb7
