@@ -4,7 +4,7 @@ Foggia-MPC is a four-axis predictive current controller for robot-joint servo dr
 
 <img src="runs/foggia_routed.png" width="360" alt="routed foggia">
 
-The picture is the routed and filled layout `full_11`, which the flow built on its own and the sign-off command judged (see below). The placed design of the frozen RTL is in `runs/foggia_placed.png`.
+The picture is the routed and filled layout `full_13`, which `make signoff` built from a clean checkout with the ECO stage of `861fdb7` (see below). The placed design of the frozen RTL is in `runs/foggia_placed.png`.
 
 ## Status
 
