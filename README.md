@@ -28,7 +28,7 @@ The next layout, `full_12`, carries the fixes of these three misses. Placement a
 | `f8897c0` (diode nets held, pad slew buffered) | setup -0.264 ns (41 endpoints), hold 0.019 ns, slew, capacitance, antennas and routing met | round 2's route stalled on 4 violations in the estimator that routes of their own 3 nets did not clear; stopped |
 | `861fdb7` (a stalled route frees the nets around its violations; registers with slack onward get a later clock within the skew limit) | setup -0.098 ns, hold 0.030 ns, slew, capacitance, antennas and routing met (42 of 49 setup misses given a later clock) | ended clean after round 2: setup 0.001 ns, hold 0.030 ns (func and shift, slow and fast), slew, capacitance, antennas and routing met |
 
-37 of the 41 setup misses after the second stage's first round are the estimator's `scaled` registers, each with 5.2 ns or more of slack onward, so the third stage delays their clock pins within the skew limit; a timing session on that round's database took setup from -0.264 ns to -0.173 ns with that step alone. With the second round (7 more registers given a later clock, 103 nets changed, 17 minutes) the stage ended clean in its own measurement, which extracts and times each mode and corner as sign-off does, so the `signoff/pending` rows for setup, slew and the ECO stage were taken out before the sign-off command ran on full_13. The typical corner is not part of that measurement. No whole sign-off verdict exists for full_13 yet: `make signoff` had built the final database, the GDS and the hand-off views, and its `signoff run` was running when these figures were written. A sign-off run of its own with `--only design,parasitics,slack,electrical,clocks` on the same final database passed all five: setup 0.0014 ns and hold 0.030 ns over every mode and corner, slew, capacitance and fanout met. On its parasitics, `scripts/clock_tree.sh` passes (clk insertion 2.952 ns and skew 0.570 ns at slow, 1.929 / 0.401 ns at typical, 1.342 / 0.290 ns at fast; hclk 1.365 / 0.191 ns at slow), and the scan flush and the four-state reset simulation pass on the final database. Measured on full_13, `make signoff` took 1.3 minutes for synthesis, 6 minutes for placement, 56 for the clock tree, 7 for global route and 93 for detailed routing; an ECO round takes 35 to 80 minutes at twelve threads, and the sign-off command took about 95 minutes on full_11. Every stage leaves a checkpoint, and `make` resumes from the first stage whose inputs changed.
+37 of the 41 setup misses after the second stage's first round are the estimator's `scaled` registers, each with 5.2 ns or more of slack onward, so the third stage delays their clock pins within the skew limit; a timing session on that round's database took setup from -0.264 ns to -0.173 ns with that step alone. With the second round (7 more registers given a later clock, 103 nets changed, 17 minutes) the stage ended clean in its own measurement, which extracts and times each mode and corner as sign-off does, so the `signoff/pending` rows for setup, slew and the ECO stage were taken out before the sign-off command ran on full_13. The typical corner is not part of that measurement. No whole sign-off verdict exists for full_13 yet: `make signoff` had built the final database, the GDS and the hand-off views, and its `signoff run` was running when these figures were written. When these figures were written, that run had passed every check it had finished (lock, design, placement, bench, size, antenna, structure, grid, parasitics, electrical, corners, slack, crossings, macros, equiv, constrained, clocks, sdc, exceptions, coverage, routing, power, mutants, ir, rtl, gatesim and lvs), and DRC was still running; the verdict and the supply drop and current-density check, which reads the run's report, come when it ends. A sign-off run of its own with `--only design,parasitics,slack,electrical,clocks` on the same final database passed all five: setup 0.0014 ns and hold 0.030 ns over every mode and corner, slew, capacitance and fanout met. On its parasitics, `scripts/clock_tree.sh` passes (clk insertion 2.952 ns and skew 0.570 ns at slow, 1.929 / 0.401 ns at typical, 1.342 / 0.290 ns at fast; hclk 1.365 / 0.191 ns at slow), and the scan flush and the four-state reset simulation pass on the final database. Measured on full_13, `make signoff` took 1.3 minutes for synthesis, 6 minutes for placement, 56 for the clock tree, 7 for global route and 93 for detailed routing; an ECO round takes 35 to 80 minutes at twelve threads, and the sign-off command took about 95 minutes on full_11. Every stage leaves a checkpoint, and `make` resumes from the first stage whose inputs changed.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
