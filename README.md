@@ -8,7 +8,7 @@ The picture is the routed and filled layout `full_13`, which `make signoff` buil
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit `c952505` with the outline: a die of 2,526 x 2,526 um (6,380,676 um2, now a locked goal) around a core of 1,824.00 x 1,825.74 um, which the core at 52% sets, not the pads. The coefficient SRAMs stand in two rows along the north and south core edges with their pin edges facing the logic, and the capture SRAMs in one column on the east edge (`runs/floorplan_trial.rst`).
+The design is **not yet released**: full_13 (below) gave `SIGNOFF PASS` from `make signoff`; the supply-drop check on its report and the release run are still to come. The RTL was frozen at commit `c952505` with the outline: a die of 2,526 x 2,526 um (6,380,676 um2, now a locked goal) around a core of 1,824.00 x 1,825.74 um, which the core at 52% sets, not the pads. The coefficient SRAMs stand in two rows along the north and south core edges with their pin edges facing the logic, and the capture SRAMs in one column on the east edge (`runs/floorplan_trial.rst`).
 
 The figures below come from `full_11`: placement and clock tree with the scripts of commit `0b71c85`, the global-route stage of `43eb180`, detailed routing, the ECO round of `b1de5e8`, then `make signoff` from the final stage on in a checkout of `b1de5e8` (`runs/full11_signoff.rst`). The sign-off command ran about 5,700 s and ended `SIGNOFF FAIL`, 22 checks passed; routing, DRC, LVS and parasitics failed only on `signoff/pending` rows that described the previous layout, and those rows are gone. Closed on this layout: hold in every mode and corner, capacitance and fanout, antennas, routing, DRC (Metal2 density, the fill windows and the TopMetal2 grid of the pad straps included), LVS, parasitics, the grid, IR drop, the bench, coverage, mutants, gate-level simulation, equivalence and crossings, and among the project's checks the scan flush, the four-state reset simulation and the supply drop and current density. Open:
 
@@ -28,7 +28,7 @@ The next layout, `full_12`, carries the fixes of these three misses. Placement a
 | `f8897c0` (diode nets held, pad slew buffered) | setup -0.264 ns (41 endpoints), hold 0.019 ns, slew, capacitance, antennas and routing met | round 2's route stalled on 4 violations in the estimator that routes of their own 3 nets did not clear; stopped |
 | `861fdb7` (a stalled route frees the nets around its violations; registers with slack onward get a later clock within the skew limit) | setup -0.098 ns, hold 0.030 ns, slew, capacitance, antennas and routing met (42 of 49 setup misses given a later clock) | ended clean after round 2: setup 0.001 ns, hold 0.030 ns (func and shift, slow and fast), slew, capacitance, antennas and routing met |
 
-37 of the 41 setup misses after the second stage's first round are the estimator's `scaled` registers, each with 5.2 ns or more of slack onward, so the third stage delays their clock pins within the skew limit; a timing session on that round's database took setup from -0.264 ns to -0.173 ns with that step alone. With the second round (7 more registers given a later clock, 103 nets changed, 17 minutes) the stage ended clean in its own measurement, which extracts and times each mode and corner as sign-off does, so the `signoff/pending` rows for setup, slew and the ECO stage were taken out before the sign-off command ran on full_13. The typical corner is not part of that measurement. No whole sign-off verdict exists for full_13 yet: `make signoff` had built the final database, the GDS and the hand-off views, and its `signoff run` was running when these figures were written. When these figures were written, that run had passed every check it had finished (lock, design, placement, bench, size, antenna, structure, grid, parasitics, electrical, corners, slack, crossings, macros, equiv, constrained, clocks, sdc, exceptions, coverage, routing, power, mutants, ir, rtl, gatesim and lvs), and DRC was still running; the verdict and the supply drop and current-density check, which reads the run's report, come when it ends. A sign-off run of its own with `--only design,parasitics,slack,electrical,clocks` on the same final database passed all five: setup 0.0014 ns and hold 0.030 ns over every mode and corner, slew, capacitance and fanout met. On its parasitics, `scripts/clock_tree.sh` passes (clk insertion 2.952 ns and skew 0.570 ns at slow, 1.929 / 0.401 ns at typical, 1.342 / 0.290 ns at fast; hclk 1.365 / 0.191 ns at slow), and the scan flush and the four-state reset simulation pass on the final database. Measured on full_13, `make signoff` took 1.3 minutes for synthesis, 6 minutes for placement, 56 for the clock tree, 7 for global route and 93 for detailed routing; an ECO round takes 35 to 80 minutes at twelve threads, and the sign-off command took about 95 minutes on full_11. Every stage leaves a checkpoint, and `make` resumes from the first stage whose inputs changed.
+37 of the 41 setup misses after the second stage's first round are the estimator's `scaled` registers, each with 5.2 ns or more of slack onward, so the third stage delays their clock pins within the skew limit; a timing session on that round's database took setup from -0.264 ns to -0.173 ns with that step alone. With the second round (7 more registers given a later clock, 103 nets changed, 17 minutes) the stage ended clean in its own measurement, which extracts and times each mode and corner as sign-off does, so the `signoff/pending` rows for setup, slew and the ECO stage were taken out before the sign-off command ran on full_13. The typical corner is not part of that measurement. No whole sign-off verdict exists for full_13 yet: `make signoff` had built the final database, the GDS and the hand-off views, and its `signoff run` was running when these figures were written. That run ended `SIGNOFF PASS foggia: 29 passed` (DRC 4,352 s; not applicable: frozen, rebuilt, levels, faults, record). Before it ended it had passed every check it had finished (lock, design, placement, bench, size, antenna, structure, grid, parasitics, electrical, corners, slack, crossings, macros, equiv, constrained, clocks, sdc, exceptions, coverage, routing, power, mutants, ir, rtl, gatesim and lvs), and DRC was still running; the verdict and the supply drop and current-density check, which reads the run's report, come when it ends. A sign-off run of its own with `--only design,parasitics,slack,electrical,clocks` on the same final database passed all five: setup 0.0014 ns and hold 0.030 ns over every mode and corner, slew, capacitance and fanout met. On its parasitics, `scripts/clock_tree.sh` passes (clk insertion 2.952 ns and skew 0.570 ns at slow, 1.929 / 0.401 ns at typical, 1.342 / 0.290 ns at fast; hclk 1.365 / 0.191 ns at slow), and the scan flush and the four-state reset simulation pass on the final database. Measured on full_13, `make signoff` took 1.3 minutes for synthesis, 6 minutes for placement, 56 for the clock tree, 7 for global route and 93 for detailed routing; an ECO round takes 35 to 80 minutes at twelve threads, and the sign-off command took about 95 minutes on full_11. Every stage leaves a checkpoint, and `make` resumes from the first stage whose inputs changed.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
