@@ -8,7 +8,7 @@ The picture is the routed and filled layout `full_13`, which `make signoff` buil
 
 ## Status
 
-The design is **not yet released**: full_13 (below) gave `SIGNOFF PASS` from `make signoff`; the supply-drop check on its report and the release run are still to come. The RTL was frozen at commit `c952505` with the outline: a die of 2,526 x 2,526 um (6,380,676 um2, now a locked goal) around a core of 1,824.00 x 1,825.74 um, which the core at 52% sets, not the pads. The coefficient SRAMs stand in two rows along the north and south core edges with their pin edges facing the logic, and the capture SRAMs in one column on the east edge (`runs/floorplan_trial.rst`).
+The design is **signed off but not yet released**: full_13 (below) gave `SIGNOFF PASS` from `make signoff`, and the project's checks that make signoff runs after it (scan flush, four-state reset, clock insertion and skew, supply drop and current density) passed. The release run is still to come. The RTL was frozen at commit `c952505` with the outline: a die of 2,526 x 2,526 um (6,380,676 um2, now a locked goal) around a core of 1,824.00 x 1,825.74 um, which the core at 52% sets, not the pads. The coefficient SRAMs stand in two rows along the north and south core edges with their pin edges facing the logic, and the capture SRAMs in one column on the east edge (`runs/floorplan_trial.rst`).
 
 The figures below come from `full_11`: placement and clock tree with the scripts of commit `0b71c85`, the global-route stage of `43eb180`, detailed routing, the ECO round of `b1de5e8`, then `make signoff` from the final stage on in a checkout of `b1de5e8` (`runs/full11_signoff.rst`). The sign-off command ran about 5,700 s and ended `SIGNOFF FAIL`, 22 checks passed; routing, DRC, LVS and parasitics failed only on `signoff/pending` rows that described the previous layout, and those rows are gone. Closed on this layout: hold in every mode and corner, capacitance and fanout, antennas, routing, DRC (Metal2 density, the fill windows and the TopMetal2 grid of the pad straps included), LVS, parasitics, the grid, IR drop, the bench, coverage, mutants, gate-level simulation, equivalence and crossings, and among the project's checks the scan flush, the four-state reset simulation and the supply drop and current density. Open:
 
