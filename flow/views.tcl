@@ -56,4 +56,50 @@ if {[exec grep -m1 {^\*C_UNIT} $handoff/foggia_$corner.spef] ne "*C_UNIT $scale 
 read_spef $handoff/foggia_$corner.spef
 report_parasitic_annotation
 write_timing_model -library_name foggia_$corner -cell_name foggia $handoff/foggia_$corner.lib
+
+# the forwarded clocks (htx_clk, mod_clk0, mod_clk1) are generated clocks on output ports, and the
+# writer relates some of their arcs to the port itself, at times with INF tables. Readers drop such a
+# group as a timing group from an output port, so it is taken out here, and no INF may be left.
+set file [open $handoff/foggia_$corner.lib]
+set lines [split [read $file] \n]
+close $file
+set kept {}
+set dropped {}
+set pin {}
+set direction {}
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+    set direction {}
+  } elseif {[regexp {^\s*direction : (\w+);} $line -> value]} {
+    set direction $value
+  } elseif {$direction eq "output" && [regexp {^\s*timing\(\) \{} $line]} {
+    # the group ends where its braces balance
+    set group [list $line]
+    set depth 1
+    while {$depth > 0 && [incr index] < [llength $lines]} {
+      set line [lindex $lines $index]
+      lappend group $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    }
+    if {$depth != 0} {
+      error "foggia_$corner.lib: timing group of $pin does not end"
+    }
+    if {[regexp {related_pin : "([^"]+)";} [join $group \n] -> related] && $related eq $pin} {
+      lappend dropped $pin
+      continue
+    }
+    lappend kept {*}$group
+    continue
+  }
+  lappend kept $line
+}
+set file [open $handoff/foggia_$corner.lib w]
+puts -nonewline $file [join $kept \n]
+close $file
+if {[regexp -nocase {values\([^)]*\mINF\M} [join $kept \n]]} {
+  error "foggia_$corner.lib: a table holds INF after the self-related groups were taken out"
+}
+puts "views: [llength $dropped] self-related timing groups taken out of foggia_$corner.lib ([lsort -unique $dropped])"
 puts "views: foggia_$corner.spef, foggia_$corner.lib"

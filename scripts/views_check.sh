@@ -293,6 +293,7 @@ EOF
 timeout 300 sta -no_init -no_splash -exit "$work/liberty.tcl" > "$work/liberty.log" 2>&1
 status=$?
 python3 - "$handoff" > "$work/liberty_tables.log" 2>&1 << 'EOF'
+import math
 import re
 import sys
 
@@ -303,6 +304,12 @@ for corner in ("slow", "typ", "fast"):
     for arc in re.finditer(r"timing_type : (?:rising|falling)_edge;(.*?)\n      \}", text, re.S):
         for table in re.finditer(r"cell_(?:rise|fall)\(\w+\) \{.*?values\(\"([^\"]*)\"\)", arc.group(1), re.S):
             delays += [float(value) for value in table.group(1).split(",")]
+    # a table value that is not a finite number (the writer's INF) is reported, and left out of the mean
+    infinite = sum(1 for table in re.findall(r'values\("([^"]*)"\)', text)
+                   for value in table.split(",") if not math.isfinite(float(value)))
+    if infinite:
+        print(f"infinite {corner} {infinite}")
+    delays = [delay for delay in delays if math.isfinite(delay)]
     if not delays or len(nominal) != 2:
         print(f"{corner} unread")
         continue
@@ -349,13 +356,16 @@ for corner in $corners; do
   previous=$mean
   summary+=("$corner ${pins:-?} pins, clock-to-output $mean ns")
 done
-# the forwarded clocks (htx_clk, mod_clk0 and mod_clk1) are generated clocks on output ports, and the model
-# relates their arcs to the port itself. The reader drops such arcs with a warning, which is expected for
-# exactly these groups.
-self_arcs=$(sed -n 's/^self \([a-z]*\) \(.*\) \([0-9][0-9]*\)$/foggia_\1\\.lib line \3, timing group from output port/p' \
-  "$work/liberty_tables.log" | paste -s -d '|' -)
-forwarded=$(sed -n 's/^self slow \(.*\) [0-9][0-9]*$/\1/p' "$work/liberty_tables.log" | sort -u | paste -s -d ' ' -)
-stray=$(stray_lines "$work/liberty.log" "${self_arcs:-^$}")
+# the forwarded clocks (htx_clk, mod_clk0 and mod_clk1) are generated clocks on output ports. The writer
+# relates some of their arcs to the port itself, at times with INF tables, and flow/views.tcl takes those
+# groups out, so none may be left, and no table may hold a value that is not a finite number.
+while read -r corner pin line; do
+  problems+=("foggia_$corner.lib relates a timing group of output $pin to $pin itself (line $line)")
+done < <(sed -n 's/^self //p' "$work/liberty_tables.log")
+while read -r corner count; do
+  problems+=("foggia_$corner.lib holds $count table values that are not finite numbers")
+done < <(sed -n 's/^infinite //p' "$work/liberty_tables.log")
+stray=$(stray_lines "$work/liberty.log")
 if [ $status -ne 0 ]; then
   fail "liberty: sta stopped with status $status (see $work/liberty.log)"
 elif [ -n "$stray" ]; then
@@ -363,7 +373,7 @@ elif [ -n "$stray" ]; then
 elif [ ${#problems[@]} -gt 0 ]; then
   fail "liberty: $(joined "${problems[@]}")"
 else
-  pass "liberty: $(printf '%s; ' "${summary[@]}")arcs dropped at ${forwarded:-no port}"
+  pass "liberty: $(joined "${summary[@]}")"
 fi
 
 # timing of the views against the database
