@@ -14,20 +14,25 @@ set checks {{func slow} {func fast} {shift slow} {shift fast}}
 set hold_margin 0.02
 set hold_window 0.3
 
-# pins over their slew or capacitance limit, less the pad cells' board side, whose load is 10 pF
+# pins over their slew or capacitance limit, less the pad cells' board side, whose load is 10 pF.
+# The violators' list leaves out some pins that the ranked list gives a negative slack: on full_13 two
+# SRAM data outputs, 0.86 fF and 0.06 fF over their 64 fF at slow. So the first thousand of the ranked
+# list are read too, and a pin that either list shows violated is a miss.
 proc limit_misses {kind} {
-  tee -quiet -variable text [list report_check_types -$kind -violators -no_line_splits -max_count 1000000]
   set misses {}
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      error "eco: no pin $name in the $kind report"
+  foreach options {{-violators -max_count 1000000} {-max_count 1000}} {
+    tee -quiet -variable text [list report_check_types -$kind -no_line_splits {*}$options]
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "eco: no pin $name in the $kind report"
+      }
+      if {[get_property $pin lib_pin_name] eq "pad"} continue
+      lappend misses $name
     }
-    if {[get_property $pin lib_pin_name] eq "pad"} continue
-    lappend misses $name
   }
-  return $misses
+  return [lsort -unique $misses]
 }
 
 # nets that the extraction finds in pieces. A driver with some loads unannotated sits on a net in

@@ -361,6 +361,15 @@ set listings {}
 foreach check {max_slew max_capacitance max_fanout} {
   set failing [off_board [limit_rows $check 1]]
   set ranked [off_board [limit_rows $check 0]]
+  # OpenSTA's violators' list leaves out some pins that its ranked list gives a negative slack (two SRAM
+  # data outputs on full_13), so those count as failing too
+  set listed [lmap row $failing {lindex $row 0}]
+  foreach row $ranked {
+    if {[lindex $row 3] < 0 && [lindex $row 0] ni $listed} {
+      lappend failing $row
+      lappend listed [lindex $row 0]
+    }
+  }
   if {$check eq "max_fanout"} {
     set failing [over_limit [without_diodes $failing]]
     set ranked [lsort -integer -index 3 [without_diodes $ranked]]
