@@ -140,6 +140,20 @@ signoff-checks:
 	  python3 scripts/power_grid.py build/signoff/foggia || status=1; \
 	  exit $$status
 
+# release: the sign-off command's release bars on the layout that make signoff built, then the
+# read-back of the hand-off views. The run compares its figures with runs/signoff.csv.
+.PHONY: release clock-budget
+release: views
+	signoff run signoff/foggia.toml --release -j 12 --out build/signoff/release > build/signoff_release.log 2>&1; \
+	  status=$$?; tail -40 build/signoff_release.log; \
+	  grep -q '^SIGNOFF PASS' build/signoff_release.log || status=1; \
+	  $(MAKE) views-check || status=1; \
+	  exit $$status
+
+# how the clk insertion divides along the latest register's clock path at each corner (a report)
+clock-budget:
+	scripts/clock_budget.sh $(BUILD)/6_final.odb build/signoff/foggia/parasitics
+
 # verification and continuous integration
 .PHONY: bench ci four-state
 

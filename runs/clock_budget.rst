@@ -1,0 +1,89 @@
+Clock insertion by part of the tree on full_13
+==============================================
+
+``make clock-budget`` (scripts/clock_budget.sh, one OpenROAD session a corner with scripts/clock_budget.tcl)
+finds the clk register clock pin that the rising edge reaches last from the pad pin, as
+scripts/clock_tree.sh does, and divides its insertion along its launch clock path, stage by stage.
+Each stage carries the wire before it, and the last wire goes with the last stage. It was run on the
+final database of full_13 with the SPEF files of its sign-off run (build/signoff/foggia/parasitics), at
+commit ``40bbbf2`` with the scripts not yet committed, in about 2 minutes a corner. It is a report, not
+a check; it stops if a line of the path is not read or the parts do not add up to the insertion within
+1 ps.
+
+The parts: the pad cell (sg13g2_IOPadIn), the trunk (clk_trunk_0 to 3, sg13g2_buf_16), the tree's top
+levels (0 to 3 of the builder's tree under the trunk), its lower levels and leaf buffer, the branch
+balancing's delay cells, the clock gate copy, and the two levels below the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Stages
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - pad cell
+     - 1
+     - 0.150
+     - 0.095
+     - 0.059
+   * - trunk
+     - 4
+     - 0.653
+     - 0.428
+     - 0.301
+   * - top levels
+     - 4
+     - 0.598
+     - 0.383
+     - 0.264
+   * - lower levels and leaf buffer
+     - 3
+     - 0.789
+     - 0.544
+     - 0.403
+   * - balancing delay cell
+     - 1
+     - 0.199
+     - 0.121
+     - 0.078
+   * - clock gate (sg13g2_slgcp_1)
+     - 1
+     - 0.264
+     - 0.168
+     - 0.109
+   * - levels below the gate
+     - 2
+     - 0.298
+     - 0.191
+     - 0.128
+   * - insertion
+     - 16
+     - 2.952
+     - 1.929
+     - 1.342
+
+The latest sink is the same at every corner, ``u_core.g_decimator[3].u_sinc3.integ3[2]$_DFF_PN0_/CLK``,
+a register behind a copy of a decimator's clock gate. The path at slow, with arrivals counted from
+the clock edge at the port, which reaches the pad pin 0.297 ns later::
+
+   pad      0.150   0.448  u_pad_clk/p2c (sg13g2_IOPadIn)
+   trunk    0.158   0.606  clk_trunk_0/X (sg13g2_buf_16)
+   trunk    0.143   0.749  clk_trunk_1/X (sg13g2_buf_16)
+   trunk    0.166   0.915  clk_trunk_2/X (sg13g2_buf_16)
+   trunk    0.186   1.101  clk_trunk_3/X (sg13g2_buf_16)
+   top      0.145   1.246  clkbuf_0_clk_trunk_3_net/X (sg13g2_buf_16)
+   top      0.158   1.403  clkbuf_1_1_0_clk_trunk_3_net/X (sg13g2_buf_16)
+   top      0.147   1.550  clkbuf_2_3_0_clk_trunk_3_net/X (sg13g2_buf_16)
+   top      0.149   1.699  clkbuf_3_7_0_clk_trunk_3_net/X (sg13g2_buf_16)
+   lower    0.185   1.884  clkbuf_4_15_0_clk_trunk_3_net/X (sg13g2_buf_16)
+   lower    0.270   2.154  clkbuf_5_30__f_clk_trunk_3_net/X (sg13g2_buf_16)
+   lower    0.334   2.488  clkbuf_leaf_86_clk_trunk_3_net/X (sg13g2_buf_16)
+   delay    0.199   2.687  clk_delay_clk_2_23_018511/X (sg13g2_buf_2)
+   gate     0.264   2.951  u_core.g_decimator[3].u_sinc3.u_integrate_gate.u_cell_copy2/GCLK (sg13g2_slgcp_1)
+   branch   0.173   3.124  clkbuf_0_u_core.g_decimator[3].u_sinc3.integrate_clk_copy2/X (sg13g2_buf_16)
+   branch   0.123   3.247  clkbuf_1_1__f_u_core.g_decimator[3].u_sinc3.integrate_clk_copy2/X (sg13g2_buf_16)
+
+Against the limit of 3.5 ns, the trunk and the top levels take 1.25 ns at slow, 35% of it, the pad
+cell 4%, and everything below the top levels 1.55 ns, of which the gate and the levels under it take
+0.56 ns. The 0.55 ns left at slow is the margin on insertion.
