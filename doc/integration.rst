@@ -118,26 +118,26 @@ Supplies
 
 The core runs from VDD at 1.2 V and the pad ring from IOVDD at 3.3 V, and sign-off pairs them at its corners as in the table above. Six VDD and six VSS pads feed the core ring, two pairs on each of the north and south sides and one pair on each of the west and east sides. Three IOVDD and three IOVSS pads, on the west, south and east sides, feed the pad ring. The pad cells also carry VDD and VSS along the ring as rails joined by abutment. Every supply pad must be bonded, because the drop and current density below were computed with all twelve core pads as ideal sources.
 
-The sign-off command reports the drop of each rail but not the current of each pad. The currents below were summed for these notes from the branch currents of that run's static solution (build/signoff/foggia/ir/VDD.current.csv and VSS.current.csv), over the branches that leave each bond pad. They are those of the workload run's sustained window at the typical corner, with 45.97 mW of cell and SRAM power in the solution (the run's 54.49 mW less the pad cells' 8.51 mW). The six pads of each rail add up to 38.31 mA, which is that power at 1.20 V. No script of the project repeats this sum, and the currents have not been measured on the rows floorplan.
+The sign-off command reports the drop of each rail but not the current of each pad. ``make reports`` sums, for each bond pad, the branch currents of the sign-off run's static solution that leave it (scripts/reports.py grid, current_density.txt). The figures below are those of full_13 (runs/full13_signoff.rst, runs/reports_excerpt.rst): the workload run's sustained window at the typical corner, with 43.52 mW of cell and SRAM power in the solution (the run's 52.03 mW less the pad cells' 8.51 mW). The six pads of each rail add up to 36.27 mA, which is that power at 1.20 V. The report gives them at 1.25 times the workload, as in the last column.
 
-=================  ======  ======  ======  ============
-Pad                Side    Centre  Rail    Current (mA)
-=================  ======  ======  ======  ============
-u_pad_vdd_west     West    1402    VDD     7.12
-u_pad_vdd_north_0  North   561     VDD     7.27
-u_pad_vdd_north_1  North   2059    VDD     5.68
-u_pad_vdd_south_0  South   1107    VDD     7.40
-u_pad_vdd_south_1  South   1419    VDD     6.35
-u_pad_vdd_east     East    1321    VDD     4.50
-u_pad_vss_west     West    1496    VSS     8.66
-u_pad_vss_north_0  North   655     VSS     5.65
-u_pad_vss_north_1  North   1964    VSS     4.67
-u_pad_vss_south_0  South   1002    VSS     7.06
-u_pad_vss_south_1  South   1524    VSS     6.25
-u_pad_vss_east     East    1438    VSS     6.02
-=================  ======  ======  ======  ============
+=================  ======  ======  ======  ============  ================
+Pad                Side    Centre  Rail    Current (mA)  At 1.25 x (mA)
+=================  ======  ======  ======  ============  ================
+u_pad_vdd_west     West    1402    VDD     6.42          8.02
+u_pad_vdd_north_0  North   561     VDD     8.42          10.53
+u_pad_vdd_north_1  North   2059    VDD     6.30          7.87
+u_pad_vdd_south_0  South   1107    VDD     5.66          7.07
+u_pad_vdd_south_1  South   1419    VDD     5.26          6.58
+u_pad_vdd_east     East    1321    VDD     4.21          5.27
+u_pad_vss_west     West    1496    VSS     7.84          9.79
+u_pad_vss_north_0  North   655     VSS     6.74          8.43
+u_pad_vss_north_1  North   1964    VSS     5.62          7.02
+u_pad_vss_south_0  South   1002    VSS     5.10          6.37
+u_pad_vss_south_1  South   1524    VSS     5.19          6.48
+u_pad_vss_east     East    1438    VSS     5.79          7.24
+=================  ======  ======  ======  ============  ================
 
-The grid is checked at 1.25 times the workload (scripts/power_grid.py), where each current above scales by 1.25, to at most 10.8 mA at ``u_pad_vss_west``. At that load the run's static drop is 0.346% on VDD and 0.299% on VSS against a limit of 2%. The ring, straps, vias and pad connections reach at most 14.1% of the allowed current density (70% of the LEF's DC limit), at a TopVia2 cut of a south VSS pad strap (build/signoff/foggia/power_grid.rst).
+At 1.25 times the workload (scripts/power_grid.py) the static drop is 0.264% on VDD and 0.252% on VSS against a limit of 2%. The ring, straps, vias and pad connections reach at most 10.8% of the allowed current density (70% of the LEF's DC limit), at a TopVia2 cut of a south VSS pad strap. The largest pad current, 10.5 mA at ``u_pad_vdd_north_0``, is 23% of its rail's total; with the ring's 10 um bands every pad connection stays under 11% of the density limit (doc/physical.rst, Power grid).
 
 The IR check does not analyse IOVDD and IOVSS, since they feed no logic cell or macro, and the power check does not divide the pad cells' 8.51 mW between VDD and IOVDD. The IOVDD and IOVSS pad currents, and the pad cells' own share of the VDD and VSS pad currents, are therefore not measured.
 
@@ -157,7 +157,7 @@ htx_clk             hclk forwarded to its output pad                   40 ns    
 
 The clocks are defined in constraints/clk.sdc, hclk.sdc and mod_clk.sdc, and selected per mode by func.sdc and shift.sdc. Both modulator clocks come from one divider register (rtl/mod_clock.sv), so they are in phase. They rise at the clk edge at which the divider count returns to 0 and stay high while the core is in reset. ``htx_clk`` is ``hclk`` passed through the core to its pad.
 
-Every port budget is counted from its clock's edge at the pad, so the insertion delay of the tree is part of every port path. On routed_fill_1, clk reached its sinks 2.61 to 3.62 ns after the pad at slow (skew 1.01 ns), 1.67 to 2.45 ns at typical (0.78 ns) and 1.13 to 1.76 ns at fast (0.63 ns), against limits of 3.5 ns and 0.6 ns. hclk reached them after at most 1.86 ns with 0.55 ns of skew at slow (scripts/clock_tree.sh with the sign-off run's parasitics).
+Every port budget is counted from its clock's edge at the pad, so the insertion delay of the tree is part of every port path. On full_13, the signed-off layout, clk reaches its sinks 2.382 to 2.952 ns after the pad at slow (skew 0.570 ns), 1.528 to 1.929 ns at typical (0.401 ns) and 1.052 to 1.342 ns at fast (0.290 ns), against limits of 3.5 ns and 0.6 ns. hclk reaches them 1.175 to 1.365 ns after the pad at slow (0.191 ns), 0.728 to 0.851 ns at typical and 0.475 to 0.563 ns at fast (scripts/clock_tree.sh with the sign-off run's parasitics, runs/full13_signoff.rst).
 
 Port timing
 -----------
@@ -355,14 +355,14 @@ Each corner is a session of its own. It reads the corner's Liberty files and the
 
 * Recovery, removal and clock-gating checks are timer settings, not constraints, so they are not in the SDC files and must be enabled to time the views as sign-off does.
 * The 56 nets between a port and its pad have no parasitics, because the bond pad joins them without a routed wire.
-* The timing models hold no clock-to-output for ``htx_clk``, ``mod_clk0`` and ``mod_clk1``, because OpenSTA drops the arcs of outputs that carry generated clocks (Warning 1212). The models are written in functional mode only.
+* The timing models hold no arcs for ``htx_clk``, ``mod_clk0`` and ``mod_clk1``. The model writer relates those outputs, which carry generated clocks, to themselves, and readers drop such groups (OpenSTA's Warning 1212); flow/views.tcl takes them out. The forwarded clocks are timed by the SDC files. The models are written in functional mode only.
 
-The views of record are those of routed_fill_1 (database build/foggia_r2/6_final.odb, sha256 beginning af273a78, commit ``df35edc`` with uncommitted changes of other stages), described in Hand-off views. ``make views`` took 182 s, and ``make views-check`` passed nine of nine checks in 206 s. Those views carried a capacitance unit of 1 pF at every corner, so their read-back gave -3.886 ns of setup at slow against sign-off's -5.130 ns. Copies whose ``*C_UNIT`` line was set by hand to 1.12 and 0.88 gave sign-off's slacks to 0.1 ps, and flow/views.tcl now writes those units. No read-back of views written with the units is recorded, and no views of the rows layout exist yet.
+The views of record are those of full_13, the signed-off layout (database sha256 beginning f6c9b78f, views written at commit ``40bbbf2``; runs/handoff_views.rst). ``make views-check`` passed nine of nine checks in 173 s, and the read-back of the netlist and SPEF with the kit's Liberty gives sign-off's worst setup and hold slacks to 0.1 ps in func at slow, typical and fast and in shift at slow.
 
 Open items
 ----------
 
-The open items of sign-off are listed in signoff/pending with their figures. Those that bear on integration are these:
+Sign-off has no open item; signoff/pending lists what the testbench does not cover. The items that bear on integration are these:
 
 .. list-table::
    :header-rows: 1
@@ -372,22 +372,16 @@ The open items of sign-off are listed in signoff/pending with their figures. Tho
      - State
      - Source
    * - sign-off
-     - ``SIGNOFF FAIL`` on full_11, the flow's own layout after its ECO round (22 checks passed; routing, DRC, LVS and parasitics met). ``make signoff`` has not run end to end from a clean checkout.
-     - README, runs/full11_signoff.rst
-   * - setup
-     - -0.698 ns at slow in func (634 of 20,876 endpoints) in the estimator's one-cycle loops; every other mode and corner met, recovery met
-     - signoff/pending (foggia:slack)
-   * - slew
-     - 9 pins on four 600 um wires in the estimator, up to 0.10 ns over the limit at slow
-     - signoff/pending (foggia:electrical)
-   * - hold
-     - met in both modes at every corner, port paths included
-     - runs/full11_signoff.rst
+     - ``SIGNOFF PASS`` on full_13 from ``make signoff`` of a clean checkout (29 passed), and again from the release run (``--release``, 30 passed with the record); the project's checks pass
+     - README, runs/full13_signoff.rst
+   * - setup and hold
+     - met in both modes at every corner, port paths included; setup at slow in func holds 1.4 ps and hold at fast 30 ps, so the layout has no margin beyond the limits
+     - runs/full13_signoff.rst
    * - clock tree
-     - clk insertion 3.085 ns and skew 0.642 ns at slow (limit 0.6 ns), met at typical and fast
-     - signoff/pending (clock-insertion)
+     - clk insertion 2.952 ns and skew 0.570 ns at slow, met at every corner
+     - runs/full13_signoff.rst
    * - supply pads
-     - IOVDD and IOVSS currents not measured. Core pad currents summed from routed_fill_1 and rows_r1 only. The 1 um filler between supply pads was checked only with the pads unrotated (Supply pads that abut).
+     - IOVDD and IOVSS currents not measured. The 1 um filler between supply pads was checked only with the pads unrotated (runs/pad_filler_drc.rst, Supply pads that abut).
      - this chapter, Supplies
    * - output load
      - the 10 pF board load is above the output pad's Liberty limit at every corner, and is excepted in sign-off
@@ -396,5 +390,5 @@ The open items of sign-off are listed in signoff/pending with their figures. Tho
      - the flush is the only test of the scan chains, and the SRAMs' BIST port is tied off
      - this chapter, Test mode and scan
    * - hand-off views
-     - no read-back of views with the present capacitance units, and none of the rows layout
+     - timing models in functional mode only; shift mode read back at slow only
      - Hand-off views

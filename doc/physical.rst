@@ -67,7 +67,22 @@ Insertion from the pad is at most 3.5 ns and skew at most 0.6 ns at every corner
 #. Late branches. A tap buffer, a clock gate and an SRAM clock pin hang on the tree as leaves, so the registers below a tap or a gate, and the SRAM itself, come a level or more after the registers that the tree reaches directly. Each such branch input that arrives more than 80 ps late against the mean of all clock pins moves up the tree, one buffer at a time, onto the input net of the buffer that drove it (at most four passes).
 #. Branch balancing. Each branch (a gate copy, the ungated register tree, a tap, each SRAM) is measured at the slow corner, and delay cells go in at the input of every branch whose mean arrival is more than 80 ps early, in two passes.
 
-On the flow's routed layout full_10, before its ECO round, the latest clk register clock pin (a coefficient SRAM write-data register on the ungated tree) is reached 3.23 ns after the pad pin at slow. Of that, 0.15 ns lies in the pad cell, 0.78 ns in the four trunk buffers, 0.69 ns in the delay cell (sg13g2_dlygate4sd3_1) that holds the ungated tree back to the gated branches, and 1.62 ns in nine tree levels. Insertion and skew were 3.228 and 0.634 ns at slow, 2.126 and 0.437 ns at typical, and 1.492 and 0.319 ns at fast (scripts/clock_tree.sh with the ECO stage's extraction), so skew misses its limit at slow by 34 ps. On full_11 after its ECO round the figures are 3.085 and 0.642 ns at slow, 2.006 and 0.453 ns at typical, and 1.397 and 0.340 ns at fast, with the earliest sink u_coef_ram2's SRAM clock pin and the latest a register of the same SRAM (runs/full11_signoff.rst).
+On full_13, the signed-off layout, clk reaches its sinks 2.382 to 2.952 ns after the pad pin at slow (skew 0.570 ns), 1.528 to 1.929 ns at typical (0.401 ns) and 1.052 to 1.342 ns at fast (0.290 ns); hclk 1.175 to 1.365 ns at slow (0.191 ns), 0.728 to 0.851 ns at typical and 0.475 to 0.563 ns at fast (scripts/clock_tree.sh with the sign-off run's parasitics, runs/full13_signoff.rst). The earliest clk sink is u_coef_ram3's SRAM clock pin, aimed early for the hold of its inputs, and the latest a decimator register behind a copy of its clock gate. The insertion of that register divides along its path as follows (``make clock-budget``, runs/clock_budget.rst; each stage with the wire before it):
+
+=====================================  ======  =========  =========  =========
+Part                                   Stages  slow (ns)  typ (ns)   fast (ns)
+=====================================  ======  =========  =========  =========
+pad cell (sg13g2_IOPadIn)              1       0.150      0.095      0.059
+trunk (sg13g2_buf_16)                  4       0.653      0.428      0.301
+top levels 0 to 3 of the tree          4       0.598      0.383      0.264
+lower levels and leaf buffer           3       0.789      0.544      0.403
+balancing delay cell                   1       0.199      0.121      0.078
+clock gate copy (sg13g2_slgcp_1)       1       0.264      0.168      0.109
+levels below the gate                  2       0.298      0.191      0.128
+insertion                              16      2.952      1.929      1.342
+=====================================  ======  =========  =========  =========
+
+Of the 3.5 ns, the pad cell, the trunk and the top levels take 1.40 ns at slow and the leaves below them 1.55 ns, and 0.55 ns is left. On full_11 the figures were 3.085 and 0.642 ns at slow, a skew miss of 42 ps between an SRAM clock pin aimed early and a register of the same SRAM; the ECO stage has since aimed no SRAM clock pin more than 0.5 ns before the latest register, and full_13 is the first layout built with that limit.
 
 An SRAM's input pins need about 1.0 ns of hold at slow (0.85 ns on the address), against about 0.35 ns of clock-to-output from the register beside them. Each SRAM clock pin is therefore balanced to arrive 0.3 ns before its pin registers, which also gives the read path time, and hold repair adds the rest as delay cells. The lead counts against the skew limit, which the project's check measures over every register and SRAM clock pin. The ECO stage therefore aims no SRAM clock pin more than 0.5 ns before the latest register clock pin.
 
@@ -98,7 +113,55 @@ A ring of two 10 um bands, on TopMetal1 on the west and east sides and on TopMet
 
 pdngen joins the west and east pads to the ring with TopMetal2 straps. On the north and south sides the ring bands and the pads' rails would need a strap that crosses the other net on its own layer, so flow/pad_straps.tcl draws them: the VDD pads, whose rail lies farther from the core, get a TopMetal2 strap from their rail across the VSS rail to the outer (VDD) band, and the VSS pads a TopMetal1 strap that continues their rail across the outer band to the inner (VSS) band, joined there by TopVia2 cuts. Each strap keeps 2 um from every shape of the other net on its layer, so a pad's strap can be split around a core strap, and is drawn as fingers of at most 25 um with 5 um between them, since a top-metal shape wider than 30 um needs slits.
 
-The sizing rests on an estimated 75 mW (1.25 times the top of a 40 to 60 mW estimate). The project's check (scripts/power_grid.py) holds the sign-off command's measured currents and drops, scaled to 1.25 times the workload's power, to the 2% drop and the 70% current-density limits on every ring segment, strap, via and pad connection.
+The sizing rests on an estimated 75 mW (1.25 times the top of a 40 to 60 mW estimate), or 62.5 mA a rail at 1.2 V, about 10.4 mA a pad (runs/pdn_first_sizing.rst). The project's check (scripts/power_grid.py) holds the sign-off command's measured currents and drops, scaled to 1.25 times the workload's power, to the 2% drop and the 70% current-density limits on every ring segment, strap, via and pad connection.
+
+Sizing against the signed-off layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On full_13 the workload draws 52.03 mW, 8.51 mW of it in the pad cells, so the core grid carries 43.52 mW, 36.3 mA a rail; at 1.25 times that, 45.3 mA a rail (``make reports``, runs/reports_excerpt.rst). The pads do not share it evenly: the largest, ``u_pad_vdd_north_0``, carries 10.5 mA (23% of VDD), and the smallest, ``u_pad_vdd_east``, 5.3 mA. The busiest pad thus carries about the estimate's average of 10.4 mA, since the estimate of 75 mW lies 15% above the measured 65.0 mW and counted no share for the pad cells.
+
+Each class of element against 70% of the LEF's DC limit, at 1.25 times the workload (share of that limit, worst element):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Width or cuts
+     - Limit at 70%
+     - Worst current
+     - Share
+   * - ring band beside a pad (TopMetal2)
+     - 10 um
+     - 112 mA
+     - 4.0 mA (VDD, north-east)
+     - 3.6%
+   * - strap over an SRAM (Metal5)
+     - 4 um
+     - 5.6 mA
+     - 0.23 mA
+     - 4.1%
+   * - strap (TopMetal1)
+     - 6 um
+     - 63 mA
+     - 1.8 mA
+     - 2.9%
+   * - via array (Via1 to Via4, two cuts)
+     - 2 cuts
+     - 0.56 mA
+     - 0.048 mA
+     - 8.6%
+   * - pad connection (TopVia2, one cut of a VSS pad strap)
+     - 1 cut
+     - 7.0 mA
+     - 0.75 mA
+     - 10.8%
+   * - follow-pin rail (Metal1)
+     - 0.44 um
+     - 0.31 mA
+     - 0.087 mA
+     - 28.3%
+
+The grid binds first at the Metal1 follow-pin rails, which the cell rows fix, and then at the single TopVia2 cuts of the VSS pad straps; the ring and the straps stay under 5% of the limit. The drop binds nowhere: 3.17 mV on VDD (0.264%) and 3.03 mV on VSS (0.252%) against 24 mV. The margins are therefore 7.6 times on the drop, 9 times on the pad connections and 3.5 times on the rails. The ring's 10 um bands and the straps' 60 um pitch are kept from the first sizing and are not narrowed, since the straps lie on the top metals, which no signal uses, and the margins cover a workload well above the one measured. Cell pins, judged at Metal1's least width where their shapes are outside the DEF, reach 71% of the limit; those are the cells' own wiring, outside the grid, and the figure is an upper estimate.
 
 Routing
 -------
@@ -110,6 +173,8 @@ Wire parasitics in every stage come from flow/layers.tcl, whose layer and via va
 Wires and timing are repaired on the global route's parasitics, and the changed nets are routed again incrementally. That repair sizes, swaps pins and clones, but neither buffers nor removes buffers: buffer removal stopped the incremental route (GRT-0228), and buffering strung chains of up to 42 sg13g2_buf_1 cells onto the worst path. Fanout buffers of the two smallest sizes on failing paths with an output slew over 0.3 ns go to sg13g2_buf_4. Gates of the weakest size (``_1``) on failing paths whose output slew exceeds 0.6 ns at slow then get an sg13g2_buf_4 at their output, because many of them (a22oi, nand3b, o21ai) have no larger size, and sizing runs once more, and again after the legalization and incremental route. Antenna diodes (sg13g2_antennanp) go in on the global route's wires with a 20% margin, and only the nets that their legalization touched are routed again. On the clock-tree database of full_10 and full_11 these steps took setup at global route to -0.71 ns (TNS -35 ns), against -1.69 ns (TNS -420 ns) with a full second route after the diodes and no buffering of weak gates (runs/grt_repair.rst). The net from the clock pad to the trunk keeps the default width, since the trunk's double-width rule put a 0.4 um wire on the pad's 0.29 um p2c pin, inside the pad's Metal2 obstruction. Detailed routing checks antennas once more, and the nets still over the ratio get diodes and are routed again. Fill cells go in last, plain fill only, because the kit's decap cells break its Metal1 spacing rule next to some cells.
 
 An ECO stage (flow/eco.tcl, runs/eco_stage.rst) then extracts the routed wires as sign-off does and times them in each mode and corner. It moves clock branches that routing has put off the median arrival by more than 0.1 ns, by changing the size of their delay cells, repairs slew, capacitance and fanout, sizes cells for setup, and puts delay cells in front of every endpoint within 0.02 ns of a hold miss. Slew is repaired with a 10% margin, since four long wires that the stage's view had passed missed the limit after full_11's round. In legalization the cells within 20 um and two rows of a resized or new cell may move aside, and every other cell keeps its site; with all of them held, resized cells moved a median of 12 um and up to 108 um, and the round's sizing gained 48 ps where its view had gained 0.88 ns. Only the nets whose cells were added, resized or moved are routed again, since the detailed router keeps every other wire. A net that the extraction finds in pieces afterwards loses its wires and is routed again, and the stage fails if one remains.
+
+Three steps came from the ECO stage's runs on full_13 (runs/eco_stage.rst). Nets that exceed the fanout limit of 8 only by their antenna diodes are held from repair_design, since sign-off counts a diode as capacitance and not as fanout, and buffering 30 such nets had set the worst setup path (-0.632 ns). A setup-failing register whose paths onward have slack to spare (at least the miss plus 0.3 ns) gets a delay cell at its clock pin, so its clock comes later by the miss, within a limit of the lesser of the median clock arrival plus 0.4 ns and the earliest clock pin (SRAMs included) plus 0.55 ns, which keeps skew under 0.6 ns; 42 of 49 misses after the first round and 7 of 12 after the second were repaired this way, most of them the estimator's ``scaled`` registers with 5.2 ns or more of slack onward. The branch balancing leaves the registers behind those delay cells alone. A detailed route that stops converging (no fewer violations in three passes) frees the wires of every net with a cell within 5 um of a violation and routes them again, at most three times; without it, round 2 had stalled on four violations in the estimator. The stage ends at the first round in which every measurement is clean: on full_13 after two rounds, with setup 0.001 ns and hold 0.030 ns over func and shift at slow and fast, and slew, capacitance, antennas and routing met. The typical corner is not part of that measurement; sign-off times it.
 
 Stream-out
 ----------

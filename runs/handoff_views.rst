@@ -187,6 +187,55 @@ read-back now gives sign-off's worst slacks::
 Sign-off gave -0.69817 ns setup at slow and 0.004827 ns hold at fast on the same database
 (runs/full11_signoff.rst). The bad-input case below was not run again on these views.
 
+full_13
+-------
+
+The views of full_13 were first made by ``make signoff`` (database sha256 f6c9b78f2bee32f4). Their
+read-back with ``make views-check`` failed on the timing models, in a checkout of ``6387b7b``::
+
+   FAIL liberty: the typ clock-to-output (inf ns) is not below the corner before (inf ns); the fast
+        clock-to-output (inf ns) is not below the corner before (inf ns)
+   views-check: 8 passed, 1 failed
+
+On this layout the model writer gave the falling-edge arcs that it relates to a forwarded clock
+output itself (htx_clk at every corner, mod_clk0 and mod_clk1 at some) a ``cell_rise`` table of
+``INF`` values, two such tables at slow and fast and three at typical. Those groups are the ones
+that OpenSTA drops with Warning 1212, so no reader times them, and the mean clock-to-output of
+the check took them in. Since commit ``40bbbf2`` flow/views.tcl takes out every timing group of an
+output whose related pin is that output, six groups in each model, and stops if a table still holds
+``INF``. The check no longer accepts Warning 1212, fails on such a group or on a table value that is
+not a finite number, and leaves non-finite values out of the mean. The models hold no arcs for the
+three forwarded clocks, as readers saw them before.
+
+The old models were read once more by the new check, from a copy of the hand-off folder made with
+hard links, and the liberty item failed on them::
+
+   FAIL liberty: Warning 1212: .../handoff_bad/foggia_slow.lib line 190, timing group from output port.; ...
+
+In that run the two slow and typical timing items failed too, but not on the old views: ``make views``
+was rewriting the SPEF files of the same inodes while the copy was read, and those two failures
+(``STA-1670 ... syntax error``) come from files being written. They are no evidence either way.
+
+``make views`` then rebuilt the models, SPEF and SDC files (commit ``40bbbf2``), and ``make
+views-check`` passed nine of nine in 173 s, beside a timing session of two threads::
+
+   PASS manifest: 12 files, checksums match
+   PASS lef: size 2526.000 2526.000 um, 60 pins, as the database (60 ports, die 2526.000 2526.000 um)
+   PASS supply netlist: 189184 instances, 60 ports, supply pins 378880 on 4 nets as in the database
+   PASS liberty: slow 60 pins, clock-to-output 7.7577 ns; typ 60 pins, clock-to-output 4.6949 ns;
+        fast 60 pins, clock-to-output 3.1568 ns
+   PASS timing func slow: setup 0.0014 ns (reference 0.0014), hold 0.1023 ns (reference 0.1023), 56 port nets unannotated
+   PASS timing func typ: setup 3.6879 ns (reference 3.6879), hold 0.0878 ns (reference 0.0878), 56 port nets unannotated
+   PASS timing func fast: setup 5.7783 ns (reference 5.7783), hold 0.0305 ns (reference 0.0305), 56 port nets unannotated
+   PASS timing shift slow: setup 5.5366 ns (reference 5.5366), hold 0.0429 ns (reference 0.0429), 56 port nets unannotated
+   PASS gds: top cell foggia, 2526.000 x 2526.000 um, 57 layers, 281 cells, every port labelled
+   views-check: 9 passed, 0 failed
+
+Sign-off gave setup 0.001386 ns at slow in func and hold 0.030451 ns at fast in func (output hold of
+``htx_data[2]``), 0.10231 ns at slow and 0.042877 ns in shift at slow (runs/full13_signoff.rst); the
+read-back agrees to the tenth of a picosecond. The manifest's header names the database by its
+sha256 and the commit ``40bbbf2``.
+
 Bad input
 ---------
 
@@ -223,13 +272,14 @@ stopped since. The cause in the timer was not looked into.
 
 write_timing_model gives the forwarded clock outputs (htx_clk, mod_clk0, mod_clk1), which carry
 generated clocks, arcs related to the output itself. OpenSTA drops them with ``Warning 1212 ...
-timing group from output port``, so the models hold no clock-to-output for those three ports. The
-check accepts that warning for exactly those timing groups.
+timing group from output port``, so the models hold no clock-to-output for those three ports. Up to
+full_11 the check accepted that warning for exactly those timing groups; on full_13 some of them held
+``INF`` tables, and flow/views.tcl now takes them out (see full_13 above). The timing of the
+forwarded clocks against hclk and clk is given by the SDC files (generated clocks), not by the models.
 
 Not checked
 -----------
 
-* The views of a signed-off layout. full_11 misses setup, slew and clock skew (runs/full11_signoff.rst).
 * Timing models of the shift mode. The models are written in functional mode only.
 * The timing models as a timing of the chip's ports. The check loads them and compares their pins,
   corners and mean clock-to-output, but does not time a board with them against the full netlist.

@@ -50,6 +50,117 @@ them. Setup and recovery are kept apart by the check of each endpoint. A reset t
 asynchronous pin through a ``set_max_delay`` falls in OpenSTA's path delay group, and is counted as
 recovery here.
 
+full_13
+-------
+
+The signed-off layout full_13 was reported from build/foggia/6_final.odb (sha256 f6c9b78f2bee32f4)
+with its sign-off run build/signoff/foggia (verdict PASS, runs/full13_signoff.rst), in a checkout of
+``6387b7b``, with ``make -j3 reports``. It took about 3 minutes beside the release run of the sign-off
+command (12 threads). The workload's power is 52.03 mW, so the drops and currents are those at
+65.04 mW. SUMMARY.txt holds 130 figures.
+
+ir_drop.txt::
+
+   rail   drop_mv  drop_pct verdict     pins  worst pin
+   VDD       3.17     0.264 PASS      189124  FILLER_336_2011/VDD Metal1 (1318.08, 1621.62)
+   VSS       3.03     0.252 PASS      189116  FILLER_377_2889/VSS Metal1 (1737.84, 1776.60)
+
+current_density.txt (worst element of each class on the rail where it is largest, and the pad
+currents)::
+
+   class           rail elements  over share_pct   density   limit unit   layer      worst element
+   ring segment    VDD         4     0       3.6    0.4005  11.200 mA/um  TopMetal2  ring at (2018.50, 2195.50), 4.005 mA, 10.00 um wide
+   strap           VDD      1258     0       4.1    0.0580   1.400 mA/um  Metal5     stripe at (513.90, 2167.72), 0.232 mA, 4.00 um wide
+   via array       VSS     31972     0       8.6    0.0241   0.280 mA/cut Via1       via1_2_6000_440_1_2_410_410 at (1090.88, 2018.52), 0.048 mA, 2 cuts
+   pad connection  VSS      1467     0      10.8    0.7535   7.000 mA/cut TopVia2    TopVia2EWNS at (1021.05, 337.17), 0.754 mA, 1 cut
+   rail            VSS      1554     0      28.3    0.1984   0.700 mA/um  Metal1     followpin at (550.84, 2018.52), 0.087 mA, 0.44 um wide
+   macro pin       VSS       416     0       4.7    0.0660   1.400 mA/um  Metal4     u_core.u_coef_ram1.u_sram/VSS! at (1935.15, 2114.11), 0.185 mA, 2.81 um wide
+   cell pin        VSS     71884     0      71.2    0.4987   0.700 mA/um  Metal1     minimum width at (1692.41, 566.77), 0.080 mA, 0.16 um wide
+
+     rail current_ma share_pct  bond pad (um)                pad
+     VDD      10.527      23.2  (526, 2386) to (596, 2456)   u_pad_vdd_north_0
+     VSS       9.794      21.6  (70, 1461) to (140, 1531)    u_pad_vss_west
+     VDD      45.336     100.0  6 pads
+     VSS      45.335     100.0  6 pads
+
+timing_func_slow.txt::
+
+   check       worst_ns     tns_ns   failing  worst endpoint
+   setup          0.001      0.000         0  u_core.u_coef_ram3.write_data[63]$_DFFE_PP_/D
+   hold           0.102      0.000         0  u_core.u_coef_ram2.u_sram/A_DIN[3]
+   recovery       6.062      0.000         0  u_core.g_axis[1].u_gate_drive.elapsed[4]$_DFFE_PN0P_/RESET_B
+   removal        1.242      0.000         0  u_core.g_axis[1].u_gate_drive.u_trip_sync.stage1$_DFF_PN1_/RESET_B
+
+   check             failing      limit      value      slack  worst pin
+   max_slew                0     0.5952     0.4617     0.1335  u_core.u_capture_ram2.u_sram/A_DIN[9]
+   max_capacitance         0     0.0640     0.0649    -0.0009  u_core.u_coef_ram1.u_sram/A_DOUT[63]
+   max_fanout              0          8          8          0  _152013_/Y
+
+timing_func_fast.txt::
+
+   hold           0.030      0.000         0  htx_data[2]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+     - Recovery (ns)
+     - Removal (ns)
+     - Port setup / hold (ns)
+     - Slew, capacitance, fanout failing
+   * - func, slow
+     - 0.001
+     - 0.102
+     - 6.062
+     - 1.242
+     - 1.743 / 0.763
+     - 0, 0, 0
+   * - func, typ
+     - 3.688
+     - 0.088
+     - 7.427
+     - 0.739
+     - 5.582 / 0.269
+     - 0, 0, 0
+   * - func, fast
+     - 5.778
+     - 0.030
+     - 8.181
+     - 0.469
+     - 7.619 / 0.030
+     - 0, 0, 0
+   * - shift, slow
+     - 5.537
+     - 0.043
+     - 5.931
+     - none
+     - 5.575 / 0.043
+     - 0, 0, 0
+   * - shift, typ
+     - 7.217
+     - 0.088
+     - 7.472
+     - none
+     - 7.217 / 0.325
+     - 0, 0, 0
+   * - shift, fast
+     - 8.179
+     - 0.032
+     - 8.337
+     - none
+     - 8.179 / 0.066
+     - 0, 0, 0
+
+Setup and hold of every mode and corner agree with the sign-off run's slack figures to the
+picosecond. The capacitance row shows a negative slack with 0 failing: OpenSTA's ranked list gives
+``A_DOUT[63]`` of u_coef_ram1 0.0649 pF against 0.064 pF at slow (and ``A_DOUT[18]`` of u_capture_ram1
+0.06 fF over), while its violators' list, from which the report counted failing pins, leaves both
+out. Sign-off's electrical check passed with 0 pins over. Since commit ``c79a07c`` the report counts
+such pins as failing; it has not been run again on full_13. The two pins are an open item in
+``signoff/pending`` (sram-dout-capacitance).
+
 full_11
 -------
 

@@ -76,3 +76,4 @@ full_13_eco_f8897c0,full_13 ECO round 1 of the stage of f8897c0 (diode nets held
 full_13_eco_861fdb7_r1,full_13 ECO round 1 of the stage of 861fdb7 (42 of 49 setup misses given a later clock; 695 nets changed; 12 threads; 35 min); round 2 running,ECO round 1 (hold; slew; capacitance; antennas; routing met),-0.098,,0.030,,0,,76663,861fdb7
 full_13_eco_861fdb7,full_13 ECO stage of 861fdb7: round 2 (7 of 12 setup misses given a later clock; 103 nets changed; 17 min); clean in its own measurement (func and shift; slow and fast),ECO stage (two rounds; setup; hold; slew; capacitance; antennas; routing met),0.001,0,0.030,,0,,76663,861fdb7
 full_13_final_checks,full_13 final database of make signoff (ECO of 861fdb7); signoff --only design;parasitics;slack;electrical;clocks and scripts/clock_tree.sh on its parasitics; scan flush; four-state,partial sign-off (5 passed) and the project's clock; scan and four-state checks passed,0.0014,,0.030,,,,76663,3993696
+full_13_release,full_13 release run of the sign-off command (--release; 12 threads; 2;204 s) on the make signoff build; views rebuilt at 40bbbf2 and read back 9 of 9,sign-off release (30 passed; SIGNOFF PASS),0.0014,0,0.030,0,0,1593695,76663,6387b7b
