@@ -121,7 +121,16 @@ if {[info exists ::env(ECO_CHECK)]} {
 
 # the detailed router's result depends on the thread count, which is fixed so that a round repeats
 set_thread_count 12
-read_db $build/6_2_route.odb
+
+# a stage that stopped with misses left can go on from its last round's database (ECO_RESUME is that
+# round's number) instead of repeating the rounds before it
+set first_round 1
+set source $build/6_2_route.odb
+if {[info exists ::env(ECO_RESUME)]} {
+  set first_round [expr {$::env(ECO_RESUME) + 1}]
+  set source $build/6_3_eco_round$::env(ECO_RESUME).odb
+}
+read_db $source
 
 # a net named like a cell can't take its parasitics from a SPEF, whose node names read as that cell's
 # pins. The clock-tree stage names its trunk and tap nets after their buffers, so they are renamed here
@@ -769,17 +778,32 @@ proc report_round {round results antenna drc minutes} {
   return [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 && [llength $opens] == 0}]
 }
 
+# resumed stage
+# the names of the stage's own cells go on from the highest number in the resumed database
+if {$first_round > 1} {
+  foreach {counter prefix} {delay_count eco_hold_ wire_count eco_wire_ clock_delay_count eco_clock_delay_ skew_count eco_skew_} {
+    foreach inst [$block getInsts] {
+      if {[regexp "^${prefix}(\\d+)\$" [$inst getName] -> number]} {
+        set $counter [expr {max([set $counter], $number)}]
+      }
+    }
+  }
+  puts "eco: resumed after round [expr {$first_round - 1}] from $source"
+}
+
 # rounds
-# a round took 104 minutes on full_10 and 140 on full_11 at six threads, most of it in detailed routes.
-# Two rounds are the default, so that what the first leaves (a few hold or slew pins) is repaired in
-# the same make signoff. A round that is clean ends the loop, and ECO_ROUNDS sets another count.
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+# a round took 104 minutes on full_10 and 140 on full_11 at six threads, and about 35 and 15 minutes at
+# twelve on full_13 and full_14, most of it in detailed routes. Three rounds are the default, so that
+# what the first leaves (a few hold or slew pins) and what the second's reroute moves (full_14's second
+# round left one estimator register at -1.2 ps) are repaired in the same make signoff. A round that is
+# clean ends the loop, and ECO_ROUNDS sets another count.
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set start [clock seconds]
 set results [measure]
 set antenna [check_antennas -report_file $build/6_3_eco_antenna.rpt]
 set clean [report_round 0 $results $antenna "-" [expr {([clock seconds] - $start) / 60.0}]]
 
-for {set round 1} {!$clean && $round <= $rounds} {incr round} {
+for {set round $first_round} {!$clean && $round <= $rounds} {incr round} {
   set start [clock seconds]
   remove_fillers
   set before [snapshot]
