@@ -118,7 +118,7 @@ Supplies
 
 The core runs from VDD at 1.2 V and the pad ring from IOVDD at 3.3 V, and sign-off pairs them at its corners as in the table above. Six VDD and six VSS pads feed the core ring, two pairs on each of the north and south sides and one pair on each of the west and east sides. Three IOVDD and three IOVSS pads, on the west, south and east sides, feed the pad ring. The pad cells also carry VDD and VSS along the ring as rails joined by abutment. Every supply pad must be bonded, because the drop and current density below were computed with all twelve core pads as ideal sources.
 
-The sign-off command reports the drop of each rail but not the current of each pad. ``make reports`` sums, for each bond pad, the branch currents of the sign-off run's static solution that leave it (scripts/reports.py grid, current_density.txt). The figures below are those of full_13 (runs/full13_signoff.rst, runs/reports_excerpt.rst): the workload run's sustained window at the typical corner, with 43.52 mW of cell and SRAM power in the solution (the run's 52.03 mW less the pad cells' 8.51 mW). The six pads of each rail add up to 36.27 mA, which is that power at 1.20 V. The report gives them at 1.25 times the workload, as in the last column.
+The sign-off command reports the drop of each rail but not the current of each pad. ``make reports`` sums, for each bond pad, the branch currents of the sign-off run's static solution that leave it (scripts/reports.py grid, current_density.txt). The figures below are those of full_13 (runs/full13_signoff.rst, runs/reports_excerpt.rst), which full_14, the layout of release 1.1, repeats to 0.01 mA: the workload run's sustained window at the typical corner, with 43.52 mW of cell and SRAM power in the solution (the run's 52.03 mW less the pad cells' 8.51 mW). The six pads of each rail add up to 36.27 mA, which is that power at 1.20 V. The report gives them at 1.25 times the workload, as in the last column.
 
 =================  ======  ======  ======  ============  ================
 Pad                Side    Centre  Rail    Current (mA)  At 1.25 x (mA)
@@ -157,7 +157,7 @@ htx_clk             hclk forwarded to its output pad                   40 ns    
 
 The clocks are defined in constraints/clk.sdc, hclk.sdc and mod_clk.sdc, and selected per mode by func.sdc and shift.sdc. Both modulator clocks come from one divider register (rtl/mod_clock.sv), so they are in phase. They rise at the clk edge at which the divider count returns to 0 and stay high while the core is in reset. ``htx_clk`` is ``hclk`` passed through the core to its pad.
 
-Every port budget is counted from its clock's edge at the pad, so the insertion delay of the tree is part of every port path. On full_13, the signed-off layout, clk reaches its sinks 2.382 to 2.952 ns after the pad at slow (skew 0.570 ns), 1.528 to 1.929 ns at typical (0.401 ns) and 1.052 to 1.342 ns at fast (0.290 ns), against limits of 3.5 ns and 0.6 ns. hclk reaches them 1.175 to 1.365 ns after the pad at slow (0.191 ns), 0.728 to 0.851 ns at typical and 0.475 to 0.563 ns at fast (scripts/clock_tree.sh with the sign-off run's parasitics, runs/full13_signoff.rst).
+Every port budget is counted from its clock's edge at the pad, so the insertion delay of the tree is part of every port path. On full_14, the signed-off layout of release 1.1, clk reaches its sinks 2.383 to 2.953 ns after the pad at slow (skew 0.570 ns), 1.530 to 1.931 ns at typical (0.401 ns) and 1.053 to 1.344 ns at fast (0.290 ns), against limits of 3.5 ns and 0.6 ns. hclk reaches them 1.171 to 1.362 ns after the pad at slow (0.191 ns), 0.726 to 0.849 ns at typical and 0.474 to 0.562 ns at fast (scripts/clock_tree.sh with the sign-off run's parasitics, runs/full14_signoff.rst).
 
 Port timing
 -----------
@@ -372,14 +372,14 @@ Sign-off has no open item; signoff/pending lists what the testbench does not cov
      - State
      - Source
    * - sign-off
-     - ``SIGNOFF PASS`` on full_13 from ``make signoff`` of a clean checkout (29 passed), and again from the release run (``--release``, 30 passed with the record); the project's checks pass
-     - README, runs/full13_signoff.rst
+     - ``SIGNOFF PASS`` on full_14 from ``make signoff`` (29 passed), whose ECO stage ran its third round from the second round's database; the release run on it is not recorded at this commit; the project's checks pass
+     - README, runs/full14_signoff.rst
    * - setup and hold
-     - met in both modes at every corner, port paths included; setup at slow in func holds 1.4 ps and hold at fast 30 ps, so the layout has no margin beyond the limits
-     - runs/full13_signoff.rst
+     - met in both modes at every corner, port paths included; setup at slow in func holds 0.8 ps and hold at fast 22 ps, so the layout has no margin beyond the limits
+     - runs/full14_signoff.rst
    * - clock tree
-     - clk insertion 2.952 ns and skew 0.570 ns at slow, met at every corner
-     - runs/full13_signoff.rst
+     - clk insertion 2.953 ns and skew 0.570 ns at slow, met at every corner
+     - runs/full14_signoff.rst
    * - supply pads
      - IOVDD and IOVSS currents not measured. The 1 um filler between supply pads was checked only with the pads unrotated (runs/pad_filler_drc.rst, Supply pads that abut).
      - this chapter, Supplies

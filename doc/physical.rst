@@ -67,19 +67,19 @@ Insertion from the pad is at most 3.5 ns and skew at most 0.6 ns at every corner
 #. Late branches. A tap buffer, a clock gate and an SRAM clock pin hang on the tree as leaves, so the registers below a tap or a gate, and the SRAM itself, come a level or more after the registers that the tree reaches directly. Each such branch input that arrives more than 80 ps late against the mean of all clock pins moves up the tree, one buffer at a time, onto the input net of the buffer that drove it (at most four passes).
 #. Branch balancing. Each branch (a gate copy, the ungated register tree, a tap, each SRAM) is measured at the slow corner, and delay cells go in at the input of every branch whose mean arrival is more than 80 ps early, in two passes.
 
-On full_13, the signed-off layout, clk reaches its sinks 2.382 to 2.952 ns after the pad pin at slow (skew 0.570 ns), 1.528 to 1.929 ns at typical (0.401 ns) and 1.052 to 1.342 ns at fast (0.290 ns); hclk 1.175 to 1.365 ns at slow (0.191 ns), 0.728 to 0.851 ns at typical and 0.475 to 0.563 ns at fast (scripts/clock_tree.sh with the sign-off run's parasitics, runs/full13_signoff.rst). The earliest clk sink is u_coef_ram3's SRAM clock pin, aimed early for the hold of its inputs, and the latest a decimator register behind a copy of its clock gate. The insertion of that register divides along its path as follows (``make clock-budget``, runs/clock_budget.rst; each stage with the wire before it):
+On full_14, the signed-off layout of release 1.1, clk reaches its sinks 2.383 to 2.953 ns after the pad pin at slow (skew 0.570 ns), 1.530 to 1.931 ns at typical (0.401 ns) and 1.053 to 1.344 ns at fast (0.290 ns); hclk 1.171 to 1.362 ns at slow (0.191 ns), 0.726 to 0.849 ns at typical and 0.474 to 0.562 ns at fast (scripts/clock_tree.sh with the sign-off run's parasitics, runs/full14_signoff.rst). The earliest clk sink is u_coef_ram3's SRAM clock pin, aimed early for the hold of its inputs, and the latest a decimator register behind a copy of its clock gate. The insertion of that register divides along its path as follows (``make clock-budget``, runs/clock_budget.rst; each stage with the wire before it):
 
 =====================================  ======  =========  =========  =========
 Part                                   Stages  slow (ns)  typ (ns)   fast (ns)
 =====================================  ======  =========  =========  =========
 pad cell (sg13g2_IOPadIn)              1       0.150      0.095      0.059
-trunk (sg13g2_buf_16)                  4       0.653      0.428      0.301
-top levels 0 to 3 of the tree          4       0.598      0.383      0.264
+trunk (sg13g2_buf_16)                  4       0.652      0.427      0.300
+top levels 0 to 3 of the tree          4       0.601      0.386      0.267
 lower levels and leaf buffer           3       0.789      0.544      0.403
 balancing delay cell                   1       0.199      0.121      0.078
 clock gate copy (sg13g2_slgcp_1)       1       0.264      0.168      0.109
-levels below the gate                  2       0.298      0.191      0.128
-insertion                              16      2.952      1.929      1.342
+levels below the gate                  2       0.297      0.191      0.127
+insertion                              16      2.953      1.931      1.344
 =====================================  ======  =========  =========  =========
 
 Of the 3.5 ns, the pad cell, the trunk and the top levels take 1.40 ns at slow and the leaves below them 1.55 ns, and 0.55 ns is left. On full_11 the figures were 3.085 and 0.642 ns at slow, a skew miss of 42 ps between an SRAM clock pin aimed early and a register of the same SRAM; the ECO stage has since aimed no SRAM clock pin more than 0.5 ns before the latest register, and full_13 is the first layout built with that limit.
@@ -118,7 +118,7 @@ The sizing rests on an estimated 75 mW (1.25 times the top of a 40 to 60 mW esti
 Sizing against the signed-off layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On full_13 the workload draws 52.03 mW, 8.51 mW of it in the pad cells, so the core grid carries 43.52 mW, 36.3 mA a rail; at 1.25 times that, 45.3 mA a rail (``make reports``, runs/reports_excerpt.rst). The pads do not share it evenly: the largest, ``u_pad_vdd_north_0``, carries 10.5 mA (23% of VDD), and the smallest, ``u_pad_vdd_east``, 5.3 mA. The busiest pad thus carries about the estimate's average of 10.4 mA, since the estimate of 75 mW lies 15% above the measured 65.0 mW and counted no share for the pad cells.
+On full_13 and full_14 alike (their pad currents differ by less than 0.01 mA) the workload draws 52.03 mW, 8.51 mW of it in the pad cells, so the core grid carries 43.52 mW, 36.3 mA a rail; at 1.25 times that, 45.3 mA a rail (``make reports``, runs/reports_excerpt.rst). The pads do not share it evenly: the largest, ``u_pad_vdd_north_0``, carries 10.5 mA (23% of VDD), and the smallest, ``u_pad_vdd_east``, 5.3 mA. The busiest pad thus carries about the estimate's average of 10.4 mA, since the estimate of 75 mW lies 15% above the measured 65.0 mW and counted no share for the pad cells.
 
 Each class of element against 70% of the LEF's DC limit, at 1.25 times the workload (share of that limit, worst element):
 
@@ -174,7 +174,7 @@ Wires and timing are repaired on the global route's parasitics, and the changed 
 
 An ECO stage (flow/eco.tcl, runs/eco_stage.rst) then extracts the routed wires as sign-off does and times them in each mode and corner. It moves clock branches that routing has put off the median arrival by more than 0.1 ns, by changing the size of their delay cells, repairs slew, capacitance and fanout, sizes cells for setup, and puts delay cells in front of every endpoint within 0.02 ns of a hold miss. Slew is repaired with a 10% margin, since four long wires that the stage's view had passed missed the limit after full_11's round. In legalization the cells within 20 um and two rows of a resized or new cell may move aside, and every other cell keeps its site; with all of them held, resized cells moved a median of 12 um and up to 108 um, and the round's sizing gained 48 ps where its view had gained 0.88 ns. Only the nets whose cells were added, resized or moved are routed again, since the detailed router keeps every other wire. A net that the extraction finds in pieces afterwards loses its wires and is routed again, and the stage fails if one remains.
 
-Three steps came from the ECO stage's runs on full_13 (runs/eco_stage.rst). Nets that exceed the fanout limit of 8 only by their antenna diodes are held from repair_design, since sign-off counts a diode as capacitance and not as fanout, and buffering 30 such nets had set the worst setup path (-0.632 ns). A setup-failing register whose paths onward have slack to spare (at least the miss plus 0.3 ns) gets a delay cell at its clock pin, so its clock comes later by the miss, within a limit of the lesser of the median clock arrival plus 0.4 ns and the earliest clock pin (SRAMs included) plus 0.55 ns, which keeps skew under 0.6 ns; 42 of 49 misses after the first round and 7 of 12 after the second were repaired this way, most of them the estimator's ``scaled`` registers with 5.2 ns or more of slack onward. The branch balancing leaves the registers behind those delay cells alone. A detailed route that stops converging (no fewer violations in three passes) frees the wires of every net with a cell within 5 um of a violation and routes them again, at most three times; without it, round 2 had stalled on four violations in the estimator. The stage ends at the first round in which every measurement is clean: on full_13 after two rounds, with setup 0.001 ns and hold 0.030 ns over func and shift at slow and fast, and slew, capacitance, antennas and routing met. The typical corner is not part of that measurement; sign-off times it.
+Three steps came from the ECO stage's runs on full_13 (runs/eco_stage.rst). Nets that exceed the fanout limit of 8 only by their antenna diodes are held from repair_design, since sign-off counts a diode as capacitance and not as fanout, and buffering 30 such nets had set the worst setup path (-0.632 ns). A setup-failing register whose paths onward have slack to spare (at least the miss plus 0.3 ns) gets a delay cell at its clock pin, so its clock comes later by the miss, within a limit of the lesser of the median clock arrival plus 0.4 ns and the earliest clock pin (SRAMs included) plus 0.55 ns, which keeps skew under 0.6 ns; 42 of 49 misses after the first round and 7 of 12 after the second were repaired this way, most of them the estimator's ``scaled`` registers with 5.2 ns or more of slack onward. The branch balancing leaves the registers behind those delay cells alone. A detailed route that stops converging (no fewer violations in three passes) frees the wires of every net with a cell within 5 um of a violation and routes them again, at most three times; without it, round 2 had stalled on four violations in the estimator. The stage ends at the first round in which every measurement is clean, or after three rounds: on full_13 after two rounds, with setup 0.001 ns and hold 0.030 ns over func and shift at slow and fast, and slew, capacitance, antennas and routing met, and on full_14 after three, with setup 0.001 ns and hold 0.022 ns. A pin counts as over its slew or capacitance limit when either OpenSTA's list of violators or its ranked list shows it so, since the first leaves out some pins that the second gives a negative slack; on full_14 that gave the SRAM data outputs coef_ram1 A_DOUT[63] and capture_ram1 A_DOUT[18] (0.86 and 0.06 fF over 64 fF at slow) a buffer each. The typical corner is not part of that measurement; sign-off times it.
 
 Stream-out
 ----------

@@ -87,3 +87,23 @@ the clock edge at the port, which reaches the pad pin 0.297 ns later::
 Against the limit of 3.5 ns, the trunk and the top levels take 1.25 ns at slow, 35% of it, the pad
 cell 4%, and everything below the top levels 1.55 ns, of which the gate and the levels under it take
 0.56 ns. The 0.55 ns left at slow is the margin on insertion.
+
+full_14
+-------
+
+``make clock-budget`` on full_14, the layout of release 1.1, with the SPEF files of its sign-off run
+(checkout ``da39048``) finds the same latest sink at every corner
+and the same 16 stages. Each part lies within 3 ps of full_13's:
+
+========================  ======  =========  =========  =========
+Part                      Stages  slow (ns)  typ (ns)   fast (ns)
+========================  ======  =========  =========  =========
+pad cell                  1       0.150      0.095      0.059
+trunk                     4       0.652      0.427      0.300
+top levels                4       0.601      0.386      0.267
+lower levels and leaf     3       0.789      0.544      0.403
+balancing delay cell      1       0.199      0.121      0.078
+clock gate                1       0.264      0.168      0.109
+levels below the gate     2       0.297      0.191      0.127
+insertion                 16      2.953      1.931      1.344
+========================  ======  =========  =========  =========

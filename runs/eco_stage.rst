@@ -5,9 +5,11 @@ Design
 ------
 
 flow/eco.tcl repairs the routed database (6_2_route.odb) on extracted parasitics and writes
-6_3_eco.odb. It works in rounds, two by default (``ECO_ROUNDS`` sets another count). A round took 104 minutes on
+6_3_eco.odb. It works in rounds, three by default (``ECO_ROUNDS`` sets another count). A round took 104 minutes on
 full_10 and 140 on full_11 at six threads, and full_11's single round left nine slew pins, so the default
-became two rounds before the first run from a clean checkout. Each round writes 6_3_eco_round<N>.odb. The
+became two rounds before the first run from a clean checkout. full_14's second round left one register
+1.2 ps short of setup (below), so the default became three. Each round writes 6_3_eco_round<N>.odb, and
+``ECO_RESUME=N`` starts a stage from round N's database at round N + 1, after measuring it again. The
 stage runs at twelve threads from that run on (six before), as detailed routing does, since nothing else
 runs beside it in make signoff. Every round is measured the way sign-off measures a layout, and the stage stops as soon as a measurement is clean.
 
@@ -470,6 +472,49 @@ extracted capacitance had grown from 24 fF; why that net's wire changed in a rou
 nothing was not found. A first try of the committed hold step overwrote the round's snapshot with a
 number, so that every net counted as changed (100,395) and lost its wires; the stage now stops a round
 that would route more than 10,000 nets.
+
+full_14: the capacitance of two SRAM outputs and a third round
+----------------------------------------------------------------
+
+Commit ``c79a07c`` made the measurement count a pin that OpenSTA's ranked limit list shows violated
+when its violators' list leaves it out. On full_14 (``make signoff`` from a clean checkout at
+``3567809``, detailed route equal to full_13's) round 0 therefore found 10 capacitance misses where
+full_13 had found 8, and step 3 gave 12 drivers a buffer where it had given 10. The two new ones are
+the SRAM data outputs ``u_core.u_coef_ram1.u_sram/A_DOUT[63]`` and
+``u_core.u_capture_ram1.u_sram/A_DOUT[18]``, which in the final database drive only an sg13g2_buf_8
+each (eco_wire_823284 and eco_wire_323279; the resizer appends its own count to the given name)::
+
+   eco: round 0 setup -0.158 ns hold -0.415 ns slew misses 8 cap misses 10 antenna nets 3 drc - open nets 0 (1 min)
+   eco: 12 long wires given a driver buffer
+   eco: round 1 setup -0.098 ns hold 0.021 ns slew misses 0 cap misses 0 antenna nets 0 drc 0 open nets 0 (35 min)
+   eco: 6 of 10 setup misses given a later clock, limit 3.229 ns, latest clock pin 3.249 ns
+   eco: round 2 setup -0.001 ns hold 0.021 ns slew misses 0 cap misses 0 antenna nets 0 drc 0 open nets 0 (15 min)
+   eco: stopped after 2 rounds with misses left
+
+The one miss after round 2 was ``u_core.u_estimator.state[3]`` to ``u_core.u_estimator.scaled[20]``
+at -0.001206 ns, which the sizing of round 2 had left. The sign-off command, run on that layout,
+read exactly the same figure and failed slack alone among the 21 checks that finished before the run
+was stopped in drc::
+
+   FAIL  slack        38 of 39 items passed, 142 s
+           fail setup/func/slow_1p08V_125C: -0.001206 ns (at least 0), u_core.u_estimator.state[3]$_DFFE_PN0P_/Q to u_core.u_estimator.scaled[20]$_DFFE_PP_/D; 1 of 20868 endpoints miss, by 0.001206 ns in all
+
+Commit ``da39048`` made three rounds the default and added ``ECO_RESUME``. The third round was run
+from round 2's database of the same build (``ECO_RESUME=2``, 21 minutes with the new measurement of
+round 2). Its useful-skew step gave the register a later clock, and 6 nets were routed again. The
+extraction then found both clock trunk nets ``clk_trunk_1_net`` and ``clk_trunk_3_net`` in pieces, as
+on full_10, and the stage routed them again::
+
+   eco: resumed after round 2 from build/foggia/6_3_eco_round2.odb
+   eco: round 0 setup -0.001 ns hold 0.021 ns slew misses 0 cap misses 0 antenna nets 0 drc - open nets 0 (1 min)
+   eco: 1 of 1 setup misses given a later clock, limit 3.230 ns, latest clock pin 3.250 ns
+   eco: round 3, 6 nets changed, 0 of them still had wires
+   eco: 2 nets in pieces routed again: clk_trunk_1_net clk_trunk_3_net
+   eco: round 3 setup 0.001 ns hold 0.022 ns slew misses 0 cap misses 0 antenna nets 0 drc 0 open nets 0 (17 min)
+
+A resumed round starts from the same database and the same measurement as the uninterrupted stage's
+third round would, but the cell names that the resizer numbers differ, since its count starts again
+in a new session. A stage of three rounds in one session from ``da39048`` on has not been run.
 
 Not checked
 -----------

@@ -50,6 +50,99 @@ them. Setup and recovery are kept apart by the check of each endpoint. A reset t
 asynchronous pin through a ``set_max_delay`` falls in OpenSTA's path delay group, and is counted as
 recovery here.
 
+full_14
+-------
+
+The signed-off layout of release 1.1, full_14, was reported from build/foggia/6_final.odb (sha256
+1fbca3af29c9d46b) with its sign-off run build/signoff/foggia (verdict PASS, runs/full14_signoff.rst),
+in a checkout of ``c6b4f97`` with the run records being written (``c6b4f97+``), with
+``make -j3 reports`` beside the release run. SUMMARY.txt holds 130 figures. The workload's power is
+52.03 mW, so the drops and currents are those at 65.04 mW.
+
+ir_drop.txt::
+
+   rail   drop_mv  drop_pct verdict     pins  worst pin
+   VDD       3.17     0.264 PASS      189120  FILLER_336_2011/VDD Metal1 (1318.08, 1621.62)
+   VSS       3.03     0.252 PASS      189112  FILLER_377_2889/VSS Metal1 (1737.84, 1776.60)
+
+current_density.txt gives the same worst element of every class as on full_13, at the same share
+(10.8% for a TopVia2 cut of a VSS pad connection, 28.3% for a Metal1 rail), except cell pins at
+70.6% (an estimate at the minimum width). The twelve pad currents equal full_13's to 0.01 mA (VDD
+45.333 mA and VSS 45.334 mA in all).
+
+timing_func_slow.txt::
+
+   check       worst_ns     tns_ns   failing  worst endpoint
+   setup          0.001      0.000         0  u_core.u_estimator.scaled[3]$_DFFE_PP_/D
+   hold           0.104      0.000         0  u_core.u_coef_ram2.u_sram/A_DIN[3]
+   recovery       6.065      0.000         0  u_core.g_axis[1].u_gate_drive.elapsed[4]$_DFFE_PN0P_/RESET_B
+   removal        1.242      0.000         0  u_core.g_axis[1].u_gate_drive.u_trip_sync.stage1$_DFF_PN1_/RESET_B
+
+   check             failing      limit      value      slack  worst pin
+   max_slew                0     0.5952     0.4617     0.1335  u_core.u_capture_ram2.u_sram/A_DIN[9]
+   max_capacitance         0     0.0640     0.0636     0.0004  u_core.u_capture_ram3.u_sram/A_DOUT[24]
+   max_fanout              0          8          8          0  _152013_/Y
+
+The capacitance row now counts OpenSTA's ranked list as well as its violators' list (commit
+``c79a07c``), and no pin is over in either: the two SRAM outputs of full_13 drive a buffer each, and
+the nearest pin to its limit is ``A_DOUT[24]`` of u_capture_ram3, 0.4 fF under 64 fF at slow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+     - Recovery (ns)
+     - Removal (ns)
+     - Port setup / hold (ns)
+     - Slew, capacitance, fanout failing
+   * - func, slow
+     - 0.001
+     - 0.104
+     - 6.065
+     - 1.242
+     - 1.736 / 0.740
+     - 0, 0, 0
+   * - func, typ
+     - 3.695
+     - 0.089
+     - 7.432
+     - 0.739
+     - 5.576 / 0.256
+     - 0, 0, 0
+   * - func, fast
+     - 5.783
+     - 0.022
+     - 8.184
+     - 0.469
+     - 7.614 / 0.023
+     - 0, 0, 0
+   * - shift, slow
+     - 5.536
+     - 0.037
+     - 5.937
+     - none
+     - 5.575 / 0.037
+     - 0, 0, 0
+   * - shift, typ
+     - 7.216
+     - 0.089
+     - 7.475
+     - none
+     - 7.216 / 0.326
+     - 0, 0, 0
+   * - shift, fast
+     - 8.179
+     - 0.022
+     - 8.338
+     - none
+     - 8.179 / 0.067
+     - 0, 0, 0
+
+Setup and hold of every mode and corner agree with the sign-off run's slack figures to the
+picosecond.
+
 full_13
 -------
 
@@ -158,8 +251,7 @@ picosecond. The capacitance row shows a negative slack with 0 failing: OpenSTA's
 ``A_DOUT[63]`` of u_coef_ram1 0.0649 pF against 0.064 pF at slow (and ``A_DOUT[18]`` of u_capture_ram1
 0.06 fF over), while its violators' list, from which the report counted failing pins, leaves both
 out. Sign-off's electrical check passed with 0 pins over. Since commit ``c79a07c`` the report counts
-such pins as failing; it has not been run again on full_13. The two pins are an open item in
-``signoff/pending`` (sram-dout-capacitance).
+such pins as failing; it has not been run again on full_13. full_14 buffers both pins (above).
 
 full_11
 -------

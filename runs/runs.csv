@@ -77,3 +77,11 @@ full_13_eco_861fdb7_r1,full_13 ECO round 1 of the stage of 861fdb7 (42 of 49 set
 full_13_eco_861fdb7,full_13 ECO stage of 861fdb7: round 2 (7 of 12 setup misses given a later clock; 103 nets changed; 17 min); clean in its own measurement (func and shift; slow and fast),ECO stage (two rounds; setup; hold; slew; capacitance; antennas; routing met),0.001,0,0.030,,0,,76663,861fdb7
 full_13_final_checks,full_13 final database of make signoff (ECO of 861fdb7); signoff --only design;parasitics;slack;electrical;clocks and scripts/clock_tree.sh on its parasitics; scan flush; four-state,partial sign-off (5 passed) and the project's clock; scan and four-state checks passed,0.0014,,0.030,,,,76663,3993696
 full_13_release,full_13 release run of the sign-off command (--release; 12 threads; 2;204 s) on the make signoff build; views rebuilt at 40bbbf2 and read back 9 of 9,sign-off release (30 passed; SIGNOFF PASS),0.0014,0,0.030,0,0,1593695,76663,6387b7b
+full_14_place,make signoff from a clean checkout of 3567809 with an empty build folder on a new machine (synthesis 1.4 min; 76663 logic cells as frozen); placement 7 min,place with repair_timing (equal to full_13),-0.85,-9.68,-0.62,,,,76663,3567809
+full_14_cts,full_14 clock tree with repair (48 min),clock tree with repair (equal to full_13),-0.44,-20.45,0.04,,,,76663,3567809
+full_14_grt,full_14 global route (6 min),global route (equal to full_13),-0.76,-86.05,0.04,0,,,76663,3567809
+full_14_route,full_14 detailed route (12 threads; 80 min); extracted before the ECO round,detailed route (equal to full_13; 8 slew and 10 capacitance misses counting the ranked list; 3 antenna nets),-0.158,,-0.415,0,0,,76663,3567809
+full_14_eco_3567809,full_14 ECO stage of 3567809 (two rounds; 51 min; 12 long wires buffered incl. two SRAM data outputs); stopped after round 2 with one setup miss,ECO stage (hold; slew; capacitance incl. ranked list; antennas; routing met; setup -1.2 ps),-0.001,-0.001,0.021,,0,,76663,3567809
+full_14_signoff_2rounds,sign-off command on the two-round ECO layout of full_14 (make signoff of 3567809); stopped in drc once slack had failed,sign-off (20 checks passed; slack failed: u_core.u_estimator.scaled[20] -0.001206 ns),-0.0012,-0.0012,,,,,76663,3567809
+full_14_eco_r3,full_14 ECO round 3 resumed from round 2's database (ECO_RESUME=2; da39048; 21 min); 1 register given a later clock; 6 nets and both clock trunk nets routed again,ECO stage (three rounds; setup; hold; slew; capacitance; antennas; routing met),0.001,0,0.022,,0,,76663,da39048
+full_14_signoff,make signoff at da39048 from the final database of full_14 (ECO round 3 resumed); signoff --record (12 threads; 62 min) and the project's checks,sign-off (29 passed; SIGNOFF PASS) and scan flush; four-state; clock tree; power grid passed,0.0008,0,0.022,0,0,1593760,76663,da39048
