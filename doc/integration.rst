@@ -357,7 +357,7 @@ Each corner is a session of its own. It reads the corner's Liberty files and the
 * The 56 nets between a port and its pad have no parasitics, because the bond pad joins them without a routed wire.
 * The timing models hold no arcs for ``htx_clk``, ``mod_clk0`` and ``mod_clk1``. The model writer relates those outputs, which carry generated clocks, to themselves, and readers drop such groups (OpenSTA's Warning 1212); flow/views.tcl takes them out. The forwarded clocks are timed by the SDC files. The models are written in functional mode only.
 
-The views of record are those of full_13, the signed-off layout (database sha256 beginning f6c9b78f, views written at commit ``40bbbf2``; runs/handoff_views.rst). ``make views-check`` passed nine of nine checks in 173 s, and the read-back of the netlist and SPEF with the kit's Liberty gives sign-off's worst setup and hold slacks to 0.1 ps in func at slow, typical and fast and in shift at slow.
+The views of record are those of full_14, the signed-off layout of release 1.1 (database sha256 beginning 1fbca3af, views written by ``make signoff`` at commit ``da39048``; runs/handoff_views.rst). ``make views-check`` passed nine of nine checks in 210 s, and the read-back of the netlist and SPEF with the kit's Liberty gives sign-off's worst setup and hold slacks to 0.1 ps in func at slow, typical and fast and in shift at slow.
 
 Open items
 ----------
@@ -372,7 +372,7 @@ Sign-off has no open item; signoff/pending lists what the testbench does not cov
      - State
      - Source
    * - sign-off
-     - ``SIGNOFF PASS`` on full_14 from ``make signoff`` (29 passed), whose ECO stage ran its third round from the second round's database; the release run on it is not recorded at this commit; the project's checks pass
+     - ``SIGNOFF PASS`` on full_14 from ``make signoff`` (29 passed), whose ECO stage ran its third round from the second round's database; and again from the release run (``--release``, 30 passed with the record); the project's checks pass
      - README, runs/full14_signoff.rst
    * - setup and hold
      - met in both modes at every corner, port paths included; setup at slow in func holds 0.8 ps and hold at fast 22 ps, so the layout has no margin beyond the limits

@@ -76,9 +76,17 @@ last, 3,689 s after the start)::
 
 Its figures were written to runs/signoff.csv (commit ``c6b4f97``), and the release run
 ``signoff run signoff/foggia.toml --release -j 12 --out build/signoff/release`` judged the same build
-folder again, in a checkout of ``c6b4f97``::
+folder again, in a checkout of ``c6b4f97``, in 2,218 s::
 
-   (not recorded at this commit)
+   PASS  drc          3 of 3 items passed, 1495 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS foggia: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+report.json of the release run gives ``"verdict": "PASS"`` and ``"release": true``, with no check
+left out. Its figures are the recorded ones (setup 0.000782 ns, hold 0.021824 ns, power 52.032 mW,
+wire length 5.7225 m). ``make views-check`` on the hand-off folder then passed nine of nine in 210 s
+(runs/handoff_views.rst).
 
 Results
 -------

@@ -187,6 +187,29 @@ read-back now gives sign-off's worst slacks::
 Sign-off gave -0.69817 ns setup at slow and 0.004827 ns hold at fast on the same database
 (runs/full11_signoff.rst). The bad-input case below was not run again on these views.
 
+full_14
+-------
+
+The views of full_14, the layout of release 1.1, were made by ``make signoff`` at commit ``da39048``
+with the run records being edited (the manifest's header gives ``da39048+`` and the database sha256
+1fbca3af29c9d46b). ``make views-check`` read them back after the release run, in a checkout of
+``c6b4f97``, in 210 s::
+
+   PASS manifest: 12 files, checksums match
+   PASS lef: size 2526.000 2526.000 um, 60 pins, as the database (60 ports, die 2526.000 2526.000 um)
+   PASS supply netlist: 189180 instances, 60 ports, supply pins 378872 on 4 nets as in the database
+   PASS liberty: slow 60 pins, clock-to-output 7.7682 ns; typ 60 pins, clock-to-output 4.7023 ns; fast 60 pins, clock-to-output 3.1621 ns
+   PASS timing func slow: setup 0.0008 ns (reference 0.0008), hold 0.1041 ns (reference 0.1041), 56 port nets unannotated
+   PASS timing func typ: setup 3.6948 ns (reference 3.6948), hold 0.0895 ns (reference 0.0895), 56 port nets unannotated
+   PASS timing func fast: setup 5.7834 ns (reference 5.7834), hold 0.0218 ns (reference 0.0218), 56 port nets unannotated
+   PASS timing shift slow: setup 5.5364 ns (reference 5.5364), hold 0.0375 ns (reference 0.0375), 56 port nets unannotated
+   PASS gds: top cell foggia, 2526.000 x 2526.000 um, 57 layers, 281 cells, every port labelled
+   views-check: 9 passed, 0 failed
+
+Sign-off gave setup 0.000782 ns at slow in func, hold 0.10415 ns at slow and 0.021828 ns at fast in
+func, and 0.037451 ns in shift at slow (runs/full14_signoff.rst); the read-back agrees to the tenth
+of a picosecond. The bad-input case below was not run again on these views.
+
 full_13
 -------
 

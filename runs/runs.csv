@@ -85,3 +85,4 @@ full_14_eco_3567809,full_14 ECO stage of 3567809 (two rounds; 51 min; 12 long wi
 full_14_signoff_2rounds,sign-off command on the two-round ECO layout of full_14 (make signoff of 3567809); stopped in drc once slack had failed,sign-off (20 checks passed; slack failed: u_core.u_estimator.scaled[20] -0.001206 ns),-0.0012,-0.0012,,,,,76663,3567809
 full_14_eco_r3,full_14 ECO round 3 resumed from round 2's database (ECO_RESUME=2; da39048; 21 min); 1 register given a later clock; 6 nets and both clock trunk nets routed again,ECO stage (three rounds; setup; hold; slew; capacitance; antennas; routing met),0.001,0,0.022,,0,,76663,da39048
 full_14_signoff,make signoff at da39048 from the final database of full_14 (ECO round 3 resumed); signoff --record (12 threads; 62 min) and the project's checks,sign-off (29 passed; SIGNOFF PASS) and scan flush; four-state; clock tree; power grid passed,0.0008,0,0.022,0,0,1593760,76663,da39048
+full_14_release,full_14 release run of the sign-off command (--release; 12 threads; 2;218 s) on the make signoff build at c6b4f97; views of make signoff read back 9 of 9,sign-off release (30 passed; SIGNOFF PASS),0.0008,0,0.022,0,0,1593760,76663,c6b4f97

@@ -8,7 +8,7 @@ The picture is the routed and filled layout `full_14`, release 1.1, built by `ma
 
 ## Status
 
-**Release 1.1 is full_14, signed off.** `make signoff` from a clean checkout of `3567809` with an empty build folder built it from synthesis to the routed layout and ran the ECO stage's two rounds, which left one register 1.2 ps short of setup; the sign-off command failed that layout on slack alone. The ECO stage's third round was then run from the second round's database (`ECO_RESUME=2`, commit `da39048`, which also makes three rounds the default), and `make signoff` at `da39048` went on from the final database to GDS with seal ring and fill, the hand-off views and `SIGNOFF PASS foggia: 29 passed`; the project's checks that it runs afterwards (scan flush, four-state reset, clock insertion and skew, supply drop and current density) passed. The release run (`make release`: `signoff run --release` and the read-back of the hand-off views) on this build is not recorded at this commit. Run records: `runs/full14_signoff.rst`, `runs/eco_stage.rst`, `runs/reports_excerpt.rst`, `runs/handoff_views.rst`, `runs/clock_budget.rst`.
+**Release 1.1 is full_14, signed off.** `make signoff` from a clean checkout of `3567809` with an empty build folder built it from synthesis to the routed layout and ran the ECO stage's two rounds, which left one register 1.2 ps short of setup; the sign-off command failed that layout on slack alone. The ECO stage's third round was then run from the second round's database (`ECO_RESUME=2`, commit `da39048`, which also makes three rounds the default), and `make signoff` at `da39048` went on from the final database to GDS with seal ring and fill, the hand-off views and `SIGNOFF PASS foggia: 29 passed`; the project's checks that it runs afterwards (scan flush, four-state reset, clock insertion and skew, supply drop and current density) passed. The release run `signoff run signoff/foggia.toml --release` (commit `c6b4f97`, 2,218 s) on the same build gave `SIGNOFF PASS foggia: 30 passed`, with the figures within the record in `runs/signoff.csv` (21 of 21) and `"release": true` in its report, and `make views-check` passed nine of nine on the hand-off folder that `make signoff` wrote (manifest of database sha256 1fbca3af29c9d46b, commit `da39048+`). `make reports` passed (130 figures, commit `c6b4f97+`). Run records: `runs/full14_signoff.rst`, `runs/eco_stage.rst`, `runs/reports_excerpt.rst`, `runs/handoff_views.rst`, `runs/clock_budget.rst`.
 
 full_14 is the first layout whose ECO stage counts the pins that OpenSTA's ranked limit list shows over their limit, which gave the SRAM data outputs `u_core.u_coef_ram1.u_sram/A_DOUT[63]` and `u_core.u_capture_ram1.u_sram/A_DOUT[18]` a buffer each; on release 1.0 (full_13, `runs/full13_signoff.rst`) they were 0.86 fF and 0.06 fF over their 64 fF at slow.
 
