@@ -383,6 +383,7 @@ module foggia_core (
   reg_file u_reg_file (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .sample_count(sample_count),
     .cmd_rdata(cmd_rdata),
     .cmd_rempty(cmd_rempty),

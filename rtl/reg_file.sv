@@ -3,6 +3,7 @@ module reg_file
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic [10:0]        sample_count,
 
   // command FIFO read port
@@ -88,6 +89,7 @@ module reg_file
   endfunction
 
   logic        strobe;
+  logic        strobe_clk;
   state_t      state;
 
   // host-visible register values
@@ -113,6 +115,7 @@ module reg_file
 
   // references and watchdogs
   logic [3:0][71:0]  receive_buffer;
+  logic [3:0]        receive_load;
   logic [3:0]        receive_valid;
   logic [3:0][3:0]   watchdog_count;
   logic [3:0]        watchdog_expire;
@@ -157,6 +160,15 @@ module reg_file
       strobe <= (sample_count == 11'(SAMPLE_CYCLES - 2));
   end
 
+  // gates whose registers have an asynchronous reset also open while rst_n is low. A reset held from
+  // time zero has no falling edge in simulation, and only a clock edge then loads the reset values.
+  clock_gate u_strobe_gate (
+    .clk(clk),
+    .enable(strobe || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(strobe_clk)
+  );
+
   assign fault = tripped | references_lost;
   assign axis_enabled_now = axis_en_shadow;
   assign strobe_number = sample_number[7:0];
@@ -176,12 +188,19 @@ module reg_file
       command_valid <= 1'b0;
   end
 
+  logic command_clk;
+
+  clock_gate u_command_gate (
+    .clk(clk),
+    .enable(cmd_rpop),
+    .test_enable(test_enable),
+    .gated_clk(command_clk)
+  );
+
   // the address of a read sits in the low bits, that of a write above its data
-  always_ff @(posedge clk) begin
-    if (cmd_rpop) begin
-      command <= cmd_rdata;
-      address <= (cmd_rdata[79:76] == KIND_READ) ? cmd_rdata[15:0] : cmd_rdata[47:32];
-    end
+  always_ff @(posedge command_clk) begin
+    command <= cmd_rdata;
+    address <= (cmd_rdata[79:76] == KIND_READ) ? cmd_rdata[15:0] : cmd_rdata[47:32];
   end
 
   // command fields
@@ -233,6 +252,37 @@ module reg_file
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_axis_en <= 4'd0;
+      capture_arm <= 4'd0;
+      trip_clear <= 4'd0;
+    end else begin
+      capture_arm <= 4'd0;
+      trip_clear <= 4'd0;
+
+      // a fault clears AXIS_EN for as long as it lasts and wins against a write in the same cycle
+      if (register_write && address[4:0] == 5'h01)
+        ctrl_axis_en <= write_data[3:0] & ~fault;
+      else
+        ctrl_axis_en <= ctrl_axis_en & ~fault;
+
+      if (register_write && address[4:0] == 5'h03)
+        trip_clear <= write_data[3:0];
+
+      if (register_write && address[4:2] == 3'b100 && write_data[0])
+        capture_arm[address[1:0]] <= 1'b1;
+    end
+  end
+
+  logic written_clk;
+
+  clock_gate u_written_gate (
+    .clk(clk),
+    .enable(register_write || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(written_clk)
+  );
+
+  always_ff @(posedge written_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ctrl_est_en <= 4'd0;
       ctrl_publish_en <= 4'd0;
       ctrl_bank_sel <= 4'd0;
@@ -251,57 +301,41 @@ module reg_file
       bounds_written[4] <= 16'h0000;
       bounds_written[5] <= 16'hFFFF;
       capture_select <= '0;
-      capture_arm <= 4'd0;
-      trip_clear <= 4'd0;
     end else begin
-      capture_arm <= 4'd0;
-      trip_clear <= 4'd0;
-
-      // a fault clears AXIS_EN for as long as it lasts and wins against a write in the same cycle
-      if (register_write && address[4:0] == 5'h01)
-        ctrl_axis_en <= write_data[3:0] & ~fault;
-      else
-        ctrl_axis_en <= ctrl_axis_en & ~fault;
-
-      if (register_write) begin
-        case (address[4:0])
-          5'h01: begin
-            ctrl_est_en <= write_data[7:4];
-            ctrl_publish_en <= write_data[11:8];
-            ctrl_bank_sel <= write_data[15:12];
-          end
-          5'h03: trip_clear <= write_data[3:0];
-          5'h04: lambda_written <= write_data[15:0];
-          5'h05: deadtime_written <= write_data[7:0];
-          5'h06: watchdog_written <= write_data[3:0];
-          5'h07: begin
-            rls_m_written <= write_data[3:0];
-            rls_nu_written <= write_data[7:4];
-            rls_mb_written <= write_data[12:8];
-            rls_q0_written <= write_data[20:16];
-          end
-          5'h08: exc_floor_written <= write_data[15:0];
-          5'h09: bounds_written[0] <= write_data[15:0];
-          5'h0A: bounds_written[1] <= write_data[15:0];
-          5'h0B: bounds_written[2] <= write_data[15:0];
-          5'h0C: bounds_written[3] <= write_data[15:0];
-          5'h0D: bounds_written[4] <= write_data[15:0];
-          5'h0E: bounds_written[5] <= write_data[15:0];
-          5'h10, 5'h11, 5'h12, 5'h13: begin
-            // SELECT is taken only together with ARM
-            if (write_data[0]) begin
-              capture_select[address[1:0]] <= write_data[3:1];
-              capture_arm[address[1:0]] <= 1'b1;
-            end
-          end
-          default: ;
-        endcase
-      end
+      case (address[4:0])
+        5'h01: begin
+          ctrl_est_en <= write_data[7:4];
+          ctrl_publish_en <= write_data[11:8];
+          ctrl_bank_sel <= write_data[15:12];
+        end
+        5'h04: lambda_written <= write_data[15:0];
+        5'h05: deadtime_written <= write_data[7:0];
+        5'h06: watchdog_written <= write_data[3:0];
+        5'h07: begin
+          rls_m_written <= write_data[3:0];
+          rls_nu_written <= write_data[7:4];
+          rls_mb_written <= write_data[12:8];
+          rls_q0_written <= write_data[20:16];
+        end
+        5'h08: exc_floor_written <= write_data[15:0];
+        5'h09: bounds_written[0] <= write_data[15:0];
+        5'h0A: bounds_written[1] <= write_data[15:0];
+        5'h0B: bounds_written[2] <= write_data[15:0];
+        5'h0C: bounds_written[3] <= write_data[15:0];
+        5'h0D: bounds_written[4] <= write_data[15:0];
+        5'h0E: bounds_written[5] <= write_data[15:0];
+        5'h10, 5'h11, 5'h12, 5'h13: begin
+          // SELECT is taken only together with ARM
+          if (write_data[0])
+            capture_select[address[1:0]] <= write_data[3:1];
+        end
+        default: ;
+      endcase
     end
   end
 
   // shadow copies at the strobe
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
     if (!rst_n) begin
       est_en <= 4'd0;
       publish_en <= 4'd0;
@@ -318,7 +352,7 @@ module reg_file
       bounds[3] <= 16'hFFFF;
       bounds[4] <= 16'h0000;
       bounds[5] <= 16'hFFFF;
-    end else if (strobe) begin
+    end else begin
       est_en <= ctrl_est_en;
       publish_en <= ctrl_publish_en;
       lambda <= lambda_written;
@@ -343,10 +377,10 @@ module reg_file
     assign limit = (watchdog_written == 4'd0) ? 4'd1 : watchdog_written;
     assign watchdog_expire[a] = strobe & enable_copy[a] & ~receive_valid[a] & (count_next >= {1'b0, limit});
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge strobe_clk or negedge rst_n) begin
       if (!rst_n)
         watchdog_count[a] <= 4'd0;
-      else if (strobe) begin
+      else begin
         if (receive_valid[a] || !enable_copy[a])
           watchdog_count[a] <= 4'd0;
         else if (watchdog_count[a] != 4'hF)
@@ -358,16 +392,19 @@ module reg_file
   // strobe count
   // the carry into the upper half is registered, since the strobes are far apart.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_number <= 32'd0;
+    if (!rst_n)
       sample_carry <= 1'b0;
-    end else begin
+    else
       sample_carry <= (sample_number[15:0] == 16'hFFFF);
-      if (strobe) begin
-        sample_number[15:0] <= sample_number[15:0] + 1'b1;
-        if (sample_carry)
-          sample_number[31:16] <= sample_number[31:16] + 1'b1;
-      end
+  end
+
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
+    if (!rst_n)
+      sample_number <= 32'd0;
+    else begin
+      sample_number[15:0] <= sample_number[15:0] + 1'b1;
+      if (sample_carry)
+        sample_number[31:16] <= sample_number[31:16] + 1'b1;
     end
   end
 
@@ -412,14 +449,11 @@ module reg_file
   // reference buffers
   // A reference taken in the strobe cycle stays in the receive buffer for the next sample.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       receive_valid <= 4'd0;
-      reference <= '0;
-    end else begin
+    else begin
       for (int a = 0; a < AXES; a++) begin
-        if (strobe && receive_valid[a])
-          reference[a] <= receive_buffer[a];
-        if (execute && kind == KIND_REFERENCE && command_axis == 2'(a))
+        if (receive_load[a])
           receive_valid[a] <= 1'b1;
         else if (strobe)
           receive_valid[a] <= 1'b0;
@@ -427,20 +461,56 @@ module reg_file
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < AXES; a++) begin
-      if (execute && kind == KIND_REFERENCE && command_axis == 2'(a))
-        receive_buffer[a] <= command[71:0];
+  for (genvar a = 0; a < AXES; a++) begin : gen_reference
+    logic reference_clk;
+    logic receive_clk;
+
+    assign receive_load[a] = execute && kind == KIND_REFERENCE && command_axis == 2'(a);
+
+    clock_gate u_reference_gate (
+      .clk(clk),
+      .enable((strobe && receive_valid[a]) || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk(reference_clk)
+    );
+
+    clock_gate u_receive_gate (
+      .clk(clk),
+      .enable(receive_load[a]),
+      .test_enable(test_enable),
+      .gated_clk(receive_clk)
+    );
+
+    always_ff @(posedge reference_clk or negedge rst_n) begin
+      if (!rst_n)
+        reference[a] <= '0;
+      else
+        reference[a] <= receive_buffer[a];
     end
+
+    always_ff @(posedge receive_clk)
+      receive_buffer[a] <= command[71:0];
   end
 
   // link error counts
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic error_event;
+  logic error_clk;
+
+  assign error_event = execute && (kind == KIND_CRC_ERROR || kind == KIND_FORMAT_ERROR || kind == KIND_OVERRUN);
+
+  clock_gate u_error_gate (
+    .clk(clk),
+    .enable(error_event || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       crc_errors <= 8'd0;
       format_errors <= 8'd0;
       overruns <= 8'd0;
-    end else if (execute) begin
+    end else begin
       if (kind == KIND_CRC_ERROR)
         crc_errors <= saturating_add(crc_errors, event_count);
       if (kind == KIND_FORMAT_ERROR)
@@ -451,11 +521,22 @@ module reg_file
   end
 
   // coefficient write holding registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      write_hold <= '0;
-    else if (do_write && coef_window && !address[0])
-      write_hold[window_axis] <= write_data;
+  for (genvar a = 0; a < AXES; a++) begin : gen_write_hold
+    logic hold_clk;
+
+    clock_gate u_hold_gate (
+      .clk(clk),
+      .enable((do_write && coef_window && !address[0] && window_axis == 2'(a)) || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk(hold_clk)
+    );
+
+    always_ff @(posedge hold_clk or negedge rst_n) begin
+      if (!rst_n)
+        write_hold[a] <= '0;
+      else
+        write_hold[a] <= write_data;
+    end
   end
 
   // host SRAM transactions
@@ -514,16 +595,23 @@ module reg_file
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (execute) begin
-      host_axis <= window_axis;
-      host_addr <= address[8:1];
-      host_wdata <= {write_data, write_hold[window_axis]};
-      cap_axis <= window_axis;
-      cap_addr <= address[9:0];
-      response_address <= address;
-      response_half <= address[0];
-    end
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk(clk),
+    .enable(execute),
+    .test_enable(test_enable),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    host_axis <= window_axis;
+    host_addr <= address[8:1];
+    host_wdata <= {write_data, write_hold[window_axis]};
+    cap_axis <= window_axis;
+    cap_addr <= address[9:0];
+    response_address <= address;
+    response_half <= address[0];
   end
 
   // responses and status packets
@@ -566,10 +654,19 @@ module reg_file
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk(clk),
+    .enable(response_fire || status_pending),
+    .test_enable(test_enable),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (response_fire)
       rsp_wdata <= {1'b1, 7'd0, response_fields};
-    else if (status_pending)
+    else
       rsp_wdata <= {1'b0, 23'd0, sample_number[7:0], status_flags, error_total};
   end
 
