@@ -4,6 +4,7 @@ module cdc_fifo #(
 ) (
   input  logic             wclk,
   input  logic             wrst_n,
+  input  logic             test_enable,
   input  logic             wpush,
   input  logic [WIDTH-1:0] wdata,
   output logic             wfull,
@@ -30,7 +31,9 @@ module cdc_fifo #(
     return binary ^ (binary >> 1);
   endfunction
 
-  logic [WIDTH-1:0] memory [DEPTH];
+  // packed, since Yosys leaves an unpacked array as a memory and cannot map one whose entries have
+  // clocks of their own
+  logic [DEPTH-1:0][WIDTH-1:0] memory;
 
   // write side state
   logic [ADDR_W:0] write_gray;
@@ -105,9 +108,18 @@ module cdc_fifo #(
       write_gray <= binary_to_gray(write_binary + 1'b1);
   end
 
-  always_ff @(posedge wclk) begin
-    if (write_enable)
-      memory[write_binary[ADDR_W-1:0]] <= wdata;
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk(wclk),
+      .enable(write_enable && write_binary[ADDR_W-1:0] == ADDR_W'(i)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      memory[i] <= wdata;
   end
 
   // read side flush handshake

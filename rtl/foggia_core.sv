@@ -341,6 +341,7 @@ module foggia_core (
   ) u_cmd_fifo (
     .wclk(hclk),
     .wrst_n(hrst_n_sync),
+    .test_enable(test_enable),
     .wpush(cmd_wpush),
     .wdata(cmd_wdata),
     .wfull(cmd_wfull),
@@ -358,6 +359,7 @@ module foggia_core (
   ) u_rsp_fifo (
     .wclk(clk),
     .wrst_n(rst_n_core),
+    .test_enable(test_enable),
     .wpush(rsp_wpush),
     .wdata(rsp_wdata),
     .wfull(rsp_wfull),
