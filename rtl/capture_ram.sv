@@ -1,6 +1,7 @@
 module capture_ram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        req,
   input  logic        we,
   input  logic [9:0]  addr,
@@ -14,6 +15,10 @@ module capture_ram (
   logic [9:0]  address;
   logic [31:0] write_data;
   logic [31:0] macro_data;
+  logic        read_return;
+  logic        address_clk;
+  logic        write_data_clk;
+  logic        read_data_clk;
 
   // pin registers have no asynchronous reset, so a reset edge can never
   // move an address or data pin while a write is being captured
@@ -29,15 +34,46 @@ module capture_ram (
     end
   end
 
+  // a read's data is at A_DOUT after the edge that samples A_REN, and
+  // rdata takes it one edge later. read_return has no reset, so that a
+  // reset at the read edge cannot leave rdata behind the macro.
   always_ff @(posedge clk) begin
-    if (req)
-      address <= addr;
-    if (req && we)
-      write_data <= wdata;
+    read_return <= read_enable;
   end
 
-  // output register straight at the macro pins
-  always_ff @(posedge clk) begin
+  // clock gates, one per load condition
+  clock_gate u_address_gate (
+    .clk(clk),
+    .enable(req),
+    .test_enable(test_enable),
+    .gated_clk(address_clk)
+  );
+
+  clock_gate u_write_data_gate (
+    .clk(clk),
+    .enable(req && we),
+    .test_enable(test_enable),
+    .gated_clk(write_data_clk)
+  );
+
+  clock_gate u_read_data_gate (
+    .clk(clk),
+    .enable(read_return),
+    .test_enable(test_enable),
+    .gated_clk(read_data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    address <= addr;
+  end
+
+  always_ff @(posedge write_data_clk) begin
+    write_data <= wdata;
+  end
+
+  // output register straight at the macro pins; the macro holds A_DOUT
+  // between reads, so rdata loads only after one
+  always_ff @(posedge read_data_clk) begin
     rdata <= macro_data;
   end
 

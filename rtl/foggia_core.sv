@@ -472,6 +472,7 @@ module foggia_core (
   coef_ram u_coef_ram0 (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .req(coef_req[0]),
     .we(coef_we[0]),
     .addr(coef_addr[0]),
@@ -482,6 +483,7 @@ module foggia_core (
   coef_ram u_coef_ram1 (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .req(coef_req[1]),
     .we(coef_we[1]),
     .addr(coef_addr[1]),
@@ -492,6 +494,7 @@ module foggia_core (
   coef_ram u_coef_ram2 (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .req(coef_req[2]),
     .we(coef_we[2]),
     .addr(coef_addr[2]),
@@ -502,6 +505,7 @@ module foggia_core (
   coef_ram u_coef_ram3 (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .req(coef_req[3]),
     .we(coef_we[3]),
     .addr(coef_addr[3]),
@@ -571,6 +575,7 @@ module foggia_core (
   capture_ram u_capture_ram0 (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .req(capture_req[0]),
     .we(capture_we[0]),
     .addr(capture_addr[0]),
@@ -581,6 +586,7 @@ module foggia_core (
   capture_ram u_capture_ram1 (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .req(capture_req[1]),
     .we(capture_we[1]),
     .addr(capture_addr[1]),
@@ -591,6 +597,7 @@ module foggia_core (
   capture_ram u_capture_ram2 (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .req(capture_req[2]),
     .we(capture_we[2]),
     .addr(capture_addr[2]),
@@ -601,6 +608,7 @@ module foggia_core (
   capture_ram u_capture_ram3 (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .req(capture_req[3]),
     .we(capture_we[3]),
     .addr(capture_addr[3]),
