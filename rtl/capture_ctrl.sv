@@ -47,10 +47,10 @@ module capture_ctrl #(
   logic        write;
   logic [15:0] excitation;
 
-  // registers below change only on an arm or while busy
+  // registers below change only on an arm, or on a strobe or a write while busy
   clock_gate u_clock_gate (
     .clk(clk),
-    .enable(arm || busy),
+    .enable(arm || (busy && (strobe || write))),
     .test_enable(test_enable),
     .gated_clk(gated_clk)
   );
