@@ -558,6 +558,7 @@ module foggia_core (
     gate_drive u_gate_drive (
       .clk(clk),
       .rst_n(rst_n_gate),
+      .test_enable(test_enable),
       .even_edge(even_edge),
       .axis_enabled(axis_enabled_now[a]),
       .decision_load(decision_load[a]),
