@@ -475,6 +475,7 @@ module foggia_core (
   coef_ram u_coef_ram0 (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .req(coef_req[0]),
     .we(coef_we[0]),
     .addr(coef_addr[0]),
@@ -485,6 +486,7 @@ module foggia_core (
   coef_ram u_coef_ram1 (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .req(coef_req[1]),
     .we(coef_we[1]),
     .addr(coef_addr[1]),
@@ -495,6 +497,7 @@ module foggia_core (
   coef_ram u_coef_ram2 (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .req(coef_req[2]),
     .we(coef_we[2]),
     .addr(coef_addr[2]),
@@ -505,6 +508,7 @@ module foggia_core (
   coef_ram u_coef_ram3 (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .req(coef_req[3]),
     .we(coef_we[3]),
     .addr(coef_addr[3]),
@@ -557,6 +561,7 @@ module foggia_core (
     gate_drive u_gate_drive (
       .clk(clk),
       .rst_n(rst_n_gate),
+      .test_enable(test_enable),
       .even_edge(even_edge),
       .axis_enabled(axis_enabled_now[a]),
       .decision_load(decision_load[a]),
@@ -574,6 +579,7 @@ module foggia_core (
   capture_ram u_capture_ram0 (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .req(capture_req[0]),
     .we(capture_we[0]),
     .addr(capture_addr[0]),
@@ -584,6 +590,7 @@ module foggia_core (
   capture_ram u_capture_ram1 (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .req(capture_req[1]),
     .we(capture_we[1]),
     .addr(capture_addr[1]),
@@ -594,6 +601,7 @@ module foggia_core (
   capture_ram u_capture_ram2 (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .req(capture_req[2]),
     .we(capture_we[2]),
     .addr(capture_addr[2]),
@@ -604,6 +612,7 @@ module foggia_core (
   capture_ram u_capture_ram3 (
     .clk(clk),
     .rst_n(rst_n_core),
+    .test_enable(test_enable),
     .req(capture_req[3]),
     .we(capture_we[3]),
     .addr(capture_addr[3]),
