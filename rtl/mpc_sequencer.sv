@@ -39,6 +39,7 @@ module mpc_sequencer import foggia_pkg::*; (
   logic       next_active;
   logic [4:0] next_slot;
   logic [1:0] next_axis;
+  logic       control_clk;
 
   always_comb begin
     next_active = active;
@@ -60,7 +61,7 @@ module mpc_sequencer import foggia_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       slot <= '0;
@@ -147,7 +148,7 @@ module mpc_sequencer import foggia_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       issuing <= 1'b0;
       issue_count <= '0;
@@ -168,7 +169,17 @@ module mpc_sequencer import foggia_pkg::*; (
   logic [DEPTH:1][3:0]  stage_count;
   logic [DEPTH:1][1:0]  stage_axis;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // control clock, open from the start count until the pipeline drains.
+  // Once stage_valid is clear every stage holds the idle issue count and
+  // axis, so the closed pipes keep the values they would shift in.
+  clock_gate u_control_gate (
+    .clk(clk),
+    .enable(next_active || active || issuing || stage_valid != '0),
+    .test_enable(test_enable),
+    .gated_clk(control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
       stage_first <= '0;
@@ -188,7 +199,7 @@ module mpc_sequencer import foggia_pkg::*; (
   logic lane_enable;
   logic lane_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n)
       lane_enable <= 1'b0;
     else
