@@ -385,7 +385,7 @@ The units add up to 81,710 logic cells (1,143,797 um2) and 10,043 flops, which i
 Clock gating
 ------------
 
-Registers that load together share one clock gate (the kit cell with test enable, behind the ``clock_gate`` wrapper), so that their enable multiplexers are removed and their clock stops while they hold. Gated groups are the lanes with their feed registers, the two argmin stages, the predictor's registers and tables, the estimator and coefficient update, the capture controllers, the decimators' integrators and comb, and each axis's state history. Every gate takes the root clock, and no gate stands behind another. In test mode and during scan shift every gate is held open.
+Registers that load together share one clock gate (the kit cell with test enable, behind the ``clock_gate`` wrapper), so that their enable multiplexers are removed and their clock stops while they hold. Gated groups are the lanes with their feed registers, the sequencer's slot, issue and pipeline control, the two argmin stages, the predictor's registers and tables, the estimator and coefficient update, the capture controllers, the decimators' integrators and comb, each axis's state history and its gate drive's gate register and dead-time counters, and in each SRAM wrapper the address, the write data and the read data, each on its own gate. The read data gate opens only at the edge after a read, since the macro holds ``A_DOUT`` between reads. Every gate takes the root clock, and no gate stands behind another. In test mode and during scan shift every gate is held open.
 
 RTL freeze
 ----------
