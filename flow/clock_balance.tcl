@@ -100,21 +100,28 @@ proc branch_lead {input} {
   return [expr {[[[$input getInst] getMaster] isBlock] ? $::sram_lead : 0.0}]
 }
 
-proc balance_branches {leaves trunk_end tolerance tag} {
+# the first pass sets the target, and later passes fill up to that same target. A branch whose chain came
+# out longer than its steps would otherwise become the new latest, and every later pass would pad all the
+# others to it. Each pass fills half the tolerance short of the target for the same reason.
+proc balance_branches {leaves trunk_end tolerance tag {target ""}} {
   sta::worst_slack_cmd max
   set means [branch_arrivals $leaves $trunk_end]
   set latest [tcl::mathfunc::max {*}[dict values $means]]
+  if {$target eq ""} {
+    set target $latest
+  }
   set inserted 0
   set index 0
   dict for {input mean} $means {
-    set deficit [expr {$latest - $mean - [branch_lead $input]}]
+    set deficit [expr {$target - $mean - [branch_lead $input]}]
     if {$deficit > $tolerance} {
-      incr inserted [insert_delay $input $deficit ${tag}_$index]
+      incr inserted [insert_delay $input [expr {$deficit - $tolerance / 2}] ${tag}_$index]
     }
     incr index
   }
-  puts [format "clock balance %s: %d branches, latest mean %.3f ns, earliest %.3f ns, %d delay cells" \
-    $tag [dict size $means] $latest [tcl::mathfunc::min {*}[dict values $means]] $inserted]
+  puts [format "clock balance %s: %d branches, target %.3f ns, latest mean %.3f ns, earliest %.3f ns, %d delay cells" \
+    $tag [dict size $means] $target $latest [tcl::mathfunc::min {*}[dict values $means]] $inserted]
+  return $target
 }
 
 # register and SRAM clock pins below a net, through buffers, delay cells and gates

@@ -232,10 +232,15 @@ detailed_placement
 
 # tree
 # every kit cell has a fanout limit of 8, which binds the clock too, so leaves are clustered by eight.
+# Left to choose, the tree builder took sg13g2_buf_16 for every level, and those buffers took 17 mW of the
+# workload's 48 mW at the clock-tree stage (runs/power_breakdown.rst). A leaf drives eight clock pins
+# within 60 um, so buf_4 serves there and buf_8 above it.
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
@@ -246,15 +251,40 @@ clock_tree_synthesis \
 global_connect
 detailed_placement
 
+# buffers below the clock gates
+# the tree builder sizes them as it sizes the free tree, but they switch only while their gate is open and
+# each drives at most eight clock pins within a gate copy's span, so the small clock buffer serves
+set gated_master [[ord::get_db] findMaster sg13g2_buf_4]
+set resized 0
+foreach gate [$block getInsts] {
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL"} continue
+  set nets [list [$output getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {![$pin isInputSignal] || ![string match clkbuf* [$inst getName]]} continue
+      $inst swapMaster $gated_master
+      incr resized
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+puts "gated tree buffers resized: $resized"
+
 # branches
 source flow/clock_balance.tcl
 set hclk_net [pad_net hclk]
 estimate_parasitics -placement
 lift_branches [tree_leaves $driven] $driven 0.08
+set clk_target ""
+set hclk_target ""
 for {set pass 1} {$pass <= 2} {incr pass} {
   estimate_parasitics -placement
-  balance_branches [tree_leaves $driven] $driven 0.08 clk_$pass
-  balance_branches [tree_leaves $hclk_net] $hclk_net 0.08 hclk_$pass
+  set clk_target [balance_branches [tree_leaves $driven] $driven 0.08 clk_$pass $clk_target]
+  set hclk_target [balance_branches [tree_leaves $hclk_net] $hclk_net 0.08 hclk_$pass $hclk_target]
   detailed_placement
 }
 estimate_parasitics -placement

@@ -51,7 +51,7 @@ module gate_drive (
 
   clock_gate u_count_gate (
     .clk(clk),
-    .enable(decision_load || (even_edge && (!run || !settled))),
+    .enable(decision_load || (even_edge && (!run || !settled)) || !rst_n),
     .test_enable(test_enable),
     .gated_clk(count_clk)
   );

@@ -174,7 +174,7 @@ module mpc_sequencer import foggia_pkg::*; (
   // axis, so the closed pipes keep the values they would shift in.
   clock_gate u_control_gate (
     .clk(clk),
-    .enable(next_active || active || issuing || stage_valid != '0),
+    .enable(next_active || active || issuing || stage_valid != '0 || !rst_n),
     .test_enable(test_enable),
     .gated_clk(control_clk)
   );
