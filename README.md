@@ -14,6 +14,8 @@ full_14 is the first layout whose ECO stage counts the pins that OpenSTA's ranke
 
 The RTL was frozen at commit `c952505` with the outline: a die of 2,526 x 2,526 um (6,380,676 um2, a locked goal) around a core of 1,824.00 x 1,825.74 um. The coefficient SRAMs stand in two rows along the north and south core edges with their pin edges facing the logic, and the capture SRAMs in one column on the east edge (`runs/floorplan_trial.rst`).
 
+**Release 1.2 (lower workload power) is open.** The power breakdown (runs/power_breakdown.rst, estimates at the clock-tree stage) showed 92% of full_14's core power in the clock network. The RTL now gates 59 more register groups on their existing load conditions and the clock tree uses smaller buffers, which the same estimate puts at 14.1 mW of core power against 39.8 mW. This layout has not been routed or signed off, and a clean `make signoff` of the release 1.1 commit had reached detailed routing, repeating full_14 through global route, when this commit landed; both are listed in `signoff/pending`. Release 1.1 stays the release and is rebuilt by `make signoff` from a clean checkout of commit `c6b4f97`.
+
 Open and weak points (also in `signoff/pending` and doc/integration.rst, Open items):
 
 * Margins are thin: setup at slow in func 0.8 ps, hold at fast 22 ps. The ECO stage stops at the first clean measurement and builds no margin beyond zero.
