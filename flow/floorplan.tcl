@@ -69,8 +69,19 @@ set host_width_min 100.0
 set capture_stack [expr {2 * (2 * $capture_height + $capture_channel) + 2 * $macro_halo + $capture_gap_min}]
 set north_row [expr {$coef_width + $capture_width + 2 * $macro_halo + $host_width_min}]
 set core_side [expr {max(sqrt($cell_area / $target_utilization + $macro_area), $capture_stack, $north_row)}]
-set core_width [expr {ceil($core_side / $site_width) * $site_width}]
-set core_height [expr {ceil($core_side / $row_height) * $row_height}]
+
+# the outline was fixed with the RTL freeze at the core that full_14's netlist needed at 52%: 3,800 sites
+# by 483 rows, 1,824.00 x 1,825.74 um, in a die of 2,526 um. A later netlist keeps it: a smaller one
+# (release 1.2's clock gates take out the enable multiplexers) runs at a lower utilization, and one that
+# needs more than the frozen core stops here, since the die is a goal of the specification.
+set frozen_sites 3800
+set frozen_rows 483
+set core_width [expr {$frozen_sites * $site_width}]
+set core_height [expr {$frozen_rows * $row_height}]
+if {$core_side > $core_width + 1e-6 || $core_side > $core_height + 1e-6} {
+  error [format "floorplan: the netlist needs a core side of %.2f um, more than the frozen core of %.2f x %.2f um" \
+    $core_side $core_width $core_height]
+}
 
 # die size
 # at most twenty pads a side, 80 um wide each, with a filler wherever two supply pads would abut, set the die
