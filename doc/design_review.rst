@@ -159,6 +159,31 @@ The first sign-off of a routed layout traced its worst slew, capacitance and clo
      - Both floorplans go to detailed route, extraction and repair before they are compared.
      - The comparison of F1, made on detailed routes with extracted parasitics; with the fitted parasitics the global route ranked the two floorplans as the detailed routes did.
 
+Clock gating for release 1.2
+----------------------------
+
+The clock gating of release 1.2 (the gated groups of the specification's clock gating section, with the SRAM wrappers' address, write data and read data gates) was reviewed from the specification and the change alone. The SRAM access order did not change: chip select was already high only for a read or a write. The findings are listed in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - With ``test_mode`` or ``scan_en`` high, every gate is held open, so in a capture cycle of a test pattern a gated register loads its data input where the enable multiplexer it replaced held its value. The function in test mode is therefore not the function of release 1.1.
+     - minor
+     - None in the design: the gates are open in test mode by intent, so that shifting and capture never depend on a functional enable, and the specification's clock gating section says so. A pattern generator works from the netlist with the gates open. Functional mode is unchanged, since both test pins are low there.
+     - Equivalence of the gated netlist with the RTL holds ``scan_en`` and ``test_mode`` low (the sign-off command's [[inserted]] entry). The scan flush of ``make signoff-checks`` shifts every chain through the open gates; on the 1.2 layout it is *open* until that layout is routed. Mutant 12 of the sign-off command's mutant run (one gate's test enable stuck low) shows at no pad for the same reason and is listed in ``signoff/pending``.
+   * - G2
+     - A simulator that sees ``rst_n`` low from time zero, with no falling edge, applies an asynchronous reset only at a clock edge. Registers behind a gate whose enable does not include the reset then stay at X until the gate first opens, since they get no edge. The gate drive's count gate and the sequencer's control gate had no reset term.
+     - serious
+     - Both enables are ORed with ``!rst_n``, as the register file's gates already were, so that every gated register loads its reset value while the reset is low.
+     - The four-state reset check (``make four-state``, in CI) simulates the synthesized netlist with every flop at X at the start and passes on the gated netlist: every output known from the first sample or before the reset is released.
+
 Changes to the plan
 -------------------
 

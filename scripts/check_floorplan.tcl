@@ -67,7 +67,10 @@ set site_width [$site getWidth]
 set row_height [$site getHeight]
 
 # utilization at the floorplan
-# standard cells, scan flops included, over the core less the macros: 52% with a point either way.
+# standard cells, scan flops included, over the core less the macros. The outline was fixed with the RTL
+# freeze at the core that full_14's netlist needed at 52%: 1,824.00 x 1,825.74 um. The core is that one,
+# and the netlist fills it to at most 53%; a smaller netlist (release 1.2's, without the enable
+# multiplexers that its clock gates replace) runs at less.
 set floorplan [[load $floorplan_db] getBlock]
 set cell_area 0.0
 set macro_area 0.0
@@ -83,8 +86,13 @@ foreach inst [$floorplan getInsts] {
 set core_area [expr {[microns [expr {$core_x1 - $core_x0}]] * [microns [expr {$core_y1 - $core_y0}]]}]
 set utilization [expr {100 * $cell_area / ($core_area - $macro_area)}]
 set problems {}
-if {abs($utilization - 52.0) > 1.0} {
-  lappend problems [format "%.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2)" $utilization $cell_area $core_area $macro_area]
+set core_width [microns [expr {$core_x1 - $core_x0}]]
+set core_height [microns [expr {$core_y1 - $core_y0}]]
+if {abs($core_width - 1824.00) > 0.001 || abs($core_height - 1825.74) > 0.001} {
+  lappend problems [format "the core is %.2f x %.2f um, not the frozen 1824.00 x 1825.74 um" $core_width $core_height]
+}
+if {$utilization > 53.0} {
+  lappend problems [format "%.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2), more than 53%%" $utilization $cell_area $core_area $macro_area]
 }
 if {[box [$floorplan getCoreArea]] ne $core} {
   lappend problems "the placed core differs from the floorplan's"
