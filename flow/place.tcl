@@ -34,8 +34,13 @@ global_placement -density 0.55
 # coefficient SRAM pin registers
 # left to the placer, the read registers went towards their loads, and their wires crossed other SRAMs or
 # left long nets on the SRAMs' weak outputs. Every cell of a coefficient SRAM wrapper moves in front of
-# the SRAM's pin edge, at its own x: into the middle of the channel where two SRAMs face each other, or
-# into a band just outside the halo where the SRAM faces the open logic. Legalization spreads them.
+# the SRAM's pin edge: into the middle of the channel where two SRAMs face each other, or into a band
+# just outside the halo where the SRAM faces the open logic. A cell on a net of two or three pins with an
+# SRAM pin goes to that pin's x, and any other cell keeps its own x, within the SRAM's extent.
+# Legalization spreads them. Clamped at their own x, as up to full_14, about 60 cells of the two eastern
+# SRAMs stood at the west end of their SRAM, at the mouth of the row's gap that the south and north
+# pads' wires pass: legalized, the bins there were 80 to 95% full against about 55% elsewhere in the
+# band, and the detailed router's last violations of the baseline ECO round lay there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {20 * $dbu}]
@@ -62,15 +67,31 @@ foreach sram $srams {
     set middle [expr {$facing_up ? $edge + $halo + $band / 2 : $edge - $halo - $band / 2}]
   }
   set prefix [string range [$sram getName] 0 [string last . [$sram getName]]]
+  array unset pin_x
+  foreach pin [$sram getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [[$pin getMTerm] getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 3} continue
+    set pin_box [$pin getBBox]
+    set pin_x([$net getId]) [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  }
   set moved 0
+  set at_pin 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [string first $prefix [$inst getName]] != 0} continue
     lassign [$inst getLocation] x y
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [info exists pin_x([$net getId])]} {
+        set x $pin_x([$net getId])
+        incr at_pin
+        break
+      }
+    }
     set x [expr {max([$box xMin] + 5 * $dbu, min($x, [$box xMax] - 20 * $dbu))}]
     $inst setLocation $x $middle
     incr moved
   }
-  puts "placement: $moved cells of [string trimright $prefix .] moved before the pin edge at y [expr {$middle / $dbu}]"
+  puts "placement: $moved cells of [string trimright $prefix .] moved before the pin edge at y [expr {$middle / $dbu}], $at_pin of them to their SRAM pin's x"
 }
 write_db $build/4_1_global_place.odb
 

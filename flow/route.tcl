@@ -10,8 +10,11 @@ source $kit_platform/setRC.tcl
 source flow/layers.tcl
 
 # detailed route
+# the router's violations after each iteration go to 6_2_route_drc.rpt-N.rpt, so that the places where
+# late iterations work are known.
 detailed_route \
   -output_drc $build/6_2_route_drc.rpt \
+  -drc_report_iter_step 1 \
   -droute_end_iter 64 \
   -verbose 1
 write_db $build/6_2_1_detailed.odb
