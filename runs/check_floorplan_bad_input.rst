@@ -144,3 +144,24 @@ The other leaves out the gate-drive file, so the gate and fault outputs have no 
 
 An unconnected supply pin and an illegal macro stop the flow through the placement stage's own check
 and the floorplan check above; neither was provoked on purpose.
+
+Frozen outline
+--------------
+
+From commit ``e4d856e`` the utilization test also requires the frozen core of 1,824.00 x 1,825.74 um and
+allows at most 53%, since release 1.2's gated netlist fills that core to 50.4%. Both databases below were
+built by ``make place`` from the same gated netlist (commit ``9eea44a``'s RTL) and checked with
+``BUILD=DIR openroad -no_init -exit scripts/check_floorplan.tcl`` at ``e4d856e``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - ``flow/floorplan.tcl`` before ``abaaf80``, which sized the core from the netlist's cell area: die
+       2,508 um, core 1,804.80 x 1,806.84 um
+     - utilization ("the core is 1804.80 x 1806.84 um, not the frozen 1824.00 x 1825.74 um"),
+       capture_column (2 rows between the halos, at least 4 expected) and pin_registers (6 and 9 of 143
+       registers of the two eastern coefficient SRAMs outside their bands) fail, exit code 1
+   * - ``flow/floorplan.tcl`` at ``abaaf80`` (frozen core, die 2,526 um, utilization 50.4%)
+     - all nine checks pass
