@@ -40,3 +40,33 @@ address now keeps six bits.
 
 The retimed-register list written for that run names registers that the change removes, so it is
 checked again on the new placement.
+
+Gated netlist of release 1.2
+----------------------------
+
+The clock-gated RTL (commit ``9eea44a``) was synthesized and placed by ``make place`` at commit
+``abaaf80`` (72,319 logic cells, 1,062,748 um2). The sign-off command's structure, crossings, equiv,
+rtl and gatesim checks then ran on that placed database (``signoff run signoff/foggia.toml --only
+equiv,rtl,structure,crossings,gatesim -D layout=DIR -j 4``, with DIR/6_final.odb linking the placed
+database), beside two layout runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - structure
+     - pass, 6 of 6 items, 53 s
+   * - crossings
+     - pass, 8 of 8 items, 90 s (the reset crossing is listed with a reason and not verified, as before)
+   * - equiv
+     - pass, 6 of 6 items, 132 s, compared with ``scan_en`` and ``test_mode`` at 0
+   * - gatesim
+     - pass, 24 of 24 items: the twelve bench runs on the synthesized and on the placed netlist, 1,858 s
+   * - rtl
+     - pass, 7 of 7 items, 2,061 s, compared with ``scan_en`` and ``test_mode`` at 0; 24 of 31,748
+       compare points (the coefficient update's ``product[16]`` to ``product[18]`` and 21 more) rest on
+       20,000 random cycles and not on a proof, as the command reports
+
+The ``[[retimed]]`` list of the sign-off configuration was not changed, and neither check that reads it
+(equiv, rtl) reported a register of the list missing or a merged register missing from it.
