@@ -68,5 +68,5 @@ database), beside two layout runs.
        compare points (the coefficient update's ``product[16]`` to ``product[18]`` and 21 more) rest on
        20,000 random cycles and not on a proof, as the command reports
 
-The ``[[retimed]]`` list of the sign-off configuration was not changed, and neither check that reads it
-(equiv, rtl) reported a register of the list missing or a merged register missing from it.
+The ``[[retimed]]`` list of the sign-off configuration was not changed, and both checks that read it
+(equiv, rtl) passed with it; their detailed logs were not read.
