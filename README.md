@@ -14,13 +14,13 @@ full_14 is the first layout whose ECO stage counts the pins that OpenSTA's ranke
 
 The RTL was frozen at commit `c952505` with the outline: a die of 2,526 x 2,526 um (6,380,676 um2, a locked goal) around a core of 1,824.00 x 1,825.74 um. The coefficient SRAMs stand in two rows along the north and south core edges with their pin edges facing the logic, and the capture SRAMs in one column on the east edge (`runs/floorplan_trial.rst`).
 
-**Release 1.2 (lower workload power) is open.** The power breakdown (runs/power_breakdown.rst, estimates at the clock-tree stage) showed 92% of full_14's core power in the clock network. The RTL now gates 59 more register groups on their existing load conditions and the clock tree uses smaller buffers, which the same estimate puts at 14.1 mW of core power against 39.8 mW. This layout has not been routed or signed off, and a clean `make signoff` of the release 1.1 commit had reached detailed routing, repeating full_14 through global route, when this commit landed; both are listed in `signoff/pending`. Release 1.1 stays the release and is rebuilt by `make signoff` from a clean checkout of commit `c6b4f97`.
+**Release 1.2 (lower workload power) is open.** The power breakdown (runs/power_breakdown.rst, estimates at the clock-tree stage) showed 92% of full_14's core power in the clock network. The RTL now gates 59 more register groups on their existing load conditions and the clock tree uses smaller buffers, which the same estimate puts at 14.1 mW of core power against 39.8 mW. On the gated RTL the locked bench, coverage and mutants pass (CI), and structure, crossings, equiv, rtl and gatesim pass on its placed database (runs/netlist_checks.rst). The floorplan keeps the frozen outline, which the smaller netlist fills to 50.4% (commit `abaaf80`; the die had shrunk to 2,508 um before, which failed CI's floorplan check). Its layout has reached global routing in a trial run (placement -0.05 ns, TNS -0.22 ns; clock tree -0.43 ns, TNS -6.02 ns, hold 0.04 ns, against full_14's -0.44 ns, TNS -20.45 ns, hold 0.04 ns); it has not been routed or signed off. Release 1.1 stays the release and is rebuilt by `make signoff` from a clean checkout of commit `c6b4f97`.
 
 Open and weak points (also in `signoff/pending` and doc/integration.rst, Open items):
 
 * Margins are thin: setup at slow in func 0.8 ps, hold at fast 22 ps. The ECO stage stops at the first clean measurement and builds no margin beyond zero.
 * The ECO stage of full_14 ran in two sessions (two rounds, then the third resumed from round 2's database). A stage of three rounds in one session, as `make signoff` at `da39048` runs it, has not been run; its cell names would differ, since the resizer numbers them in each session.
-* Function: the four rows of `signoff/pending` (three mutant survivors that show at no pad, and the bench's run time).
+* Function: the rows of `signoff/pending` on the bench (two mutant survivors of the gated RTL that show at no pad, and the bench's run time).
 
 | Target | Required | Measured on full_14 (release 1.1) | Run |
 |---|---|---|---|
