@@ -337,6 +337,54 @@ foreach {upper lower} $channels {
   set channel [odb::dbBlockage_create $block [$top xMin] [$bottom yMax] [$top xMax] [$top yMin]]
   $channel setSoft
 }
+# corner pockets
+# in the rows arrangement, the core's northeast and southeast corners past the coefficient rows' east
+# halos are closed on three sides by a coefficient SRAM, the capture column and the core edge, and open
+# to the logic only through the 20 um band between the halos under the capture column (design review
+# F3). The wire-length-driven placer sees no such wall: on release 1.2's first trial it put 85 argmin
+# and 60 lane registers there, and the global route took their wires round through the band, where a
+# sg13g2_nor2_1 took 4.5 ns (setup -7.41 ns at global route against -0.43 ns after the clock tree). The
+# rows in both pockets are removed, so that no cell stands where its wires cannot leave.
+proc cut_pocket {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x0 [expr {round($x0 * $dbu)}]
+  set y0 [expr {round($y0 * $dbu)}]
+  set x1 [expr {round($x1 * $dbu)}]
+  set y1 [expr {round($y1 * $dbu)}]
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    if {[$box xMax] > $x1} {
+      error "floorplan: row [$row getName] reaches past the pocket's east edge"
+    }
+    set site [$row getSite]
+    set spacing [$row getSpacing]
+    set keep [expr {($x0 - [$box xMin]) / $spacing}]
+    lassign [$row getOrigin] origin_x origin_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    if {$keep > 0} {
+      odb::dbRow_create $block $name $site $origin_x $origin_y $orient $direction $keep $spacing
+    }
+    incr cut
+  }
+  return $cut
+}
+if {$floorplan eq "rows"} {
+  set south_east [[$block findInst [lindex $coef 3]] getBBox]
+  set north_east [[$block findInst [lindex $coef 1]] getBBox]
+  set column_bottom [[$block findInst [lindex $capture 3]] getBBox]
+  set column_top [[$block findInst [lindex $capture 0]] getBBox]
+  set pocket_x [expr {[$south_east xMax] / $dbu + $macro_halo}]
+  set rows_cut [cut_pocket $pocket_x $core_bottom $core_right [expr {[$column_bottom yMin] / $dbu - $macro_halo}]]
+  set pocket_x [expr {[$north_east xMax] / $dbu + $macro_halo}]
+  incr rows_cut [cut_pocket $pocket_x [expr {[$column_top yMax] / $dbu + $macro_halo}] $core_right $core_top]
+  puts "floorplan: $rows_cut rows cut short at the northeast and southeast pockets"
+}
 puts "floorplan: $floorplan arrangement of the SRAMs"
 
 report_design_area
