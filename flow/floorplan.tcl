@@ -344,7 +344,10 @@ foreach {upper lower} $channels {
 # F3). The wire-length-driven placer sees no such wall: on release 1.2's first trial it put 85 argmin
 # and 60 lane registers there, and the global route took their wires round through the band, where a
 # sg13g2_nor2_1 took 4.5 ns (setup -7.41 ns at global route against -0.43 ns after the clock tree). The
-# rows in both pockets are removed, so that no cell stands where its wires cannot leave.
+# rows beside the two SRAMs, east of their halos, are removed, so that no cell stands where its wires
+# cannot leave. The band itself keeps its rows to the core edge: cut at the halo's x as well, it left the
+# pin registers at the rows' east ends too little room, and the clock tree's legalization failed on three
+# of them.
 proc cut_pocket {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -377,12 +380,10 @@ proc cut_pocket {x0 y0 x1 y1} {
 if {$floorplan eq "rows"} {
   set south_east [[$block findInst [lindex $coef 3]] getBBox]
   set north_east [[$block findInst [lindex $coef 1]] getBBox]
-  set column_bottom [[$block findInst [lindex $capture 3]] getBBox]
-  set column_top [[$block findInst [lindex $capture 0]] getBBox]
   set pocket_x [expr {[$south_east xMax] / $dbu + $macro_halo}]
-  set rows_cut [cut_pocket $pocket_x $core_bottom $core_right [expr {[$column_bottom yMin] / $dbu - $macro_halo}]]
+  set rows_cut [cut_pocket $pocket_x $core_bottom $core_right [expr {[$south_east yMax] / $dbu + $macro_halo}]]
   set pocket_x [expr {[$north_east xMax] / $dbu + $macro_halo}]
-  incr rows_cut [cut_pocket $pocket_x [expr {[$column_top yMax] / $dbu + $macro_halo}] $core_right $core_top]
+  incr rows_cut [cut_pocket $pocket_x [expr {[$north_east yMin] / $dbu - $macro_halo}] $core_right $core_top]
   puts "floorplan: $rows_cut rows cut short at the northeast and southeast pockets"
 }
 puts "floorplan: $floorplan arrangement of the SRAMs"
