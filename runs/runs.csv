@@ -86,3 +86,8 @@ full_14_signoff_2rounds,sign-off command on the two-round ECO layout of full_14 
 full_14_eco_r3,full_14 ECO round 3 resumed from round 2's database (ECO_RESUME=2; da39048; 21 min); 1 register given a later clock; 6 nets and both clock trunk nets routed again,ECO stage (three rounds; setup; hold; slew; capacitance; antennas; routing met),0.001,0,0.022,,0,,76663,da39048
 full_14_signoff,make signoff at da39048 from the final database of full_14 (ECO round 3 resumed); signoff --record (12 threads; 62 min) and the project's checks,sign-off (29 passed; SIGNOFF PASS) and scan flush; four-state; clock tree; power grid passed,0.0008,0,0.022,0,0,1593760,76663,da39048
 full_14_release,full_14 release run of the sign-off command (--release; 12 threads; 2;218 s) on the make signoff build at c6b4f97; views of make signoff read back 9 of 9,sign-off release (30 passed; SIGNOFF PASS),0.0008,0,0.022,0,0,1593760,76663,c6b4f97
+trial_12a,gated RTL of 9eea44a; frozen outline (abaaf80),place,-0.06,-0.17,-0.66,,,1062748,72319,abaaf80
+trial_12b,gated RTL; SRAM wrapper cells at their pin's x (1533dee); argmin and lane registers in the southeast pocket,grt,-7.41,-102.82,-0.36,0,,1062748,72319,1533dee
+trial_12c,gated RTL; pocket and band rows removed (fd296dc); clock tree legalization failed on 3 pin registers,place,-0.36,-2.83,-0.66,,,1062748,72319,fd296dc
+trial_12d_cts,gated RTL; pocket rows beside the eastern coefficient SRAMs removed (8637c5b),cts,0.01,0.00,0.04,,,1062748,72319,8637c5b
+trial_12d_grt,gated RTL; pocket rows beside the eastern coefficient SRAMs removed (8637c5b),grt,-0.51,-17.56,0.05,0,,1062748,72319,8637c5b

@@ -1,0 +1,91 @@
+Release 1.2 trial layouts
+=========================
+
+The gated RTL of commit ``9eea44a`` (72,319 logic cells, 1,062,748 um2) was taken through the flow in one
+build folder, restarting from the stage whose inputs changed. Figures are the flow's own, at the slow
+corner with the stage's parasitics (placement estimate up to the clock tree, global-route estimate at
+global route), not the sign-off command's. Each run's row is in ``runs/runs.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (flow commit)
+     - Change
+     - Placement WNS / TNS (ns)
+     - Clock tree WNS / TNS, hold (ns)
+     - Global route WNS / TNS, hold (ns)
+   * - full_14 (baseline, clean run of ``0d46b85``)
+     - none
+     - -0.85 / -9.68
+     - -0.44 / -20.45, 0.04
+     - -0.76 / -86.05, 0.04
+   * - trial_12a (``abaaf80``)
+     - frozen outline
+     - -0.06 / -0.17
+     - (stopped in the clock tree's repair)
+     -
+   * - trial_12b (``1533dee``)
+     - SRAM wrapper cells at their pin's x
+     - -0.05 / -0.22
+     - -0.43 / -6.02, 0.04
+     - -7.41 / -102.82, -0.36 (overflow 0)
+   * - trial_12c (``fd296dc``)
+     - pocket rows removed, band too
+     - -0.36 / -2.83
+     - (legalization failed on 3 pin registers)
+     -
+   * - trial_12d (``8637c5b``)
+     - pocket rows beside the SRAMs removed
+     - -0.04 / -0.14
+     - 0.01 / 0.00, 0.04
+     - -0.51 / -17.56, 0.05 (overflow 0)
+
+Frozen outline
+--------------
+
+The floorplan sized the core from the netlist's cell area at 52% utilization. The gated netlist is 3%
+smaller, so the die shrank from 2,526 to 2,508 um, and CI's floorplan check failed (two rows under the
+capture column where four are needed, and 15 pin registers outside their bands). The die is a goal of the
+specification, so ``flow/floorplan.tcl`` now keeps the frozen core of 3,800 sites by 483 rows and stops
+if a netlist needs more; the gated netlist fills it to 50.4%.
+
+SRAM wrapper cells at the row gaps
+----------------------------------
+
+Until ``1533dee`` every cell of a coefficient SRAM wrapper went in front of its SRAM at its own x from
+global placement, clamped to the SRAM's extent. On full_14's placement (clean run of ``0d46b85``), 52 and
+47 cells of the two eastern SRAMs were clamped to their SRAM's west end, and 17 and 22 to the west SRAMs'
+east ends: about 60 cells on one spot at each row gap's mouth, which the pads behind the rows also use.
+Legalized, the 40 um bins there were 81 to 95% full against 50 to 65% along the rest of the band
+(``scripts/placement_bins.tcl`` on ``4_place.odb``). The
+baseline ECO round's last router violations, which the router kept through two iterations, lay at the
+south gap's mouth (Metal3 and Metal5 shorts of ``gate_h_core[0]`` at (1102 to 1108, 538 to 541) and a
+Metal2 spacing at (1173, 550)). Now 140 of each wrapper's 143 cells go to the x of the SRAM pin that
+they share a net of two or three pins with; at the gap mouths the bins are 45 to 68% full on trial_12d.
+
+Corner pockets
+--------------
+
+On trial_12b the worst path at global route ran from a lane's cost register to an argmin register
+through a sg13g2_nor2_1 that took 4.48 ns and a sg13g2_nand4_1 that took 5.30 ns. Both drove into the
+southeast corner past the south coefficient row's east halo, where global placement had put 85 argmin
+and 60 lane registers (on full_14 that corner held 88 gate-drive cells, which talk to the pads). The
+corner is closed by the SRAM on the west, the capture column on the north and the core edge, and opens
+to the logic only through the 20 um band under the capture column, so the global route took those wires
+round. The rows beside the two eastern coefficient SRAMs past their halos are now removed (74 rows cut
+short). Removing the band's rows east of the halo as well (trial_12c) left the pin registers at the
+rows' east ends too little room, and the clock tree's legalization failed on three of them.
+
+With both changes, trial_12d's clock tree stage took 8 minutes (5_1_cts_tree to 5_cts, with the
+ECO stage of another run beside it) against 85 minutes for the baseline's on the same machine, since its
+repair started from -2.57 ns and ended at +0.01 ns. Its global route is 0.25 ns better than the
+baseline's in WNS and 68 ns better in TNS.
+
+Clock tree
+----------
+
+trial_12d balanced 954 clk branches to a target of 3.202 ns (placement parasitics) with 957 delay cells
+in the first pass and 136 in the second, against 583 branches, a latest mean of 3.114 ns and 1,087 delay
+cells on the baseline. The gated branches start about 0.9 ns early, at the gates, and the delay cells that
+bring them to the target sit between the tree and each gate's clock pin, where they toggle at every
+edge whatever the gate's enable.
