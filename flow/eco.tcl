@@ -12,6 +12,12 @@ set checks {{func slow} {func fast} {shift slow} {shift fast}}
 # the measurement is sign-off's own, so the hold margin only covers the reroute of the changed nets.
 # Endpoints within the window are recorded, so that a change's cost can be set against their slack.
 set hold_margin 0.02
+
+# setup is repaired, and the rounds go on, until it has this much slack at every endpoint. The clean run
+# of 0d46b85 ended its three rounds at -0.001 ns (one estimator register, 0.74 ps short in sign-off),
+# where full_14, the same layout with its third round resumed in another session, ended at +0.001 ns:
+# without a margin a picosecond of difference between two runs of one flow decides the verdict.
+set setup_margin 0.01
 set hold_window 0.3
 
 # pins over their slew or capacitance limit, less the pad cells' board side, whose load is 10 pF.
@@ -503,7 +509,7 @@ proc skew_limit {} {
 proc skew_registers {} {
   global skew_spare skew_count delay_sizes
   set misses {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $::setup_margin] {
     lappend misses [list [get_full_name [$path pin]] [expr {[$path slack] * 1e9}]]
   }
   set limit [skew_limit]
@@ -775,7 +781,7 @@ proc report_round {round results antenna drc minutes} {
   lassign [summary $results] setup hold slew cap opens
   puts [format "eco: round %d setup %.3f ns hold %.3f ns slew misses %d cap misses %d antenna nets %s drc %s open nets %d (%.0f min)" \
     $round $setup $hold $slew $cap $antenna $drc [llength $opens] $minutes]
-  return [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 && [llength $opens] == 0}]
+  return [expr {$setup >= $::setup_margin && $hold >= 0 && $slew == 0 && $cap == 0 && [llength $opens] == 0}]
 }
 
 # resumed stage
@@ -796,7 +802,7 @@ if {$first_round > 1} {
 # twelve on full_13 and full_14, most of it in detailed routes. Three rounds are the default, so that
 # what the first leaves (a few hold or slew pins) and what the second's reroute moves (full_14's second
 # round left one estimator register at -1.2 ps) are repaired in the same make signoff. A round that is
-# clean ends the loop, and ECO_ROUNDS sets another count.
+# clean, with setup at the margin, ends the loop, and ECO_ROUNDS sets another count.
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set start [clock seconds]
 set results [measure]
@@ -867,7 +873,7 @@ for {set round $first_round} {!$clean && $round <= $rounds} {incr round} {
     $net setDoNotTouch 0
   }
   puts "eco: [buffer_long_wires] long wires given a driver buffer"
-  repair_timing -setup -repair_tns 100 -sequence sizeup,swap
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap
 
   # hold from the measurement sessions
   # this session's own hold view is not sign-off's. With both corners loaded, the divided clocks take
@@ -963,7 +969,7 @@ for {set round $first_round} {!$clean && $round <= $rounds} {incr round} {
   write_db $build/6_3_eco_round$round.odb
 }
 if {!$clean} {
-  puts "eco: stopped after [expr {$round - 1}] rounds with misses left"
+  puts "eco: stopped after [expr {$round - 1}] rounds with misses left or setup under the margin of $setup_margin ns"
 }
 
 # reports
