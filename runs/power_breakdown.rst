@@ -6,8 +6,76 @@ command's workload simulation writes (``activity/activity.tcl`` of ``signoff run
 each instance's power, the clock pins' share of each register, and the read, write and standby shares of
 each SRAM. scripts/power_breakdown.py groups them by clock network, unit, SRAM and pad, and checks the sum
 against the sign-off figure within 2% (tests/cases/power_breakdown_bad_total.sh is its bad input). The
-figures below are **estimates** at the clock-tree stage (5_1_cts_tree.odb, placement parasitics), not the
-sign-off run's: the table on the final database of a clean run is still open.
+first table below is on the final database of the baseline, with the sign-off command's typical
+parasitics and activity; the later tables are **estimates** on trial databases with placement parasitics.
+
+Baseline: final database of the clean run of 0d46b85
+----------------------------------------------------
+
+The clean ``make signoff`` of release 1.1's commit (runs/baseline_0d46b85.rst) is the baseline. Its final
+database, read with the sign-off run's ``parasitics/typ_1p20V_25C.spef`` and ``activity/activity.tcl``,
+gives a sum of 52.344 mW against the sign-off command's 52.032 mW (+0.60%, ``POWER-BREAKDOWN PASS``)::
+
+   POWER_DB=build/foggia/6_final.odb POWER_SPEF=build/signoff/foggia/parasitics/typ_1p20V_25C.spef \
+   POWER_ACTIVITY=build/signoff/foggia/activity/activity.tcl POWER_OUT=OUT/instances.tsv \
+     openroad -no_init -exit scripts/power_breakdown.tcl
+   python3 scripts/power_breakdown.py OUT/instances.tsv build/signoff/foggia/activity/activity.tcl 52.0315
+
+.. list-table:: Workload power of the baseline's final database, typical corner (mW)
+   :header-rows: 1
+
+   * - Group
+     - Share
+     - mW
+   * - clock network
+     - tree and tap buffers (every one sg13g2_buf_16)
+     - 21.698
+   * -
+     - balancing delay cells
+     - 3.486
+   * -
+     - clock gates and their copies
+     - 1.044
+   * -
+     - hclk tree and clk trunk
+     - 0.666
+   * - register clock pins
+     - register file 5.744, coefficient memory path 2.356, host link and FIFOs 2.098, capture 1.378,
+       gate drives 0.608, decimators 0.463, estimator 0.384, the rest 0.690
+     - 13.721
+   * - registers (data)
+     - decimators 0.437, estimator 0.332, predictor 0.147, the rest 0.226
+     - 1.142
+   * - combinational logic
+     - estimator 0.764, decimators 0.309, coefficient memory path 0.275, predictor 0.270, lanes 0.151,
+       the rest 0.273
+     - 2.042
+   * - SRAMs
+     - four coefficient SRAMs 0.016 read, 0.008 write, 0.008 standby; capture SRAMs under 0.001
+     - 0.034
+   * - pad cells
+     - set by the board's loads
+     - 8.511
+   * - core (without pad cells)
+     -
+     - 43.834
+   * - total
+     -
+     - 52.344
+
+Clock network and register clock pins together are 40.6 mW, 93% of the core. Activity behind the
+shares, from the same listing: the four capture gates pass every edge (duty 1.000); the estimator's and
+coefficient update's busy gates pass 30.0% and 23.3%, each decimator's integrator gate 20.0%, and the
+remaining gates 0.2 to 16%. Each coefficient SRAM is read 42.6 and written 14.5 times a sample, each
+capture SRAM about once of each, with chip select only for the access. The lanes' registered outputs
+toggle 11,490 times a sample over 635 bits, and the estimator's adder and product operands 7,757
+(``adder_b``, 49 bits), 4,903 (``adder_a``) and 3,961 (``product``); their combinational power is
+0.151 mW for the lanes and 0.764 mW for the estimator, so operand isolation could recover at most about
+0.9 mW, and less than the clock network's shares. The listing counts toggles over the whole sample and
+does not separate those while a result is unused; that split is not made here.
+
+Estimates at the clock-tree stage
+---------------------------------
 
 .. list-table:: Workload power at the clock-tree stage, typical corner (mW)
    :header-rows: 1
