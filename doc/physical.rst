@@ -6,7 +6,7 @@ The chip is one flat level. Its outline follows from the synthesized cell area a
 Outline
 -------
 
-Utilization is the standard-cell area at the floorplan, with every flop already its scan twin, over the core area less the macros' area. It starts at 52%.
+Utilization is the standard-cell area at the floorplan, with every flop already its scan twin, over the core area less the macros' area. It starts at 52%. The core is fixed at 3,800 sites by 483 rows; release 1.2's gated netlist, without the enable multiplexers that its clock gates replace, fills it to 50.4%.
 
 ========================================  ==================  =====================================
 Figure                                    Plan                Flow (LANES = 5, frozen RTL c952505)
@@ -30,9 +30,9 @@ The SRAMs are unrotated or mirrored about the x axis only, lie on the manufactur
 * The four capture SRAMs (417 x 336 um) form one column flush with the right core edge, centred between the rows: from the bottom, axis 3 (mirrored) and axis 2 around a 60 um channel, 4 um, then axis 1 (mirrored) and axis 0 around a second 60 um channel. Each channel opens west to the logic and carries a soft placement blockage, so that the placer leaves it to the registers that serve its SRAMs.
 * Between the rows remain 1,588 um, and the capture column takes 1,470 um, which leaves 60.5 um below it and 57.9 um above it under the rows' east ends, and bands of 20.5 and 17.9 um of rows between the halos.
 
-After global placement, every cell of a coefficient SRAM wrapper (139 each) is moved to a band just outside the halo in front of its SRAM's pin edge, at its own x, and legalization spreads them. Left to the placer, the read registers went towards their loads and left long nets on the SRAMs' weak outputs.
+After global placement, every cell of a coefficient SRAM wrapper (139 each in release 1.1, 143 with release 1.2's gates) is moved to a band just outside the halo in front of its SRAM's pin edge, and legalization spreads them. Up to release 1.1 each kept its own x, clamped to the SRAM's extent, which stacked about 60 cells at each row gap's mouth; from commit 1533dee a cell that shares a net of two or three pins with an SRAM pin goes to that pin's x (runs/release12_trials.rst). Left to the placer, the read registers went towards their loads and left long nets on the SRAMs' weak outputs.
 
-The pads behind a row reach the logic along the strip between the core edge and the pad ring, through the row's gap or past its east end. The clk, rst_n, mod_data[6] and mod_data[7] pads face the rows' west ends.
+The pads behind a row reach the logic along the strip between the core edge and the pad ring, through the row's gap or past its east end. Past the east end of each row, beside the eastern coefficient SRAM, the core's corner is closed by the SRAM, the capture column and the core edge, and opens to the logic only through the 20 um band under the capture column; from commit 8637c5b it has no rows, since release 1.2's first trial placed argmin and lane registers there and their wires went round (runs/release12_trials.rst). The clk, rst_n, mod_data[6] and mod_data[7] pads face the rows' west ends.
 
 The decimators and sample timer are placed near the west pads, the predictor, estimator and coefficient update between the rows, the lanes and argmin tree beside them, the host link and register file under the north host pads, and the gate drives near the south and east pads. These places come from the placer, led by the pads and macros; no region constraint is used. Global placement aims at a density of 0.55, close to the 52% average, because the cell area grows by about 27% after it (tie cells, repair buffers, the clock tree's buffers and delay cells, the reset tree). At 0.65 the estimator's region reached 95 to 111% of its area after the clock tree on full_11, and the ECO stage's resized cells found no room there.
 
@@ -162,6 +162,34 @@ Each class of element against 70% of the LEF's DC limit, at 1.25 times the workl
      - 28.3%
 
 The grid binds first at the Metal1 follow-pin rails, which the cell rows fix, and then at the single TopVia2 cuts of the VSS pad straps; the ring and the straps stay under 5% of the limit. The drop binds nowhere: 3.17 mV on VDD (0.264%) and 3.03 mV on VSS (0.252%) against 24 mV. The margins are therefore 7.6 times on the drop, 9 times on the pad connections and 3.5 times on the rails. The ring's 10 um bands and the straps' 60 um pitch are kept from the first sizing and are not narrowed, since the straps lie on the top metals, which no signal uses, and the margins cover a workload well above the one measured. Cell pins, judged at Metal1's least width where their shapes are outside the DEF, reach 71% of the limit; those are the cells' own wiring, outside the grid, and the figure is an upper estimate.
+
+Workload power by group
+-----------------------
+
+The sign-off command's power check gives the testbench's sustained workload at typical. The groups come
+from ``scripts/power_breakdown.tcl`` and ``scripts/power_breakdown.py`` on the final database with the
+sign-off run's parasitics and activity (runs/power_breakdown.rst).
+
+==========================================  ==========================  ==========================
+Group (mW)                                  Release 1.1                 Release 1.2
+==========================================  ==========================  ==========================
+clock tree and tap buffers                  21.70                       open
+balancing delay cells                       3.49                        open
+clock gates and copies                      1.04                        open
+hclk tree and clk trunk                     0.67                        open
+register clock pins                         13.72                       open
+registers (data)                            1.14                        open
+combinational logic                         2.04                        open
+SRAMs                                       0.03                        open
+pad cells                                   8.51                        open
+core (without pad cells)                    43.83                       open
+sum (sign-off figure)                       52.34 (52.03)               open
+==========================================  ==========================  ==========================
+
+Release 1.1's column is the final database of the clean run of its commit (0d46b85), whose sign-off
+power equals full_14's 52.03 mW; that layout differs from full_14 only in the ECO stage's third round
+(runs/baseline_0d46b85.rst). Release 1.2 is not yet laid out to its final database; its estimate at
+global route with placement parasitics is 14.64 mW of core power (runs/release12_trials.rst).
 
 Routing
 -------

@@ -89,3 +89,50 @@ in the first pass and 136 in the second, against 583 branches, a latest mean of 
 cells on the baseline. The gated branches start about 0.9 ns early, at the gates, and the delay cells that
 bring them to the target sit between the tree and each gate's clock pin, where they toggle at every
 edge whatever the gate's enable.
+
+Power estimate of trial_12d
+---------------------------
+
+An **estimate**: trial_12d's global-route database read by ``scripts/power_breakdown.tcl`` with
+placement parasitics, and the activity that ``signoff run --only power -D layout=DIR`` wrote for that
+database's netlist (its extraction then stops, since nothing is routed).
+
+.. list-table:: trial_12d at global route against the baseline's final database, typical corner (mW)
+   :header-rows: 1
+
+   * - Group
+     - Baseline (sign-off parasitics)
+     - trial_12d (estimate)
+   * - clock tree and tap buffers
+     - 21.70
+     - 4.01
+   * - balancing delay cells
+     - 3.49
+     - 3.26
+   * - clock gates and copies
+     - 1.04
+     - 1.58
+   * - hclk tree and clk trunk
+     - 0.67
+     - 0.21
+   * - register clock pins
+     - 13.72
+     - 2.38
+   * - registers (data)
+     - 1.14
+     - 1.22
+   * - combinational logic
+     - 2.04
+     - 1.94
+   * - SRAMs
+     - 0.03
+     - 0.03
+   * - pad cells
+     - 8.51
+     - 8.52
+   * - core (without pad cells)
+     - 43.83
+     - 14.64
+
+The balancing delay cells are now the second share of the clock network. The four capture gates, which
+passed every edge on the baseline, pass 2 of the 2,000 edges of a sample (duty 0.001).
