@@ -70,7 +70,8 @@ proc branch_arrivals {leaves trunk_end} {
 # delay cells at the slow corner with one light load, in ns
 set delay_cells {sg13g2_dlygate4sd3_1 0.56 sg13g2_dlygate4sd2_1 0.28 sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_2 0.10}
 
-proc insert_delay {input delay tag} {
+# with below set, the chain goes between a gate's output and its loads rather than at its clock pin
+proc insert_delay {input delay tag {below 0}} {
   global delay_cells
   set chain {}
   foreach {cell step} $delay_cells {
@@ -79,16 +80,47 @@ proc insert_delay {input delay tag} {
       set delay [expr {$delay - $step}]
     }
   }
-  lassign [$input getAvgXY] found x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
   foreach cell $chain {
     set name clk_delay_${tag}_$count
-    insert_buffer -buffer_cell $cell -net [get_nets [[$input getNet] getName]] -load_pins [get_pins [iterm_name $input]] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+    if {$below} {
+      set output [[$input getInst] findITerm GCLK]
+      set net [$output getNet]
+      set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? [iterm_name $pin] : [continue]}}]
+      lassign [$output getAvgXY] found x y
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [get_pins $loads] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+    } else {
+      lassign [$input getAvgXY] found x y
+      insert_buffer -buffer_cell $cell -net [get_nets [[$input getNet] getName]] -load_pins [get_pins [iterm_name $input]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+    }
     incr count
   }
   return $count
+}
+
+# delay below a gate
+# a delay chain at a gate's clock pin switches at every edge, whatever the gate's enable; below the gate
+# it switches only while the gate is open, and gives the gated registers the same clock. The gate's own
+# clock then stays early, so its enable must meet the gating check against the early edge: the chain goes
+# below only where the enable's setup slack at that edge is more than 0.5 ns (placement parasitics; setup
+# read about 0.6 ns worse at global route than after the tree, and the tree's repair runs in between).
+# On trial_12d's clock-tree database, 467 gates had delay cells of their own (489 cells), and the enables
+# of 414 of them had more than 0.5 ns beyond their chain's delay (runs/release12_trials.rst).
+set gate_slack_margin 0.5
+
+proc delay_below_gate {input} {
+  set inst [$input getInst]
+  if {[$inst findITerm GCLK] eq "NULL" || [[$input getMTerm] getName] ne "CLK"} {
+    return 0
+  }
+  set slack [get_property [get_pins [$inst getName]/GATE] slack_max]
+  if {![string is double -strict $slack]} {
+    return 0
+  }
+  return [expr {$slack > $::gate_slack_margin}]
 }
 
 # an SRAM's input pins need about 1 ns of hold at slow, against some 0.35 ns of clock-to-output from the
@@ -111,16 +143,31 @@ proc balance_branches {leaves trunk_end tolerance tag {target ""}} {
     set target $latest
   }
   set inserted 0
+  set below 0
   set index 0
+  set gates_below {}
   dict for {input mean} $means {
     set deficit [expr {$target - $mean - [branch_lead $input]}]
     if {$deficit > $tolerance} {
-      incr inserted [insert_delay $input [expr {$deficit - $tolerance / 2}] ${tag}_$index]
+      lappend gates_below [delay_below_gate $input]
+    } else {
+      lappend gates_below 0
+    }
+  }
+  dict for {input mean} $means {
+    set deficit [expr {$target - $mean - [branch_lead $input]}]
+    if {$deficit > $tolerance} {
+      set gate_below [lindex $gates_below $index]
+      set count [insert_delay $input [expr {$deficit - $tolerance / 2}] ${tag}_$index $gate_below]
+      incr inserted $count
+      if {$gate_below} {
+        incr below $count
+      }
     }
     incr index
   }
-  puts [format "clock balance %s: %d branches, target %.3f ns, latest mean %.3f ns, earliest %.3f ns, %d delay cells" \
-    $tag [dict size $means] $target $latest [tcl::mathfunc::min {*}[dict values $means]] $inserted]
+  puts [format "clock balance %s: %d branches, target %.3f ns, latest mean %.3f ns, earliest %.3f ns, %d delay cells, %d of them below gates" \
+    $tag [dict size $means] $target $latest [tcl::mathfunc::min {*}[dict values $means]] $inserted $below]
   return $target
 }
 
