@@ -136,3 +136,22 @@ database's netlist (its extraction then stops, since nothing is routed).
 
 The balancing delay cells are now the second share of the clock network. The four capture gates, which
 passed every edge on the baseline, pass 2 of the 2,000 edges of a sample (duty 0.001).
+
+Delay cells below the gates (trial_12e)
+---------------------------------------
+
+trial_12e is trial_12d's placement taken through the clock tree stage of commit ``d9c37d2``, in which a
+gate whose enable has more than 0.5 ns of setup slack at its early clock takes its balancing delay cells
+on its gated clock instead of at its clock pin. The first pass put 693 of 957 clk delay cells below gates
+and the second 488 of 545; with hclk's, 1,299 of 1,621 delay cells sit below gates, against 1,155 cells,
+all at gate clock pins or branch inputs, on trial_12d. The second pass adds more than before because a
+gate driving one delay cell is faster than one driving its subtree, so its branch comes out earlier than
+the first pass aimed. After the tree's repair: setup 0.00 ns, TNS 0.00 ns, hold 0.04 ns (trial_12d
+0.01 / 0.00 / 0.04 ns).
+
+The same **estimate** as above, on trial_12e's clock-tree database with its own workload activity: the
+balancing delay cells take 1.01 mW against 3.26 mW on trial_12d, tree and tap buffers 4.29 against 4.01
+mW, and core power is 12.65 mW (clock network 7.10, register clock pins 2.38, registers 1.22,
+combinational logic 1.91, SRAMs 0.03; pads 8.52). trial_12d's figures are at global route and trial_12e's
+after the clock tree, so only the clock network's shares compare directly. The release 1.2 run is
+``make signoff`` of ``d9c37d2`` from a clean checkout with an empty build folder.

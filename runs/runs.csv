@@ -91,3 +91,4 @@ trial_12b,gated RTL; SRAM wrapper cells at their pin's x (1533dee); argmin and l
 trial_12c,gated RTL; pocket and band rows removed (fd296dc); clock tree legalization failed on 3 pin registers,place,-0.36,-2.83,-0.66,,,1062748,72319,fd296dc
 trial_12d_cts,gated RTL; pocket rows beside the eastern coefficient SRAMs removed (8637c5b),cts,0.01,0.00,0.04,,,1062748,72319,8637c5b
 trial_12d_grt,gated RTL; pocket rows beside the eastern coefficient SRAMs removed (8637c5b),grt,-0.51,-17.56,0.05,0,,1062748,72319,8637c5b
+trial_12e_cts,trial_12d's placement; delay cells below gates with enable slack over 0.5 ns (d9c37d2); estimated core power 12.65 mW,cts,0.00,0.00,0.04,,,1062748,72319,d9c37d2
