@@ -155,3 +155,70 @@ mW, and core power is 12.65 mW (clock network 7.10, register clock pins 2.38, re
 combinational logic 1.91, SRAMs 0.03; pads 8.52). trial_12d's figures are at global route and trial_12e's
 after the clock tree, so only the clock network's shares compare directly. The release 1.2 run is
 ``make signoff`` of ``d9c37d2`` from a clean checkout with an empty build folder.
+
+Detailed routing time
+---------------------
+
+The clean run of ``0d46b85`` took 149 minutes (wall) for its first detailed route on 12 threads. Its
+0th iteration ended at 52,482 violations, 64% of them Metal2 shorts and spacing, and its 7th and 8th
+iterations, in the router's guide-tile mode, took 30.7 and 20.9 minutes at one thread's cpu time with
+the same 68 violations (39 Metal2 shorts, 11 Metal2 spacing, 13 Metal3 and 4 Metal4 shorts) before a
+9-minute iteration cleared all but 2. That route wrote no report between iterations, so the places of
+the 68 are not known; the ECO stage of the same run, which does write them, kept its last violations
+for two iterations at the south row gap's mouth (the pads' ``gate_h_core[0]`` wire among the pin
+registers) and at a clock trunk wire at (1094, 816). The route stage now writes its violations after
+every iteration (``6_2_route_drc.rpt-N.rpt``).
+
+trial_12d, with the wrapper cells at their pins' x and no rows in the corner pockets, is the routed
+database on which the change is shown. Its first detailed route took 85 minutes of iterations (plus 8
+minutes of pin access) on 12 threads, while two other 12-thread runs shared the 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Baseline (0d46b85): violations after it, wall time
+     - trial_12d: violations after it, wall time
+   * - 0th
+     - 52,482, 25.5 min
+     - 46,741, 33.7 min
+   * - 1st
+     - 28,673, 18.7 min
+     - 25,447, 22.9 min
+   * - 2nd
+     - 26,236, 17.0 min
+     - 22,842, 19.4 min
+   * - 3rd
+     - 1,575, 11.3 min
+     - 547, 7.4 min
+   * - 4th
+     - 316, 4.6 min
+     - 24, 1.0 min
+   * - 5th
+     - 113, 2.9 min
+     - 7, 0.1 min (guide tiles)
+   * - 6th
+     - 87, 1.7 min
+     - 0, 0.05 min (guide tiles)
+   * - 7th and 8th (guide tiles)
+     - 68 and 68, 30.8 and 20.9 min
+     -
+   * - 9th to 11th
+     - 2, 2, 0; 15.3 min
+     -
+   * - first route in all
+     - 148.9 min
+     - 84.6 min
+   * - antenna repair and second route
+     - 24.5 min
+     - 8.7 min
+   * - route stage (file times, 12 threads)
+     - 191 min
+     - 118 min
+
+The last 24 and then 7 violations of trial_12d lay at one spot, (1103 to 1106, 1353 to 1357): Metal2 and
+Metal3 spacing between ``clk_trunk_3_net``, whose double-width, double-spacing rule ends there at a tap
+near the core's centre, and the signal wires beside it; the guide-tile iterations cleared them in 9
+seconds. Total wire length fell from 5.71 m to 5.33 m. The machine's load differed between the two
+runs (trial_12d shared it with two 12-thread runs throughout), so the times are not a measurement of
+the change alone.
