@@ -204,7 +204,7 @@ minutes of pin access) on 12 threads, while two other 12-thread runs shared the 
      - 68 and 68, 30.8 and 20.9 min
      -
    * - 9th to 11th
-     - 2, 2, 0; 15.3 min
+     - 2, 2, 0; 15.4 min
      -
    * - first route in all
      - 148.9 min
