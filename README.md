@@ -14,12 +14,21 @@ full_14 is the first layout whose ECO stage counts the pins that OpenSTA's ranke
 
 The RTL was frozen at commit `c952505` with the outline: a die of 2,526 x 2,526 um (6,380,676 um2, a locked goal) around a core of 1,824.00 x 1,825.74 um. The coefficient SRAMs stand in two rows along the north and south core edges with their pin edges facing the logic, and the capture SRAMs in one column on the east edge (`runs/floorplan_trial.rst`).
 
-**Release 1.2 (lower workload power) is open.** The power breakdown (runs/power_breakdown.rst, estimates at the clock-tree stage) showed 92% of full_14's core power in the clock network. The RTL now gates 59 more register groups on their existing load conditions and the clock tree uses smaller buffers, which the same estimate puts at 14.1 mW of core power against 39.8 mW. On the gated RTL the locked bench, coverage and mutants pass (CI), and structure, crossings, equiv, rtl and gatesim pass on its placed database (runs/netlist_checks.rst). The floorplan keeps the frozen outline, which the smaller netlist fills to 50.4% (commit `abaaf80`; the die had shrunk to 2,508 um before, which failed CI's floorplan check). Its layout has reached global routing in a trial run (placement -0.05 ns, TNS -0.22 ns; clock tree -0.43 ns, TNS -6.02 ns, hold 0.04 ns, against full_14's -0.44 ns, TNS -20.45 ns, hold 0.04 ns); it has not been routed or signed off. Release 1.1 stays the release and is rebuilt by `make signoff` from a clean checkout of commit `c6b4f97`.
+**Release 1.2 (lower workload power) is open.** Its `make signoff` from a clean checkout of `d9c37d2` with an empty build folder was in placement when this commit landed; nothing of it is signed off.
+
+* Baseline: `make signoff` of `0d46b85` (release 1.1's sources) from a clean checkout repeated full_14 through the ECO stage's second round, and its third round, in the same run, ended at -0.001 ns; the sign-off command failed its slack check by 0.74 ps on one estimator register, and the 26 other checks that had reported passed, with drc still running when this commit landed (`runs/baseline_0d46b85.rst`). The ECO stage had repaired setup only to zero, so a picosecond between two runs decided the verdict; from `a80b1b0` it repairs to a margin of 0.01 ns and goes on until every endpoint has it. This has not yet run on a layout.
+* Power breakdown on the baseline's final database with the sign-off run's parasitics and activity (`runs/power_breakdown.rst`): 52.34 mW against sign-off's 52.03 mW (+0.6%). The clock network and register clock pins are 40.6 of the 43.8 mW of core power; the SRAMs take 0.03 mW.
+* Fixes (`runs/release12_trials.rst`): 59 more clock gates on the registers' existing load conditions, smaller clock tree buffers, balancing delay cells below the gates where the enable has slack, the frozen outline kept for the smaller netlist, the coefficient SRAM wrapper cells placed at their pins, and no rows in the two corner pockets that open to the logic only through the band under the capture column. In trial layouts of these, core power is an estimated 12.65 mW after the clock tree (trial_12e) against 43.83 mW on the baseline; the trials reached the clock tree at 0.00 ns setup and 0.04 ns hold, and global routing at -0.51 ns (TNS -17.56 ns) against the baseline's -0.76 ns (TNS -86.05 ns).
+* Routing time: trial_12d's first detailed route took 85 minutes against the baseline's 149, and its router's guide-tile iterations 9 s against 52 minutes.
+* Verification of the gated RTL: the locked bench, coverage and mutants pass (CI), and structure, crossings, equiv, rtl and gatesim pass on its placed database (`runs/netlist_checks.rst`). Its design review rows are G1 and G2 of doc/design_review.rst.
+
+Release 1.1 stays the release and is rebuilt by `make signoff` from a clean checkout of commit `c6b4f97`.
 
 Open and weak points (also in `signoff/pending` and doc/integration.rst, Open items):
 
-* Margins are thin: setup at slow in func 0.8 ps, hold at fast 22 ps. The ECO stage stops at the first clean measurement and builds no margin beyond zero.
-* The ECO stage of full_14 ran in two sessions (two rounds, then the third resumed from round 2's database). A stage of three rounds in one session, as `make signoff` at `da39048` runs it, has not been run; its cell names would differ, since the resizer numbers them in each session.
+* Margins of release 1.1 are thin: setup at slow in func 0.8 ps, hold at fast 22 ps. Its ECO stage stopped at the first clean measurement and built no margin beyond zero; from `a80b1b0` the stage repairs setup to 0.01 ns.
+* The ECO stage of full_14 ran in two sessions (two rounds, then the third resumed from round 2's database). The clean run of `0d46b85` ran the three rounds in one session and ended 0.74 ps short of setup in sign-off; the margin of `a80b1b0` is the fix, not yet run.
+* On this machine a whole `make signoff` takes longer than a session: the clean run of `0d46b85` took 90 minutes for the clock tree, 191 for routing and 159 for the ECO stage, and was continued in the same build folder after its first session ended.
 * Function: the rows of `signoff/pending` on the bench (two mutant survivors of the gated RTL that show at no pad, and the bench's run time).
 
 | Target | Required | Measured on full_14 (release 1.1) | Run |
