@@ -222,3 +222,7 @@ near the core's centre, and the signal wires beside it; the guide-tile iteration
 seconds. Total wire length fell from 5.71 m to 5.33 m. The machine's load differed between the two
 runs (trial_12d shared it with two 12-thread runs throughout), so the times are not a measurement of
 the change alone.
+
+``runs/trial_12d_routed.png`` is trial_12d's routed database (``6_2_route.odb``, before the ECO stage),
+drawn by ``flow/picture.tcl`` with ``PICTURE_STAGE=6_2_route`` and reduced to 16 colours as ``make
+picture`` does. The two corners east of the coefficient rows, beside the eastern SRAMs, hold no cells.
