@@ -226,3 +226,11 @@ the change alone.
 ``runs/trial_12d_routed.png`` is trial_12d's routed database (``6_2_route.odb``, before the ECO stage),
 drawn by ``flow/picture.tcl`` with ``PICTURE_STAGE=6_2_route`` and reduced to 16 colours as ``make
 picture`` does. The two corners east of the coefficient rows, beside the eastern SRAMs, hold no cells.
+
+ECO stage on trial_12d
+----------------------
+
+The ECO stage of ``a80b1b0`` (setup margin 0.01 ns) was started on trial_12d's routed database. Its
+round 0, the measurement as sign-off extracts and times each mode and corner alone, gave setup -0.020 ns,
+hold -0.596 ns, 5 slew and 9 capacitance misses and 7 antenna nets, against -0.158 ns, -0.415 ns, 8, 10
+and 3 on the baseline. Its repair rounds had not ended when this record was written.
