@@ -45,8 +45,8 @@ what follows it. No file of the checkout or of the stages before the ECO stage c
      - GDS PASS, densities as full_14
      - equal densities
    * - sign-off command (``signoff run --record``, 12 threads)
-     - over 125 min (drc still running when this record was written)
-     - slack failed by 0.000742 ns; 26 checks passed
+     - 158 min (drc alone 9,474 s)
+     - SIGNOFF FAIL: 28 passed, slack failed by 0.000742 ns
      - SIGNOFF PASS, 29 passed
 
 The machine ran other layout runs beside the ECO stage and the sign-off command, so their times are long.
@@ -54,12 +54,12 @@ The machine ran other layout runs beside the ECO stage and the sign-off command,
 Verdict
 -------
 
-``signoff run signoff/foggia.toml -j 12 --record``: slack failed, ``setup/func/slow_1p08V_125C: -0.000742
-ns, u_core.u_estimator.state[3]$_DFFE_PN0P_/Q to u_core.u_estimator.scaled[3]$_DFFE_PP_/D; 1 of 20868
-endpoints miss``, 38 of its 39 items passing. lock, design, placement, size, structure, bench, antenna,
-grid, parasitics, electrical, crossings, corners, macros, equiv, coverage, clocks, constrained,
-exceptions, sdc, power, ir, routing, gatesim, mutants, rtl and lvs passed (26 checks); drc and the checks that follow it had not reported when this record
-was written. So the baseline does not reproduce release 1.1's SIGNOFF PASS from one run.
+``signoff run signoff/foggia.toml -j 12 --record`` gave ``SIGNOFF FAIL foggia (not signed off): 28
+passed; failed: slack``. Slack's one failing item is ``setup/func/slow_1p08V_125C: -0.000742 ns,
+u_core.u_estimator.state[3]$_DFFE_PN0P_/Q to u_core.u_estimator.scaled[3]$_DFFE_PP_/D; 1 of 20868
+endpoints miss``; the least hold is 0.020729 ns (full_14 0.021824 ns). Every other check passed, drc
+included (9,474 s). The project's checks that ``make signoff`` runs afterwards had passed clock tree
+(every corner) and were in the power grid check when this record was written. So the baseline does not reproduce release 1.1's SIGNOFF PASS from one run.
 
 The sign-off command's power figure for this layout is 52.0315 mW at typical, as full_14's 52.03 mW.
 

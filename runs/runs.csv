@@ -92,5 +92,6 @@ trial_12c,gated RTL; pocket and band rows removed (fd296dc); clock tree legaliza
 trial_12d_cts,gated RTL; pocket rows beside the eastern coefficient SRAMs removed (8637c5b),cts,0.01,0.00,0.04,,,1062748,72319,8637c5b
 trial_12d_grt,gated RTL; pocket rows beside the eastern coefficient SRAMs removed (8637c5b),grt,-0.51,-17.56,0.05,0,,1062748,72319,8637c5b
 trial_12e_cts,trial_12d's placement; delay cells below gates with enable slack over 0.5 ns (d9c37d2); estimated core power 12.65 mW,cts,0.00,0.00,0.04,,,1062748,72319,d9c37d2
-baseline_0d46b85,clean make signoff of 0d46b85 (release 1.1's sources) continued in its build folder after a session stop; ECO three rounds in one run (159 min),sign-off (slack failed by 0.000742 ns on one endpoint; 26 checks passed; drc pending at record),-0.0007,,0.021,0,0,,76663,0d46b85
+baseline_0d46b85,clean make signoff of 0d46b85 (release 1.1's sources) continued in its build folder after a session stop; ECO three rounds in one run (159 min),sign-off (SIGNOFF FAIL; 28 passed; slack failed by 0.000742 ns on one endpoint; 158 min),-0.0007,,0.0207,0,0,,76663,0d46b85
 trial_12d_route,trial_12d routed (8637c5b); first detailed route 84.6 min; ECO round 0 measurement of a80b1b0,route (ECO round 0: 5 slew and 9 capacitance misses; 7 antenna nets),-0.020,,-0.596,0,0,1062748,72319,8637c5b
+release_12_run,make signoff of d9c37d2 from a clean checkout with an empty build folder; at global route when recorded,grt,-0.55,-17.81,0.04,0,,1062748,72319,d9c37d2

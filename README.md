@@ -14,9 +14,9 @@ full_14 is the first layout whose ECO stage counts the pins that OpenSTA's ranke
 
 The RTL was frozen at commit `c952505` with the outline: a die of 2,526 x 2,526 um (6,380,676 um2, a locked goal) around a core of 1,824.00 x 1,825.74 um. The coefficient SRAMs stand in two rows along the north and south core edges with their pin edges facing the logic, and the capture SRAMs in one column on the east edge (`runs/floorplan_trial.rst`).
 
-**Release 1.2 (lower workload power) is open.** Its `make signoff` from a clean checkout of `d9c37d2` with an empty build folder was in placement when this commit landed; nothing of it is signed off.
+**Release 1.2 (lower workload power) is open.** Its `make signoff` from a clean checkout of `d9c37d2` with an empty build folder had reached global route when this commit landed (-0.55 ns, TNS -17.81 ns, hold 0.04 ns, overflow 0, equal to the trials through the clock tree); nothing of it is signed off.
 
-* Baseline: `make signoff` of `0d46b85` (release 1.1's sources) from a clean checkout repeated full_14 through the ECO stage's second round, and its third round, in the same run, ended at -0.001 ns; the sign-off command failed its slack check by 0.74 ps on one estimator register, and the 26 other checks that had reported passed, with drc still running when this commit landed (`runs/baseline_0d46b85.rst`). The ECO stage had repaired setup only to zero, so a picosecond between two runs decided the verdict; from `a80b1b0` it repairs to a margin of 0.01 ns and goes on until every endpoint has it. This has not yet run on a layout.
+* Baseline: `make signoff` of `0d46b85` (release 1.1's sources) from a clean checkout repeated full_14 through the ECO stage's second round, and its third round, in the same run, ended at -0.001 ns; the sign-off command gave SIGNOFF FAIL (28 passed), failing only its slack check, by 0.74 ps on one estimator register (`runs/baseline_0d46b85.rst`). The ECO stage had repaired setup only to zero, so a picosecond between two runs decided the verdict; from `a80b1b0` it repairs to a margin of 0.01 ns and goes on until every endpoint has it. This has not yet run on a layout.
 * Power breakdown on the baseline's final database with the sign-off run's parasitics and activity (`runs/power_breakdown.rst`): 52.34 mW against sign-off's 52.03 mW (+0.6%). The clock network and register clock pins are 40.6 of the 43.8 mW of core power; the SRAMs take 0.03 mW.
 * Fixes (`runs/release12_trials.rst`): 59 more clock gates on the registers' existing load conditions, smaller clock tree buffers, balancing delay cells below the gates where the enable has slack, the frozen outline kept for the smaller netlist, the coefficient SRAM wrapper cells placed at their pins, and no rows in the two corner pockets that open to the logic only through the band under the capture column. In trial layouts of these, core power is an estimated 12.65 mW after the clock tree (trial_12e) against 43.83 mW on the baseline; the trials reached the clock tree at 0.00 ns setup and 0.04 ns hold, and global routing at -0.51 ns (TNS -17.56 ns) against the baseline's -0.76 ns (TNS -86.05 ns).
 * Routing time: trial_12d's first detailed route took 85 minutes against the baseline's 149, and its router's guide-tile iterations 9 s against 52 minutes.
