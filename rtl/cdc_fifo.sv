@@ -9,6 +9,7 @@ module cdc_fifo #(
   input  logic [WIDTH-1:0] wdata,
   output logic             wfull,
   output logic             wready,
+  output logic [$clog2(DEPTH):0] wused,
 
   input  logic             rclk,
   input  logic             rrst_n,
@@ -100,6 +101,9 @@ module cdc_fifo #(
   assign wready = ~write_stopped & ~write_peer_request;
   assign wfull = (write_gray == {~read_gray_synced[ADDR_W:ADDR_W-1], read_gray_synced[ADDR_W-2:0]});
   assign write_enable = wpush & wready & ~wfull;
+
+  // entries in use as the write side sees them, high by up to the reads still in the synchronizer
+  assign wused = write_binary - gray_to_binary(read_gray_synced);
 
   always_ff @(posedge wclk) begin
     if (write_clear)

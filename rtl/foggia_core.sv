@@ -17,6 +17,7 @@ module foggia_core (
   logic rst_n_gate;
   logic rst_n_core;
   logic hrst_n_sync;
+  logic hrst_n_link;
   logic test_enable;
 
   // sample timing and decimators
@@ -128,6 +129,7 @@ module foggia_core (
   logic [55:0] rsp_wdata;
   logic        rsp_wfull;
   logic        rsp_wready;
+  logic [3:0]  rsp_wused;
   logic        rsp_rpop;
   logic [55:0] rsp_rdata;
   logic        rsp_rempty;
@@ -186,6 +188,17 @@ module foggia_core (
     .rst_n(hrst_n),
     .test_mode(test_mode),
     .rst_n_sync(hrst_n_sync)
+  );
+
+  // The receiver and the command FIFO's write side are reset two hclk edges after the pad falls, so
+  // that a reset landing on a push edge cannot leave a pointer advanced over a torn entry.
+  reset_sync #(
+    .ASYNC_ASSERT(1'b0)
+  ) u_reset_link (
+    .clk(hclk),
+    .rst_n(hrst_n),
+    .test_mode(test_mode),
+    .rst_n_sync(hrst_n_link)
   );
 
   // sample timing
@@ -323,7 +336,7 @@ module foggia_core (
   // host link
   link_rx u_link_rx (
     .hclk(hclk),
-    .hrst_n(hrst_n_sync),
+    .hrst_n(hrst_n_link),
     .hrx_frame(hrx_frame),
     .hrx_data(hrx_data),
     // the command FIFO is ready only while the clk side is out of reset and flushed
@@ -340,12 +353,13 @@ module foggia_core (
     .DEPTH(4)
   ) u_cmd_fifo (
     .wclk(hclk),
-    .wrst_n(hrst_n_sync),
+    .wrst_n(hrst_n_link),
     .test_enable(test_enable),
     .wpush(cmd_wpush),
     .wdata(cmd_wdata),
     .wfull(cmd_wfull),
     .wready(cmd_wready),
+    .wused(),
     .rclk(clk),
     .rrst_n(rst_n_core),
     .rpop(cmd_rpop),
@@ -364,6 +378,7 @@ module foggia_core (
     .wdata(rsp_wdata),
     .wfull(rsp_wfull),
     .wready(rsp_wready),
+    .wused(rsp_wused),
     .rclk(hclk),
     .rrst_n(hrst_n_sync),
     .rpop(rsp_rpop),
@@ -393,6 +408,7 @@ module foggia_core (
     .rsp_wdata(rsp_wdata),
     .rsp_wpush(rsp_wpush),
     .rsp_wready(rsp_wready),
+    .rsp_wused(rsp_wused),
     .host_req(host_req),
     .host_axis(host_axis),
     .host_we(host_we),

@@ -56,9 +56,11 @@ module gate_drive (
     .gated_clk(count_clk)
   );
 
-  // gate register
+  // gate register, state 0 while the axis does not run, so that a restart waits for its first decision
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n)
+      gate_state <= '0;
+    else if (!run)
       gate_state <= '0;
     else if (decision_load)
       gate_state <= decision_state;

@@ -42,6 +42,7 @@ module link_rx (
   logic [3:0]  data;
   logic        in_packet;
   logic [4:0]  nibble_count;
+  logic        nibble_odd;
   logic [7:0]  header;
   logic [79:0] shift;
   logic [7:0]  crc;
@@ -86,12 +87,14 @@ module link_rx (
     if (!hrst_n) begin
       in_packet <= 1'b0;
       nibble_count <= 5'd0;
+      nibble_odd <= 1'b0;
       header <= 8'd0;
       crc <= 8'd0;
     end else if (frame) begin
       in_packet <= 1'b1;
       if (nibble_count != 5'd31)
         nibble_count <= nibble_count + 1'b1;
+      nibble_odd <= ~nibble_odd;
       if (nibble_count == 5'd0)
         header[7:4] <= data;
       if (nibble_count == 5'd1)
@@ -100,6 +103,7 @@ module link_rx (
     end else begin
       in_packet <= 1'b0;
       nibble_count <= 5'd0;
+      nibble_odd <= 1'b0;
       crc <= 8'd0;
     end
   end
@@ -111,7 +115,8 @@ module link_rx (
 
   // packet check at the first idle cycle
   assign packet_end = in_packet & ~frame;
-  assign whole_bytes = ~nibble_count[0];
+  // the count stops at 31, so the parity of a long packet is kept apart
+  assign whole_bytes = ~nibble_odd;
   assign crc_good = (crc == 8'd0);
   assign is_reference = (header[7:2] == 6'b000100) && (nibble_count == 5'd22);
   assign is_write = (header == 8'h20) && (nibble_count == 5'd16);

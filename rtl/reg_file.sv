@@ -15,6 +15,7 @@ module reg_file
   output logic [55:0]        rsp_wdata,
   output logic               rsp_wpush,
   input  logic               rsp_wready,
+  input  logic [3:0]         rsp_wused,
 
   // coefficient SRAM host port
   output logic               host_req,
@@ -148,6 +149,8 @@ module reg_file
   logic [15:0] response_address;
   logic        response_half;
   logic        status_pending;
+  logic        status_room;
+  logic [3:0]  axis_en_status;
   logic [15:0] status_flags;
   logic [9:0]  error_sum;
   logic [7:0]  error_total;
@@ -170,6 +173,9 @@ module reg_file
   );
 
   assign fault = tripped | references_lost;
+
+  // the shadow clears one cycle after a fault, which must not show as both set
+  assign axis_en_status = axis_en_shadow & ~fault;
   assign axis_enabled_now = axis_en_shadow;
   assign strobe_number = sample_number[7:0];
 
@@ -225,7 +231,7 @@ module reg_file
       case (address[4:0])
         5'h00: register_value = CHIP_ID;
         5'h01: register_value = {16'd0, ctrl_bank_sel, ctrl_publish_en, ctrl_est_en, ctrl_axis_en};
-        5'h02: register_value = {16'd0, active_bank, references_lost, tripped, axis_en_shadow};
+        5'h02: register_value = {16'd0, active_bank, references_lost, tripped, axis_en_status};
         5'h04: register_value = {16'd0, lambda_written};
         5'h05: register_value = {24'd0, deadtime_written};
         5'h06: register_value = {28'd0, watchdog_written};
@@ -631,12 +637,17 @@ module reg_file
 
   always_comb begin
     for (int a = 0; a < AXES; a++)
-      status_flags[4 * a +: 4] = {active_bank[a], references_lost[a], tripped[a], axis_en_shadow[a]};
+      status_flags[4 * a +: 4] = {active_bank[a], references_lost[a], tripped[a], axis_en_status[a]};
     error_sum = {2'd0, crc_errors} + {2'd0, format_errors} + {2'd0, overruns};
     error_total = (error_sum > 10'd255) ? 8'hFF : error_sum[7:0];
   end
 
-  // A status packet is queued at the strobe and goes out in the first cycle without a response.
+  // A status packet is queued at the strobe and goes out in the first cycle without a response. It is
+  // dropped unless four entries stay free after it, one for each read that can be outstanding, so
+  // that every accepted read finds room for its response. The push of the last cycle is not yet in
+  // the count.
+  assign status_room = (rsp_wused + 4'(rsp_wpush)) < 4'd4;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_wpush <= 1'b0;
@@ -648,7 +659,7 @@ module reg_file
       if (response_fire) begin
         rsp_wpush <= rsp_wready & ~(response_dropped & (state != IDLE));
       end else if (status_pending) begin
-        rsp_wpush <= rsp_wready;
+        rsp_wpush <= rsp_wready & status_room;
         status_pending <= strobe;
       end
     end

@@ -101,6 +101,14 @@ to = ["u_core.u_reset_core.stage1"]
 modes = ["func"]
 reason = "the core reset is asserted and released through two flops clocked by clk"
 
+# link receiver reset, sampled as data
+[[crossing]]
+scheme = "synchroniser"
+from = ["hrst_n"]
+to = ["u_core.u_reset_link.stage1"]
+modes = ["func"]
+reason = "the receiver and the command FIFO's write side are reset and released through two flops clocked by hclk"
+
 # gate and host link resets
 [[crossing]]
 scheme = "reset"
