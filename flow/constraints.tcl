@@ -15,6 +15,18 @@ proc read_constraints {mode} {
   }
 }
 
+# constraints/host_link.sdc disables the SCD checks of the chains' first registers on their cells. A repair
+# that resizes such a register gives OpenSTA a new cell without them, and on full_15 the placement repair
+# then chased a false 7.8 ns miss at pred_addr[1]. They are set again after every repair that can resize.
+proc disable_scan_head_checks {} {
+  foreach port {hrx_data[1] hrx_data[2] hrx_data[3]} {
+    set heads [get_pins -quiet -filter "lib_pin_name == SCD" [get_fanout -from [get_ports $port] -endpoints_only -flat]]
+    if {[llength $heads]} {
+      set_disable_timing -from CLK -to SCD [get_cells -of_objects $heads]
+    }
+  }
+}
+
 # the flow's repairs see the test pins free, although each mode holds them by case analysis. Held
 # constant, the scan enable and test mode nets would be left unbuffered across the whole core, and the
 # scan paths would get no hold repair.

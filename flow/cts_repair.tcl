@@ -31,7 +31,9 @@ report_worst_slack -min
 # repair
 # the gate copies add loads to every enable net, so electrical repair comes first.
 repair_design
+disable_scan_head_checks
 repair_setup -placement -repair_tns 100
+disable_scan_head_checks
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 
@@ -42,6 +44,7 @@ detailed_placement
 # new cells (runs/cts_legalization.rst).
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_buffering
+disable_scan_head_checks
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -79,10 +79,12 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
+disable_scan_head_checks
 # buffer removal in the incremental route stopped it with GRT-0228 (an edge usage of 65535) on the rows
 # floorplan, and buffering strings rebuffer chains (flow/repair.tcl). Without both, the rows floorplan
 # ended at -0.93 ns (TNS -88) against -1.24 ns (TNS -183).
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering
+disable_scan_head_checks
 repair_timing -hold -hold_margin 0.05
 
 # weak fanout buffers
@@ -122,6 +124,7 @@ foreach pin [get_pins -hierarchical -filter "direction == output" */Y] {
 }
 puts "weak drivers buffered: $weak_drivers"
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering
+disable_scan_head_checks
 
 # no optimize_mirroring here: after it, the incremental route stopped with GRT-0228 (an edge usage of
 # 65535, an underflow) in run grt_8. The incremental route stops on any overflow (GRT-0116, run grt_9)
@@ -140,6 +143,7 @@ report_worst_slack -max
 report_tns
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering
+disable_scan_head_checks
 detailed_placement
 check_placement -verbose
 global_connect

@@ -111,11 +111,13 @@ repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 # electrical repair
 estimate_parasitics -placement
 repair_design
+disable_scan_head_checks
 
 # legal placement and timing repair
 detailed_placement
 estimate_parasitics -placement
 repair_setup -placement
+disable_scan_head_checks
 detailed_placement
 optimize_mirroring
 check_placement -verbose
