@@ -36,11 +36,11 @@ Run           Content
 workload      all four axes evaluating every sample, all four captures writing, estimator and publication on; the activity for power
 config        table load and read-back, order of writes and reads
 capture       arm, 1,024 words, read-out compared with the model, a capture write against a host read; writes with ARM = 0 and another SELECT while busy and after DONE, which change neither the flags nor the record
-trip          a trip on each axis at the end of a dead time, trip against FAULT_CLEAR, ``fault_n``
+trip          a trip on each axis at the end of a dead time, trip against FAULT_CLEAR, ``fault_n``; a trip cleared and the axis enabled again in the same sample, whose restart drives state 0 until its first decision; 40 ``STATUS`` reads against a trip stepped by 2 ns, never showing an axis tripped and enabled
 rst_core      ``rst_n`` alone in mid-traffic, an access in the first cycle after it ends, tables kept, estimator reinitialized; ``rst_n`` at cycle 370 of a sample in which every axis publishes, after which each word of the inactive banks holds its old or its published value, the active banks are unchanged and axis 0's bank is part written
-rst_link      ``hrst_n`` alone in mid-traffic, axes disabled by the watchdog, no stale response, a read in the first cycle after it; resets with reads outstanding or waiting for the SRAM, then four reads in a row and a burst
-link_errors   CRC errors, unknown headers, short and long packets, a write and a read with a good CRC and one nibble more, more than four outstanding reads; each count driven past 255, the overruns by bursts of reads from unmapped addresses with the axes stopped
-references    references across the strobe, a lost packet, extrapolation from the strobe number, the watchdog; hclk stopped for ten strobes, after which the queued status packets come out in order
+rst_link      ``hrst_n`` alone in mid-traffic, axes disabled by the watchdog, no stale response, a read in the first cycle after it; resets with reads outstanding or waiting for the SRAM, then four reads in a row and a burst; ``hrst_n`` falling at the edge that pushes a write of ``DEADTIME``, before and after that edge in the same time step, after which only whole commands have been executed
+link_errors   CRC errors, also on packets of 16 to 24 bytes, unknown headers, short and long packets, a write and a read with a good CRC and one nibble more, more than four outstanding reads; each count driven past 255, the overruns by bursts of reads from unmapped addresses with the axes stopped
+references    references across the strobe, a lost packet, extrapolation from the strobe number, the watchdog; hclk stopped for ten strobes, after which the queued status packets come out in order; four reads from the first edge after a stop of twelve strobes, and eight reads on an hclk that runs one cycle in 2 us, each answered
 estimator     convergence towards the plant's R, L and psi; publication and bank swap; axes 1 and 2 stopped with zero references while 0 and 3 turn, their estimator state read back unchanged after 12 samples below the excitation floor, and an update at the first sample above it
 lambda        LAMBDA written during an evaluation takes effect at the next strobe
 step          a current step; the predicted current from a capture against the plant within 160 counts
@@ -48,6 +48,8 @@ datapath      full-range tables, banks and references with any speed on axes 1 t
 ============  ==============================================================================================
 
 A packet with an odd number of nibbles is a format error whatever its CRC, and the odd packets of the link_errors run carry a good CRC over their whole bytes followed by a nibble of zeros, which a CRC taken over that nibble too also finds good, so that only the format check can discard them. A publication cut by ``rst_n`` leaves the words written so far. The bench accepts a part-written bank word by word, and on the RTL the reset at cycle 370 leaves words 0, 1 and 5 of axis 0's bank new and words 2 to 4 old. Stepped through the sample by 20 cycles, the reset left axis 0's bank part written from cycle 300 to 440 and the banks of axes 1 to 3 in later windows up to about cycle 980. The rst_core run fails if no bank is left part written, since the reset would then have missed the publications.
+
+A status packet may be missing outside a pause of hclk only where three or more reads were outstanding at its strobe, since the response FIFO then keeps its entries for their responses. The ``hrst_n`` test of the rst_link run passes on the RTL before the receiver's reset was made synchronous too, because in zero-delay simulation every flip-flop samples the values from before the time step whichever event comes first. It shows that a command pushed at that edge is whole, not that a torn one cannot occur, which rests on the design review's row H1.
 
 What the testbench does not cover yet is listed in ``signoff/pending``.
 
@@ -79,8 +81,13 @@ The sign-off command does not trace scan chains, simulate with unknowns, or meas
    * - ``scripts/power_grid.py``
      - the sign-off command's supply currents and drops scaled to 1.25 times the workload: at most 2% drop per rail, and under 70% of the LEF's DC limit on every ring segment, strap, via and pad connection
      - ``power_grid/`` holds a strap over its limit, a rail over 2%, a missing column and a stray via
+   * - ``scripts/link_timing.sh``
+     - sweeps the phase of hclk against clk in Verilator on the RTL. For a write of ``LAMBDA``, an ARM and a reference it finds the time from the push into the command FIFO to the first strobe at which the command takes effect, and after a reset of either domain, or of both in either order, the time within which a whole packet is discarded. It fails if a command takes effect later than one that missed, or if a whole packet is counted as an error
+     - ``link_timing_bad/`` holds a write that took effect 3 cycles before the strobe and one that missed at 4
    * - ``scripts/check_floorplan.tcl``
      - utilization, keep-outs and channel blockages, pad sides and order, the SRAM rows (flush edges, pin edges facing the logic, the row gap), the capture column (order, channels, bands), the pin registers in front of each coefficient SRAM, scan chains and routing layers of the placed database, in CI
      - ``check_floorplan_bad_input.tcl`` (a mirrored SRAM, swapped pads, a missing channel blockage), and the channel floorplan
+
+The interface's host link figures rest on ``scripts/link_timing.sh`` (runs/link_timing.rst). In zero-delay simulation a write or a reference takes effect at a strobe when it is pushed more than 4 clk cycles before it, and an ARM more than 5, and the latest whole packet discarded completes 4.74 hclk cycles after the later release. Each synchronizer can add one cycle of its own clock in silicon. That is one clk cycle for the write pointer, which gives the 5 and 6 cycles of the interface, and at most two cycles of each clock on the reset handshake's path, which gives its 8 hclk cycles.
 
 Skew is the spread of the late arrivals of the rising edge over the sinks, with the constraints' derates on every arrival. Taken as OpenSTA does, latest late arrival against earliest early arrival, it is about 0.3 ns larger at the slow corner.

@@ -38,6 +38,11 @@ module foggia_tb;
   // the sample by 20 cycles, the reset left that bank part written from cycle 300 to 440.
   localparam longint PUBLISH_RESET_CYCLE = 370;
 
+  // trip run: STATUS reads against a trip, the first fall in ns after the edge that samples the read's last
+  // nibble, then one every 2 ns
+  localparam int STATUS_TRIALS = 40;
+  localparam real STATUS_FIRST_NS = 86.3;
+
   // capture run: samples of sine table loaded ahead of the angles
   localparam int CAPTURE_LEAD = 24;
 
@@ -157,6 +162,7 @@ module foggia_tb;
   bit tripped[4];
   bit lost[4];
   bit running[4];
+  bit halted[4];
   int count_early[4];
   int count_late[4];
   bit late_copy[4];
@@ -195,6 +201,7 @@ module foggia_tb;
 
   // status packets
   bit snapshot_valid[256];
+  bit snapshot_crowded[256];
   int unsigned snapshot_flags[3][256];
   bit status_seen;
   int status_next_seq;
@@ -238,6 +245,8 @@ module foggia_tb;
   event strobe_event;
   longint reset_asserted;
   bit hclk_paused;
+  bit hclk_slow;
+  int reset_at_rise;
   bit status_gap;
   int error_slack;
   int angle_center[4];
@@ -268,7 +277,21 @@ module foggia_tb;
     #(offset);
     forever begin
       #20.0;
-      if (hclk || !hclk_paused)
+      if (!hclk && !hclk_paused && reset_at_rise != 0) begin
+        // hrst_n falls in the time step of this rising edge, in the order asked for
+        if (reset_at_rise == 1) begin
+          hrst_n = 0;
+          #0;
+          hclk = 1;
+        end
+        else begin
+          hclk = 1;
+          #0;
+          hrst_n = 0;
+        end
+        reset_at_rise = 0;
+      end
+      else if (hclk || !hclk_paused)
         hclk = ~hclk;
     end
   end
@@ -404,6 +427,7 @@ module foggia_tb;
       tripped[a] = 0;
       lost[a] = 0;
       running[a] = 0;
+      halted[a] = 0;
       count_early[a] = 0;
       count_late[a] = 0;
       late_copy[a] = 0;
@@ -420,8 +444,10 @@ module foggia_tb;
       capture_select[a] = 0;
       capture_last[a] = -1;
     end
-    for (int i = 0; i < 256; i++)
+    for (int i = 0; i < 256; i++) begin
       snapshot_valid[i] = 0;
+      snapshot_crowded[i] = 0;
+    end
   endfunction
 
   // the clk-domain reset as the bench follows it
@@ -482,7 +508,8 @@ module foggia_tb;
   endfunction
 
   // Axis flags of the status packet (by axis) or the STATUS register (by field). The enabled flag is read
-  // as the axis running (variant 0), AXIS_EN as copied at the strobe (1), or the AXIS_EN register bit (2).
+  // as the axis running (variant 0), AXIS_EN as copied at the strobe and cleared by a fault (1), or the
+  // AXIS_EN register bit (2).
   function automatic int unsigned status_flags(input int variant, input bit register);
     int unsigned flags;
     flags = 0;
@@ -589,7 +616,9 @@ module foggia_tb;
     for (int a = 0; a < 4; a++) begin
       bit enabled;
       copied[a] = 0;
-      was_running[a] = running[a];
+      // an axis tripped since the last strobe starts again at this one, even when it is enabled again already
+      was_running[a] = running[a] && !halted[a];
+      halted[a] = 0;
       enabled = ctrl_shadow[a] && !tripped[a] && !lost[a];
       if (pending_valid[a] && pending_end[a] <= clock_edge - REFERENCE_MARGIN) begin
         active_ref[a] = pending_ref[a];
@@ -622,6 +651,7 @@ module foggia_tb;
       else if (lost_now(a, count_early[a], count_late[a])) begin
         lost[a] = 1;
         ctrl_now[a] = 0;
+        ctrl_shadow[a] = 0;
         fault_loose_until = clock_edge + 4;
       end
       running[a] = ctrl_shadow[a] && !tripped[a] && !lost[a];
@@ -689,6 +719,7 @@ module foggia_tb;
 
     // status packet of this strobe
     snapshot_valid[strobe_count & 255] = 1;
+    snapshot_crowded[strobe_count & 255] = outstanding.size() >= 3;
     for (int variant = 0; variant < 3; variant++)
       snapshot_flags[variant][strobe_count & 255] = status_flags(variant, 0);
 
@@ -1281,7 +1312,7 @@ module foggia_tb;
       return;
     end
     // After a pause of hclk the response FIFO may have dropped status packets, but those sent keep their order.
-    if (status_gap) begin
+    if (status_gap || hclk_slow) begin
       if (status_seen && ((seq - status_next_seq) & 255) > 32)
         fail($sformatf("status packet seq %0d after the host clock paused, %0d or later expected", seq, status_next_seq));
       if (((strobe_count - seq) & 255) > 32)
@@ -1290,8 +1321,17 @@ module foggia_tb;
         status_gap = 0;
     end
     else begin
-      if (status_seen && seq != status_next_seq)
-        fail($sformatf("status packet seq %0d, %0d expected", seq, status_next_seq));
+      // A status packet is dropped when fewer than four entries of the response FIFO would stay free after it,
+      // so a gap is allowed only over strobes at which three or more reads were outstanding.
+      if (status_seen && seq != status_next_seq) begin
+        bit crowded;
+        crowded = ((seq - status_next_seq) & 255) <= 4;
+        for (int s = status_next_seq; s != seq; s = (s + 1) & 255)
+          if (!snapshot_valid[s] || !snapshot_crowded[s])
+            crowded = 0;
+        if (!crowded)
+          fail($sformatf("status packet seq %0d, %0d expected", seq, status_next_seq));
+      end
       if (seq != (strobe_count & 255) && seq != ((strobe_count - 1) & 255))
         fail($sformatf("status packet seq %0d arrived after strobe %0d", seq, strobe_count));
     end
@@ -1884,6 +1924,9 @@ module foggia_tb;
     drain();
     wait_strobes(2);
 
+    // packets of whole bytes too long for any header, with a bad CRC
+    long_crc_errors();
+
     // a burst of reads faster than the responses drain, so that some are dropped
     read_burst(14, 0);
 
@@ -1910,6 +1953,30 @@ module foggia_tb;
 
     // the overrun count past 255
     saturate_overruns();
+  endtask
+
+  // A packet of whole bytes is checked for its CRC before its length, so a long one with a bad CRC is a
+  // CRC error. The receiver's nibble count stops at 31, which 16 bytes and more reach.
+  task automatic long_crc_errors();
+    int lengths[4];
+    lengths = '{15, 16, 17, 24};
+    foreach (lengths[i]) begin
+      packet_t packet;
+      int unsigned value;
+      int unsigned expected;
+      packet = '{default: 0};
+      packet.data[0] = HEADER_WRITE;
+      for (int b = 1; b < lengths[i] - 1; b++)
+        packet.data[b] = 8'h11;
+      packet.data[lengths[i] - 1] = crc8(packet.data, lengths[i] - 1) ^ 8'h01;
+      packet.length = lengths[i];
+      send_raw(packet, EXPECT_CRC);
+      read(ADDR_LINK_ERRORS, value);
+      expected = crc_errors | (format_errors << 8) | (overruns << 16);
+      if (value != expected)
+        fail($sformatf("LINK_ERRORS %h after a packet of %0d bytes with a bad CRC, %h expected (one CRC error more)", value,
+                       lengths[i], expected));
+    end
   endtask
 
   // a reference sent so that it completes at clk edge target, with the content of strobe k
@@ -1983,6 +2050,115 @@ module foggia_tb;
     pause_host_clock(10);
     read_check(ADDR_STATUS);
     drain();
+
+    // reads that meet a response FIFO full of status packets
+    reads_after_pause();
+    reads_on_slow_clock();
+  endtask
+
+  // Reads are refused only as overruns, so each read that the link accepts must be answered, however many
+  // status packets wait ahead of its response.
+  task automatic expect_answered(input host_op reads[$], input string context_text);
+    int answered;
+    answered = 0;
+    foreach (reads[i])
+      if (reads[i].done && !reads[i].dropped)
+        answered++;
+    foreach (reads[i])
+      if (!reads[i].done || reads[i].dropped)
+        fail($sformatf("read of %h %s was not answered, %0d of %0d answered", reads[i].addr, context_text, answered,
+                       reads.size()));
+  endtask
+
+  // hclk held low for 12 strobes, so that status packets fill the response FIFO, then four reads back to back
+  // from its first edge, and reads at the full rate after them
+  task automatic reads_after_pause();
+    host_op reads[$];
+    longint deadline;
+    for (int a = 0; a < 4; a++)
+      feed[a] = 0;
+    drain();
+    wait_strobes(1);
+    wait_cycles(300);
+    host_hold = 1;
+    while (sending)
+      @(posedge hclk);
+    hclk_paused = 1;
+    wait_strobes(12);
+    status_gap = 1;
+    for (int i = 0; i < 4; i++) begin
+      host_op op;
+      int address;
+      address = ADDR_LAMBDA + i;
+      op = new(OP_READ, address, 0);
+      op.may_drop = 1;
+      reads.push_back(op);
+    end
+    sending = 1;
+    hclk_paused = 0;
+    foreach (reads[i]) begin
+      longint end_cycle;
+      u_host.send(reads[i].packet, end_cycle);
+      packet_done(reads[i], end_cycle);
+    end
+    sending = 0;
+    host_hold = 0;
+    deadline = cycle + 6000;
+    while (!reads[3].done && cycle < deadline)
+      @(posedge hclk);
+    expect_answered(reads, "sent from the first hclk edge after a stop of 12 strobes");
+    read_check(ADDR_LINK_ERRORS);
+    for (int i = 0; i < 8; i++)
+      read_check(ADDR_LAMBDA + i % 4);
+    drain();
+  endtask
+
+  // Eight reads on an hclk that runs one cycle in every 2 us, slower than the status packets come, posted
+  // together so that the host keeps four outstanding; then LINK_ERRORS and reads at the full rate.
+  task automatic reads_on_slow_clock();
+    host_op reads[$];
+    longint deadline;
+    hclk_slow = 1;
+    fork
+      while (hclk_slow) begin
+        @(posedge hclk);
+        if (!hclk_slow)
+          break;
+        hclk_paused = 1;
+        #(1990.0);
+        hclk_paused = 0;
+      end
+    join_none
+    for (int i = 0; i < 8; i++) begin
+      host_op op;
+      int address;
+      address = ADDR_LAMBDA + i % 4;
+      op = new(OP_READ, address, 0);
+      op.check = 0;
+      reads.push_back(op);
+      post(op);
+    end
+    deadline = cycle + 200000;
+    while (cycle < deadline) begin
+      int waiting;
+      waiting = 0;
+      foreach (reads[i])
+        if (!reads[i].done)
+          waiting++;
+      if (waiting == 0 || (op_queue.size() == 0 && !sending && outstanding.size() > 0 &&
+                           cycle > outstanding[0].end_cycle + 40000))
+        break;
+      @(posedge clk);
+    end
+    hclk_slow = 0;
+    hclk_paused = 0;
+    status_gap = 1;
+    expect_answered(reads, "on an hclk of one cycle in 2 us");
+    read_check(ADDR_LINK_ERRORS);
+    for (int i = 0; i < 4; i++)
+      read_check(ADDR_LAMBDA + i);
+    drain();
+    wait_strobes(2);
   endtask
 
   // Stop hclk after the status packet of a strobe, with an even number of packets sent since the last flush so
@@ -2036,7 +2212,9 @@ module foggia_tb;
       trip_sample_edge[a] = sample_edge;
       if (!tripped[a]) begin
         tripped[a] = 1;
+        halted[a] = 1;
         ctrl_now[a] = 0;
+        ctrl_shadow[a] = 0;
         for (int r = 0; r < 2; r++)
           gates[r][a].trip(sample_edge);
         touch(a);
@@ -2092,6 +2270,158 @@ module foggia_tb;
     end
     wait_strobes(3);
     follow_captures(8);
+    drain();
+
+    // a restart in the sample of the trip, and STATUS read as trips fall, on sine words loaded ahead
+    for (int a = 0; a < 4; a++)
+      load_sine(a, $realtime * 1.0e-9, $realtime * 1.0e-9 + 45.0 * sample_seconds, 0);
+    drain();
+    restart_after_trip();
+    status_across_trip();
+  endtask
+
+  // Axis 0 trips after its gate load in sample k and is cleared and enabled again in the same sample. From
+  // strobe k + 1 its gate register must hold state 0 until its first decision loads, so that the low switches
+  // turn on one dead time after the strobe and no high switch turns on before the load.
+  task automatic restart_after_trip();
+    host_op clear;
+    host_op enable;
+    longint trip_edge;
+    longint enable_edge;
+    longint load_edge;
+    int dead;
+    int guard;
+    write_register(ADDR_DEADTIME, 3);
+    drain();
+    wait_strobes(2);
+    dead = 2 * int'(deadtime_shadow & 'hFF);
+
+    // a sample whose decision turns on a high switch
+    guard = 0;
+    do begin
+      wait_strobes(1);
+      guard++;
+    end while ((model.result[0].decision == 0 || !running[0]) && guard < 40);
+    if (guard >= 40)
+      fail("axis 0 decided state 0 for 40 samples");
+    enable_edge = strobe_edge + 2000;
+    load_edge = enable_edge + gate_cycle(0);
+
+    // the trip once the state is on, then the clear and the enable
+    trip_edge = strobe_edge + gate_cycle(0) + dead + 10;
+    while (cycle < trip_edge - 1)
+      @(negedge clk);
+    #(period_ns * 0.2);
+    drive_trip(0, 0, trip_edge);
+    wait_cycles(50);
+    trip_n[0] = 1;
+    clear = new(OP_WRITE, ADDR_FAULT_CLEAR, 'h000F);
+    clear.sync = 1;
+    post(clear);
+    enable = new(OP_WRITE, ADDR_CTRL, ctrl_now | 'h000F);
+    enable.sync = 1;
+    post(enable);
+    while (!enable.done && cycle < enable_edge)
+      @(posedge clk);
+    if (!enable.done || !clear.done || tripped[0])
+      fail("axis 0 was not cleared and enabled again in the sample of its trip");
+
+    // gate pins of axis 0 from the strobe that copies the enable to its first load
+    while (cycle < enable_edge - 1)
+      @(negedge clk);
+    forever begin
+      @(posedge clk);
+      #(1.0);
+      if (cycle >= load_edge)
+        break;
+      if (gate_h[2:0] !== 3'b000)
+        fail($sformatf("axis 0 restarted at strobe %0d: gate_h %b at cycle %0d, no high switch before its first load at cycle %0d",
+                       strobe_count, gate_h[2:0], cycle - enable_edge, gate_cycle(0)));
+      if (cycle < enable_edge + dead && gate_l[2:0] !== 3'b000)
+        fail($sformatf("axis 0 restarted at strobe %0d: gate_l %b at cycle %0d, inside the dead time of %0d edges",
+                       strobe_count, gate_l[2:0], cycle - enable_edge, dead));
+      if (cycle >= enable_edge + dead && gate_l[2:0] !== 3'b111)
+        fail($sformatf("axis 0 restarted at strobe %0d: gate_l %b at cycle %0d, state 0 (gate_l 111) expected after the dead time of %0d edges",
+                       strobe_count, gate_l[2:0], cycle - enable_edge, dead));
+    end
+    drain();
+    wait_strobes(2);
+  endtask
+
+  // A STATUS read executed as a trip falls shows the axis either enabled and not tripped or tripped and not
+  // enabled, since a fault clears AXIS_EN at once. Each round trips the four axes in turn, and the fall moves
+  // by 2 ns from one trial to the next.
+  task automatic status_across_trip();
+    int shown[2];
+    shown = '{0, 0};
+    for (int trial = 0; trial < STATUS_TRIALS; trial++) begin
+      host_op op;
+      int a;
+      int unsigned clear_value;
+      int unsigned tripped_value;
+      longint deadline;
+      real fall_ns;
+      a = trial % 4;
+      if (a == 0) begin
+        wait_strobes(1);
+        while (cycle < strobe_edge + 600)
+          @(posedge clk);
+      end
+      if (!running[a])
+        fail($sformatf("axis %0d does not run for the STATUS trial %0d", a, trial));
+
+      // a quiet link, then the read
+      while (sending || reference_queue.size() > 0 || op_queue.size() > 0 || outstanding.size() > 0)
+        @(posedge hclk);
+      host_hold = 1;
+      while (sending)
+        @(posedge hclk);
+      op = new(OP_READ, ADDR_STATUS, 0);
+      op.check = 0;
+      clear_value = status_flags(0, 1);
+      @(posedge hclk);
+      fork
+        begin
+          longint end_cycle;
+          sending = 1;
+          u_host.send(op.packet, end_cycle);
+          sending = 0;
+          packet_done(op, end_cycle);
+        end
+      join_none
+
+      // the read's last nibble is sampled nine hclk edges on
+      fall_ns = STATUS_FIRST_NS + 2.0 * real'(trial);
+      #(360.0 + fall_ns);
+      drive_trip(a, 0, cycle + 1);
+      tripped_value = status_flags(0, 1);
+      wait_cycles(50);
+      trip_n[a] = 1;
+      deadline = cycle + 1000;
+      while (!op.done && cycle < deadline)
+        @(posedge hclk);
+      host_hold = 0;
+      if (!op.done)
+        fail($sformatf("no response to the STATUS read of trial %0d", trial));
+      if (op.rdata != clear_value && op.rdata != tripped_value)
+        fail($sformatf("STATUS %h with axis %0d tripped %0.1f ns after the read's last nibble, %h or %h expected", op.rdata, a,
+                       fall_ns, clear_value, tripped_value));
+      shown[op.rdata == tripped_value]++;
+
+      // The axes are cleared, and enabled in the next sample, so that these trials do not also restart
+      // an axis in the sample of its trip.
+      if (a == 3 || trial == STATUS_TRIALS - 1) begin
+        write_register(ADDR_FAULT_CLEAR, 'h000F);
+        drain();
+        wait_strobes(1);
+        write_register(ADDR_CTRL, ctrl_now | 'h000F);
+        drain();
+      end
+    end
+    $display("trip: %0d STATUS reads against a trip, %0d before it and %0d after it", STATUS_TRIALS, shown[0], shown[1]);
+    if (shown[0] == 0 || shown[1] == 0)
+      fail("the STATUS reads against a trip did not straddle it");
+    wait_strobes(2);
     drain();
   endtask
 
@@ -2402,6 +2732,55 @@ module foggia_tb;
       repeat (2) @(posedge hclk);
       host_hold = 0;
       read_check(ADDR_SAMPLE);
+      drain();
+    end
+
+    // hrst_n at the edge that pushes a write into the command FIFO
+    reset_at_push();
+  endtask
+
+  // A write of 25 to DEADTIME, which holds 24, with hrst_n falling at the hclk edge at which the receiver
+  // pushes it: the third edge after the one that samples its last nibble. The reset comes first in one trial
+  // and the edge first in the other, in the same time step. The write may land or be discarded, but no other
+  // register may change.
+  task automatic reset_at_push();
+    for (int trial = 0; trial < 2; trial++) begin
+      host_op op;
+      longint end_cycle;
+      int unsigned value;
+      string order;
+      write_register(ADDR_DEADTIME, 24);
+      drain();
+      wait_strobes(1);
+      wait_cycles(300);
+      host_hold = 1;
+      while (sending)
+        @(posedge hclk);
+      op = new(OP_WRITE, ADDR_DEADTIME, 25);
+      sending = 1;
+      u_host.send(op.packet, end_cycle);
+      sending = 0;
+      repeat (2) @(posedge hclk);
+      reset_at_rise = trial + 1;
+      @(negedge hrst_n);
+      link_reset_begin();
+      repeat (10) @(posedge hclk);
+      #(7.3);
+      hrst_n = 1;
+      repeat (2) @(posedge hclk);
+      host_hold = 0;
+
+      // the write whole or not at all, and every register as before
+      order = (trial == 0) ? "reset first" : "edge first";
+      read(ADDR_DEADTIME, value);
+      if (value != 24 && value != 25)
+        fail($sformatf("DEADTIME is %0d after hrst_n at the push of a write of 25, %s, 24 or 25 expected", value, order));
+      $display("rst_link: hrst_n at the push of a write of 25 to DEADTIME, %s: DEADTIME %0d", order, value);
+      deadtime_now = value;
+      last_config_end = end_cycle;
+      resync_link_errors();
+      for (int addr = 0; addr < 'h16; addr++)
+        read_check(addr);
       drain();
     end
   endtask
@@ -2893,6 +3272,8 @@ module foggia_tb;
     profile = 0;
     speed_code = '{4096, -3072, 8192, 2048};
     hclk_paused = 0;
+    hclk_slow = 0;
+    reset_at_rise = 0;
     status_gap = 0;
     error_slack = 0;
     margin_close = 0;
