@@ -104,10 +104,10 @@ Second review
      - FIFO flush handshake: each side stops, acknowledges through a synchronizer, and only then clears its pointers synchronously (interface, FIFO reset handshake).
      - Bench run ``rst_link``; crossing check of the pointers and flags.
    * - S3
-     - A capture read-out at full rate fills the response FIFO, stalls the register file and then the command FIFO, and reference packets are dropped until the watchdog stops the axis.
+     - A capture read-out at full rate fills the response FIFO, stalls the register file and then the command FIFO, and reference packets are dropped until the watchdog stops the axis. Status packets queued while hclk is stopped, or arriving faster than the transmitter sends them, can also take every entry, and the response of a read that the receiver has accepted is then lost, so its outstanding count never falls again.
      - serious
-     - At most four reads outstanding, enforced by the receiver; the register file never waits for response space, so references are always taken.
-     - Bench runs ``capture`` and ``link_errors`` (overrun).
+     - At most four reads outstanding, enforced by the receiver, and a status packet queued only while four entries of the response FIFO stay free after it (interface, Host transmit link). Every accepted read then finds room for its response, so the register file never waits for response space and references are always taken.
+     - Bench runs ``capture``, ``link_errors`` (overrun) and ``references`` (reads from the first edge after a stop of hclk, and on an hclk that runs one cycle in 2 us).
    * - S4
      - The instant at which the host's angle is valid was undefined, so a late packet turned the frame by up to one sample of rotation.
      - serious
@@ -118,6 +118,24 @@ Second review
      - serious
      - Five states of history and B-spline weights shifted by each axis's latency; the hold after initialization or enable lasts five samples.
      - Bench run ``estimator`` against the plant.
+
+Host link reset
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - H1
+     - ``hrst_n`` falling inside the setup and hold window of the hclk edge at which the receiver pushes a command resets the receiver's header and the FIFO's write state while the entry's flops and the write pointer sample the push. The pointer can then advance over an entry that holds a stale or torn command, and since the flush request and the pointer cross through separate synchronizers, the clk side can pop and execute it before the flush arrives. A write of 25 to ``DEADTIME`` that loses address bit 2 becomes a write of 0x19 to ``CTRL``.
+     - serious
+     - The receiver and the command FIFO's write side take ``hrst_n`` through a second synchronizer that asserts it two hclk edges after the pad (``u_core.u_reset_link``), so the push, the entry and the pointer all settle at one edge. The transmitter and the ``htx`` outputs keep the immediate reset that the interface requires.
+     - Static timing of the reset paths (recovery and removal of the new tree). Zero-delay simulation cannot show the fault; the bench run ``rst_link`` lets ``hrst_n`` fall at the push edge in both orders of events and checks that only whole commands sent by the host are executed.
 
 Coefficient SRAM floorplan
 --------------------------

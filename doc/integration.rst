@@ -241,11 +241,13 @@ u_core.u_reset_gate  rst_n    at once                               second clk e
                                                                     rises                             synchronizers and latches) and fault_n
 u_core.u_reset_core  rst_n    second clk edge after the pad falls   second clk edge after the pad     the rest of the clk domain
                                                                     rises
-u_core.u_reset_host  hrst_n   at once                               second hclk edge after the pad    host link receiver, transmitter and FIFO
-                                                                    rises                             sides
+u_core.u_reset_host  hrst_n   at once                               second hclk edge after the pad    host link transmitter and the response
+                                                                    rises                             FIFO's read side
+u_core.u_reset_link  hrst_n   second hclk edge after the pad falls  second hclk edge after the pad    host link receiver and the command FIFO's
+                                                                    rises                             write side
 ===================  =======  ====================================  ================================  ==============================================
 
-The core reset is asserted synchronously so that no register that feeds an SRAM pin changes between clock edges. The SRAM enables take it as a synchronous reset and clear one edge later, and the SRAM address and data registers have no reset (rtl/coef_ram.sv, rtl/capture_ram.sv).
+The core reset is asserted synchronously so that no register that feeds an SRAM pin changes between clock edges. The receiver's reset is asserted synchronously for the same reason at the command FIFO, whose entry and write pointer must change at the same edge. The SRAM enables take it as a synchronous reset and clear one edge later, and the SRAM address and data registers have no reset (rtl/coef_ram.sv, rtl/capture_ram.sv).
 
 Both clocks must run while their resets are asserted, and each reset must be held for at least 8 cycles of its own clock. The two resets are independent and can be released in either order. scripts/four_state_reset.sh simulates both orders on the final netlist from an all-unknown start and passed on routed_fill_1. The testbench releases ``hrst_n`` first and ``rst_n`` 170 ns later. The sample timer and the modulator divider start at 0 in the first clk cycle after the core's release, and the first strobe comes 2,000 clk edges after it.
 
@@ -266,7 +268,7 @@ References must arrive at every strobe. An axis whose references stop for ``WATC
 Faults
 ------
 
-``trip_n[a]`` low turns off every switch of axis a within four clk cycles and latches. ``fault_n`` goes low for a trip or for lost references. The host clears a fault with ``FAULT_CLEAR`` and enables the axis again with ``AXIS_EN``. A trip that is still present when the clear is written is kept.
+``trip_n[a]`` low turns off every switch of axis a by the fourth clk edge after ``trip_n[a]`` is sampled low, at most 50 ns after it falls, and latches. ``fault_n`` goes low for a trip or for lost references. The host clears a fault with ``FAULT_CLEAR`` and enables the axis again with ``AXIS_EN``. A trip that is still present when the clear is written is kept.
 
 Test mode and scan
 ------------------

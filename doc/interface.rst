@@ -57,31 +57,37 @@ The modulator clocks are high for two and low for three clk cycles. Each modulat
 Clocks and resets
 -----------------
 
-clk and hclk are independent. Both clocks must run while their resets are asserted, and each reset must be held for at least 8 cycles of its clock. ``hrst_n`` is asserted asynchronously in the hclk domain and released synchronously through a reset synchronizer. ``rst_n`` clears the gate outputs and ``fault_n`` at once in the same way, while the rest of the clk domain takes its reset through a second synchronizer that also asserts it synchronously, two edges after the pad. The SRAM enables take that reset synchronously and clear one edge later, and the SRAMs' address and data registers have no reset, so that no register that feeds an SRAM pin changes between clock edges and the SRAM sees only values registered before the reset.
+clk and hclk are independent. Both clocks must run while their resets are asserted, and each reset must be held for at least 8 cycles of its clock. ``hrst_n`` clears the link transmitter, the response FIFO's read side and the ``htx`` outputs at once. The link receiver and the command FIFO's write side take it through a second synchronizer that asserts it two hclk edges after the pad, so that a command is pushed whole or not at all. Both are released at the second hclk edge after the pad rises. ``rst_n`` clears the gate outputs and ``fault_n`` at once in the same way, while the rest of the clk domain takes its reset through a second synchronizer that also asserts it synchronously, two edges after the pad. The SRAM enables take that reset synchronously and clear one edge later, and the SRAMs' address and data registers have no reset, so that no register that feeds an SRAM pin changes between clock edges and the SRAM sees only values registered before the reset.
 
 A reset of the clk domain alone (``rst_n``):
 
 * drives every gate output low at once and sets ``fault_n`` high, since no fault is reported while the core is in reset;
 * clears the decimators, the sample timer, the predictor, the lanes, the estimator pipeline, the trip latches, the watchdogs and the capture controllers, and restores every register to its default, so that every axis is disabled;
+* clears the active references and the coefficient write holding registers to 0;
 * leaves the contents of both SRAMs unchanged, except that the estimator state of an axis is initialized when its estimator is next enabled;
 * empties both FIFOs by the handshake below, so that no command that the host sent before or during the reset is executed after it;
 * while it lasts, the host link keeps running, discards every received packet, and sends no status packets.
 
 A reset of the hclk domain alone (``hrst_n``):
 
-* clears the link receiver and transmitter, ends any packet in progress on ``htx_frame`` at once, and drops any response not yet sent, so that no response to a request sent before the reset is sent after it;
+* ends any packet in progress on ``htx_frame`` at once, clears the link transmitter and drops any response not yet sent, so that no response to a request sent before the reset is sent after it;
+* clears the link receiver two hclk edges after the pad falls. A packet that the receiver takes before then can still be executed;
 * empties both FIFOs by the handshake below;
-* leaves the core running with its current configuration and references. The reference watchdog then disables each enabled axis after ``WATCHDOG`` strobes without references.
+* leaves the core running with its current configuration and references, and keeps ``LINK_ERRORS``, a reference received but not yet copied, and the coefficient write holding registers. The reference watchdog then disables each enabled axis after ``WATCHDOG`` strobes without references.
 
 FIFO reset handshake
 ~~~~~~~~~~~~~~~~~~~~
 
-Either reset empties both the command FIFO and the response FIFO. Each side holds a flush request, set at once by its own reset, and passes it to the other side through a two-flop synchronizer. A side that sees its own reset or the other side's request stops writing and reading, returns an acknowledgement through a second synchronizer, and only then clears its pointers. Pointers are cleared synchronously, never by the asynchronous reset, because a pointer that changes several bits at once can otherwise be sampled as a false fill level by the other side. A side resumes when its own reset is released, the other side's request is withdrawn, and the other side's acknowledgement has returned low. A packet that completes while the link is flushing is discarded.
+Either reset empties both the command FIFO and the response FIFO. Each side holds a flush request, set at once by its own reset, and passes it to the other side through a two-flop synchronizer. A side that sees its own reset or the other side's request stops writing and reading, returns an acknowledgement through a second synchronizer, and only then clears its pointers. Pointers are cleared synchronously, never by the asynchronous reset, because a pointer that changes several bits at once can otherwise be sampled as a false fill level by the other side. The command FIFO's write side enters its reset only at an hclk edge, so a push at the edge where ``hrst_n`` takes effect is either made with the whole command or not made. A side resumes when its own reset is released, the other side's request is withdrawn, and the other side's acknowledgement has returned low. A packet that completes while the link is flushing is discarded without a count.
+
+After the release of a reset, or of the later of the two, a packet that completes within 8 hclk cycles of the release can be discarded without a count, and every later one is taken. ``hrx`` is sampled from the second hclk edge after ``hrst_n`` rises, so a packet must not start before that edge.
 
 Host receive link
 -----------------
 
 A packet is a whole number of bytes, sent as nibbles on ``hrx_data`` while ``hrx_frame`` is high, most significant nibble of each byte first and bytes in the order listed. ``hrx_frame`` is low for at least one hclk cycle between packets. Multi-byte fields are sent most significant byte first. The last byte of every packet is a CRC-8 over all earlier bytes of the packet, with polynomial x^8 + x^2 + x + 1 (0x07), initial value 0x00, no reflection and no final inversion.
+
+The receiver takes a packet at the second hclk edge after the one that samples ``hrx_frame`` low, and counts a discarded packet at the third, so hclk must give these three edges before it stops.
 
 =========  ======  =======================================================  =====
 Packet     Header  Fields after the header                                  Bytes
@@ -97,7 +103,7 @@ A packet is discarded and counted when its CRC is wrong (CRC error), when it has
 
 A reference packet is written to the axis's receive buffer. At each strobe the last complete reference received for each axis since the previous strobe is copied to the active buffer that the core uses for that sample. A reference that completes in the same clk cycle as the strobe copy belongs to the next sample. A second reference for the same axis before a strobe replaces the first.
 
-Write and read packets are executed in the order received. A write to a register or the coefficient SRAM takes effect before any later read returns. The response to a read reflects every earlier write.
+Write and read packets are executed in the order received. A command whose packet is taken at least 6 clk cycles before a strobe, with no earlier command waiting, takes effect at that strobe. One taken later takes effect at that strobe or the next. Writes to shadowed registers, ``CTRL`` and references need 5 cycles and an ARM of a capture 6. A write to a register or the coefficient SRAM takes effect before any later read returns. The response to a read reflects every earlier write.
 
 Host transmit link
 ------------------
@@ -111,12 +117,12 @@ status     0x50    seq (8), axis flags (16), errors (8)                         
 response   0x60    addr (16), data (32)                                            8
 =========  ======  ============================================================  =====
 
-A status packet is produced at every strobe while the core is out of reset. It is queued behind any response produced in the same cycle, and dropped, never delayed, when the response FIFO is full or flushing. ``hclk`` may stop while ``hrst_n`` is high; the queued packets then leave in order once it runs again. ``seq`` is the strobe number (the low eight bits of ``SAMPLE``), the axis flags hold for axis a the bits 4a (enabled), 4a+1 (tripped), 4a+2 (references lost) and 4a+3 (active coefficient bank), and ``errors`` is the sum of the three error counts of ``LINK_ERRORS``, saturated at 255. A response packet answers each read with its address and data.
+A status packet is produced at every strobe while the core is out of reset. It is queued behind any response produced in the same cycle. The response FIFO holds eight packets, and a status packet is queued only while four entries stay free after it, so that each of the four reads that can be outstanding finds room for its response. Otherwise, or while the FIFO is flushing, the status packet is dropped, never delayed. The core may count a packet as queued for up to three clk cycles after its first nibble is sent. ``hclk`` may stop while ``hrst_n`` is high; the queued packets then leave in order once it runs again. ``seq`` is the strobe number (the low eight bits of ``SAMPLE``), the axis flags hold for axis a the bits 4a (enabled), 4a+1 (tripped), 4a+2 (references lost) and 4a+3 (active coefficient bank), and ``errors`` is the sum of the three error counts of ``LINK_ERRORS``, saturated at 255. The axis flags and errors are those after the strobe's own updates. A response packet answers each read with its address and data.
 
 Register map
 ------------
 
-Registers are 32 bits wide at 16-bit word addresses. Fields marked S are shadowed: a write takes effect at the next strobe, together with the references. Unmapped addresses read as 0 and ignore writes. Reserved bits read as 0.
+Registers are 32 bits wide at 16-bit word addresses. Fields marked S are shadowed: a write takes effect at the next strobe, together with the references. A read returns the value last written. Unmapped addresses read as 0 and ignore writes. A WO register reads as 0. Reserved bits read as 0.
 
 =======  ===========  ====  =======  ======================================================================
 Address  Name         Type  Reset    Fields
@@ -148,9 +154,9 @@ Axis enable and faults
 
 An axis runs while its ``AXIS_EN`` bit (as copied at the strobe) is set and it has neither a trip nor a references-lost fault. A disabled axis holds both gates of every phase low, records state 0 as its decision, and its estimator holds.
 
-A trip (``trip_n[a]`` low) is synchronized by two flops and sets the axis's trip latch. The gates of that axis are low no later than the fourth clk edge after the trip is sampled. Writing 1 to a ``FAULT_CLEAR`` trip bit clears the latch only if the synchronized trip input is high in that cycle; if the trip input is still low, the trip wins and the latch stays set.
+A trip (``trip_n[a]`` low) is synchronized by two flops and sets the axis's trip latch. The gates of that axis are low no later than the fourth clk edge after the trip is sampled. A trip leaves its sample's recorded decision, capture word and estimator update unchanged. Writing 1 to a ``FAULT_CLEAR`` trip bit clears the latch only if the synchronized trip input is high in that cycle; if the trip input is still low, the trip wins and the latch stays set.
 
-The watchdog of an enabled axis counts the strobes at which no new reference was copied for it. When the count reaches ``WATCHDOG``, the references-lost fault is set at that strobe. A fault (trip or references lost) clears the axis's ``AXIS_EN`` bit, so that the axis stays disabled after the fault is cleared until the host enables it again. ``fault_n`` is low while any axis has a fault.
+The watchdog of an enabled axis counts the strobes at which no new reference was copied for it. The strobe that copies an enable counts as a strobe without a new reference if it copies none. When the count reaches ``WATCHDOG``, the references-lost fault is set at that strobe. A fault (trip or references lost) clears the axis's ``AXIS_EN`` bit, so that the axis stays disabled after the fault is cleared until the host enables it again. While an axis has a fault, its ``AXIS_EN`` bit stays 0 and a write of 1 to it is ignored. ``fault_n`` is low while any axis has a fault.
 
 Coefficient bank selection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,14 +166,14 @@ While ``PUBLISH_EN[a]`` is 0, the active bank of axis a is ``BANK_SEL[a]`` as co
 Capture
 ~~~~~~~
 
-Writing ``CAPTURE_a`` with ARM = 1 clears DONE, sets BUSY and stores SELECT. From the next strobe on, one 32-bit word per sample is written to the capture SRAM of axis a at word 0, 1, 2 and so on, until word 1023 has been written, when BUSY clears and DONE sets. Writing ARM again while BUSY restarts at word 0. The word for the sample of strobe k is written before strobe k + 1.
+Writing ``CAPTURE_a`` with ARM = 1 clears DONE, sets BUSY and stores SELECT. From the next strobe on, one 32-bit word per sample is written to the capture SRAM of axis a at word 0, 1, 2 and so on, until word 1023 has been written, when BUSY clears and DONE sets. Writing ARM again while BUSY restarts at word 0. An ARM in the sample of word 1023 restarts the run with BUSY set. Whether word 1023 is written is free. The word for the sample of strobe k is written before strobe k + 1.
 
 ======  ===========================================================
 SELECT  Word [15:0], [31:16]
 ======  ===========================================================
 0       phase A current, phase B current (decimator outputs)
 1       measured d current, measured q current
-2       predicted d current, predicted q current at the new state
+2       predicted d current, predicted q current when the new state takes effect (x2 of the predictor)
 3       decided state in [2:0], minimum cost bits [32:17]
 4       R estimate, L estimate (Q8.8, bits [23:8] of the Q16.16 value)
 5       psi estimate (Q8.8), excitation
@@ -210,4 +216,4 @@ Requests on one coefficient SRAM are served one per cycle in the fixed priority 
 
 On a capture SRAM a capture write is served before a host read in the same cycle, and the read follows in the next free cycle. A host read of a word that the capture is writing in the same sample returns the old or the new word; the order is free.
 
-A write to a shadowed register and the strobe in the same cycle: the write takes effect at the following strobe. A reference completing in the strobe cycle belongs to the next sample, as above. A trip and a trip clear in the same cycle: the trip wins. A watchdog expiry and a new reference at the same strobe: the reference is copied and the watchdog count restarts.
+A write to a shadowed register and the strobe in the same cycle: the write takes effect at the following strobe. A reference completing in the strobe cycle belongs to the next sample, as above. A trip and a trip clear in the same cycle: the trip wins. A watchdog expiry and a new reference at the same strobe: the reference is copied and the watchdog count restarts. A watchdog expiry and a references-lost clear in the same cycle: the expiry wins.
