@@ -869,11 +869,13 @@ for {set round $first_round} {!$clean && $round <= $rounds} {incr round} {
   set held [hold_diode_fanout 8 $repaired]
   puts "eco: [llength $held] nets over the fanout limit only by their diodes held from repair_design"
   repair_design -slew_margin 10
+  disable_scan_head_checks
   foreach net $held {
     $net setDoNotTouch 0
   }
   puts "eco: [buffer_long_wires] long wires given a driver buffer"
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap
+  disable_scan_head_checks
 
   # hold from the measurement sessions
   # this session's own hold view is not sign-off's. With both corners loaded, the divided clocks take
