@@ -174,7 +174,7 @@ module reg_file
 
   assign fault = tripped | references_lost;
 
-  // the shadow clears one cycle after a fault, which must not show as both set
+  // AXIS_EN and its shadow clear one cycle after a fault, which must not show in a read
   assign axis_en_status = axis_en_shadow & ~fault;
   assign axis_enabled_now = axis_en_shadow;
   assign strobe_number = sample_number[7:0];
@@ -230,7 +230,7 @@ module reg_file
     if (register_space) begin
       case (address[4:0])
         5'h00: register_value = CHIP_ID;
-        5'h01: register_value = {16'd0, ctrl_bank_sel, ctrl_publish_en, ctrl_est_en, ctrl_axis_en};
+        5'h01: register_value = {16'd0, ctrl_bank_sel, ctrl_publish_en, ctrl_est_en, ctrl_axis_en & ~fault};
         5'h02: register_value = {16'd0, active_bank, references_lost, tripped, axis_en_status};
         5'h04: register_value = {16'd0, lambda_written};
         5'h05: register_value = {24'd0, deadtime_written};
