@@ -36,7 +36,7 @@ Run           Content
 workload      all four axes evaluating every sample, all four captures writing, estimator and publication on; the activity for power
 config        table load and read-back, order of writes and reads
 capture       arm, 1,024 words, read-out compared with the model, a capture write against a host read; writes with ARM = 0 and another SELECT while busy and after DONE, which change neither the flags nor the record
-trip          a trip on each axis at the end of a dead time, trip against FAULT_CLEAR, ``fault_n``; a trip cleared and the axis enabled again in the same sample, whose restart drives state 0 until its first decision; 40 ``STATUS`` reads against a trip stepped by 2 ns, never showing an axis tripped and enabled
+trip          a trip on each axis at the end of a dead time, trip against FAULT_CLEAR, ``fault_n``; a trip cleared and the axis enabled again in the same sample, whose restart drives state 0 until its first decision; 40 ``STATUS`` reads against a trip stepped by 2 ns, never showing an axis tripped and enabled, and 40 ``CTRL`` reads at the same falls, none showing ``AXIS_EN`` for a trip that ``STATUS`` showed
 rst_core      ``rst_n`` alone in mid-traffic, an access in the first cycle after it ends, tables kept, estimator reinitialized; ``rst_n`` at cycle 370 of a sample in which every axis publishes, after which each word of the inactive banks holds its old or its published value, the active banks are unchanged and axis 0's bank is part written
 rst_link      ``hrst_n`` alone in mid-traffic, axes disabled by the watchdog, no stale response, a read in the first cycle after it; resets with reads outstanding or waiting for the SRAM, then four reads in a row and a burst; ``hrst_n`` falling at the edge that pushes a write of ``DEADTIME``, before and after that edge in the same time step, after which only whole commands have been executed
 link_errors   CRC errors, also on packets of 16 to 24 bytes, unknown headers, short and long packets, a write and a read with a good CRC and one nibble more, more than four outstanding reads; each count driven past 255, the overruns by bursts of reads from unmapped addresses with the axes stopped

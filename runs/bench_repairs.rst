@@ -91,3 +91,23 @@ Not checked
 * A ``STATUS`` read may still show ``AXIS_EN`` of ``CTRL`` before the strobe copies it.
 * After reset_at_push only the registers are read back, not the coefficient window.
 * The Runs table of the verification chapter does not list the new phases yet.
+
+CTRL read against a trip
+------------------------
+
+On the RTL of ``f752260`` the ``AXIS_EN`` bit of ``CTRL`` clears one clk cycle after the trip latch sets, so a read of ``CTRL`` executed in that cycle showed the axis enabled while ``STATUS`` showed it tripped (interface chapter, Axis enable and faults). status_across_trip became reads_across_trip, which the trip run calls for ``STATUS`` and then for ``CTRL`` with the same 40 falls. A ``CTRL`` read carries no trip flag, so it is judged by the ``STATUS`` read of the same trial. Every hclk edge falls at one place in a clk cycle at 10 ns, so both reads execute in the same cycle counted from the fall, and a trip that the ``STATUS`` read showed must have cleared ``AXIS_EN``. More sine words are loaded between the two sweeps, which leaves the ``STATUS`` trials as they were.
+
+The test was run with the sign-off command on ``f752260`` in a worktree with the new ``tb/foggia_tb.sv`` and on ``e7cfaaf``.
+
+=======  =================================================================================================================================================================  ====================================================================
+RTL      Sign-off                                                                                                                                                           Trip run
+=======  =================================================================================================================================================================  ====================================================================
+f752260  ``fail run/test=trip: BENCH FAIL, after: ERROR: CTRL 00000008 with axis 3 tripped 116.3 ns after the read's last nibble, which STATUS showed, 00000000 expected``  fails at 1.512 ms
+e7cfaaf  ``PASS  bench        16 of 16 items passed, 90 s``                                                                                                                 ``trip: 40 CTRL reads against a trip, 20 before it and 20 after it``
+=======  =================================================================================================================================================================  ====================================================================
+
+With the check turned into a message, five trials failed on ``f752260``, the falls from 116.3 ns to 124.3 ns, one on each axis and two on axis 3. These are the last five falls that the ``STATUS`` reads showed as tripped, and they span one clk cycle.
+
+The trip run now simulates 1.801 ms instead of 1.341 ms. The ten rounds of the second sweep take 20 samples, and the sine words take three more. In the sign-off command's runs, four at a time, the trip run took 1.9 s before and 2.2 s to 2.6 s after. All twelve runs took 36.6 s before and 36.1 s after, as the capture run varies by more than the trip run gained. An earlier run of the new bench under a heavier load took 47 s, with 28 s in the capture run, and the command noted that the runs were over 40 s.
+
+The ``CTRL`` check holds only at a clk period of 10 ns, where the hclk start is moved onto a clk edge, and only after the ``STATUS`` sweep of the same run. A ``CTRL`` read that shows ``AXIS_EN`` cleared before ``STATUS`` shows the trip is accepted.

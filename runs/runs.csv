@@ -95,3 +95,5 @@ trial_12e_cts,trial_12d's placement; delay cells below gates with enable slack o
 baseline_0d46b85,clean make signoff of 0d46b85 (release 1.1's sources) continued in its build folder after a session stop; ECO three rounds in one run (159 min),sign-off (SIGNOFF FAIL; 28 passed; slack failed by 0.000742 ns on one endpoint; 158 min),-0.0007,,0.0207,0,0,,76663,0d46b85
 trial_12d_route,trial_12d routed (8637c5b); first detailed route 84.6 min; ECO round 0 measurement of a80b1b0,route (ECO round 0: 5 slew and 9 capacitance misses; 7 antenna nets),-0.020,,-0.596,0,0,1062748,72319,8637c5b
 release_12_run,make signoff of d9c37d2 from a clean checkout with an empty build folder; at global route when recorded,grt,-0.55,-17.81,0.04,0,,1062748,72319,d9c37d2
+full_15_a,release 1.2 with the function repairs (1f4161d); chain head pred_addr[1] resized by placement's repair_design lost its disabled SCD check,place (stopped),-7.80,-860.41,-0.66,,,1063945,72803,1f4161d
+full_15_b,full_15_a with the SCD checks disabled again after each repair (74084fc); stopped in detailed routing for the CTRL read change,grt,-0.55,-30.98,0.04,0,,1063945,72803,74084fc

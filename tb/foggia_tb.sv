@@ -38,8 +38,8 @@ module foggia_tb;
   // the sample by 20 cycles, the reset left that bank part written from cycle 300 to 440.
   localparam longint PUBLISH_RESET_CYCLE = 370;
 
-  // trip run: STATUS reads against a trip, the first fall in ns after the edge that samples the read's last
-  // nibble, then one every 2 ns
+  // trip run: STATUS reads and then CTRL reads against a trip, the first fall in ns after the edge that samples
+  // the read's last nibble, then one every 2 ns
   localparam int STATUS_TRIALS = 40;
   localparam real STATUS_FIRST_NS = 86.3;
 
@@ -2277,7 +2277,15 @@ module foggia_tb;
       load_sine(a, $realtime * 1.0e-9, $realtime * 1.0e-9 + 45.0 * sample_seconds, 0);
     drain();
     restart_after_trip();
-    status_across_trip();
+    reads_across_trip(ADDR_STATUS);
+
+    // CTRL read as trips fall, on more sine words
+    for (int a = 0; a < 4; a++)
+      load_sine(a, $realtime * 1.0e-9, $realtime * 1.0e-9 + 30.0 * sample_seconds, 0);
+    drain();
+    reads_across_trip(ADDR_CTRL);
+    wait_strobes(2);
+    drain();
   endtask
 
   // Axis 0 trips after its gate load in sample k and is cleared and enabled again in the same sample. From
@@ -2348,11 +2356,20 @@ module foggia_tb;
     wait_strobes(2);
   endtask
 
+  // trip run: whether the STATUS read of each trial showed the trip
+  bit status_saw_trip[STATUS_TRIALS];
+
   // A STATUS read executed as a trip falls shows the axis either enabled and not tripped or tripped and not
   // enabled, since a fault clears AXIS_EN at once. Each round trips the four axes in turn, and the fall moves
   // by 2 ns from one trial to the next.
-  task automatic status_across_trip();
+  //
+  // CTRL holds no trip flag, so a CTRL read is judged by the STATUS read of the same trial, which must run
+  // first. With the 10 ns clk every hclk edge falls at one place in a clk cycle, so both reads execute in the
+  // same clk cycle counted from the fall, and a trip that STATUS showed must also have cleared AXIS_EN in CTRL.
+  task automatic reads_across_trip(input int addr);
+    string name;
     int shown[2];
+    name = (addr == ADDR_CTRL) ? "CTRL" : "STATUS";
     shown = '{0, 0};
     for (int trial = 0; trial < STATUS_TRIALS; trial++) begin
       host_op op;
@@ -2368,7 +2385,7 @@ module foggia_tb;
           @(posedge clk);
       end
       if (!running[a])
-        fail($sformatf("axis %0d does not run for the STATUS trial %0d", a, trial));
+        fail($sformatf("axis %0d does not run for the %s trial %0d", a, name, trial));
 
       // a quiet link, then the read
       while (sending || reference_queue.size() > 0 || op_queue.size() > 0 || outstanding.size() > 0)
@@ -2376,9 +2393,9 @@ module foggia_tb;
       host_hold = 1;
       while (sending)
         @(posedge hclk);
-      op = new(OP_READ, ADDR_STATUS, 0);
+      op = new(OP_READ, addr, 0);
       op.check = 0;
-      clear_value = status_flags(0, 1);
+      clear_value = (addr == ADDR_CTRL) ? ctrl_now & 'hFFFF : status_flags(0, 1);
       @(posedge hclk);
       fork
         begin
@@ -2394,7 +2411,7 @@ module foggia_tb;
       fall_ns = STATUS_FIRST_NS + 2.0 * real'(trial);
       #(360.0 + fall_ns);
       drive_trip(a, 0, cycle + 1);
-      tripped_value = status_flags(0, 1);
+      tripped_value = (addr == ADDR_CTRL) ? ctrl_now & 'hFFFF : status_flags(0, 1);
       wait_cycles(50);
       trip_n[a] = 1;
       deadline = cycle + 1000;
@@ -2402,10 +2419,15 @@ module foggia_tb;
         @(posedge hclk);
       host_hold = 0;
       if (!op.done)
-        fail($sformatf("no response to the STATUS read of trial %0d", trial));
+        fail($sformatf("no response to the %s read of trial %0d", name, trial));
       if (op.rdata != clear_value && op.rdata != tripped_value)
-        fail($sformatf("STATUS %h with axis %0d tripped %0.1f ns after the read's last nibble, %h or %h expected", op.rdata, a,
-                       fall_ns, clear_value, tripped_value));
+        fail($sformatf("%s %h with axis %0d tripped %0.1f ns after the read's last nibble, %h or %h expected", name, op.rdata,
+                       a, fall_ns, clear_value, tripped_value));
+      if (addr == ADDR_CTRL && status_saw_trip[trial] && op.rdata != tripped_value)
+        fail($sformatf("CTRL %h with axis %0d tripped %0.1f ns after the read's last nibble, which STATUS showed, %h expected",
+                       op.rdata, a, fall_ns, tripped_value));
+      if (addr == ADDR_STATUS)
+        status_saw_trip[trial] = op.rdata == tripped_value;
       shown[op.rdata == tripped_value]++;
 
       // The axes are cleared, and enabled in the next sample, so that these trials do not also restart
@@ -2418,11 +2440,9 @@ module foggia_tb;
         drain();
       end
     end
-    $display("trip: %0d STATUS reads against a trip, %0d before it and %0d after it", STATUS_TRIALS, shown[0], shown[1]);
+    $display("trip: %0d %s reads against a trip, %0d before it and %0d after it", STATUS_TRIALS, name, shown[0], shown[1]);
     if (shown[0] == 0 || shown[1] == 0)
-      fail("the STATUS reads against a trip did not straddle it");
-    wait_strobes(2);
-    drain();
+      fail($sformatf("the %s reads against a trip did not straddle it", name));
   endtask
 
   // rst_n alone in mid-traffic, an access as it ends, tables kept and the estimator initialized again
