@@ -87,9 +87,16 @@ proc insert_delay {input delay tag {below 0}} {
     if {$below} {
       set output [[$input getInst] findITerm GCLK]
       set net [$output getNet]
-      set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? [iterm_name $pin] : [continue]}}]
+      # each load is found by its own name. A list of names that hold escaped brackets (the tree buffers
+      # below a gate in a generate array) reaches get_pins escaped twice and matches nothing.
+      set loads {}
+      foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+          lappend loads {*}[get_pins [iterm_name $pin]]
+        }
+      }
       lassign [$output getAvgXY] found x y
-      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [get_pins $loads] \
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $loads \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
     } else {
       lassign [$input getAvgXY] found x y
@@ -140,7 +147,20 @@ proc balance_branches {leaves trunk_end tolerance tag {target ""}} {
   set means [branch_arrivals $leaves $trunk_end]
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   if {$target eq ""} {
-    set target $latest
+    # a branch that stands more than the tolerance above all the others is left late rather than set as
+    # the target, up to four of them. On full_15 one copy of a decimator's output gate at the northeast edge arrived 0.22 ns
+    # after every other branch, and every other branch would have been padded to it.
+    set sorted [lsort -real -decreasing [dict values $means]]
+    set target [lindex $sorted 0]
+    set outliers 0
+    foreach next [lrange $sorted 1 4] {
+      if {$target - $next <= $tolerance} break
+      set target $next
+      incr outliers
+    }
+    if {$outliers} {
+      puts [format "clock balance %s: %d branches left late, %.3f ns against the target" $tag $outliers [expr {$latest - $target}]]
+    }
   }
   set inserted 0
   set below 0
