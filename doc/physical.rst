@@ -65,7 +65,7 @@ Insertion from the pad is at most 3.5 ns and skew at most 0.6 ns at every corner
 #. Channel taps. The clock pins of the registers in each channel between facing SRAMs (the two capture channels) hang on a buffer at the channel's mouth to the logic, so that their subtree stays inside the channel and a single clock wire enters it. In the channel floorplan of the first routed layout, an upper branch had joined points below an SRAM to points inside a channel, and at global route its wire went round the SRAM (0.6 pF and 1.4 ns, run full_grt_6).
 #. Tree. The tree builder clusters leaves by eight, since every kit cell has a fanout limit of 8 that binds clock nets too, and buffers wires every 300 um. Its leaf buffers are sg13g2_buf_4 and its other buffers sg13g2_buf_8 (release 1.2; release 1.1's tree used sg13g2_buf_16 throughout), and the buffers below clock gates are sg13g2_buf_4.
 #. Late branches. A tap buffer, a clock gate and an SRAM clock pin hang on the tree as leaves, so the registers below a tap or a gate, and the SRAM itself, come a level or more after the registers that the tree reaches directly. Each such branch input that arrives more than 80 ps late against the mean of all clock pins moves up the tree, one buffer at a time, onto the input net of the buffer that drove it (at most four passes).
-#. Branch balancing. Each branch (a gate copy, the ungated register tree, a tap, each SRAM) is measured at the slow corner, and delay cells go in at the input of every branch whose mean arrival is more than 80 ps early, in two passes. From commit d9c37d2 (release 1.2), a gate whose enable has more than 0.5 ns of setup slack at its early clock takes its delay cells below it, on the gated clock, where they switch only while the gate is open; the gate's own clock stays early, and its registers are clocked as before. On trial_12e 1,299 of 1,621 delay cells stood below gates (runs/release12_trials.rst).
+#. Branch balancing. Each branch (a gate copy, the ungated register tree, a tap, each SRAM) is measured at the slow corner, and delay cells go in at the input of every branch whose mean arrival is more than 80 ps early, in two passes. The target is the latest branch that lies within 80 ps of the next one, so that up to four lone late branches are left late instead of setting the target for all the others (on full_15 one gate copy at the northeast edge stood 0.216 ns above the rest). From commit d9c37d2 (release 1.2), a gate whose enable has more than 0.5 ns of setup slack at its early clock takes its delay cells below it, on the gated clock, where they switch only while the gate is open; the gate's own clock stays early, and its registers are clocked as before. On trial_12e 1,299 of 1,621 delay cells stood below gates (runs/release12_trials.rst), but until commit 4c26b1e the chains below the gates of generate arrays were not inserted, so those branches stayed early (runs/full15.rst).
 
 On full_14, the signed-off layout of release 1.1, clk reaches its sinks 2.383 to 2.953 ns after the pad pin at slow (skew 0.570 ns), 1.530 to 1.931 ns at typical (0.401 ns) and 1.053 to 1.344 ns at fast (0.290 ns); hclk 1.171 to 1.362 ns at slow (0.191 ns), 0.726 to 0.849 ns at typical and 0.474 to 0.562 ns at fast (scripts/clock_tree.sh with the sign-off run's parasitics, runs/full14_signoff.rst). The earliest clk sink is u_coef_ram3's SRAM clock pin, aimed early for the hold of its inputs, and the latest a decimator register behind a copy of its clock gate. The insertion of that register divides along its path as follows (``make clock-budget``, runs/clock_budget.rst; each stage with the wire before it):
 

@@ -1,0 +1,59 @@
+full_15: release 1.2 with the function repairs
+==============================================
+
+full_15 is ``make gds views`` of the RTL with the clock gating of release 1.2 and the function repairs, in
+one build folder that started empty, restarted from the stage whose inputs changed. Figures are the
+flow's own at the slow corner with the stage's parasitics, not the sign-off command's. The rows are in
+``runs/runs.csv``.
+
+Chain heads resized in placement
+--------------------------------
+
+The first placement (``1f4161d``) ended at -7.80 ns, TNS -860.41 ns, against -0.04 ns on trial_12d::
+
+   Startpoint: hrx_data[3] (input port clocked by hclk)
+   Endpoint: u_core.u_sequencer.u_predictor.pred_addr[1]$_DFF_P_
+    17.406 v u_core.u_sequencer.u_predictor.pred_addr[1]$_DFF_P_/SCD (sg13g2_sdfrbpq_2)
+    -7.796   slack (VIOLATED)
+
+``pred_addr[1]`` heads scan chain 3. ``constraints/host_link.sdc`` disables the SCD check of each chain head
+on its cell, and the register was ``sg13g2_sdfrbpq_1`` after global placement and ``sg13g2_sdfrbpq_2``
+after ``repair_design``. OpenSTA drops the disabled arc with the swapped cell, so ``repair_setup`` then
+worked on this false miss ahead of the real ones. From ``4f7a47d`` the stages set the arcs again after each
+repair that can resize (``disable_scan_head_checks``), and the ECO stage too from ``74084fc``. The next
+placement ended at -0.00 ns, TNS -0.01 ns.
+
+Delay chains below gates in generate arrays
+-------------------------------------------
+
+After the CTRL read change (``e7cfaaf``) the flow ran again from synthesis. The clock tree stage set its
+target at 3.489 ns, against 3.26 ns before, and global route ended at -1.57 ns, TNS -150.89 ns, hold
+0.04 ns, with no overflow. Its worst path had 0.9 ns of clock skew against it::
+
+   3.554 ^ u_core.u_sample_timer.comb_step[0]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_2)
+   2.648 ^ u_core.g_decimator[7].u_sinc3.current[14]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)   (+10 ns)
+   -1.569   slack (VIOLATED)
+
+The gated branch of ``g_decimator[7]``'s output registers had received no delay. The balancing log
+held warnings of the form::
+
+   [WARNING STA-0363] pin 'clkbuf_0_u_core.u_reg_file.gen_reference\\[2\\].reference_clk/A' not found.
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+
+A delay chain below a gate is inserted before the gate's loads, which are the tree's buffers. Their
+names carry the escaped brackets of a generate array, and as one list of names they reached ``get_pins``
+escaped twice and matched nothing, so every gated branch in a generate array stayed early. Each load is
+now found by its own name (``flow/clock_balance.tcl``). The same fault was in every run since delay
+chains went below gates (``d9c37d2``), trial_12e included.
+
+The target itself came from one copy of ``g_decimator[7]``'s output gate at the northeast edge, 0.216 ns
+after every other branch, which the tree's lift could not move up since the buffer above it was full.
+The first pass now takes as target the latest branch within the tolerance of the next, and leaves up to
+four such outliers late.
+
+==========================  ===============  ==================  =================  ========================
+Clock tree stage            Target (ns)      Delay cells, pass 1  Delay cells, pass 2  Earliest branch after it
+==========================  ===============  ==================  =================  ========================
+``e7cfaaf``                 3.489            1,482               805                2.513 ns
+with ``clock_balance.tcl``  3.273            1,009               45                 2.864 ns
+==========================  ===============  ==================  =================  ========================
