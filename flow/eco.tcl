@@ -463,20 +463,28 @@ proc balance_clock_branches {} {
   set median [lindex $sorted [expr {[llength $sorted] / 2}]]
   set moved 0
   set changed 0
+  set failed 0
   dict for {input arrivals} $branches {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set sram_target [expr {max($median - $sram_lead, [lindex $sorted end] - $skew_room)}]
     set target [expr {[[[$input getInst] getMaster] isBlock] ? $sram_target : $median}]
     set offset [expr {$target - $mean}]
     if {abs($offset) <= $branch_tolerance} continue
-    set count [shift_branch $input $offset]
+    # a delay cell added to a branch without a chain of its own can stop insert_buffer on EST-0104
+    # (inconsistent parasitics state), 4 of 26 shifts in full_15's first round. Such a branch is left
+    # as it is, and the timing that follows sees it unshifted.
+    if {[catch {shift_branch $input $offset} count]} {
+      puts "eco: branch [[$input getInst] getName]/[[$input getMTerm] getName] not shifted: $count"
+      incr failed
+      continue
+    }
     if {$count} {
       incr moved
       incr changed $count
     }
   }
-  puts [format "eco: clock median %.3f ns, range %.3f to %.3f ns, %d branches moved with %d delay cell changes" \
-    $median [lindex $sorted 0] [lindex $sorted end] $moved $changed]
+  puts [format "eco: clock median %.3f ns, range %.3f to %.3f ns, %d branches moved with %d delay cell changes, %d not shifted" \
+    $median [lindex $sorted 0] [lindex $sorted end] $moved $changed $failed]
 }
 
 # useful skew

@@ -57,3 +57,35 @@ Clock tree stage            Target (ns)      Delay cells, pass 1  Delay cells, p
 ``e7cfaaf``                 3.489            1,482               805                2.513 ns
 with ``clock_balance.tcl``  3.273            1,009               45                 2.864 ns
 ==========================  ===============  ==================  =================  ========================
+
+Stages with the fixes
+---------------------
+
+==========================  =================  ===========================  ===========================
+Stage (commit)              WNS / TNS (ns)     Hold (ns)                    Note
+==========================  =================  ===========================  ===========================
+placement (``e7cfaaf``)     -0.85 / -22.08     -0.67 (clocks ideal)         predictor rotator path
+clock tree (``4c26b1e``)    -0.92 / -3.28      0.01                         target 3.273 ns
+global route (``4c26b1e``)  -1.13 / -10.53     0.04                         overflow 0, 60 endpoints
+==========================  =================  ===========================  ===========================
+
+The worst path after the clock tree and at global route is one product of the coefficient update, from
+``u_coef_update.operand_chunk[1]`` to ``u_coef_update.product[24]``, with about 10.2 ns of logic; the
+netlist of ``e7cfaaf`` has 384 cells fewer than that of ``74084fc``, whose worst path after the clock tree
+was a predictor rotator path at -0.38 ns. scripts/clock_tree.sh on the clock tree database with placement parasitics gives a clk skew
+of 0.784 ns at slow against the 0.6 ns limit, from ``u_coef_ram2``'s SRAM clock pin (2.632 ns) to a
+register below the branch left late (3.416 ns), and 0.502 ns at typical and 0.322 ns at fast. The ECO
+stage aims every SRAM clock pin within 0.5 ns of the latest register, which this estimate has not seen.
+
+Gate-level runs
+---------------
+
+The sign-off command's gatesim check passed all twelve bench runs, the repair tests included, on the
+synthesized netlist of ``e7cfaaf`` and on full_15's placed database (``--only gatesim`` with the layout
+variable pointed at ``4_place.odb``)::
+
+   PASS  gatesim      24 of 24 items passed, 566 s
+
+The four-state reset simulation passed on the synthesized netlist of ``74084fc`` (``FOUR-STATE PASS``), and
+the floorplan check (``check_floorplan: all passed``) and the early sign-off (``SIGNOFF PARTIAL``, 4 passed)
+on its placed database.

@@ -14,11 +14,21 @@ full_14 is the first layout whose ECO stage counts the pins that OpenSTA's ranke
 
 The RTL was frozen at commit `c952505` with the outline: a die of 2,526 x 2,526 um (6,380,676 um2, a locked goal) around a core of 1,824.00 x 1,825.74 um. The coefficient SRAMs stand in two rows along the north and south core edges with their pin edges facing the logic, and the capture SRAMs in one column on the east edge (`runs/floorplan_trial.rst`).
 
-**Release 1.2 (lower workload power) is open.** Its `make signoff` from a clean checkout of `d9c37d2` with an empty build folder had reached global route when this commit landed (-0.55 ns, TNS -17.81 ns, hold 0.04 ns, overflow 0, equal to the trials through the clock tree); nothing of it is signed off.
+**Release 1.2 (lower workload power and the function repairs) is open.** Its RTL adds to the clock gating of release 1.2 five repairs of faults that show at the pads (commits `1f4161d` and `e7cfaaf`, design review rows S3 and H1, `runs/bench_repairs.rst`):
+
+* a read could go unanswered when status packets filled the response FIFO, during an hclk stop or with hclk stopping often. A status packet is now queued only while four entries stay free after it;
+* an axis enabled again in the sample of its trip restarted from its pre-trip gate state. The gate register now holds state 0 while the axis does not run;
+* a read of STATUS or CTRL, and a status packet, could show an axis tripped and still enabled for one cycle. AXIS_EN is now masked by the fault in every read;
+* a whole-byte packet of 16 bytes or more with a bad CRC was counted as a format error. The receiver now keeps the packet's nibble parity apart from its count;
+* an hrst_n that fell on the edge of a command push could advance the command FIFO's write pointer over a torn entry. The receiver and the FIFO's write side now take a synchronously asserted host reset (`u_core.u_reset_link`).
+
+Each repair has a test in the testbench that fails on the RTL before it (the zero-delay test of the last one passes on both, as `runs/bench_repairs.rst` explains). The bench, coverage and mutants pass on `f752260` (16 of 16 bench items; survivors 12, 93 and 95, each in `signoff/pending`). Release 1.1's layout has all five faults; no ECO of it was made, since these repairs go into release 1.2's layout.
+
+Its layout, full_15 (`runs/full15.rst`), is `make gds views` of the current RTL in one build folder that started empty. Two faults of the flow were found on it and fixed: a placement repair that resized a scan chain's first register dropped the disabled SCD check of that register and then chased a false 7.8 ns miss, and the clock tree inserted no delay below the gates of generate arrays, which left those branches up to 0.9 ns early. FULL15_STATE Nothing of release 1.2 is signed off.
 
 * Baseline: `make signoff` of `0d46b85` (release 1.1's sources) from a clean checkout repeated full_14 through the ECO stage's second round, and its third round, in the same run, ended at -0.001 ns; the sign-off command gave SIGNOFF FAIL (28 passed), failing only its slack check, by 0.74 ps on one estimator register (`runs/baseline_0d46b85.rst`). The ECO stage had repaired setup only to zero, so a picosecond between two runs decided the verdict; from `a80b1b0` it repairs to a margin of 0.01 ns and goes on until every endpoint has it. This has not yet run on a layout.
 * Power breakdown on the baseline's final database with the sign-off run's parasitics and activity (`runs/power_breakdown.rst`): 52.34 mW against sign-off's 52.03 mW (+0.6%). The clock network and register clock pins are 40.6 of the 43.8 mW of core power; the SRAMs take 0.03 mW.
-* Fixes (`runs/release12_trials.rst`): 59 more clock gates on the registers' existing load conditions, smaller clock tree buffers, balancing delay cells below the gates where the enable has slack, the frozen outline kept for the smaller netlist, the coefficient SRAM wrapper cells placed at their pins, and no rows in the two corner pockets that open to the logic only through the band under the capture column. In trial layouts of these, core power is an estimated 12.65 mW after the clock tree (trial_12e) against 43.83 mW on the baseline; the trials reached the clock tree at 0.00 ns setup and 0.04 ns hold, and global routing at -0.51 ns (TNS -17.56 ns) against the baseline's -0.76 ns (TNS -86.05 ns).
+* Fixes (`runs/release12_trials.rst`): 59 more clock gates on the registers' existing load conditions, smaller clock tree buffers, balancing delay cells below the gates where the enable has slack, the frozen outline kept for the smaller netlist, the coefficient SRAM wrapper cells placed at their pins, and no rows in the two corner pockets that open to the logic only through the band under the capture column. In trial layouts of these, core power is an estimated 12.65 mW after the clock tree (trial_12e) against 43.83 mW on the baseline, an estimate that is low by the delay cells that trial_12e failed to insert below the gates of generate arrays (see full_15); the trials reached the clock tree at 0.00 ns setup and 0.04 ns hold, and global routing at -0.51 ns (TNS -17.56 ns) against the baseline's -0.76 ns (TNS -86.05 ns).
 * Routing time: trial_12d's first detailed route took 85 minutes against the baseline's 149, and its router's guide-tile iterations 9 s against 52 minutes.
 * Verification of the gated RTL: the locked bench, coverage and mutants pass (CI), and structure, crossings, equiv, rtl and gatesim pass on its placed database (`runs/netlist_checks.rst`). Its design review rows are G1 and G2 of doc/design_review.rst.
 
@@ -29,7 +39,7 @@ Open and weak points (also in `signoff/pending` and doc/integration.rst, Open it
 * Margins of release 1.1 are thin: setup at slow in func 0.8 ps, hold at fast 22 ps. Its ECO stage stopped at the first clean measurement and built no margin beyond zero; from `a80b1b0` the stage repairs setup to 0.01 ns.
 * The ECO stage of full_14 ran in two sessions (two rounds, then the third resumed from round 2's database). The clean run of `0d46b85` ran the three rounds in one session and ended 0.74 ps short of setup in sign-off; the margin of `a80b1b0` is the fix, not yet run.
 * On this machine a whole `make signoff` takes longer than a session: the clean run of `0d46b85` took 90 minutes for the clock tree, 191 for routing and 159 for the ECO stage, and was continued in the same build folder after its first session ended.
-* Function: the rows of `signoff/pending` on the bench (two mutant survivors of the gated RTL that show at no pad, and the bench's run time).
+* Function: the rows of `signoff/pending` on the bench (three mutant survivors that show at no pad, five weaknesses of the checks that the repair tests left, and the bench's run time).
 
 | Target | Required | Measured on full_14 (release 1.1) | Run |
 |---|---|---|---|
@@ -97,6 +107,7 @@ The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator 5, Icarus
 | `make views`, `make views-check` | the hand-off folder (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, manifest) and its read-back |
 | `make release` | `signoff run --release` on the built layout, then the views' read-back |
 | `make clock-budget` | the clk insertion of the latest register divided by part of the tree at each corner (a report) |
+| `scripts/link_timing.sh` | the host link's strobe and reset-release timing on the RTL, swept over the phase of hclk against clk (the interface chapter's 6 clk and 8 hclk cycles, `runs/link_timing.rst`) |
 | `make bench`, `make four-state` | the testbench's runs under the sign-off command; the four-state reset simulation of the synthesized netlist |
 
 `build/` is a local folder (or a link to one) and is never committed.
