@@ -77,6 +77,34 @@ of 0.784 ns at slow against the 0.6 ns limit, from ``u_coef_ram2``'s SRAM clock 
 register below the branch left late (3.416 ns), and 0.502 ns at typical and 0.322 ns at fast. The ECO
 stage aims every SRAM clock pin within 0.5 ns of the latest register, which this estimate has not seen.
 
+Routing
+-------
+
+``runs/full15_routed.png`` is the routed database. Detailed routing took 35 minutes for the whole stage, its first pass 27.6 minutes (trial_12d 84.6,
+release 1.1's baseline 148.9), and ended with no violations (3,587, 494, 414, 19 and 0 after its
+iterations) and 5.47 m of wire. The ECO stage's round 0 measured setup -0.872 ns, hold -0.396 ns, one
+slew and ten capacitance misses and four antenna nets.
+
+ECO stage
+---------
+
+The ECO stage's first round stopped in its clock branch step::
+
+   eco: round 0 setup -0.872 ns hold -0.396 ns slew misses 1 cap misses 10 antenna nets 4 drc - open nets 0 (1 min)
+   [ERROR EST-0104] inconsistent parasitics state
+
+A copy of the stage with each branch shift caught showed 4 of 26 shifts failing, each where
+``insert_buffer`` added a delay cell to a branch that had no delay chain of its own (the clock pins of
+``u_capture_ram3`` and ``u_coef_ram0``, and two gate copies), while the shifts that only resized chains
+went through. After them the round went on through the register skew, repair, long wires and hold::
+
+   eco: clock median 3.224 ns, range 3.068 to 3.827 ns, 12 branches moved with 16 delay cell changes
+   eco: 8 of 8 setup misses given a later clock, limit 3.545 ns, latest clock pin 3.829 ns
+   eco: 130 hold endpoints given delay cells
+
+From ``05cbc67`` the stage leaves such a branch unshifted and counts it. The stage was started again
+from the routed database with that change.
+
 Gate-level runs
 ---------------
 
