@@ -103,7 +103,16 @@ went through. After them the round went on through the register skew, repair, lo
    eco: 130 hold endpoints given delay cells
 
 From ``05cbc67`` the stage leaves such a branch unshifted and counts it. The stage was started again
-from the routed database with that change.
+from the routed database with that change::
+
+   eco: clock median 3.224 ns, range 3.068 to 3.827 ns, 12 branches moved with 16 delay cell changes, 4 not shifted
+   eco: 2 nets in pieces routed again: clk_trunk_1_net clk_trunk_2_net
+   eco: round 1 setup -0.734 ns hold -0.024 ns slew misses 0 cap misses 2 antenna nets 0 drc 0 open nets 0 (21 min)
+
+Seven endpoints missed setup after round 1, and the worst hold was 0.005 ns short at ``u_coef_ram2``'s
+``A_ADDR[3]`` at slow. The stage's rounds only size cells, swap pins and shift clock branches, so a miss
+of 0.73 ns on the coefficient update's product path needs a change before the layout. Round 2 had not
+ended when the session's work was landed, and the final database, GDS and sign-off have not run.
 
 Gate-level runs
 ---------------
