@@ -111,8 +111,14 @@ from the routed database with that change::
 
 Seven endpoints missed setup after round 1, and the worst hold was 0.005 ns short at ``u_coef_ram2``'s
 ``A_ADDR[3]`` at slow. The stage's rounds only size cells, swap pins and shift clock branches, so a miss
-of 0.73 ns on the coefficient update's product path needs a change before the layout. Round 2 had not
-ended when the session's work was landed, and the final database, GDS and sign-off have not run.
+of 0.73 ns on the coefficient update's product path needs a change before the layout. The next rounds
+moved setup little::
+
+   eco: round 2 setup -0.628 ns hold 0.004 ns slew misses 0 cap misses 1 antenna nets 0 drc 0 open nets 0 (16 min)
+   eco: round 3 setup -0.622 ns hold 0.022 ns slew misses 0 cap misses 0 antenna nets 0 drc 0 open nets 0 (14 min)
+
+The final database, GDS and views were being built when the work was landed, and the sign-off command
+has not run on full_15.
 
 Gate-level runs
 ---------------

@@ -99,3 +99,4 @@ full_15_a,release 1.2 with the function repairs (1f4161d); chain head pred_addr[
 full_15_b,full_15_a with the SCD checks disabled again after each repair (74084fc); stopped in detailed routing for the CTRL read change,grt,-0.55,-30.98,0.04,0,,1063945,72803,74084fc
 full_15,release 1.2 with the function repairs and the CTRL read (e7cfaaf); clock balancing fixed (4c26b1e); detailed routing started,grt,-1.13,-10.53,0.04,0,,1061706,72419,4c26b1e
 full_15_eco1,full_15 after the ECO stage's round 1 (05cbc67); 4 clock branch shifts left undone on EST-0104,eco round 1 (21 min; 2 capacitance misses; 0 antenna nets),-0.734,,-0.024,0,0,1061706,72419,05cbc67
+full_15_eco3,full_15 after the ECO stage's three rounds (05cbc67; rounds 16 and 14 min after round 1),eco round 3 (0 slew; 0 capacitance misses; 0 antenna nets),-0.622,,0.022,0,0,1061706,72419,05cbc67

@@ -24,7 +24,7 @@ The RTL was frozen at commit `c952505` with the outline: a die of 2,526 x 2,526 
 
 Each repair has a test in the testbench that fails on the RTL before it (the zero-delay test of the last one passes on both, as `runs/bench_repairs.rst` explains). The bench, coverage and mutants pass on `f752260` (16 of 16 bench items; survivors 12, 93 and 95, each in `signoff/pending`). Release 1.1's layout has all five faults; no ECO of it was made, since these repairs go into release 1.2's layout.
 
-Its layout, full_15 (`runs/full15.rst`), is `make gds views` of the current RTL in one build folder that started empty. Two faults of the flow were found on it and fixed: a placement repair that resized a scan chain's first register dropped the disabled SCD check of that register and then chased a false 7.8 ns miss, and the clock tree inserted no delay below the gates of generate arrays, which left those branches up to 0.9 ns early. With both fixes full_15 reached global route at -1.13 ns (TNS -10.53 ns over 60 endpoints, hold 0.04 ns, overflow 0), its worst path one product of the coefficient update. Detailed routing took 35 minutes (first pass 27.6 minutes, against 149 on release 1.1's baseline) and ended with no violations. The ECO stage's round 0 measured setup -0.872 ns, hold -0.396 ns, 1 slew and 10 capacitance misses and 4 antenna nets, and its first round stopped on EST-0104 in the clock branch step, which now leaves such a branch unshifted (`05cbc67`). Run again from the routed database, its round 1 (21 minutes) ended at setup -0.734 ns on 7 endpoints, hold -0.024 ns, 2 capacitance misses, no slew miss, no antenna net and no router violation, and round 2 was running when this commit landed. A setup miss of that size is beyond the ECO stage's sizing, so the coefficient update's product path needs a fix before the layout, at synthesis or placement. The final database, GDS, views and the sign-off command have not run on it. Its clock skew estimate after the tree is 0.784 ns at slow against the 0.6 ns limit, between an SRAM clock pin and the one branch that the balancing leaves late, which the ECO stage's aim of the SRAM clock pins has yet to correct. Nothing of release 1.2 is signed off.
+Its layout, full_15 (`runs/full15.rst`), is `make gds views` of the current RTL in one build folder that started empty. Two faults of the flow were found on it and fixed: a placement repair that resized a scan chain's first register dropped the disabled SCD check of that register and then chased a false 7.8 ns miss, and the clock tree inserted no delay below the gates of generate arrays, which left those branches up to 0.9 ns early. With both fixes full_15 reached global route at -1.13 ns (TNS -10.53 ns over 60 endpoints, hold 0.04 ns, overflow 0), its worst path one product of the coefficient update. Detailed routing took 35 minutes (first pass 27.6 minutes, against 149 on release 1.1's baseline) and ended with no violations. The ECO stage's round 0 measured setup -0.872 ns, hold -0.396 ns, 1 slew and 10 capacitance misses and 4 antenna nets, and its first round stopped on EST-0104 in the clock branch step, which now leaves such a branch unshifted (`05cbc67`). Run again from the routed database, its round 1 (21 minutes) ended at setup -0.734 ns on 7 endpoints, hold -0.024 ns, 2 capacitance misses, no slew miss, no antenna net and no router violation, and rounds 2 and 3 (16 and 14 minutes) ended at setup -0.628 and -0.622 ns, hold 0.004 and 0.022 ns, with one and then no capacitance miss, no antenna net and no router violation. The final database was being written when this commit landed. A setup miss of that size is beyond the ECO stage's sizing, so the coefficient update's product path needs a fix before the layout, at synthesis or placement. The final database, GDS, views and the sign-off command have not run on it. Its clock skew estimate after the tree is 0.784 ns at slow against the 0.6 ns limit, between an SRAM clock pin and the one branch that the balancing leaves late, which the ECO stage's aim of the SRAM clock pins has yet to correct. Nothing of release 1.2 is signed off.
 
 * Baseline: `make signoff` of `0d46b85` (release 1.1's sources) from a clean checkout repeated full_14 through the ECO stage's second round, and its third round, in the same run, ended at -0.001 ns; the sign-off command gave SIGNOFF FAIL (28 passed), failing only its slack check, by 0.74 ps on one estimator register (`runs/baseline_0d46b85.rst`). The ECO stage had repaired setup only to zero, so a picosecond between two runs decided the verdict; from `a80b1b0` it repairs to a margin of 0.01 ns and goes on until every endpoint has it. This has not yet run on a layout.
 * Power breakdown on the baseline's final database with the sign-off run's parasitics and activity (`runs/power_breakdown.rst`): 52.34 mW against sign-off's 52.03 mW (+0.6%). The clock network and register clock pins are 40.6 of the 43.8 mW of core power; the SRAMs take 0.03 mW.
