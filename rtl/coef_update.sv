@@ -41,15 +41,15 @@ module coef_update (
     return value[15:0];
   endfunction
 
-  // radix-4 Booth product of a 17-bit signed and an 8-bit unsigned operand
-  function automatic logic [25:0] booth(input logic [16:0] a, input logic [7:0] c);
+  // radix-4 Booth rows of a 17-bit signed and an 8-bit unsigned operand, the negations as one row of carries
+  function automatic logic [5:0][25:0] booth_rows(input logic [16:0] a, input logic [7:0] c);
     logic [10:0] digits;
-    logic [25:0] total;
+    logic [5:0][25:0] rows;
     logic [25:0] magnitude;
     logic [2:0]  group_bits;
     logic        negative;
     digits = {2'b00, c, 1'b0};
-    total = '0;
+    rows = '0;
     for (int i = 0; i < 5; i++) begin
       group_bits = digits[2 * i +: 3];
       negative = group_bits[2] && !(group_bits[1] && group_bits[0]);
@@ -58,9 +58,52 @@ module coef_update (
         3'b011, 3'b100: magnitude = 26'(signed'(a)) << 1;
         default: magnitude = '0;
       endcase
-      total = total + (((magnitude ^ {26{negative}}) + 26'(negative)) << (2 * i));
+      rows[i] = (magnitude ^ {26{negative}}) << (2 * i);
+      rows[5][2 * i] = negative;
     end
-    return total;
+    return rows;
+  endfunction
+
+  function automatic logic [1:0][25:0] csa(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // prefix adder, a + b modulo 2^26
+  function automatic logic [25:0] add(input logic [25:0] a, input logic [25:0] b);
+    logic [25:0] generate_bits;
+    logic [25:0] propagate_bits;
+    logic [25:0] half_sum;
+    logic [25:0] next_generate;
+    logic [25:0] next_propagate;
+    half_sum = a ^ b;
+    generate_bits = a & b;
+    propagate_bits = half_sum;
+    for (int distance = 1; distance < 26; distance = distance * 2) begin
+      next_generate = generate_bits;
+      next_propagate = propagate_bits;
+      for (int i = distance; i < 26; i++) begin
+        next_generate[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+        next_propagate[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+      generate_bits = next_generate;
+      propagate_bits = next_propagate;
+    end
+    return half_sum ^ {generate_bits[24:0], 1'b0};
+  endfunction
+
+  // six rows to two in three levels of full adders
+  function automatic logic [25:0] booth(input logic [16:0] a, input logic [7:0] c);
+    logic [5:0][25:0] rows;
+    logic [1:0][25:0] first_low;
+    logic [1:0][25:0] first_high;
+    logic [1:0][25:0] second;
+    logic [1:0][25:0] third;
+    rows = booth_rows(a, c);
+    first_low = csa(rows[0], rows[1], rows[2]);
+    first_high = csa(rows[3], rows[4], rows[5]);
+    second = csa(first_low[0], first_low[1], first_high[0]);
+    third = csa(second[0], second[1], first_high[1]);
+    return add(third[0], third[1]);
   endfunction
 
   typedef enum logic [2:0] {
