@@ -440,6 +440,55 @@ proc shift_branch {input shift} {
   return $changed
 }
 
+# late branches without delay cells
+# on full_15 one copy of g_decimator[7]'s output gate stood 310 um from both its clock driver and the
+# buffer that it drives, which sat together in the northeast pocket, and its registers arrived 0.25 ns
+# after every other register (clk skew 0.76 ns at slow). A branch that is late and has no delay cell to
+# make smaller has its gate, and every buffer below it, moved to the centre of its driver and its loads,
+# where that centre is more than relocate_distance um away. The round's placement and route then take
+# the moved cells and their nets.
+set relocate_distance 40
+
+proc relocate_branch {gate} {
+  global relocate_distance
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set queue [list $gate]
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set output [$inst findITerm GCLK]
+    set input [$inst findITerm CLK]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm X]
+      set input [$inst findITerm A]
+    }
+    set points {}
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend points [lrange [$driver getAvgXY] 1 2]
+    }
+    foreach pin [[$output getNet] getITerms] {
+      if {![$pin isInputSignal]} continue
+      lappend points [lrange [$pin getAvgXY] 1 2]
+      if {[string match clkbuf_* [[$pin getInst] getName]]} {
+        lappend queue [$pin getInst]
+      }
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set box [$inst getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {hypot($x - $centre_x, $y - $centre_y) <= $relocate_distance * $dbu} continue
+    $inst setLocation [expr {round($x - [$box getDX] / 2)}] [expr {round($y - [$box getDY] / 2)}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  return $moved
+}
+
 proc balance_clock_branches {} {
   global sram_lead branch_tolerance skew_room
   set register_arrivals {}
@@ -464,6 +513,8 @@ proc balance_clock_branches {} {
   set moved 0
   set changed 0
   set failed 0
+  set relocated 0
+  set relocated_cells 0
   dict for {input arrivals} $branches {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set sram_target [expr {max($median - $sram_lead, [lindex $sorted end] - $skew_room)}]
@@ -481,10 +532,16 @@ proc balance_clock_branches {} {
     if {$count} {
       incr moved
       incr changed $count
+    } elseif {$offset < 0 && ![[[$input getInst] getMaster] isBlock]} {
+      set count [relocate_branch [$input getInst]]
+      if {$count} {
+        incr relocated
+        incr relocated_cells $count
+      }
     }
   }
-  puts [format "eco: clock median %.3f ns, range %.3f to %.3f ns, %d branches moved with %d delay cell changes, %d not shifted" \
-    $median [lindex $sorted 0] [lindex $sorted end] $moved $changed $failed]
+  puts [format "eco: clock median %.3f ns, range %.3f to %.3f ns, %d branches moved with %d delay cell changes, %d not shifted, %d relocated with %d cells" \
+    $median [lindex $sorted 0] [lindex $sorted end] $moved $changed $failed $relocated $relocated_cells]
 }
 
 # useful skew
@@ -737,7 +794,7 @@ proc place_changed {before} {
   set windows [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} continue
+    if {[dict exists $cells $name] && [lrange [dict get $cells $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
     lassign [$inst getLocation] x y
     set row [expr {$y / $row_height}]
     for {set r [expr {$row - 2}]} {$r <= $row + 2} {incr r} {
@@ -749,7 +806,7 @@ proc place_changed {before} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
-    if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
+    if {![dict exists $cells $name] || [lrange [dict get $cells $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
     lassign [$inst getLocation] x y
     set near 0
     foreach {left right} [expr {[dict exists $windows [expr {$y / $row_height}]] ? [dict get $windows [expr {$y / $row_height}]] : {}}] {
