@@ -18,6 +18,11 @@ set hold_margin 0.02
 # where full_14, the same layout with its third round resumed in another session, ended at +0.001 ns:
 # without a margin a picosecond of difference between two runs of one flow decides the verdict.
 set setup_margin 0.01
+
+# the round's own session repairs to a wider margin. Its view differs from the measurement's, and on
+# full_16's fourth round it saw u_reg_file.rsp_wdata[29] met after two pin swaps, where the measurement
+# then found -0.050 ns on a path of four small fanout buffers that sizing was never asked to touch.
+set repair_margin 0.08
 set hold_window 0.3
 
 # pins over their slew or capacitance limit, less the pad cells' board side, whose load is 10 pF.
@@ -89,6 +94,22 @@ if {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK) eq "extract"} {
   exit
 }
 
+# the buffers and inverters of size 1 and 2 on a path's data part, for the round's sizing of measured
+# misses below
+proc weak_cells {path_end} {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    set pin [sta::sta_to_db_pin $pin]
+    if {$pin eq "NULL"} break
+    set inst [$pin getInst]
+    if {[$pin isOutputSignal] && [[$inst getMaster] isSequential]} break
+    if {[$pin isOutputSignal] && [regexp {^sg13g2_(buf|inv)_[12]$} [[$inst getMaster] getName]]} {
+      lappend cells [$inst getName]
+    }
+  }
+  return $cells
+}
+
 # check session
 if {[info exists ::env(ECO_CHECK)]} {
   set_thread_count 1
@@ -113,6 +134,11 @@ if {[info exists ::env(ECO_CHECK)]} {
     lappend holds [list [get_full_name [$end pin]] [expr {[$end slack] * 1e9}]]
   }
   dict set result holds $holds
+  set setups {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
+    lappend setups [list [get_full_name [$end pin]] [expr {[$end slack] * 1e9}] [weak_cells $end]]
+  }
+  dict set result setups $setups
   dict set result slew [limit_misses max_slew]
   dict set result cap [limit_misses max_capacitance]
   dict set result open [open_nets]
@@ -623,6 +649,90 @@ proc skew_registers {} {
     $skewed [llength $misses] $limit $latest]
 }
 
+# buffer runs on missing paths
+# repair_design buffers a net of some hundred loads as a chain of buffers, and on full_16 the decimators'
+# comb select passed eight buffers and an inverter (1.6 ns) before the four registers that ended the ECO
+# stage 0.055 ns short, where sizing had nothing left. On each missing path, the first load after a run of
+# two or more buffers is moved onto the earliest net of that run that drives fewer than eight loads,
+# diodes not counted, so that it skips the buffers after that net.
+proc load_count {net} {
+  set count 0
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && ![string match sg13g2_antenna* [[[$pin getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc shorten_buffer_runs {} {
+  set moved 0
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $::repair_margin] {
+    lappend endpoints [$path pin]
+  }
+  foreach endpoint $endpoints {
+    set path [lindex [find_timing_paths -path_delay max -to $endpoint -group_path_count 1] 0]
+    if {$path eq "" || [$path slack] * 1e9 >= $::repair_margin} continue
+    # the path's pins run from the endpoint back through the launch clock's tree, so the data part is
+    # what lies after the launching register's output
+    set pins {}
+    foreach pin [[$path path] pins] {
+      set pin [sta::sta_to_db_pin $pin]
+      if {$pin eq "NULL"} break
+      if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] isSequential]} break
+      set pins [linsert $pins 0 $pin]
+    }
+    set run {}
+    foreach pin $pins {
+      set master [[$pin getInst] getMaster]
+      if {[$pin isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+        lappend run $pin
+        continue
+      }
+      if {[$pin isOutputSignal]} continue
+      if {[llength $run] >= 2 && [[$pin getNet] getSigType] ne "CLOCK"} {
+        foreach input [lrange $run 0 end-1] {
+          set source [$input getNet]
+          set driver [$source getFirstOutput]
+          if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+          if {[load_count $source] >= 8} continue
+          $pin disconnect
+          $pin connect $source
+          incr moved
+          break
+        }
+      }
+      set run {}
+    }
+  }
+  puts "eco: $moved loads moved past buffer runs"
+}
+
+# measured misses that the session does not see
+# on full_16's fifth round the session repaired to its margin and saw nothing on the path to
+# u_reg_file.rsp_wdata[29], which the measurement found -0.033 ns short through two sg13g2_buf_1 and
+# two sg13g2_buf_2 fanout buffers of 0.5 to 0.7 ns each, and its own worst path to that endpoint ran
+# through other cells. So each check session names the buffers and inverters of size 1 and 2 on the
+# data part of every path that it finds short, and the round sizes them to 4.
+proc upsize_measured_paths {results} {
+  set names {}
+  dict for {name result} $results {
+    foreach miss [dict get $result setups] {
+      lappend names {*}[lindex $miss 2]
+    }
+  }
+  set resized 0
+  foreach name [lsort -unique $names] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} continue
+    if {![regexp {^sg13g2_(buf|inv)_[12]$} [[$inst getMaster] getName] -> kind]} continue
+    replace_cell $name sg13g2_${kind}_4
+    incr resized
+  }
+  puts "eco: $resized buffers and inverters on measured setup misses sized to 4"
+}
+
 # the instances and the pins of every net, to find what a repair changed
 proc snapshot {} {
   set cells [dict create]
@@ -939,8 +1049,10 @@ for {set round $first_round} {!$clean && $round <= $rounds} {incr round} {
     $net setDoNotTouch 0
   }
   puts "eco: [buffer_long_wires] long wires given a driver buffer"
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap
+  repair_timing -setup -setup_margin $repair_margin -repair_tns 100 -sequence sizeup,swap
   disable_scan_head_checks
+  shorten_buffer_runs
+  upsize_measured_paths $results
 
   # hold from the measurement sessions
   # this session's own hold view is not sign-off's. With both corners loaded, the divided clocks take

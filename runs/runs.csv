@@ -100,3 +100,7 @@ full_15_b,full_15_a with the SCD checks disabled again after each repair (74084f
 full_15,release 1.2 with the function repairs and the CTRL read (e7cfaaf); clock balancing fixed (4c26b1e); detailed routing started,grt,-1.13,-10.53,0.04,0,,1061706,72419,4c26b1e
 full_15_eco1,full_15 after the ECO stage's round 1 (05cbc67); 4 clock branch shifts left undone on EST-0104,eco round 1 (21 min; 2 capacitance misses; 0 antenna nets),-0.734,,-0.024,0,0,1061706,72419,05cbc67
 full_15_eco3,full_15 after the ECO stage's three rounds (05cbc67; rounds 16 and 14 min after round 1),eco round 3 (0 slew; 0 capacitance misses; 0 antenna nets),-0.622,,0.022,0,0,1061706,72419,05cbc67
+full_16,make signoff of 178a669 from a clean checkout with an empty build folder (checkout moved to eb97314 before the ECO stage),grt,-0.82,-23.50,0.05,0,,1063780,72546,178a669
+full_16_eco3,full_16 after the ECO stage's three rounds (eb97314; 23 + 7 + 7 min); 4 setup endpoints left,eco round 3 (0 slew; 0 capacitance misses; 0 antenna nets),-0.055,-0.160,0.023,0,0,1063780,72546,eb97314
+full_16_eco4,full_16 ECO round 4 resumed from round 3 with the buffer run step (ECO_RESUME=3; 16 min); 1 setup endpoint left,eco round 4 (0 slew; 0 capacitance misses; 0 antenna nets),-0.050,,0.023,0,0,1063780,72546,eb97314+
+trial_sklansky,full_16's RTL synthesized with Sklansky prefix adders (synth -extra-map); stopped at global route,grt,-0.42,-12.45,0.04,,,1067297,72905,eb97314+

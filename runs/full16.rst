@@ -1,0 +1,96 @@
+full_16: release 1.2 with the coefficient update's product restructured
+=======================================================================
+
+full_16 is ``make signoff`` of release 1.2's RTL in a checkout that started with an empty build folder.
+It was started at ``178a669``, and the checkout was moved to ``eb97314`` while detailed routing ran, before
+the ECO stage read its inputs. The two commits differ only in ``flow/eco.tcl`` and one sentence of the
+specification, so every stage before the ECO stage had the same inputs at both. Stage figures are the
+flow's own at the slow corner with the stage's parasitics. The rows are in ``runs/runs.csv``.
+
+Coefficient update product
+--------------------------
+
+full_15 ended its ECO stage at -0.622 ns on ``u_coef_update.operand_chunk[1]`` to ``product[24]``, with
+about 10.2 ns of logic. The product of a 17-bit signed and an 8-bit unsigned operand was written as five
+Booth terms, each negated by its own increment, added one after another: ten ripple additions in series.
+From ``178a669`` the five terms and a row of their negation bits are reduced by three levels of full
+adders to two rows, which a prefix adder sums. The function is the same. A Verilator simulation of all
+2^25 operand pairs compared the new function with the old one and with a signed multiply and found no
+mismatch; with the negation row left out, the same comparison reported mismatches. Synthesis grew by 127
+cells (72,419 to 72,546), and no product path is among the misses of any stage below.
+
+Late clock branch
+-----------------
+
+scripts/clock_tree.sh on full_15's final database, with the ECO stage's last extraction, failed::
+
+   clk    u_pad_clk/pad    9367    2.776    3.535    0.759  ... / u_core.g_decimator[7].u_sinc3.previous_comb2[0]$_DFF_PN0_/CLK
+   CLOCK-TREE FAIL: slow: clk insertion 3.535 ns over 3.5, clk skew 0.759 ns over 0.6
+
+Only three registers were later than 3.58 ns (from the pad's input pin), all below one copy of
+``g_decimator[7]``'s output gate. The copy stood at (1706, 2007) um, while the leaf buffer that clocks it
+and the buffer below it stood together at (2016 to 2018, 2018 to 2026) um, so its input and output
+wires each ran 310 um from a ``sg13g2_slgcp_1``, the kit's only gate size. Without those three
+registers the spread was 0.504 ns.
+
+The ECO stage's branch step could only resize or add delay cells. From ``eb97314`` a branch that is late
+by more than the tolerance and has no delay cell to make smaller has its gate, and each buffer below it,
+moved to the centre of its driver and loads where that is more than 40 um away, and the round's
+placement frees and legalizes the moved cells and routes their nets again. The ECO stage's first round
+with this change, run on full_15's routed database, relocated 6 branches (9 cells) and ended at setup
+-0.706 ns and hold -0.019 ns with no router violation, against -0.734 ns and -0.024 ns without it.
+scripts/clock_tree.sh on that round's database, with its extraction (the slow file standing in at
+typical), then passed::
+
+   clk    u_pad_clk/pad    9367    2.704    3.251    0.547  u_core.u_coef_ram0.u_sram/A_CLK / u_core.u_capture_ram3.rdata[0]$_DFF_P_/CLK
+   CLOCK-TREE PASS
+
+That trial was stopped after its first round.
+
+Stages
+------
+
+==========================  =================  ============  ======================================
+Stage                       WNS / TNS (ns)     Hold (ns)     Note
+==========================  =================  ============  ======================================
+synthesis                   --                 --            72,546 cells, 1,063,780 um2, 2 min
+placement                   -0.04 / -0.29      -0.67 ideal   4 min
+clock tree                  -0.63 / -29.83     0.02          target 3.211 ns, no branch left late
+global route                -0.82 / -23.50     0.05          overflow 0, 68 endpoints, 9 min
+detailed route              --                 --            0 violations, 5.55 m, 43 min
+ECO round 0 (routed)        -0.181             -0.305        2 slew, 3 capacitance, 8 antenna nets
+ECO round 1                 -0.045             0.018         no other miss, 23 min
+==========================  =================  ============  ======================================
+
+The misses at global route were 17 decimator comb registers (the worst from
+``u_sample_timer.comb_step[0]``, through a chain of nine fanout buffers of 1.6 ns, with 0.5 ns of clock
+skew against it), 32 predictor table entries and 6 rotator registers, and a few of the predictor's
+other registers. In the routed measurement of round 0 only five setup endpoints missed.
+ECO rounds 4 to 6
+-----------------
+
+Rounds 2 and 3 gained nothing (-0.050 and -0.055 ns). Sign-off's own run on the round 3 layout failed
+only its slack check, on the same figure::
+
+   FAIL  slack        38 of 39 items passed, 165 s
+        fail setup/func/slow_1p08V_125C: -0.055439 ns (at least 0), u_core.u_sample_timer.comb_step[0]$_DFF_PN0_/Q
+        to u_core.g_decimator[5].u_sinc3.current[14]$_DFF_PN0_/D; 4 of 21362 endpoints miss, by 0.1599 ns in all
+
+Three of the four misses were the decimator comb path above, which passed eight ``sg13g2_buf_16`` fanout
+buffers and an ``sg13g2_inv_16`` of one repair_design chain, each load of the chain on the next buffer.
+Sizing had nothing left on it, and the capture registers could not take a later clock, since their own
+paths onward had less than the 0.3 ns that the skew step keeps. The ECO stage now moves the first load
+after a run of two or more buffers on a missing path onto the earliest net of the run that has room
+under the fanout limit of eight and is driven by a buffer or inverter. Round 4, resumed from round 3's
+database, moved two loads and left one endpoint at -0.050 ns::
+
+   eco: 2 loads moved past buffer runs
+   eco: round 4 setup -0.050 ns hold 0.023 ns slew misses 0 cap misses 0 antenna nets 0 drc 0 open nets 0 (16 min)
+
+The last miss, ``u_reg_file.state[2]`` to ``u_reg_file.rsp_wdata[29]``, runs through two ``sg13g2_buf_1``
+and two ``sg13g2_buf_2`` fanout buffers of 0.5 to 0.7 ns each and an ``sg13g2_a221oi_1`` of 1.55 ns. The
+round's own session, which times both corners with the extracted wires of the last measurement and the
+placement estimate of changed nets, did not see it: its repair at the margin of 0.01 ns reported only
+the decimator endpoints. Round 5 repaired in the session to 0.08 ns, which resized two other cells and
+ended at -0.033 ns on the same path, unchanged. The check sessions now also return the endpoints they
+find short, and round 6 sizes the buffers and inverters of size 1 and 2 on those paths to 4.
