@@ -94,3 +94,44 @@ placement estimate of changed nets, did not see it: its repair at the margin of 
 the decimator endpoints. Round 5 repaired in the session to 0.08 ns, which resized two other cells and
 ended at -0.033 ns on the same path, unchanged. The check sessions now also return the endpoints they
 find short, and round 6 sizes the buffers and inverters of size 1 and 2 on those paths to 4.
+
+Round 5 resized two other cells and left the path as it was (-0.033 ns), and a first form of the last
+step, which sized the small cells on the session's own worst path to each measured endpoint, sized 12
+cells elsewhere and ended at -0.051 ns, since the session's worst path to ``rsp_wdata[29]`` ran through
+other cells. With the check sessions naming the cells, round 6, resumed from round 5, sized the seven
+buffers and inverters of the measured path to 4::
+
+   eco: 7 buffers and inverters on measured setup misses sized to 4
+   eco: round 6 setup 0.096 ns hold 0.023 ns slew misses 0 cap misses 0 antenna nets 0 drc 0 open nets 0 (23 min)
+   eco: func_slow setup 0.096 ns (0 endpoints) hold 0.120 ns
+   eco: func_fast setup 5.920 ns (0 endpoints) hold 0.023 ns
+   eco: shift_slow setup 3.210 ns (0 endpoints) hold 0.051 ns
+   eco: shift_fast setup 7.461 ns (0 endpoints) hold 0.023 ns
+
+So the layout is rounds 1 to 3 of ``eb97314``, round 4 of the buffer run step, round 5 of the wider
+margin, and round 6 of ``dda5bfe``, each resumed from the round before. ``make signoff`` of ``dda5bfe``
+from a clean checkout would run all these steps from round 1 and reach a different layout; that has not
+been run.
+
+Sign-off of the round 3 layout
+------------------------------
+
+``make signoff`` went on from round 3's database to the final database, GDS and views, and the sign-off
+command failed only its slack check (28 passed; frozen, rebuilt, levels, faults and record not
+applicable to a block without a frozen table). Its figures include 24.012 mW of workload power at
+typical, against 52.03 mW on release 1.1, and a hold slack of 0.023 ns. The project's checks that follow
+it passed: scan flush, four-state reset, supply drop (1.27 mV on VDD, 0.106%; 1.35 mV on VSS, 0.113%)
+and the clock tree::
+
+   clk    u_pad_clk/pad    9367    2.522    3.102    0.580  u_core.u_coef_ram1.u_sram/A_CLK / u_core.u_coef_ram2.write_enable$_SDFF_PN0_/CLK
+   CLOCK-TREE PASS
+
+Prefix adders in synthesis
+--------------------------
+
+Every miss above sits on a long carry chain behind a skewed or buffered start. A trial (trial_sklansky)
+synthesized the same RTL with the kit's generic adders mapped to Sklansky prefix adders
+(``synth -extra-map +/choices/sklansky.v``): 72,905 cells (+359), -0.08 ns at placement, -0.01 ns
+(TNS -0.01 ns) after the clock tree against -0.63 ns (TNS -29.83 ns), and -0.42 ns (TNS -12.45 ns) at
+global route against -0.82 ns (TNS -23.50 ns), with no overflow. It was stopped there and is not in
+the flow.

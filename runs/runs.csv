@@ -104,3 +104,6 @@ full_16,make signoff of 178a669 from a clean checkout with an empty build folder
 full_16_eco3,full_16 after the ECO stage's three rounds (eb97314; 23 + 7 + 7 min); 4 setup endpoints left,eco round 3 (0 slew; 0 capacitance misses; 0 antenna nets),-0.055,-0.160,0.023,0,0,1063780,72546,eb97314
 full_16_eco4,full_16 ECO round 4 resumed from round 3 with the buffer run step (ECO_RESUME=3; 16 min); 1 setup endpoint left,eco round 4 (0 slew; 0 capacitance misses; 0 antenna nets),-0.050,,0.023,0,0,1063780,72546,eb97314+
 trial_sklansky,full_16's RTL synthesized with Sklansky prefix adders (synth -extra-map); stopped at global route,grt,-0.42,-12.45,0.04,,,1067297,72905,eb97314+
+full_16_eco5,full_16 ECO round 5 resumed from round 4 with the session repair margin of 0.08 ns (12 min); the register-file miss unchanged,eco round 5 (0 slew; 0 capacitance misses; 0 antenna nets),-0.033,,0.023,0,0,1063780,72546,eb97314+
+full_16_eco6a,full_16 ECO round 6 first form (sized 12 small cells on the session's own worst paths to the measured endpoints; stopped in favour of naming the cells in the check sessions),eco round 6 (0 slew; 0 capacitance misses; 0 antenna nets),-0.051,,0.023,0,0,1063780,72546,eb97314+
+full_16_eco6,full_16 ECO round 6 resumed from round 5 with the measured misses' buffers and inverters sized to 4 (dda5bfe; 23 min),eco round 6 (0 slew; 0 capacitance misses; 0 antenna nets),0.096,0.000,0.023,0,0,1063780,72546,dda5bfe

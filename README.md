@@ -38,7 +38,7 @@ Open and weak points (also in `signoff/pending` and doc/integration.rst, Open it
 
 * Margins of release 1.1 are thin: setup at slow in func 0.8 ps, hold at fast 22 ps. Its ECO stage stopped at the first clean measurement and built no margin beyond zero; from `a80b1b0` the stage repairs setup to 0.01 ns.
 * The ECO stage of full_14 ran in two sessions (two rounds, then the third resumed from round 2's database). The clean run of `0d46b85` ran the three rounds in one session and ended 0.74 ps short of setup in sign-off; the margin of `a80b1b0` is the fix, not yet run.
-* On this machine a whole `make signoff` takes longer than a session: the clean run of `0d46b85` took 90 minutes for the clock tree, 191 for routing and 159 for the ECO stage, and was continued in the same build folder after its first session ended. On full_15 the fixed clock tree stage took about 36 minutes with its repair, global route 20 and routing 35, and an ECO round about 21.
+* Run time: on full_16 `make signoff` took 2 minutes for synthesis, 4 for placement, 18 for the clock tree with its repair, 9 for global route, 43 for detailed routing and 37 for the ECO stage's three rounds (rounds 4 to 6, resumed, 16, 12 and 23), a few minutes for the final database, GDS and views, and about 65 for the sign-off command, which fits in one session. The clean run of `0d46b85` (release 1.1's sources) had taken 90 minutes for the clock tree, 191 for routing and 159 for the ECO stage.
 * Function: the rows of `signoff/pending` on the bench (three mutant survivors that show at no pad, five weaknesses of the checks that the repair tests left, and the bench's run time).
 
 | Target | Required | Measured on full_14 (release 1.1) | Run |
