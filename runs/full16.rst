@@ -135,3 +135,10 @@ synthesized the same RTL with the kit's generic adders mapped to Sklansky prefix
 (TNS -0.01 ns) after the clock tree against -0.63 ns (TNS -29.83 ns), and -0.42 ns (TNS -12.45 ns) at
 global route against -0.82 ns (TNS -23.50 ns), with no overflow. It was stopped there and is not in
 the flow.
+
+Sign-off of the round 6 layout
+------------------------------
+
+``make signoff`` at ``dda5bfe`` went on from round 6's database. The sign-off command passed 27 checks,
+slack among them (39 of 39 items), and was still running DRC when this record was written; the
+project's checks that follow it had not run.

@@ -14,7 +14,7 @@ full_14 is the first layout whose ECO stage counts the pins that OpenSTA's ranke
 
 The RTL was frozen at commit `c952505` with the outline: a die of 2,526 x 2,526 um (6,380,676 um2, a locked goal) around a core of 1,824.00 x 1,825.74 um. The coefficient SRAMs stand in two rows along the north and south core edges with their pin edges facing the logic, and the capture SRAMs in one column on the east edge (`runs/floorplan_trial.rst`).
 
-**Release 1.2 (lower workload power and the function repairs) is open.** Its RTL adds to the clock gating of release 1.2 five repairs of faults that show at the pads (commits `1f4161d` and `e7cfaaf`, design review rows S3 and H1, `runs/bench_repairs.rst`):
+**Release 1.2 (lower workload power and the function repairs) is laid out as full_16** (`runs/full16.rst`, picture `runs/full16_routed.png`). Its RTL adds to release 1.1 the clock gating of release 1.2, five repairs of faults that show at the pads (commits `1f4161d` and `e7cfaaf`, design review rows S3 and H1, `runs/bench_repairs.rst`), and the coefficient update's product as a carry-save sum with a prefix adder (`178a669`), which had left full_15 at -0.622 ns after its ECO stage (`runs/full15.rst`). The repairs:
 
 * a read could go unanswered when status packets filled the response FIFO, during an hclk stop or with hclk stopping often. A status packet is now queued only while four entries stay free after it;
 * an axis enabled again in the sample of its trip restarted from its pre-trip gate state. The gate register now holds state 0 while the axis does not run;
@@ -22,15 +22,11 @@ The RTL was frozen at commit `c952505` with the outline: a die of 2,526 x 2,526 
 * a whole-byte packet of 16 bytes or more with a bad CRC was counted as a format error. The receiver now keeps the packet's nibble parity apart from its count;
 * an hrst_n that fell on the edge of a command push could advance the command FIFO's write pointer over a torn entry. The receiver and the FIFO's write side now take a synchronously asserted host reset (`u_core.u_reset_link`).
 
-Each repair has a test in the testbench that fails on the RTL before it (the zero-delay test of the last one passes on both, as `runs/bench_repairs.rst` explains). The bench, coverage and mutants pass on `f752260` (16 of 16 bench items; survivors 12, 93 and 95, each in `signoff/pending`). Release 1.1's layout has all five faults; no ECO of it was made, since these repairs go into release 1.2's layout.
+Each repair has a test in the testbench that fails on the RTL before it (the zero-delay test of the last one passes on both, as `runs/bench_repairs.rst` explains). Release 1.1's layout has all five faults; no ECO of it was made.
 
-Its layout, full_15 (`runs/full15.rst`), is `make gds views` of the current RTL in one build folder that started empty. Two faults of the flow were found on it and fixed: a placement repair that resized a scan chain's first register dropped the disabled SCD check of that register and then chased a false 7.8 ns miss, and the clock tree inserted no delay below the gates of generate arrays, which left those branches up to 0.9 ns early. With both fixes full_15 reached global route at -1.13 ns (TNS -10.53 ns over 60 endpoints, hold 0.04 ns, overflow 0), its worst path one product of the coefficient update. Detailed routing took 35 minutes (first pass 27.6 minutes, against 149 on release 1.1's baseline) and ended with no violations. The ECO stage's round 0 measured setup -0.872 ns, hold -0.396 ns, 1 slew and 10 capacitance misses and 4 antenna nets, and its first round stopped on EST-0104 in the clock branch step, which now leaves such a branch unshifted (`05cbc67`). Run again from the routed database, its round 1 (21 minutes) ended at setup -0.734 ns on 7 endpoints, hold -0.024 ns, 2 capacitance misses, no slew miss, no antenna net and no router violation, and rounds 2 and 3 (16 and 14 minutes) ended at setup -0.628 and -0.622 ns, hold 0.004 and 0.022 ns, with one and then no capacitance miss, no antenna net and no router violation. The final database was being written when this commit landed. A setup miss of that size is beyond the ECO stage's sizing, so the coefficient update's product path needs a fix before the layout, at synthesis or placement. The final database, GDS, views and the sign-off command have not run on it. Its clock skew estimate after the tree is 0.784 ns at slow against the 0.6 ns limit, between an SRAM clock pin and the one branch that the balancing leaves late, which the ECO stage's aim of the SRAM clock pins has yet to correct. Nothing of release 1.2 is signed off.
+full_16 is `make signoff` from a clean checkout of `178a669` with an empty build folder, moved to `eb97314` (a change of the ECO stage only) while it routed. Synthesis gave 72,546 cells, placement -0.04 ns, the clock tree -0.63 ns, global route -0.82 ns (overflow 0), and detailed routing took 43 minutes with no violations. The ECO stage's three rounds ended at -0.055 ns on four endpoints, and the sign-off command failed that layout on slack alone (28 passed). Three more rounds, each resumed from the round before with a step added to the ECO stage (loads moved past buffer chains, a wider repair margin, and the measured misses' small buffers sized up; commit `dda5bfe`), ended at setup 0.096 ns and hold 0.023 ns with no other miss. `make signoff` at `dda5bfe` then went on from that database: the sign-off command passed 27 of its checks, among them slack (39 of 39 items, setup and hold met in func and shift at slow, typical and fast), corners, electrical, routing, antenna, LVS, IR, power, gatesim, equiv and mutants, and it was still running DRC when this commit landed, so the layout is not yet signed off. The project's checks that follow it (scan flush, four-state reset, clock insertion and skew, supply drop and current density) had not run on it; on the round 3 layout they passed, with a clk skew of 0.580 ns and insertion of 3.102 ns at slow, and the sign-off command measured 24.01 mW of workload power there against release 1.1's 52.03 mW.
 
-* Baseline: `make signoff` of `0d46b85` (release 1.1's sources) from a clean checkout repeated full_14 through the ECO stage's second round, and its third round, in the same run, ended at -0.001 ns; the sign-off command gave SIGNOFF FAIL (28 passed), failing only its slack check, by 0.74 ps on one estimator register (`runs/baseline_0d46b85.rst`). The ECO stage had repaired setup only to zero, so a picosecond between two runs decided the verdict; from `a80b1b0` it repairs to a margin of 0.01 ns and goes on until every endpoint has it. This has not yet run on a layout.
-* Power breakdown on the baseline's final database with the sign-off run's parasitics and activity (`runs/power_breakdown.rst`): 52.34 mW against sign-off's 52.03 mW (+0.6%). The clock network and register clock pins are 40.6 of the 43.8 mW of core power; the SRAMs take 0.03 mW.
-* Fixes (`runs/release12_trials.rst`): 59 more clock gates on the registers' existing load conditions, smaller clock tree buffers, balancing delay cells below the gates where the enable has slack, the frozen outline kept for the smaller netlist, the coefficient SRAM wrapper cells placed at their pins, and no rows in the two corner pockets that open to the logic only through the band under the capture column. In trial layouts of these, core power is an estimated 12.65 mW after the clock tree (trial_12e) against 43.83 mW on the baseline, an estimate that is low by the delay cells that trial_12e failed to insert below the gates of generate arrays (see full_15); the trials reached the clock tree at 0.00 ns setup and 0.04 ns hold, and global routing at -0.51 ns (TNS -17.56 ns) against the baseline's -0.76 ns (TNS -86.05 ns).
-* Routing time: trial_12d's first detailed route took 85 minutes against the baseline's 149, and its router's guide-tile iterations 9 s against 52 minutes.
-* Verification of the gated RTL: the locked bench, coverage and mutants pass (CI), and structure, crossings, equiv, rtl and gatesim pass on its placed database (`runs/netlist_checks.rst`). Its design review rows are G1 and G2 of doc/design_review.rst.
+A clean `make signoff` of `dda5bfe` would run the ECO stage's new steps from its first round and has not been run (`signoff/pending`, clean-run-dda5bfe). The release run (`make release`) and the views' read-back have not been run on full_16.
 
 Release 1.1 stays the release and is rebuilt by `make signoff` from a clean checkout of commit `c6b4f97`.
 
