@@ -139,6 +139,22 @@ the flow.
 Sign-off of the round 6 layout
 ------------------------------
 
-``make signoff`` at ``dda5bfe`` went on from round 6's database. The sign-off command passed 27 checks,
-slack among them (39 of 39 items), and was still running DRC when this record was written; the
-project's checks that follow it had not run.
+``make signoff`` at ``dda5bfe`` went on from round 6's database to the final database, GDS and views,
+and the sign-off command passed::
+
+   PASS  slack        39 of 39 items passed, 187 s
+   PASS  lvs          24 of 24 items passed
+   PASS  drc          3 of 3 items passed, 4365 s
+   SIGNOFF PASS foggia: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... power_mw=24.011 period_ns=10 setup_slack_ns=0.095808 hold_slack_ns=0.022922 timed_endpoints=49310
+
+The project's checks that follow it were running when this record was written.
+
+==============  ===================  ===================
+Figure          Round 3 layout       Round 6 layout
+==============  ===================  ===================
+setup (ns)      -0.055               0.096
+hold (ns)       0.023                0.023
+power (mW)      24.012               24.011
+sign-off        FAIL (slack), 28     PASS, 29
+==============  ===================  ===================

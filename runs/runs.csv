@@ -107,3 +107,4 @@ trial_sklansky,full_16's RTL synthesized with Sklansky prefix adders (synth -ext
 full_16_eco5,full_16 ECO round 5 resumed from round 4 with the session repair margin of 0.08 ns (12 min); the register-file miss unchanged,eco round 5 (0 slew; 0 capacitance misses; 0 antenna nets),-0.033,,0.023,0,0,1063780,72546,eb97314+
 full_16_eco6a,full_16 ECO round 6 first form (sized 12 small cells on the session's own worst paths to the measured endpoints; stopped in favour of naming the cells in the check sessions),eco round 6 (0 slew; 0 capacitance misses; 0 antenna nets),-0.051,,0.023,0,0,1063780,72546,eb97314+
 full_16_eco6,full_16 ECO round 6 resumed from round 5 with the measured misses' buffers and inverters sized to 4 (dda5bfe; 23 min),eco round 6 (0 slew; 0 capacitance misses; 0 antenna nets),0.096,0.000,0.023,0,0,1063780,72546,dda5bfe
+full_16_signoff,make signoff of dda5bfe from full_16's round 6 database: SIGNOFF PASS (29 passed; power 24.011 mW),signoff,0.096,0.000,0.023,0,0,1063780,72546,dda5bfe
