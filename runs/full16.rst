@@ -148,7 +148,15 @@ and the sign-off command passed::
    SIGNOFF PASS foggia: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    figures: ... power_mw=24.011 period_ns=10 setup_slack_ns=0.095808 hold_slack_ns=0.022922 timed_endpoints=49310
 
-The project's checks that follow it were running when this record was written.
+The project's checks that follow it passed::
+
+   SCAN-FLUSH PASS
+   FOUR-STATE PASS
+   clk    u_pad_clk/pad    9367    2.498    3.076    0.578  u_core.u_coef_ram1.u_sram/A_CLK / u_core.u_coef_ram2.memory_enable$_SDFF_PN0_/CLK
+   CLOCK-TREE PASS
+   PASS drop VDD: 1.27 mV, 0.106% of 1.200 V (limit 2.0%, headroom 1.894 points)
+   PASS drop VSS: 1.35 mV, 0.113% of 1.200 V (limit 2.0%, headroom 1.887 points)
+   POWER-GRID PASS
 
 ==============  ===================  ===================
 Figure          Round 3 layout       Round 6 layout
