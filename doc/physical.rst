@@ -202,7 +202,7 @@ Wires and timing are repaired on the global route's parasitics, and the changed 
 
 An ECO stage (flow/eco.tcl, runs/eco_stage.rst) then extracts the routed wires as sign-off does and times them in each mode and corner. It moves clock branches that routing has put off the median arrival by more than 0.1 ns, by changing the size of their delay cells, repairs slew, capacitance and fanout, sizes cells for setup, and puts delay cells in front of every endpoint within 0.02 ns of a hold miss. Slew is repaired with a 10% margin, since four long wires that the stage's view had passed missed the limit after full_11's round. In legalization the cells within 20 um and two rows of a resized or new cell may move aside, and every other cell keeps its site; with all of them held, resized cells moved a median of 12 um and up to 108 um, and the round's sizing gained 48 ps where its view had gained 0.88 ns. Only the nets whose cells were added, resized or moved are routed again, since the detailed router keeps every other wire. A net that the extraction finds in pieces afterwards loses its wires and is routed again, and the stage fails if one remains.
 
-Three steps came from the ECO stage's runs on full_13 (runs/eco_stage.rst). Nets that exceed the fanout limit of 8 only by their antenna diodes are held from repair_design, since sign-off counts a diode as capacitance and not as fanout, and buffering 30 such nets had set the worst setup path (-0.632 ns). A setup-failing register whose paths onward have slack to spare (at least the miss plus 0.3 ns) gets a delay cell at its clock pin, so its clock comes later by the miss, within a limit of the lesser of the median clock arrival plus 0.4 ns and the earliest clock pin (SRAMs included) plus 0.55 ns, which keeps skew under 0.6 ns; 42 of 49 misses after the first round and 7 of 12 after the second were repaired this way, most of them the estimator's ``scaled`` registers with 5.2 ns or more of slack onward. The branch balancing leaves the registers behind those delay cells alone. A detailed route that stops converging (no fewer violations in three passes) frees the wires of every net with a cell within 5 um of a violation and routes them again, at most three times; without it, round 2 had stalled on four violations in the estimator. The stage ends at the first round in which every measurement is clean, or after three rounds: on full_13 after two rounds, with setup 0.001 ns and hold 0.030 ns over func and shift at slow and fast, and slew, capacitance, antennas and routing met, and on full_14 after three, with setup 0.001 ns and hold 0.022 ns. A pin counts as over its slew or capacitance limit when either OpenSTA's list of violators or its ranked list shows it so, since the first leaves out some pins that the second gives a negative slack; on full_14 that gave the SRAM data outputs coef_ram1 A_DOUT[63] and capture_ram1 A_DOUT[18] (0.86 and 0.06 fF over 64 fF at slow) a buffer each. The typical corner is not part of that measurement; sign-off times it.
+Three steps came from the ECO stage's runs on full_13 (runs/eco_stage.rst). Nets that exceed the fanout limit of 8 only by their antenna diodes are held from repair_design, since sign-off counts a diode as capacitance and not as fanout, and buffering 30 such nets had set the worst setup path (-0.632 ns). A setup-failing register whose paths onward have slack to spare (at least the miss plus 0.3 ns) gets a delay cell at its clock pin, so its clock comes later by the miss, within a limit of the lesser of the median clock arrival plus 0.4 ns and the earliest clock pin (SRAMs included) plus 0.55 ns, which keeps skew under 0.6 ns; 42 of 49 misses after the first round and 7 of 12 after the second were repaired this way, most of them the estimator's ``scaled`` registers with 5.2 ns or more of slack onward. The branch balancing leaves the registers behind those delay cells alone. A detailed route that stops converging (no fewer violations in three passes) frees the wires of every net with a cell within 5 um of a violation and routes them again, at most three times; without it, round 2 had stalled on four violations in the estimator. The stage ends at the first round in which every measurement is clean, or after six rounds (three until full_16, which needed six): on full_13 after two rounds, with setup 0.001 ns and hold 0.030 ns over func and shift at slow and fast, and slew, capacitance, antennas and routing met, and on full_14 after three, with setup 0.001 ns and hold 0.022 ns. A pin counts as over its slew or capacitance limit when either OpenSTA's list of violators or its ranked list shows it so, since the first leaves out some pins that the second gives a negative slack; on full_14 that gave the SRAM data outputs coef_ram1 A_DOUT[63] and capture_ram1 A_DOUT[18] (0.86 and 0.06 fF over 64 fF at slow) a buffer each. The typical corner is not part of that measurement; sign-off times it.
 
 Four more steps came from full_16 (runs/full16.rst). A gated branch that is late by more than the tolerance and has no delay cell to make smaller has its gate, and each buffer below it, moved to the centre of its driver and loads where that centre is more than 40 um away, and placement then frees and legalizes the moved cells; on full_15 one gate copy 310 um from both its driver and its buffer had set the clk skew at 0.759 ns. On each missing path, the first load after a run of two or more buffers is moved onto the earliest net of that run that is driven by a buffer or inverter and has fewer than eight loads, which shortens the chains that repair_design builds on nets of some hundred loads. The round's own session, which times both corners on the last extraction with changed nets estimated from placement, can miss a path that the measurement finds short, so it repairs setup to 0.08 ns, and each check session names the buffers and inverters of size 1 and 2 on the paths that it finds short, which the next round sizes to 4.
 

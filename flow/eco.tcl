@@ -974,11 +974,12 @@ if {$first_round > 1} {
 
 # rounds
 # a round took 104 minutes on full_10 and 140 on full_11 at six threads, and about 35 and 15 minutes at
-# twelve on full_13 and full_14, most of it in detailed routes. Three rounds are the default, so that
-# what the first leaves (a few hold or slew pins) and what the second's reroute moves (full_14's second
-# round left one estimator register at -1.2 ps) are repaired in the same make signoff. A round that is
-# clean, with setup at the margin, ends the loop, and ECO_ROUNDS sets another count.
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+# twelve on full_13 and full_14, most of it in detailed routes, and 7 to 23 minutes on full_16. Six
+# rounds are the default, so that what the first leaves (a few hold or slew pins) and what each reroute
+# moves (full_14's second round left one estimator register at -1.2 ps, full_16 needed six rounds to
+# close) are repaired in the same make signoff. A round that is clean, with setup at the margin, ends
+# the loop, and ECO_ROUNDS sets another count.
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 6}]
 set start [clock seconds]
 set results [measure]
 set antenna [check_antennas -report_file $build/6_3_eco_antenna.rpt]
