@@ -118,26 +118,26 @@ Supplies
 
 The core runs from VDD at 1.2 V and the pad ring from IOVDD at 3.3 V, and sign-off pairs them at its corners as in the table above. Six VDD and six VSS pads feed the core ring, two pairs on each of the north and south sides and one pair on each of the west and east sides. Three IOVDD and three IOVSS pads, on the west, south and east sides, feed the pad ring. The pad cells also carry VDD and VSS along the ring as rails joined by abutment. Every supply pad must be bonded, because the drop and current density below were computed with all twelve core pads as ideal sources.
 
-The sign-off command reports the drop of each rail but not the current of each pad. ``make reports`` sums, for each bond pad, the branch currents of the sign-off run's static solution that leave it (scripts/reports.py grid, current_density.txt). The figures below are those of full_13 (runs/full13_signoff.rst, runs/reports_excerpt.rst), which full_14, the layout of release 1.1, repeats to 0.01 mA: the workload run's sustained window at the typical corner, with 43.52 mW of cell and SRAM power in the solution (the run's 52.03 mW less the pad cells' 8.51 mW). The six pads of each rail add up to 36.27 mA, which is that power at 1.20 V. The report gives them at 1.25 times the workload, as in the last column.
+The sign-off command reports the drop of each rail but not the current of each pad. ``make reports`` sums, for each bond pad, the branch currents of the sign-off run's static solution that leave it (scripts/reports.py grid, current_density.txt). The figures below are those of full_16, the layout of release 1.2 (runs/full16.rst, runs/reports_excerpt.rst): the workload run's sustained window at the typical corner, with 15.50 mW of cell and SRAM power in the solution (the run's 24.01 mW less the pad cells' 8.51 mW). The six pads of each rail add up to 12.91 mA, which is that power at 1.20 V. The report gives them at 1.25 times the workload, as in the last column.
 
 =================  ======  ======  ======  ============  ================
 Pad                Side    Centre  Rail    Current (mA)  At 1.25 x (mA)
 =================  ======  ======  ======  ============  ================
-u_pad_vdd_west     West    1402    VDD     6.42          8.02
-u_pad_vdd_north_0  North   561     VDD     8.42          10.53
-u_pad_vdd_north_1  North   2059    VDD     6.30          7.87
-u_pad_vdd_south_0  South   1107    VDD     5.66          7.07
-u_pad_vdd_south_1  South   1419    VDD     5.26          6.58
-u_pad_vdd_east     East    1321    VDD     4.21          5.27
-u_pad_vss_west     West    1496    VSS     7.84          9.79
-u_pad_vss_north_0  North   655     VSS     6.74          8.43
-u_pad_vss_north_1  North   1964    VSS     5.62          7.02
-u_pad_vss_south_0  South   1002    VSS     5.10          6.37
-u_pad_vss_south_1  South   1524    VSS     5.19          6.48
-u_pad_vss_east     East    1438    VSS     5.79          7.24
+u_pad_vdd_west     West    1402    VDD     2.29          2.86
+u_pad_vdd_north_0  North   561     VDD     2.87          3.58
+u_pad_vdd_north_1  North   2059    VDD     2.12          2.65
+u_pad_vdd_south_0  South   1107    VDD     2.06          2.58
+u_pad_vdd_south_1  South   1419    VDD     1.98          2.47
+u_pad_vdd_east     East    1321    VDD     1.59          1.99
+u_pad_vss_west     West    1496    VSS     2.77          3.47
+u_pad_vss_north_0  North   655     VSS     2.29          2.87
+u_pad_vss_north_1  North   1964    VSS     1.89          2.36
+u_pad_vss_south_0  South   1002    VSS     1.87          2.34
+u_pad_vss_south_1  South   1524    VSS     1.96          2.45
+u_pad_vss_east     East    1438    VSS     2.13          2.66
 =================  ======  ======  ======  ============  ================
 
-At 1.25 times the workload (scripts/power_grid.py) the static drop is 0.264% on VDD and 0.252% on VSS against a limit of 2%. The ring, straps, vias and pad connections reach at most 10.8% of the allowed current density (70% of the LEF's DC limit), at a TopVia2 cut of a south VSS pad strap. The largest pad current, 10.5 mA at ``u_pad_vdd_north_0``, is 23% of its rail's total; with the ring's 10 um bands every pad connection stays under 11% of the density limit (doc/physical.rst, Power grid).
+At 1.25 times the workload (scripts/power_grid.py) the static drop is 0.106% on VDD and 0.113% on VSS against a limit of 2%. The ring, straps, vias and pad connections reach at most 4.0% of the allowed current density (70% of the LEF's DC limit), at a TopVia2 cut of a south VSS pad strap. The largest pad current, 3.59 mA at ``u_pad_vdd_north_0``, is 22% of its rail's total. The grid was sized for release 1.1's workload of 52.03 mW, which gave 0.264% and 0.252% of drop and 10.8% of the density limit at the same via (doc/physical.rst, Power grid).
 
 The IR check does not analyse IOVDD and IOVSS, since they feed no logic cell or macro, and the power check does not divide the pad cells' 8.51 mW between VDD and IOVDD. The IOVDD and IOVSS pad currents, and the pad cells' own share of the VDD and VSS pad currents, are therefore not measured.
 
@@ -157,7 +157,7 @@ htx_clk             hclk forwarded to its output pad                   40 ns    
 
 The clocks are defined in constraints/clk.sdc, hclk.sdc and mod_clk.sdc, and selected per mode by func.sdc and shift.sdc. Both modulator clocks come from one divider register (rtl/mod_clock.sv), so they are in phase. They rise at the clk edge at which the divider count returns to 0 and stay high while the core is in reset. ``htx_clk`` is ``hclk`` passed through the core to its pad.
 
-Every port budget is counted from its clock's edge at the pad, so the insertion delay of the tree is part of every port path. On full_14, the signed-off layout of release 1.1, clk reaches its sinks 2.383 to 2.953 ns after the pad at slow (skew 0.570 ns), 1.530 to 1.931 ns at typical (0.401 ns) and 1.053 to 1.344 ns at fast (0.290 ns), against limits of 3.5 ns and 0.6 ns. hclk reaches them 1.171 to 1.362 ns after the pad at slow (0.191 ns), 0.726 to 0.849 ns at typical and 0.474 to 0.562 ns at fast (scripts/clock_tree.sh with the sign-off run's parasitics, runs/full14_signoff.rst).
+Every port budget is counted from its clock's edge at the pad, so the insertion delay of the tree is part of every port path. On full_16, the signed-off layout of release 1.2, clk reaches its sinks 2.498 to 3.076 ns after the pad at slow (skew 0.578 ns), 1.557 to 1.947 ns at typical (0.390 ns) and 1.029 to 1.312 ns at fast (0.284 ns), against limits of 3.5 ns and 0.6 ns. hclk reaches them 1.793 to 2.098 ns after the pad at slow (0.304 ns), 1.098 to 1.306 ns at typical and 0.708 to 0.864 ns at fast (scripts/clock_tree.sh with the sign-off run's parasitics, runs/full16.rst).
 
 Port timing
 -----------
@@ -359,7 +359,7 @@ Each corner is a session of its own. It reads the corner's Liberty files and the
 * The 56 nets between a port and its pad have no parasitics, because the bond pad joins them without a routed wire.
 * The timing models hold no arcs for ``htx_clk``, ``mod_clk0`` and ``mod_clk1``. The model writer relates those outputs, which carry generated clocks, to themselves, and readers drop such groups (OpenSTA's Warning 1212); flow/views.tcl takes them out. The forwarded clocks are timed by the SDC files. The models are written in functional mode only.
 
-The views of record are those of full_14, the signed-off layout of release 1.1 (database sha256 beginning 1fbca3af, views written by ``make signoff`` at commit ``da39048``; runs/handoff_views.rst). ``make views-check`` passed nine of nine checks in 210 s, and the read-back of the netlist and SPEF with the kit's Liberty gives sign-off's worst setup and hold slacks to 0.1 ps in func at slow, typical and fast and in shift at slow.
+The views of record are those of full_16, the signed-off layout of release 1.2 (database sha256 beginning 7d388dde, views written by ``make signoff`` at commit ``dda5bfe``; runs/handoff_views.rst). ``make views-check`` passed nine of nine checks in 251 s, and the read-back of the netlist and SPEF with the kit's Liberty gives sign-off's worst setup and hold slacks to 0.1 ps in func at slow, typical and fast and in shift at slow.
 
 Open items
 ----------
@@ -374,14 +374,14 @@ Sign-off has no open item; signoff/pending lists what the testbench does not cov
      - State
      - Source
    * - sign-off
-     - ``SIGNOFF PASS`` on full_14 from ``make signoff`` (29 passed), whose ECO stage ran its third round from the second round's database; and again from the release run (``--release``, 30 passed with the record); the project's checks pass
-     - README, runs/full14_signoff.rst
+     - ``SIGNOFF PASS`` on full_16 from ``make signoff`` (29 passed), whose ECO stage ran rounds 4 to 6 resumed from the round before; and again from the release run (``--release``, 30 passed with the record); the project's checks pass
+     - README, runs/full16.rst
    * - setup and hold
-     - met in both modes at every corner, port paths included; setup at slow in func holds 0.8 ps and hold at fast 22 ps, so the layout has no margin beyond the limits
-     - runs/full14_signoff.rst
+     - met in both modes at every corner, port paths included; setup at slow in func holds 0.096 ns and hold at fast 0.023 ns
+     - runs/full16.rst
    * - clock tree
-     - clk insertion 2.953 ns and skew 0.570 ns at slow, met at every corner
-     - runs/full14_signoff.rst
+     - clk insertion 3.076 ns and skew 0.578 ns at slow, met at every corner
+     - runs/full16.rst
    * - supply pads
      - IOVDD and IOVSS currents not measured. The 1 um filler between supply pads was checked only with the pads unrotated (runs/pad_filler_drc.rst, Supply pads that abut).
      - this chapter, Supplies

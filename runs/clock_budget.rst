@@ -107,3 +107,31 @@ clock gate                1       0.264      0.168      0.109
 levels below the gate     2       0.297      0.191      0.127
 insertion                 16      2.953      1.931      1.344
 ========================  ======  =========  =========  =========
+
+full_16
+-------
+
+``make clock-budget`` on full_16, the layout of release 1.2, with the SPEF files of its sign-off run
+(checkout ``7eb7120``, whose flow equals ``dda5bfe``'s), finds a different latest sink at every corner,
+``u_core.u_coef_ram2.memory_enable``, a coefficient SRAM wrapper register on the ungated register tree,
+in 14 stages::
+
+   latest clk sink u_core.u_coef_ram2.memory_enable$_SDFF_PN0_/CLK, insertion 3.076 ns from u_pad_clk/pad
+     trunk    0.144   1.057  clk_trunk_3/X (sg13g2_buf_16)
+     delay    0.591   1.649  clk_delay_clk_1_0_016917/X (sg13g2_dlygate4sd3_1)
+     delay    0.370   2.019  clk_delay_clk_1_0_116918/X (sg13g2_dlygate4sd2_1)
+     lower    0.152   2.171  clkbuf_regs_0_clk/X (sg13g2_buf_16)
+
+========================  ======  =========  =========  =========
+Part                      Stages  slow (ns)  typ (ns)   fast (ns)
+========================  ======  =========  =========  =========
+pad cell                  1       0.147      0.093      0.058
+trunk                     4       0.613      0.393      0.271
+balancing delay cells     2       0.961      0.612      0.420
+top levels                4       0.725      0.442      0.285
+lower levels and leaf     3       0.630      0.408      0.279
+insertion                 14      3.076      1.947      1.312
+========================  ======  =========  =========  =========
+
+The two delay cells stand at the root of the whole ungated register tree, which the branch balancing
+holds back to the gated branches of release 1.2. The margin on insertion at slow is 0.42 ns.

@@ -166,3 +166,23 @@ hold (ns)       0.023                0.023
 power (mW)      24.012               24.011
 sign-off        FAIL (slack), 28     PASS, 29
 ==============  ===================  ===================
+
+Release run
+-----------
+
+The release run ``signoff run signoff/foggia.toml --release`` was made on the same build in a checkout
+of ``7eb7120``, whose flow, constraints and RTL equal ``dda5bfe``'s and whose runs/signoff.csv holds
+the record of the round 6 sign-off, with 7 jobs beside the clean run below, in 2,142 s::
+
+   PASS  mutants      2 of 2 items passed, 1680 s
+   PASS  lvs          24 of 24 items passed, 2135 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS foggia: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its report gives ``"release": true`` and nothing not run. Two of its notes are weaknesses of the
+judgement, not misses: the RTL comparison proves 31,748 of 31,757 compare points and rests 9 (the
+estimator's ``product[16]`` and eight more) on 20,000 random cycles, and the mutant run's survivors
+are 12 and 93, both in signoff/pending. ``make views-check`` passed nine of nine on the hand-off
+folder (runs/handoff_views.rst), ``make reports`` gave 130 figures (runs/reports_excerpt.rst), and the
+power breakdown of the final database summed to 24.146 mW against the command's 24.011 mW (+0.56%,
+runs/power_breakdown.rst).

@@ -187,6 +187,29 @@ read-back now gives sign-off's worst slacks::
 Sign-off gave -0.69817 ns setup at slow and 0.004827 ns hold at fast on the same database
 (runs/full11_signoff.rst). The bad-input case below was not run again on these views.
 
+full_16
+-------
+
+The views of full_16, the layout of release 1.2, were made by ``make signoff`` at commit ``dda5bfe``
+(the manifest's header gives ``dda5bfe`` and the database sha256 7d388dde20a9c362). ``make
+views-check`` read them back in a checkout of ``7eb7120``, whose flow and constraints equal
+``dda5bfe``'s, in 251 s beside the release run::
+
+   PASS manifest: 12 files, checksums match
+   PASS lef: size 2526.000 2526.000 um, 60 pins, as the database (60 ports, die 2526.000 2526.000 um)
+   PASS supply netlist: 189983 instances, 60 ports, supply pins 380478 on 4 nets as in the database
+   PASS liberty: slow 60 pins, clock-to-output 8.0860 ns; typ 60 pins, clock-to-output 4.8624 ns; fast 60 pins, clock-to-output 3.2411 ns
+   PASS timing func slow: setup 0.0958 ns (reference 0.0958), hold 0.1196 ns (reference 0.1196), 56 port nets unannotated
+   PASS timing func typ: setup 3.8693 ns (reference 3.8693), hold 0.0522 ns (reference 0.0522), 56 port nets unannotated
+   PASS timing func fast: setup 5.9200 ns (reference 5.9200), hold 0.0229 ns (reference 0.0229), 56 port nets unannotated
+   PASS timing shift slow: setup 3.2097 ns (reference 3.2097), hold 0.0513 ns (reference 0.0513), 56 port nets unannotated
+   PASS gds: top cell foggia, 2526.000 x 2526.000 um, 57 layers, 281 cells, every port labelled
+   views-check: 9 passed, 0 failed
+
+Sign-off gave setup 0.095808 ns at slow in func, hold 0.119616 ns at slow and 0.022922 ns at fast in
+func, and 0.051262 ns in shift at slow (runs/full16.rst); the read-back agrees to the tenth of a
+picosecond. The bad-input case below was not run again on these views.
+
 full_14
 -------
 

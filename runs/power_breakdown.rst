@@ -6,8 +6,9 @@ command's workload simulation writes (``activity/activity.tcl`` of ``signoff run
 each instance's power, the clock pins' share of each register, and the read, write and standby shares of
 each SRAM. scripts/power_breakdown.py groups them by clock network, unit, SRAM and pad, and checks the sum
 against the sign-off figure within 2% (tests/cases/power_breakdown_bad_total.sh is its bad input). The
-first table below is on the final database of the baseline, with the sign-off command's typical
-parasitics and activity; the later tables are **estimates** on trial databases with placement parasitics.
+first two tables below are on final databases (the baseline's and release 1.2's), with the sign-off
+command's typical parasitics and activity; the later tables are **estimates** on trial databases with
+placement parasitics.
 
 Baseline: final database of the clean run of 0d46b85
 ----------------------------------------------------
@@ -73,6 +74,54 @@ toggle 11,490 times a sample over 635 bits, and the estimator's adder and produc
 0.151 mW for the lanes and 0.764 mW for the estimator, so operand isolation could recover at most about
 0.9 mW, and less than the clock network's shares. The listing counts toggles over the whole sample and
 does not separate those while a result is unused; that split is not made here.
+
+Release 1.2: final database of full_16
+--------------------------------------
+
+The signed-off layout of release 1.2 (runs/full16.rst), read the same way with its sign-off run's typical
+parasitics and activity, gives 24.146 mW against the sign-off command's 24.011 mW (+0.56%,
+``POWER-BREAKDOWN PASS``).
+
+.. list-table:: Workload power of full_16's final database, typical corner (mW)
+   :header-rows: 1
+
+   * - Group
+     - Share
+     - mW
+   * - clock network
+     - tree and tap buffers 6.842, clock gates and their copies 1.652, balancing delay cells 1.347,
+       hclk tree 0.228, clk trunk 0.101
+     - 10.168
+   * - register clock pins
+     - decimators 0.463, host link and FIFOs 0.386, estimator 0.384, register file 0.205, coefficient
+       memory path 0.186, the rest 0.763
+     - 2.387
+   * - registers (data)
+     - decimators 0.435, estimator 0.327, predictor 0.148, the rest 0.292
+     - 1.202
+   * - combinational logic
+     - estimator 0.654, decimators 0.286, predictor 0.278, coefficient memory path 0.237, lanes 0.145,
+       the rest 0.239
+     - 1.839
+   * - SRAMs
+     - four coefficient SRAMs 0.016 read, 0.008 write, 0.008 standby; capture SRAMs under 0.001
+     - 0.034
+   * - pad cells
+     - set by the board's loads
+     - 8.516
+   * - core (without pad cells)
+     -
+     - 15.630
+   * - total
+     -
+     - 24.146
+
+The core takes 15.63 mW against the baseline's 43.83 mW (-64%). Clock network and register clock pins
+are 12.56 mW, 80% of the core, against 40.6 mW. The clock gates' duty in the listing is that of the
+baseline for the gates that it had (estimator busy 30.0%, coefficient update busy 23.3%, decimator
+integrators 20.0%). The gates of release 1.2 on the register file, FIFO words and SRAM wrapper
+registers pass at most 2.9% of the edges (a coefficient SRAM's address gate), and some of the register
+file's none in the sampled sample.
 
 Estimates at the clock-tree stage
 ---------------------------------

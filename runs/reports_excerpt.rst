@@ -50,6 +50,112 @@ them. Setup and recovery are kept apart by the check of each endpoint. A reset t
 asynchronous pin through a ``set_max_delay`` falls in OpenSTA's path delay group, and is counted as
 recovery here.
 
+full_16
+-------
+
+The signed-off layout of release 1.2, full_16, was reported from build/foggia/6_final.odb (sha256
+7d388dde20a9c362) with its sign-off run build/signoff/foggia (verdict PASS, runs/full16.rst), in a
+checkout of ``7eb7120``, with ``make reports`` beside the release run, in 271 s. SUMMARY.txt holds
+130 figures. The workload's power is 24.01 mW, so the drops and currents are those at 30.01 mW.
+
+ir_drop.txt::
+
+   rail   drop_mv  drop_pct verdict     pins  worst pin
+   VDD       1.27     0.106 PASS      189923  clkbuf_4_10_0_clk_trunk_3_net/VDD Metal1 (1675.16, 760.23)
+   VSS       1.35     0.113 PASS      189915  clkbuf_regs_0_clk/VSS Metal1 (1103.28, 1262.13)
+
+current_density.txt (worst element of each class on the rail where it is largest, and the pad
+currents)::
+
+   class           rail elements  over share_pct   density   limit unit   layer      worst element
+   ring segment    VDD         4     0       1.2    0.1371  11.200 mA/um  TopMetal2  ring at (2018.50, 2195.50), 1.371 mA, 10.00 um wide
+   strap           VDD      1258     0       1.4    0.0198   1.400 mA/um  Metal5     stripe at (513.90, 2167.72), 0.079 mA, 4.00 um wide
+   via array       VDD     31030     0       3.6    0.0101   0.280 mA/cut Via1       via1_2_6000_440_1_2_410_410 at (1660.88, 759.78), 0.020 mA, 2 cuts
+   pad connection  VSS      1467     0       4.0    0.2766   7.000 mA/cut TopVia2    TopVia2EWNS at (1021.05, 337.17), 0.277 mA, 1 cut
+   rail            VSS      1481     0      16.6    0.1159   0.700 mA/um  Metal1     followpin at (1708.03, 1701.00), 0.051 mA, 0.44 um wide
+   macro pin       VSS       416     0       1.6    0.0229   1.400 mA/um  Metal4     u_core.u_coef_ram1.u_sram/VSS! at (1935.15, 2114.11), 0.064 mA, 2.81 um wide
+   cell pin        VSS     62485     0      31.4    0.2197   0.700 mA/um  Metal1     minimum width at (1696.16, 1859.50), 0.035 mA, 0.16 um wide
+
+     rail current_ma share_pct  bond pad (um)                pad
+     VDD       3.585      22.2  (526, 2386) to (596, 2456)   u_pad_vdd_north_0
+     VSS       3.466      21.5  (70, 1461) to (140, 1531)    u_pad_vss_west
+     VDD      16.142     100.0  6 pads
+     VSS      16.145     100.0  6 pads
+
+The cell pin share is an estimate at the minimum width, as before.
+
+timing_func_slow.txt::
+
+   check       worst_ns     tns_ns   failing  worst endpoint
+   setup          0.096      0.000         0  u_core.u_estimator.adder_b[0]$_DFF_P_/D
+   hold           0.120      0.000         0  u_core.u_coef_ram3.u_sram/A_ADDR[1]
+   recovery       6.008      0.000         0  u_core.g_axis[1].u_gate_drive.elapsed[14]$_DFFE_PN0P_/RESET_B
+   removal        0.981      0.000         0  u_core.u_link_tx.rsp_started$_DFF_PN0_/RESET_B
+
+   check             failing      limit      value      slack  worst pin
+   max_slew                0     0.5952     0.5237     0.0715  u_core.u_capture_ram3.u_sram/A_MEN
+   max_capacitance         0     0.0640     0.0631     0.0009  u_core.u_capture_ram2.u_sram/A_DOUT[25]
+   max_fanout              0          8          8          0  fanout18246/X
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+     - Recovery (ns)
+     - Removal (ns)
+     - Port setup / hold (ns)
+     - Slew, capacitance, fanout failing
+   * - func, slow
+     - 0.096
+     - 0.120
+     - 6.008
+     - 0.981
+     - 1.376 / 0.422
+     - 0, 0, 0
+   * - func, typ
+     - 3.869
+     - 0.052
+     - 7.386
+     - 0.572
+     - 5.401 / 0.258
+     - 0, 0, 0
+   * - func, fast
+     - 5.920
+     - 0.023
+     - 8.145
+     - 0.345
+     - 7.541 / 0.046
+     - 0, 0, 0
+   * - shift, slow
+     - 3.210
+     - 0.051
+     - 5.966
+     - none
+     - 3.210 / 0.051
+     - 0, 0, 0
+   * - shift, typ
+     - 5.911
+     - 0.052
+     - 7.501
+     - none
+     - 5.911 / 0.267
+     - 0, 0, 0
+   * - shift, fast
+     - 7.461
+     - 0.023
+     - 8.357
+     - none
+     - 7.461 / 0.047
+     - 0, 0, 0
+
+Setup and hold of every mode and corner agree with the sign-off run's slack figures to the
+picosecond. Shift setup at slow is 3.210 ns against full_14's 5.536 ns. Its worst endpoint is the
+enable of a clock gate that release 1.2 added (the GATE pin of
+``u_core.u_reg_file.gen_reference[2].u_reference_gate.u_cell_copy13``), a clock-gating check that
+release 1.1 did not have.
+
 full_14
 -------
 

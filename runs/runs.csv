@@ -108,3 +108,4 @@ full_16_eco5,full_16 ECO round 5 resumed from round 4 with the session repair ma
 full_16_eco6a,full_16 ECO round 6 first form (sized 12 small cells on the session's own worst paths to the measured endpoints; stopped in favour of naming the cells in the check sessions),eco round 6 (0 slew; 0 capacitance misses; 0 antenna nets),-0.051,,0.023,0,0,1063780,72546,eb97314+
 full_16_eco6,full_16 ECO round 6 resumed from round 5 with the measured misses' buffers and inverters sized to 4 (dda5bfe; 23 min),eco round 6 (0 slew; 0 capacitance misses; 0 antenna nets),0.096,0.000,0.023,0,0,1063780,72546,dda5bfe
 full_16_signoff,make signoff of dda5bfe from full_16's round 6 database: SIGNOFF PASS (29 passed; power 24.011 mW),signoff,0.096,0.000,0.023,0,0,1063780,72546,dda5bfe
+full_16_release,release run of full_16 (signoff --release; 2142 s): SIGNOFF PASS (30 passed; record 21 of 21); views-check 9 of 9; make reports 130 figures,release,0.096,0.000,0.023,0,0,1063780,72546,7eb7120
