@@ -118,7 +118,7 @@ Supplies
 
 The core runs from VDD at 1.2 V and the pad ring from IOVDD at 3.3 V, and sign-off pairs them at its corners as in the table above. Six VDD and six VSS pads feed the core ring, two pairs on each of the north and south sides and one pair on each of the west and east sides. Three IOVDD and three IOVSS pads, on the west, south and east sides, feed the pad ring. The pad cells also carry VDD and VSS along the ring as rails joined by abutment. Every supply pad must be bonded, because the drop and current density below were computed with all twelve core pads as ideal sources.
 
-The sign-off command reports the drop of each rail but not the current of each pad. ``make reports`` sums, for each bond pad, the branch currents of the sign-off run's static solution that leave it (scripts/reports.py grid, current_density.txt). The figures below are those of full_16, the layout of release 1.2 (runs/full16.rst, runs/reports_excerpt.rst): the workload run's sustained window at the typical corner, with 15.50 mW of cell and SRAM power in the solution (the run's 24.01 mW less the pad cells' 8.51 mW). The six pads of each rail add up to 12.91 mA, which is that power at 1.20 V. The report gives them at 1.25 times the workload, as in the last column.
+The sign-off command reports the drop of each rail but not the current of each pad. ``make reports`` sums, for each bond pad, the branch currents of the sign-off run's static solution that leave it (scripts/reports.py grid, current_density.txt). The figures below are those of full_17, the layout of release 1.2 (runs/full17.rst, runs/reports_excerpt.rst): the workload run's sustained window at the typical corner, with 15.50 mW of cell and SRAM power in the solution (the run's 24.01 mW less the pad cells' 8.51 mW). The six pads of each rail add up to 12.91 mA, which is that power at 1.20 V. The report gives them at 1.25 times the workload, as in the last column.
 
 =================  ======  ======  ======  ============  ================
 Pad                Side    Centre  Rail    Current (mA)  At 1.25 x (mA)
@@ -129,7 +129,7 @@ u_pad_vdd_north_1  North   2059    VDD     2.12          2.65
 u_pad_vdd_south_0  South   1107    VDD     2.06          2.58
 u_pad_vdd_south_1  South   1419    VDD     1.98          2.47
 u_pad_vdd_east     East    1321    VDD     1.59          1.99
-u_pad_vss_west     West    1496    VSS     2.77          3.47
+u_pad_vss_west     West    1496    VSS     2.77          3.46
 u_pad_vss_north_0  North   655     VSS     2.29          2.87
 u_pad_vss_north_1  North   1964    VSS     1.89          2.36
 u_pad_vss_south_0  South   1002    VSS     1.87          2.34
@@ -137,7 +137,7 @@ u_pad_vss_south_1  South   1524    VSS     1.96          2.45
 u_pad_vss_east     East    1438    VSS     2.13          2.66
 =================  ======  ======  ======  ============  ================
 
-At 1.25 times the workload (scripts/power_grid.py) the static drop is 0.106% on VDD and 0.113% on VSS against a limit of 2%. The ring, straps, vias and pad connections reach at most 4.0% of the allowed current density (70% of the LEF's DC limit), at a TopVia2 cut of a south VSS pad strap. The largest pad current, 3.59 mA at ``u_pad_vdd_north_0``, is 22% of its rail's total. The grid was sized for release 1.1's workload of 52.03 mW, which gave 0.264% and 0.252% of drop and 10.8% of the density limit at the same via (doc/physical.rst, Power grid).
+At 1.25 times the workload (scripts/power_grid.py) the static drop is 0.106% on VDD and 0.113% on VSS against a limit of 2%. The ring, straps, vias and pad connections reach at most 4.0% of the allowed current density (70% of the LEF's DC limit), at a TopVia2 cut of a south VSS pad strap. The largest pad current, 3.58 mA at ``u_pad_vdd_north_0``, is 22% of its rail's total. The grid was sized for release 1.1's workload of 52.03 mW, which gave 0.264% and 0.252% of drop and 10.8% of the density limit at the same via (doc/physical.rst, Power grid).
 
 The IR check does not analyse IOVDD and IOVSS, since they feed no logic cell or macro, and the power check does not divide the pad cells' 8.51 mW between VDD and IOVDD. The IOVDD and IOVSS pad currents, and the pad cells' own share of the VDD and VSS pad currents, are therefore not measured.
 
@@ -157,7 +157,7 @@ htx_clk             hclk forwarded to its output pad                   40 ns    
 
 The clocks are defined in constraints/clk.sdc, hclk.sdc and mod_clk.sdc, and selected per mode by func.sdc and shift.sdc. Both modulator clocks come from one divider register (rtl/mod_clock.sv), so they are in phase. They rise at the clk edge at which the divider count returns to 0 and stay high while the core is in reset. ``htx_clk`` is ``hclk`` passed through the core to its pad.
 
-Every port budget is counted from its clock's edge at the pad, so the insertion delay of the tree is part of every port path. On full_16, the signed-off layout of release 1.2, clk reaches its sinks 2.498 to 3.076 ns after the pad at slow (skew 0.578 ns), 1.557 to 1.947 ns at typical (0.390 ns) and 1.029 to 1.312 ns at fast (0.284 ns), against limits of 3.5 ns and 0.6 ns. hclk reaches them 1.793 to 2.098 ns after the pad at slow (0.304 ns), 1.098 to 1.306 ns at typical and 0.708 to 0.864 ns at fast (scripts/clock_tree.sh with the sign-off run's parasitics, runs/full16.rst).
+Every port budget is counted from its clock's edge at the pad, so the insertion delay of the tree is part of every port path. On full_17, the signed-off layout of release 1.2, clk reaches its sinks 2.524 to 3.102 ns after the pad at slow (skew 0.578 ns), 1.581 to 1.971 ns at typical (0.390 ns) and 1.048 to 1.333 ns at fast (0.284 ns), against limits of 3.5 ns and 0.6 ns. hclk reaches them 1.793 to 2.098 ns after the pad at slow (0.304 ns), 1.098 to 1.306 ns at typical and 0.708 to 0.864 ns at fast (scripts/clock_tree.sh with the sign-off run's parasitics, runs/full17.rst).
 
 Port timing
 -----------
@@ -359,7 +359,7 @@ Each corner is a session of its own. It reads the corner's Liberty files and the
 * The 56 nets between a port and its pad have no parasitics, because the bond pad joins them without a routed wire.
 * The timing models hold no arcs for ``htx_clk``, ``mod_clk0`` and ``mod_clk1``. The model writer relates those outputs, which carry generated clocks, to themselves, and readers drop such groups (OpenSTA's Warning 1212); flow/views.tcl takes them out. The forwarded clocks are timed by the SDC files. The models are written in functional mode only.
 
-The views of record are those of full_16, the signed-off layout of release 1.2 (database sha256 beginning 7d388dde, views written by ``make signoff`` at commit ``dda5bfe``; runs/handoff_views.rst). ``make views-check`` passed nine of nine checks in 251 s, and the read-back of the netlist and SPEF with the kit's Liberty gives sign-off's worst setup and hold slacks to 0.1 ps in func at slow, typical and fast and in shift at slow.
+The views of record are those of full_17, the signed-off layout of release 1.2 (database sha256 beginning 804cebff, views written by ``make signoff`` at commit ``a2169b2``; runs/handoff_views.rst). ``make views-check`` passed nine of nine checks in 240 s, and the read-back of the netlist and SPEF with the kit's Liberty gives sign-off's worst setup and hold slacks to 0.1 ps in func at slow, typical and fast and in shift at slow.
 
 Open items
 ----------
@@ -374,14 +374,14 @@ Sign-off has no open item; signoff/pending lists what the testbench does not cov
      - State
      - Source
    * - sign-off
-     - ``SIGNOFF PASS`` on full_16 from ``make signoff`` (29 passed), whose ECO stage ran rounds 4 to 6 resumed from the round before; and again from the release run (``--release``, 30 passed with the record); the project's checks pass
-     - README, runs/full16.rst
+     - ``SIGNOFF PASS`` on full_17 from ``make signoff`` of a clean checkout (29 passed); and again from the release run (``--release``, 30 passed with the record); the project's checks pass
+     - README, runs/full17.rst
    * - setup and hold
-     - met in both modes at every corner, port paths included; setup at slow in func holds 0.096 ns and hold at fast 0.023 ns
-     - runs/full16.rst
+     - met in both modes at every corner, port paths included; setup at slow in func holds 0.017 ns and hold at slow in shift 0.018 ns, so the layout has little margin beyond the limits
+     - runs/full17.rst
    * - clock tree
-     - clk insertion 3.076 ns and skew 0.578 ns at slow, met at every corner
-     - runs/full16.rst
+     - clk insertion 3.102 ns and skew 0.578 ns at slow, met at every corner
+     - runs/full17.rst
    * - supply pads
      - IOVDD and IOVSS currents not measured. The 1 um filler between supply pads was checked only with the pads unrotated (runs/pad_filler_drc.rst, Supply pads that abut).
      - this chapter, Supplies

@@ -84,7 +84,7 @@ insertion                              16      2.953      1.931      1.344
 
 Of the 3.5 ns, the pad cell, the trunk and the top levels take 1.40 ns at slow and the leaves below them 1.55 ns, and 0.55 ns is left. On full_11 the figures were 3.085 and 0.642 ns at slow, a skew miss of 42 ps between an SRAM clock pin aimed early and a register of the same SRAM; the ECO stage has since aimed no SRAM clock pin more than 0.5 ns before the latest register, and full_13 is the first layout built with that limit.
 
-On full_16, the signed-off layout of release 1.2, clk reaches its sinks 2.498 to 3.076 ns after the pad pin at slow (skew 0.578 ns), 1.557 to 1.947 ns at typical (0.390 ns) and 1.029 to 1.312 ns at fast (0.284 ns), and hclk 1.793 to 2.098 ns at slow (0.304 ns), 1.098 to 1.306 ns at typical and 0.708 to 0.864 ns at fast. Its latest clk sink is a coefficient SRAM wrapper register (``u_coef_ram2.memory_enable``) on the ungated register tree, whose root stands behind two balancing delay cells that hold it back to the gated branches (0.961 ns of the 3.076 ns at slow); the pad cell takes 0.147 ns, the trunk 0.613 ns, the top levels 0.725 ns and the lower levels 0.630 ns (runs/clock_budget.rst).
+On full_17, the signed-off layout of release 1.2, clk reaches its sinks 2.524 to 3.102 ns after the pad pin at slow (skew 0.578 ns), 1.581 to 1.971 ns at typical (0.390 ns) and 1.048 to 1.333 ns at fast (0.284 ns), and hclk 1.793 to 2.098 ns at slow (0.304 ns), 1.098 to 1.306 ns at typical and 0.708 to 0.864 ns at fast. Its latest clk sink is a coefficient SRAM wrapper register (``u_coef_ram2.memory_enable``) on the ungated register tree, whose root stands behind two balancing delay cells that hold it back to the gated branches (0.962 ns of the 3.102 ns at slow); the pad cell takes 0.147 ns, the trunk 0.638 ns, the top levels 0.725 ns and the lower levels 0.630 ns (runs/clock_budget.rst).
 
 An SRAM's input pins need about 1.0 ns of hold at slow (0.85 ns on the address), against about 0.35 ns of clock-to-output from the register beside them. Each SRAM clock pin is therefore balanced to arrive 0.3 ns before its pin registers, which also gives the read path time, and hold repair adds the rest as delay cells. The lead counts against the skew limit, which the project's check measures over every register and SRAM clock pin. The ECO stage therefore aims no SRAM clock pin more than 0.5 ns before the latest register clock pin.
 
@@ -165,7 +165,7 @@ Each class of element against 70% of the LEF's DC limit, at 1.25 times the workl
 
 The grid binds first at the Metal1 follow-pin rails, which the cell rows fix, and then at the single TopVia2 cuts of the VSS pad straps; the ring and the straps stay under 5% of the limit. The drop binds nowhere: 3.17 mV on VDD (0.264%) and 3.03 mV on VSS (0.252%) against 24 mV. The margins are therefore 7.6 times on the drop, 9 times on the pad connections and 3.5 times on the rails. The ring's 10 um bands and the straps' 60 um pitch are kept from the first sizing and are not narrowed, since the straps lie on the top metals, which no signal uses, and the margins cover a workload well above the one measured. Cell pins, judged at Metal1's least width where their shapes are outside the DEF, reach 71% of the limit; those are the cells' own wiring, outside the grid, and the figure is an upper estimate.
 
-Release 1.2 (full_16) draws 24.01 mW in the same workload, 8.52 mW of it in the pad cells, so at 1.25 times that the six pads of each rail carry 16.1 mA in all, the busiest (``u_pad_vdd_north_0``) 3.6 mA. The drop is 1.27 mV on VDD (0.106%) and 1.35 mV on VSS (0.113%), and the largest shares are 16.6% on a Metal1 rail, 4.0% on a TopVia2 cut of a VSS pad strap and 31.4% on cell pins, the last again an upper estimate (runs/reports_excerpt.rst). The grid is the one sized above for release 1.1's load, which is more than twice release 1.2's.
+Release 1.2 (full_17) draws 24.01 mW in the same workload, 8.52 mW of it in the pad cells, so at 1.25 times that the six pads of each rail carry 16.1 mA in all, the busiest (``u_pad_vdd_north_0``) 3.58 mA. The drop is 1.27 mV on VDD (0.106%) and 1.35 mV on VSS (0.113%), and the largest shares are 16.6% on a Metal1 rail, 4.0% on a TopVia2 cut of a VSS pad strap and 31.4% on cell pins, the last again an upper estimate (runs/reports_excerpt.rst). The grid is the one sized above for release 1.1's load, which is more than twice release 1.2's.
 
 Workload power by group
 -----------------------
@@ -187,12 +187,12 @@ combinational logic                         2.04                        1.84
 SRAMs                                       0.03                        0.03
 pad cells                                   8.51                        8.52
 core (without pad cells)                    43.83                       15.63
-sum (sign-off figure)                       52.34 (52.03)               24.15 (24.01)
+sum (sign-off figure)                       52.34 (52.03)               24.14 (24.01)
 ==========================================  ==========================  ==========================
 
 Release 1.1's column is the final database of the clean run of its commit (0d46b85), whose sign-off
 power equals full_14's 52.03 mW; that layout differs from full_14 only in the ECO stage's third round
-(runs/baseline_0d46b85.rst). Release 1.2's column is full_16, its signed-off layout (runs/full16.rst).
+(runs/baseline_0d46b85.rst). Release 1.2's column is full_17, its signed-off layout (runs/full17.rst).
 The clock gates and the smaller tree buffers of release 1.2 take the core from 43.83 to 15.63 mW.
 
 Routing

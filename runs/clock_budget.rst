@@ -135,3 +135,24 @@ insertion                 14      3.076      1.947      1.312
 
 The two delay cells stand at the root of the whole ungated register tree, which the branch balancing
 holds back to the gated branches of release 1.2. The margin on insertion at slow is 0.42 ns.
+
+full_17
+-------
+
+On full_17, the layout of release 1.2 that ``make signoff`` rebuilds (checkout ``8c5ba68``), the
+latest sink and its 14 stages are those of full_16, and only the trunk's delay differs. full_17's ECO
+round routed two of the trunk's nets again (``clk_trunk_1_net`` and ``clk_trunk_3_net``, left in
+pieces by the round's edits); the two trunks' wires were not compared.
+
+========================  ======  =========  =========  =========
+Part                      Stages  slow (ns)  typ (ns)   fast (ns)
+========================  ======  =========  =========  =========
+pad cell                  1       0.147      0.093      0.058
+trunk                     4       0.638      0.416      0.291
+balancing delay cells     2       0.962      0.612      0.420
+top levels                4       0.725      0.442      0.285
+lower levels and leaf     3       0.630      0.408      0.279
+insertion                 14      3.102      1.971      1.333
+========================  ======  =========  =========  =========
+
+The margin on insertion at slow is 0.40 ns.

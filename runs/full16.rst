@@ -110,8 +110,8 @@ buffers and inverters of the measured path to 4::
 
 So the layout is rounds 1 to 3 of ``eb97314``, round 4 of the buffer run step, round 5 of the wider
 margin, and round 6 of ``dda5bfe``, each resumed from the round before. ``make signoff`` of ``dda5bfe``
-from a clean checkout would run all these steps from round 1 and reach a different layout; that has not
-been run.
+from a clean checkout would run all these steps from round 1 and reach a different layout; that run,
+of ``a2169b2``, is full_17 (runs/full17.rst).
 
 Sign-off of the round 3 layout
 ------------------------------

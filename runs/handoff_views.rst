@@ -187,6 +187,29 @@ read-back now gives sign-off's worst slacks::
 Sign-off gave -0.69817 ns setup at slow and 0.004827 ns hold at fast on the same database
 (runs/full11_signoff.rst). The bad-input case below was not run again on these views.
 
+full_17
+-------
+
+The views of full_17, the layout of release 1.2, were made by ``make signoff`` from a clean checkout
+of ``a2169b2`` (the manifest's header gives ``a2169b2`` and the database sha256 804cebff18c51fe4).
+``make views-check`` read them back in a checkout of ``8c5ba68``, whose flow and constraints equal
+``a2169b2``'s, in 240 s beside the release run::
+
+   PASS manifest: 12 files, checksums match
+   PASS lef: size 2526.000 2526.000 um, 60 pins, as the database (60 ports, die 2526.000 2526.000 um)
+   PASS supply netlist: 189978 instances, 60 ports, supply pins 380468 on 4 nets as in the database
+   PASS liberty: slow 60 pins, clock-to-output 8.1076 ns; typ 60 pins, clock-to-output 4.8816 ns; fast 60 pins, clock-to-output 3.2573 ns
+   PASS timing func slow: setup 0.0171 ns (reference 0.0171), hold 0.1194 ns (reference 0.1194), 56 port nets unannotated
+   PASS timing func typ: setup 3.7660 ns (reference 3.7660), hold 0.0521 ns (reference 0.0521), 56 port nets unannotated
+   PASS timing func fast: setup 5.8806 ns (reference 5.8806), hold 0.0229 ns (reference 0.0229), 56 port nets unannotated
+   PASS timing shift slow: setup 3.2102 ns (reference 3.2102), hold 0.0185 ns (reference 0.0185), 56 port nets unannotated
+   PASS gds: top cell foggia, 2526.000 x 2526.000 um, 57 layers, 281 cells, every port labelled
+   views-check: 9 passed, 0 failed
+
+Sign-off gave setup 0.01711 ns at slow in func, hold 0.11942 ns at slow and 0.02286 ns at fast in func,
+and 0.018453 ns in shift at slow (runs/full17.rst); the read-back agrees to the tenth of a picosecond.
+The bad-input case below was not run again on these views.
+
 full_16
 -------
 

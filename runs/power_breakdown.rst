@@ -123,6 +123,10 @@ integrators 20.0%). The gates of release 1.2 on the register file, FIFO words an
 registers pass at most 2.9% of the edges (a coefficient SRAM's address gate), and some of the register
 file's none in the sampled sample.
 
+full_17, the layout of release 1.2 that ``make signoff`` rebuilds, read the same way, gives 24.143 mW
+against the sign-off command's 24.008 mW (+0.56%, ``POWER-BREAKDOWN PASS``). Every group equals
+full_16's within 0.005 mW (tree and tap buffers 6.838 mW, clk trunk 0.102 mW, core 15.628 mW).
+
 Estimates at the clock-tree stage
 ---------------------------------
 

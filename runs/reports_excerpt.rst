@@ -50,6 +50,86 @@ them. Setup and recovery are kept apart by the check of each endpoint. A reset t
 asynchronous pin through a ``set_max_delay`` falls in OpenSTA's path delay group, and is counted as
 recovery here.
 
+full_17
+-------
+
+The signed-off layout of release 1.2, full_17, was reported from build/foggia/6_final.odb (sha256
+804cebff18c51fe4) with its sign-off run build/signoff/foggia (verdict PASS, runs/full17.rst), in a
+checkout of ``8c5ba68``, with ``make reports`` beside the release run, in 275 s. SUMMARY.txt holds 130
+figures. The workload's power is 24.01 mW, so the drops and currents are those at 30.01 mW.
+
+The supply reports give full_16's drops (1.27 mV and 1.35 mV, 0.106% and 0.113%) and the same worst
+element of every current-density class at the same printed share, and the pad currents differ from
+full_16's by at most 0.004 mA (16.140 mA on VDD and 16.141 mA on VSS in all). The timing differs::
+
+   timing_func_slow.txt
+   check       worst_ns     tns_ns   failing  worst endpoint
+   setup          0.017      0.000         0  u_core.g_decimator[5].u_sinc3.current[14]$_DFF_PN0_/D
+   hold           0.119      0.000         0  u_core.u_coef_ram3.u_sram/A_ADDR[1]
+   recovery       6.007      0.000         0  u_core.g_axis[1].u_gate_drive.elapsed[14]$_DFFE_PN0P_/RESET_B
+   removal        0.986      0.000         0  u_core.u_link_tx.rsp_started$_DFF_PN0_/RESET_B
+
+   timing_shift_slow.txt
+   hold           0.018      0.000         0  u_core.g_decimator[0].u_sinc3.sample$_DFFE_PN0P_/D
+
+Slew, capacitance and fanout give the same worst pins and values as on full_16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+     - Recovery (ns)
+     - Removal (ns)
+     - Port setup / hold (ns)
+     - Slew, capacitance, fanout failing
+   * - func, slow
+     - 0.017
+     - 0.119
+     - 6.007
+     - 0.986
+     - 1.351 / 0.422
+     - 0, 0, 0
+   * - func, typ
+     - 3.766
+     - 0.052
+     - 7.386
+     - 0.575
+     - 5.378 / 0.242
+     - 0, 0, 0
+   * - func, fast
+     - 5.881
+     - 0.023
+     - 8.145
+     - 0.346
+     - 7.522 / 0.032
+     - 0, 0, 0
+   * - shift, slow
+     - 3.210
+     - 0.018
+     - 5.966
+     - none
+     - 3.210 / 0.018
+     - 0, 0, 0
+   * - shift, typ
+     - 5.942
+     - 0.052
+     - 7.501
+     - none
+     - 5.942 / 0.242
+     - 0, 0, 0
+   * - shift, fast
+     - 7.478
+     - 0.023
+     - 8.357
+     - none
+     - 7.478 / 0.032
+     - 0, 0, 0
+
+Setup and hold of every mode and corner agree with the sign-off run's slack figures to the
+picosecond.
+
 full_16
 -------
 

@@ -109,3 +109,7 @@ full_16_eco6a,full_16 ECO round 6 first form (sized 12 small cells on the sessio
 full_16_eco6,full_16 ECO round 6 resumed from round 5 with the measured misses' buffers and inverters sized to 4 (dda5bfe; 23 min),eco round 6 (0 slew; 0 capacitance misses; 0 antenna nets),0.096,0.000,0.023,0,0,1063780,72546,dda5bfe
 full_16_signoff,make signoff of dda5bfe from full_16's round 6 database: SIGNOFF PASS (29 passed; power 24.011 mW),signoff,0.096,0.000,0.023,0,0,1063780,72546,dda5bfe
 full_16_release,release run of full_16 (signoff --release; 2142 s): SIGNOFF PASS (30 passed; record 21 of 21); views-check 9 of 9; make reports 130 figures,release,0.096,0.000,0.023,0,0,1063780,72546,7eb7120
+full_17_grt,make signoff of a2169b2 from a clean checkout: global route (synthesis to global route repeat full_16),grt,-0.82,-23.50,0.05,0,,1063780,72546,a2169b2
+full_17_eco1,full_17 ECO round 1 with the final form of the stage (25 min); clean at the 0.01 ns margin so the loop ended,eco round 1 (0 slew; 0 capacitance misses; 0 antenna nets),0.017,0.000,0.018,0,0,1063780,72546,a2169b2
+full_17_signoff,make signoff of a2169b2 from a clean checkout (179 min in all): SIGNOFF PASS (29 passed; power 24.008 mW); project's checks pass,signoff,0.017,0.000,0.018,0,0,1063780,72546,a2169b2
+full_17_release,release run of full_17 (signoff --release; 1713 s): SIGNOFF PASS (30 passed; record 21 of 21); views-check 9 of 9; make reports 130 figures,release,0.017,0.000,0.018,0,0,1063780,72546,8c5ba68
